@@ -1,0 +1,706 @@
+# ============================================================================
+# blc_model.py  Reference model of the BLC block
+# ============================================================================
+
+from __future__ import annotations
+
+from dataclasses import dataclass, field
+
+# ============================================================================
+# Sizes and register map
+# ============================================================================
+
+BINS_MAX         = 512
+TAPS_DEFAULT     = 2
+TAPS_MAX         = 4
+
+CONTROL          = 0x000
+WINDOW           = 0x001
+LOOKAHEAD        = 0x002
+NORMALIZE        = 0x003
+LOWPASS          = 0x004
+STATUS_CLEAR     = 0x005
+COEF_BASE        = 0x008
+STATUS           = 0x010
+LIVE_COUNT       = 0x011
+TABLE_COUNT      = 0x012
+GAIN_BASE        = 0x200
+
+LOOP_ENABLE      = 1 << 0
+PASS_HOLD        = 1 << 1
+MODE_B           = 1 << 2
+
+TABLE_VALID      = 1 << 0
+MODE             = 1 << 1
+MUTED            = 1 << 2
+SWITCH_BUSY      = 1 << 3
+INGRESS_OVERFLOW = 1 << 4
+WINDOW_ABANDONED = 1 << 5
+SETTINGS_OVERRUN = 1 << 6
+CORE_RESET       = 1 << 7
+REALIGNED        = 1 << 8
+STICKY_BITS      = INGRESS_OVERFLOW | WINDOW_ABANDONED | SETTINGS_OVERRUN | REALIGNED
+
+# ============================================================================
+# Latency bounds in core cycles, (shortest, longest)
+# ============================================================================
+
+# The design fixes only the upper bounds. The model carries every event time
+# as an interval and marks a turn inexact when a decision falls inside one.
+INGRESS_LATENCY   = (4, 10)
+PASS_START        = (1, 8)
+FORWARD_PIPELINE  = (4, 16)
+BACKWARD_PIPELINE = (4, 16)
+READER_LEAD       = (12, 22)
+READER_START      = (4, 16)
+RESTART_WRAP      = (4, 16)
+RESTART_READY     = (8, 40)
+MUTE_DELAY        = (2, 8)
+CYCLES_PER_BIN    = 2
+
+# ============================================================================
+# Arithmetic of the processing section
+# ============================================================================
+
+
+def saturate(value: int, bits: int) -> int:
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def signed16(word: int) -> int:
+    word &= 0xFFFF
+    return word - 0x10000 if word & 0x8000 else word
+
+
+def reset_taps(taps: int = TAPS_DEFAULT) -> list[tuple[int, int]]:
+    return [(0x4000, 0)] + [(0, 0)] * (taps - 1)
+
+
+@dataclass
+class Settings:
+    window: int = 16
+    lookahead: int = 0
+    normalize: int = 4
+    lowpass: int = 0x4000
+    taps: list[tuple[int, int]] = field(default_factory=reset_taps)
+
+    def window_turns(self) -> int:
+        return max(2, min(256, self.window))
+
+    def copy(self) -> Settings:
+        return Settings(self.window, self.lookahead, self.normalize, self.lowpass, list(self.taps))
+
+
+def average(turns: list[list[tuple[int, int]]]) -> list[tuple[int, int]]:
+    count = len(turns[0])
+    sums = [(signed16(i), signed16(q)) for i, q in turns[0]]
+    for bins in turns[1:]:
+        if len(bins) != count:
+            raise ValueError("a turn with another bin count abandons the window")
+        sums = [
+            (saturate(si + signed16(i), 32), saturate(sq + signed16(q), 32))
+            for (si, sq), (i, q) in zip(sums, bins)
+        ]
+    return sums
+
+
+def forward_pass(sums, settings: Settings, gains: list[int]) -> list[tuple[int, int]]:
+    count = len(sums)
+    shift = settings.normalize & 0xF
+    lookahead = settings.lookahead & 0x3F
+    coefficient = settings.lowpass & 0xFFFF
+    taps = [(signed16(re), signed16(im)) for re, im in settings.taps]
+
+    # Normalization
+    x = [(saturate(re >> shift, 18), saturate(im >> shift, 18)) for re, im in sums]
+
+    y_re = 0
+    y_im = 0
+    y = []
+    for b in range(count):
+
+        # Inverse-model FIR
+        a_re = 0
+        a_im = 0
+        for t, (h_re, h_im) in enumerate(taps):
+            x_re, x_im = x[(b + lookahead - t) % count]
+            a_re += x_re * h_re - x_im * h_im
+            a_im += x_re * h_im + x_im * h_re
+        u_re = saturate(a_re >> 14, 18)
+        u_im = saturate(a_im >> 14, 18)
+
+        # Gain
+        if gains[b] is None:
+            raise ValueError(f"gain of bin {b} was never written")
+        gain = signed16(gains[b])
+        v_re = saturate((u_re * gain) >> 14, 18)
+        v_im = saturate((u_im * gain) >> 14, 18)
+
+        # Forward low-pass
+        y_re += (coefficient * (4 * v_re - y_re)) >> 16
+        y_im += (coefficient * (4 * v_im - y_im)) >> 16
+        y.append((y_re, y_im))
+    return y
+
+
+def backward_pass(y, settings: Settings, live: list[tuple[int, int]] | None,
+                  live_count: int) -> list[tuple[int, int]]:
+    count = len(y)
+    coefficient = settings.lowpass & 0xFFFF
+    z_re = 0
+    z_im = 0
+    table: list[tuple[int, int]] = [(0, 0)] * count
+    for b in reversed(range(count)):
+
+        # Backward low-pass
+        y_re, y_im = y[b]
+        z_re += (coefficient * (y_re - z_re)) >> 16
+        z_im += (coefficient * (y_im - z_im)) >> 16
+
+        # Rounding and live table
+        r_re = saturate((z_re + 2) >> 2, 16)
+        r_im = saturate((z_im + 2) >> 2, 16)
+        if live is not None and b < live_count:
+            t_re, t_im = live[b]
+            table[b] = (saturate(signed16(t_re) + r_re, 16), saturate(signed16(t_im) + r_im, 16))
+        else:
+            table[b] = (r_re, r_im)
+    return table
+
+
+def window_table(turns, settings: Settings, gains: list[int],
+                 live: list[tuple[int, int]] | None, live_count: int) -> list[tuple[int, int]]:
+    y = forward_pass(average(turns), settings, gains)
+    return backward_pass(y, settings, live, live_count)
+
+
+# ============================================================================
+# Event times as intervals
+# ============================================================================
+
+
+def later(*times):
+    present = [t for t in times if t is not None]
+    return (max(t[0] for t in present), max(t[1] for t in present))
+
+
+def delayed(time, delay):
+    if isinstance(delay, int):
+        delay = (delay, delay)
+    return (time[0] + delay[0], time[1] + delay[1])
+
+
+def compare(time, limit):
+    """True when time is surely before or at limit, False when surely after,
+    None when the bounds allow both."""
+    if time[1] <= limit[0]:
+        return True
+    if time[0] > limit[1]:
+        return False
+    return None
+
+
+# ============================================================================
+# Turn-level model of the whole block
+# ============================================================================
+
+
+class _Window:
+    def __init__(self, start: int, turns: int):
+        self.start = start
+        self.turns = turns
+        self.count = None
+        self.sums = None
+        self.done = 0
+
+
+class _Job:
+    """A closed window on its way through both passes to a live table."""
+
+    def __init__(self, window: _Window, settings: Settings, close, previous):
+        self.count = window.count
+        self.sums = window.sums
+        self.settings = settings
+        self.close = close
+        self.previous = previous
+        self.forward_start = None
+        self.forward_read_end = None
+        self.forward_finish = None
+        self.backward_start = None
+        self.backward_finish = None
+        self.swap = None
+        self.y = None
+        self.table = None
+
+
+class BlcModel:
+    """Turn-level model of the BLC block, seen at its ports.
+
+    Each call of turn() feeds one whole turn of back-to-back bins whose
+    first bin carries the marker, and returns the answer to every bin of
+    that turn, (i, q) or None for a muted bin. A write is taken as accepted
+    during the turn that the next turn() call feeds and is applied by the
+    core before the marker that ends that turn. Writes made before the
+    first turn are applied before the first marker. A read returns the
+    held value of a setting at once. Status registers come from the core's
+    status as it stood at bin at_bin of the last turn fed (its middle by
+    default), so the caller allows for the status transfer. A STATUS_CLEAR
+    write therefore shows in the turn after the one that carried it.
+
+    Event times run in core cycles from the first marker, one bin every
+    two cycles, and carry the latency bounds above. After each turn, exact
+    is False when a decision for that turn or one of the two before it
+    depended on a latency inside its bounds. live_turns lists, for every
+    table that has been played, the markers from its window's close to the
+    first turn played from it.
+
+    The model covers bin counts of 64 and more and windows of two turns and
+    more. It leaves out the resets (it starts just after all three have
+    been released), the clock switch's own cycles and bin rates, idle
+    cycles between bins (which can make a table live one marker earlier),
+    ingress overflow, a settings queue overrun, refused writes, and the
+    order of a gain write against a pass that reads the same bin (the model
+    gives a pass the gains that were applied before it was scheduled).
+    STATUS bit 8 is predicted only after software has cleared it while a
+    table was valid, since the egress may realign while no table is valid.
+    read_mask() gives the bits that the model predicts.
+    """
+
+    def __init__(self, taps: int = TAPS_DEFAULT):
+        if not 2 <= taps <= TAPS_MAX:
+            raise ValueError("TAPS must lie between 2 and 4")
+        self.taps = taps
+
+        # Ring registers
+        self.settings = Settings(taps=reset_taps(taps))
+        self.control = 0
+        self.gains: list[int | None] = [None] * BINS_MAX
+        self.pending_writes: list[tuple[int, int]] = []
+
+        # Averager and passes
+        self.bin_index = 0
+        self.window: _Window | None = None
+        self.jobs: list[_Job] = []
+        self.last_job: _Job | None = None
+
+        # Live table
+        self.table_valid = False
+        self.live_table: list[tuple[int, int]] | None = None
+        self.live_count = 0
+        self.table_count = 0
+
+        # Egress and table reader
+        self.aligned = False
+        self.entry = 0
+        self.ready = None
+        self.restart_wrap = None
+        self.wrapped = False
+        self.turn_muted = True
+        self.mute_changes: list[tuple[tuple[int, int], bool]] = []
+
+        # Mode switch
+        self.mode_b = False
+        self.switch_state = "idle"
+        self.switch_markers = 0
+        self.switch_mute = False
+
+        # Status
+        self.sticky = 0
+        self.realigned_known = False
+        self.status_timeline: list[tuple[int, int, int, int]] = []
+        self.turn_start = 0
+        self.turn_length = 0
+        self.turn_number = 0
+        self.live_turns: list[int] = []
+        self.live_job: _Job | None = None
+        self.live_played = True
+        self.exact = True
+        self.uncertain_turns = 0
+        self._record(0)
+
+    # ------------------------------------------------------------------------
+    # Ring side
+    # ------------------------------------------------------------------------
+
+    def write(self, address: int, data: int):
+        self.pending_writes.append((address & 0x3FF, data & 0xFFFF))
+
+        # Held values change at once, the core applies them later
+        address &= 0x3FF
+        data &= 0xFFFF
+        if address == CONTROL:
+            self.control = data & 0x7
+        elif address == WINDOW:
+            self.settings.window = data
+        elif address == LOOKAHEAD:
+            self.settings.lookahead = data & 0x3F
+        elif address == NORMALIZE:
+            self.settings.normalize = data & 0xF
+        elif address == LOWPASS:
+            self.settings.lowpass = data
+        elif COEF_BASE <= address < COEF_BASE + 2 * TAPS_MAX:
+            tap = (address - COEF_BASE) >> 1
+            if tap < self.taps:
+                re, im = self.settings.taps[tap]
+                self.settings.taps[tap] = (data, im) if address % 2 == 0 else (re, data)
+
+    def read(self, address: int, at_bin: int | None = None) -> int:
+        """Value of a ring read. Status registers are taken from the core's
+        status as it stood at bin at_bin of the last turn fed (the middle of
+        that turn by default), so the caller adds the status transfer delay."""
+        address &= 0x3FF
+        if address == CONTROL:
+            return self.control
+        if address == WINDOW:
+            return self.settings.window
+        if address == LOOKAHEAD:
+            return self.settings.lookahead
+        if address == NORMALIZE:
+            return self.settings.normalize
+        if address == LOWPASS:
+            return self.settings.lowpass
+        if COEF_BASE <= address < COEF_BASE + 2 * TAPS_MAX:
+            tap = (address - COEF_BASE) >> 1
+            if tap >= self.taps:
+                return 0
+            return self.settings.taps[tap][address % 2] & 0xFFFF
+        if address in (STATUS, LIVE_COUNT, TABLE_COUNT):
+            status, live_count, table_count = self._status_at(at_bin)
+            return {STATUS: status, LIVE_COUNT: live_count, TABLE_COUNT: table_count}[address]
+        return 0
+
+    def read_mask(self, address: int) -> int:
+        """Bits of a read that the model predicts."""
+        if (address & 0x3FF) == STATUS and not self.realigned_known:
+            return 0xFFFF & ~REALIGNED
+        return 0xFFFF
+
+    # ------------------------------------------------------------------------
+    # Bin side
+    # ------------------------------------------------------------------------
+
+    def turn(self, bins: list[tuple[int, int]]) -> list[tuple[int, int] | None]:
+        if not bins:
+            raise ValueError("a turn holds at least its marker bin")
+        self.turn_start = self.bin_index
+        self.turn_length = len(bins)
+        self._prune(self.turn_start * CYCLES_PER_BIN)
+
+        # First marker
+        if self.turn_number == 0:
+            self._apply_writes(0)
+            self.window = _Window(0, self.settings.window_turns())
+        self.uncertain_turns = max(0, self.uncertain_turns - 1)
+        uncertain_before = self.uncertain_turns
+        self.uncertain = False
+
+        # Bins and the egress
+        answers = []
+        for b, _ in enumerate(bins):
+            now = self.bin_index * CYCLES_PER_BIN
+            self._advance(now)
+            answers.append(self._egress(now, b == 0))
+            self.bin_index += 1
+
+        # Writes, then the marker that ends the turn
+        marker = self.bin_index * CYCLES_PER_BIN
+        self._advance(marker)
+        if self.aligned and self.entry == 0:
+            self._wrap((marker - READER_LEAD[1], marker - READER_LEAD[0]))
+            self.wrapped = True
+        elif self.aligned and (self.live_count - self.entry) * CYCLES_PER_BIN < READER_LEAD[1]:
+            self.uncertain = True
+        self._apply_writes(marker)
+        self._accumulate(bins)
+        self._marker(marker, len(bins))
+        self._record(marker)
+
+        if self.uncertain:
+            self.uncertain_turns = 3
+        self.exact = uncertain_before == 0 and not self.uncertain
+        self.turn_number += 1
+        return answers
+
+    # ------------------------------------------------------------------------
+    # Core events
+    # ------------------------------------------------------------------------
+
+    def _decide(self, result, nominal: bool) -> bool:
+        if result is None:
+            self.uncertain = True
+            return nominal
+        return result
+
+    def _apply_writes(self, time: int):
+        for address, data in self.pending_writes:
+            if address == STATUS_CLEAR:
+                self.sticky &= ~(data & STICKY_BITS)
+                if data & REALIGNED and self.table_valid:
+                    self.realigned_known = True
+            elif GAIN_BASE <= address < GAIN_BASE + BINS_MAX:
+                self.gains[address - GAIN_BASE] = data
+        self.pending_writes = []
+        if self.control & MODE_B and not self.mode_b or not self.control & MODE_B and self.mode_b:
+            if self.switch_state == "idle":
+                self._request_switch()
+        self._record(time)
+
+    def _request_switch(self):
+        self.switch_state = "waiting"
+        unstarted = [job for job in self.jobs if job.forward_start is None]
+        for job in unstarted:
+            self.jobs.remove(job)
+        if self.last_job in unstarted:
+            self.last_job = unstarted[0].previous
+
+    def _accumulate(self, bins):
+        if self.window is None:
+            return
+        if self.window.count is None:
+            self.window.sums = average([bins])
+        elif len(bins) == self.window.count:
+            self.window.sums = [
+                (saturate(si + signed16(i), 32), saturate(sq + signed16(q), 32))
+                for (si, sq), (i, q) in zip(self.window.sums, bins)
+            ]
+
+    def _marker(self, marker: int, ended_count: int):
+        core_time = delayed((marker, marker), INGRESS_LATENCY)
+
+        # Mode switch steps at markers
+        if self.switch_state == "waiting":
+            if bool(self.control & MODE_B) == self.mode_b:
+                self.switch_state = "idle"
+                self._record(marker)
+            elif not self.jobs:
+                self.switch_state = "draining"
+                self.switch_markers = 0
+                self.window = None
+                self._set_switch_mute(True, core_time)
+                self.mode_b = not self.mode_b
+                return
+        elif self.switch_state == "draining":
+            self.switch_markers += 1
+            if self.switch_markers < 3:
+                return
+            self.switch_state = "idle"
+            self._set_switch_mute(False, core_time)
+            if self.table_valid:
+                self.aligned = False
+                self.restart_wrap = core_time
+                self.ready = delayed(core_time, READER_START)
+            self.window = _Window(marker, self.settings.window_turns())
+            if bool(self.control & MODE_B) != self.mode_b:
+                self._request_switch()
+            return
+
+        # Window bookkeeping
+        window = self.window
+        if window is None:
+            self.window = _Window(marker, self.settings.window_turns())
+            return
+        if window.count is None:
+            window.count = ended_count
+        elif ended_count != window.count:
+            self.sticky |= WINDOW_ABANDONED
+            self.window = _Window(marker, self.settings.window_turns())
+            return
+        window.done += 1
+        if window.done < window.turns:
+            return
+        self.window = _Window(marker, self.settings.window_turns())
+        self._close(window, core_time)
+
+    def _close(self, window: _Window, core_time):
+        if not self.control & LOOP_ENABLE or self.control & PASS_HOLD:
+            return
+        if self.switch_state != "idle":
+            return
+        previous = self.last_job
+        if previous is not None:
+            if previous.forward_read_end is None:
+                return
+            done_reading = self._decide(compare(previous.forward_read_end, core_time), False)
+            if not done_reading:
+                return
+        job = _Job(window, self.settings.copy(), core_time, previous)
+        job.close_turn = self.turn_number + 1
+        self.jobs.append(job)
+        self.last_job = job
+        self._schedule()
+
+    def _schedule(self):
+        for job in self.jobs:
+            previous = job.previous
+            earlier = previous.previous if previous is not None else None
+
+            # Forward pass
+            if job.forward_start is None:
+                if earlier is not None and earlier.backward_finish is None:
+                    return
+                ready = later(job.close,
+                              previous.forward_finish if previous else None,
+                              earlier.backward_finish if earlier else None)
+                job.forward_start = delayed(ready, PASS_START)
+                job.forward_read_end = delayed(job.forward_start,
+                                               CYCLES_PER_BIN * (job.count + self.taps - 1))
+                job.forward_finish = delayed(job.forward_read_end, FORWARD_PIPELINE)
+                job.y = forward_pass(job.sums, job.settings, self.gains)
+
+            # Backward pass
+            if job.backward_start is None:
+                if previous is not None and (previous.backward_finish is None or previous.swap is None):
+                    return
+                ready = later(job.forward_finish,
+                              previous.backward_finish if previous else None,
+                              previous.swap if previous else None)
+                job.backward_start = delayed(ready, PASS_START)
+                job.backward_finish = delayed(job.backward_start,
+                                              (CYCLES_PER_BIN * job.count, CYCLES_PER_BIN * job.count))
+                job.backward_finish = delayed(job.backward_finish, BACKWARD_PIPELINE)
+                live = self.live_table if self.table_valid else None
+                job.table = backward_pass(job.y, job.settings, live, self.live_count)
+
+    def _finished_job(self) -> _Job | None:
+        for job in self.jobs:
+            if job.swap is None:
+                return job if job.backward_finish is not None else None
+        return None
+
+    def _swap(self, job: _Job, time):
+        job.swap = time
+        first = not self.table_valid
+        self.table_valid = True
+        self.live_table = job.table
+        self.live_count = job.count
+        self.live_job = job
+        self.live_played = False
+        self.table_count = (self.table_count + 1) & 0xFFFF
+        if first:
+            self._mute_change(time)
+        self.jobs.remove(job)
+        if job.previous is not None:
+            job.previous.previous = None
+        self._record(time[1])
+        self._schedule()
+
+    def _advance(self, now: int):
+        # First table, swapped as soon as it is finished
+        while not self.table_valid:
+            job = self._finished_job()
+            if job is None or job.backward_finish[1] > now:
+                return
+            self._swap(job, job.backward_finish)
+            self.ready = delayed(job.backward_finish, READER_START)
+            self.restart_wrap = None
+            self.aligned = False
+
+    def _wrap(self, time):
+        job = self._finished_job()
+        if job is None:
+            return
+        if self._decide(compare(job.backward_finish, time), False):
+            self._swap(job, time)
+
+    # ------------------------------------------------------------------------
+    # Mute and egress
+    # ------------------------------------------------------------------------
+
+    def _core_mute(self) -> bool:
+        return self.switch_mute or not self.table_valid
+
+    def _mute_change(self, time):
+        self.mute_changes.append((time, self._core_mute()))
+
+    def _set_switch_mute(self, level: bool, time):
+        self.switch_mute = level
+        self._mute_change(time)
+        self._record(time[1])
+
+    def _mute_seen(self, now: int) -> bool:
+        level = True
+        for time, new_level in self.mute_changes:
+            seen = compare(delayed(time, MUTE_DELAY), (now, now))
+            if self._decide(seen, False):
+                level = new_level
+        return level
+
+    def _egress(self, now: int, marker: bool):
+        if marker:
+            self.turn_muted = self._mute_seen(now)
+            if not self.aligned and self.table_valid and self.ready is not None:
+                if self._decide(compare(self.ready, (now, now)), False):
+                    if self.restart_wrap is not None:
+                        self._wrap(self.restart_wrap)
+                    self.aligned = True
+                    self.entry = 0
+                    self.ready = None
+                    return self._answer(marker, fresh=True)
+        if not self.aligned:
+            return None
+        return self._answer(marker, fresh=False)
+
+    def _answer(self, marker: bool, fresh: bool):
+        now = self.bin_index * CYCLES_PER_BIN
+        if self.entry == 0 and not fresh and not self.wrapped:
+            self._wrap((now - READER_LEAD[1], now - READER_LEAD[0]))
+        self.wrapped = False
+        first = self.entry == 0
+        if marker != first:
+            self.aligned = False
+            self.sticky |= REALIGNED
+            self.restart_wrap = delayed((now, now), RESTART_WRAP)
+            self.ready = delayed((now, now), RESTART_READY)
+            self._record(now)
+            return None
+        value = self.live_table[self.entry]
+        self.entry = (self.entry + 1) % self.live_count
+        if self.turn_muted:
+            return None
+        if first and not self.live_played:
+            self.live_played = True
+            self.live_turns.append(self.turn_number - self.live_job.close_turn)
+        return value
+
+    # ------------------------------------------------------------------------
+    # Status
+    # ------------------------------------------------------------------------
+
+    def _status_word(self) -> int:
+        status = self.sticky
+        if self.table_valid:
+            status |= TABLE_VALID
+        if self.mode_b:
+            status |= MODE
+        if self._core_mute():
+            status |= MUTED
+        if self.switch_state != "idle":
+            status |= SWITCH_BUSY
+        return status
+
+    def _record(self, time: int):
+        entry = (time, self._status_word(), self.live_count, self.table_count)
+        if self.status_timeline and self.status_timeline[-1][0] > time:
+            self.status_timeline.append((self.status_timeline[-1][0],) + entry[1:])
+        else:
+            self.status_timeline.append(entry)
+
+    def _prune(self, time: int):
+        timeline = self.status_timeline
+        keep = 0
+        for index, entry in enumerate(timeline):
+            if entry[0] <= time:
+                keep = index
+        del timeline[:keep]
+
+    def _status_at(self, at_bin: int | None):
+        if at_bin is None:
+            at_bin = self.turn_length // 2
+        time = (self.turn_start + at_bin) * CYCLES_PER_BIN
+        result = self.status_timeline[0][1:]
+        for entry in self.status_timeline:
+            if entry[0] <= time:
+                result = entry[1:]
+        return result

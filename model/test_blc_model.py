@@ -1,0 +1,157 @@
+# ============================================================================
+# test_blc_model.py  Hand-computed checks of the reference model
+# ============================================================================
+
+import random
+import unittest
+
+from model.blc_model import (CONTROL, GAIN_BASE, LIVE_COUNT, LOOP_ENABLE, MODE, MODE_B, MUTED,
+                             REALIGNED, STATUS, STATUS_CLEAR, SWITCH_BUSY, TABLE_COUNT,
+                             TABLE_VALID, WINDOW, WINDOW_ABANDONED, BlcModel, Settings, average,
+                             backward_pass, forward_pass, saturate, window_table)
+
+UNITY = 0x4000
+HALF  = 0x8000
+
+
+def random_turn(count, generator):
+    return [(generator.randint(-2000, 2000), generator.randint(-2000, 2000)) for _ in range(count)]
+
+
+def loaded_model(count, window):
+    model = BlcModel()
+    model.write(WINDOW, window)
+    for b in range(count):
+        model.write(GAIN_BASE + b, UNITY)
+    model.write(CONTROL, LOOP_ENABLE)
+    return model
+
+
+# ============================================================================
+# Arithmetic
+# ============================================================================
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_unity_taps_and_gain(self):
+        settings = Settings(normalize=2, lowpass=HALF)
+        y = forward_pass([(400, -400), (400, -400)], settings, [UNITY, UNITY])
+        self.assertEqual(y, [(200, -200), (300, -300)])
+        table = backward_pass(y, settings, None, 0)
+        self.assertEqual(table, [(44, -44), (38, -37)])
+
+    def test_zero_coefficient_gives_zero_table(self):
+        settings = Settings(lowpass=0)
+        turns = [[(1000, -1000)] * 8, [(-3, 7)] * 8]
+        self.assertEqual(window_table(turns, settings, [UNITY] * 8, None, 0), [(0, 0)] * 8)
+        live = [(5, -5)] * 8
+        self.assertEqual(window_table(turns, settings, [UNITY] * 8, live, 8), live)
+
+    def test_first_turn_writes_later_turns_add(self):
+        self.assertEqual(average([[(1, 2)], [(3, -4)], [(-0x8000, 0x7FFF)]]), [(-32764, 32765)])
+        self.assertEqual(saturate(0x7FFFFFFF + 5, 32), 0x7FFFFFFF)
+        self.assertEqual(saturate(-0x80000000 - 5, 32), -0x80000000)
+
+    def test_normalization_saturates_to_18_bits(self):
+        settings = Settings(normalize=0, lowpass=0xFFFF)
+        y = forward_pass([(0x7FFFFFFF, -0x80000000)], settings, [UNITY])
+        self.assertEqual(y, [(524276, -524280)])
+
+    def test_table_saturates_to_16_bits(self):
+        settings = Settings(lowpass=0xFFFF)
+        y = [(4 * 131071, -4 * 131072)]
+        table = backward_pass(y, settings, [(0x7FF0, -0x7FF0)], 1)
+        self.assertEqual(table, [(32767, -32768)])
+
+    def test_lookahead_wraps_modulo_bin_count(self):
+        sums = [(0, 0), (0, 0), (0, 0), (100, 0)]
+        gains = [UNITY] * 4
+        for lookahead in (1, 5):
+            y = forward_pass(sums, Settings(normalize=0, lowpass=HALF, lookahead=lookahead), gains)
+            self.assertEqual([re for re, _ in y], [0, 0, 200, 100])
+        y = forward_pass(sums, Settings(normalize=0, lowpass=HALF, lookahead=7), gains)
+        self.assertEqual([re for re, _ in y], [200, 100, 50, 25])
+
+    def test_entries_above_live_count_are_not_added(self):
+        settings = Settings(lowpass=0)
+        y = [(0, 0)] * 4
+        table = backward_pass(y, settings, [(9, 9)] * 4, 2)
+        self.assertEqual(table, [(9, 9), (9, 9), (0, 0), (0, 0)])
+
+
+# ============================================================================
+# Turn-level behaviour
+# ============================================================================
+
+
+class Schedule(unittest.TestCase):
+
+    def test_first_table_plays_from_third_marker(self):
+        generator = random.Random(5)
+        count = 64
+        model = loaded_model(count, 2)
+        turns = [random_turn(count, generator) for _ in range(8)]
+        answers = [model.turn(bins) for bins in turns]
+        self.assertTrue(all(answer == [None] * count for answer in answers[:5]))
+        expected = window_table(turns[0:2], Settings(window=2), [UNITY] * count, None, 0)
+        self.assertEqual(answers[5], expected)
+        second = window_table(turns[2:4], Settings(window=2), [UNITY] * count, expected, count)
+        self.assertEqual(answers[6], expected)
+        self.assertEqual(answers[7], second)
+        self.assertEqual(model.live_turns, [3, 3])
+        self.assertEqual(model.read(TABLE_COUNT), 2)
+        self.assertEqual(model.read(LIVE_COUNT), count)
+        self.assertEqual(model.read(STATUS) & (TABLE_VALID | MUTED), TABLE_VALID)
+
+    def test_disabled_loop_discards_windows(self):
+        generator = random.Random(6)
+        model = loaded_model(64, 2)
+        model.write(CONTROL, 0)
+        for _ in range(10):
+            self.assertEqual(model.turn(random_turn(64, generator)), [None] * 64)
+        self.assertEqual(model.read(TABLE_COUNT), 0)
+        self.assertEqual(model.read(STATUS) & MUTED, MUTED)
+
+    def test_bin_count_change_abandons_window(self):
+        generator = random.Random(7)
+        model = loaded_model(128, 3)
+        model.turn(random_turn(128, generator))
+        model.turn(random_turn(100, generator))
+        self.assertEqual(model.read(STATUS) & WINDOW_ABANDONED, 0)
+        model.turn(random_turn(128, generator))
+        self.assertEqual(model.read(STATUS) & WINDOW_ABANDONED, WINDOW_ABANDONED)
+        model.write(STATUS_CLEAR, WINDOW_ABANDONED)
+        model.turn(random_turn(128, generator))
+        self.assertEqual(model.read(STATUS) & WINDOW_ABANDONED, WINDOW_ABANDONED)
+        model.turn(random_turn(128, generator))
+        self.assertEqual(model.read(STATUS) & WINDOW_ABANDONED, 0)
+
+    def test_shorter_turns_realign_the_egress(self):
+        generator = random.Random(8)
+        model = loaded_model(128, 2)
+        for _ in range(6):
+            model.turn(random_turn(128, generator))
+        model.write(STATUS_CLEAR, REALIGNED)
+        model.turn(random_turn(128, generator))
+        self.assertEqual(model.read_mask(STATUS) & REALIGNED, REALIGNED)
+        answer = model.turn(random_turn(96, generator))
+        self.assertNotIn(None, answer)
+        answer = model.turn(random_turn(96, generator))
+        self.assertEqual(answer, [None] * 96)
+        self.assertEqual(model.read(STATUS) & REALIGNED, REALIGNED)
+
+    def test_mode_switch_keeps_tables(self):
+        generator = random.Random(9)
+        count = 128
+        model = loaded_model(count, 4)
+        for _ in range(10):
+            model.turn(random_turn(count, generator))
+        before = model.read(TABLE_COUNT)
+        model.write(CONTROL, LOOP_ENABLE | MODE_B)
+        answers = [model.turn(random_turn(count, generator)) for _ in range(8)]
+        muted = [answer == [None] * count for answer in answers]
+        self.assertEqual(model.read(STATUS) & (MODE | SWITCH_BUSY), MODE)
+        self.assertEqual(model.read(TABLE_COUNT), before + 1)
+        start = muted.index(True)
+        self.assertEqual(muted[start:start + 4], [True, True, True, False])
