@@ -1,0 +1,19 @@
+// ============================================================================
+// blc_clock_gate.sv  Latch-based clock gate, kit cell wrapper
+// ============================================================================
+
+module blc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clock)
+  );
+
+endmodule
