@@ -47,11 +47,11 @@ STICKY_BITS      = INGRESS_OVERFLOW | WINDOW_ABANDONED | SETTINGS_OVERRUN | REAL
 
 # The design fixes only the upper bounds. The model carries every event time
 # as an interval and marks a turn inexact when a decision falls inside one.
-INGRESS_LATENCY   = (4, 10)
+INGRESS_LATENCY   = (4, 12)
 PASS_START        = (1, 8)
 FORWARD_PIPELINE  = (4, 16)
 BACKWARD_PIPELINE = (4, 16)
-READER_LEAD       = (12, 22)
+READER_LEAD       = (12, 24)
 READER_START      = (4, 16)
 RESTART_WRAP      = (4, 16)
 RESTART_READY     = (8, 40)
