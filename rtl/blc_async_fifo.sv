@@ -38,6 +38,7 @@ module blc_async_fifo #(
   logic [POINTER_BITS-1:0] full_pattern;
   logic                    write_accept;
   logic                    read_accept;
+  logic [DEPTH-1:0]        row_enable;
   logic [WIDTH-1:0]        row_words [DEPTH];
 
   // --------------------------------------------------------------------------
@@ -77,13 +78,15 @@ module blc_async_fifo #(
   // Rows, each on its own clock gate
   // --------------------------------------------------------------------------
 
+  assign row_enable = write_accept ? DEPTH'(1) << write_pointer[ADDRESS_BITS-1:0] : '0;
+
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     logic             row_clock;
     logic [WIDTH-1:0] word;
 
     blc_clock_gate u_gate (
       .clk         (write_clk),
-      .enable      (write_accept && write_pointer[ADDRESS_BITS-1:0] == row),
+      .enable      (row_enable[row]),
       .test_enable (scan_en),
       .gated_clock (row_clock)
     );
