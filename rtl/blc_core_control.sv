@@ -1,0 +1,326 @@
+// ============================================================================
+// blc_core_control.sv  Pass chaining, table swaps, mode switch and status
+// ============================================================================
+
+module blc_core_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [1:0]  frame,
+  output logic        phase,
+  input  logic        bin_reset,
+
+  input  logic        loop_enable,
+  input  logic        pass_hold,
+  input  logic        mode_b,
+  input  logic [15:0] window_lowpass,
+  input  logic [2:0]  status_clear,
+
+  input  logic        marker,
+  input  logic        window_close,
+  input  logic        closed_bank,
+  input  logic [9:0]  window_count,
+  input  logic        window_abandoned,
+  input  logic        ingress_overflow,
+  output logic        close_accept,
+  output logic        drain_request,
+
+  output logic        forward_start,
+  output logic        forward_source_bank,
+  output logic        forward_scratch_bank,
+  output logic [9:0]  forward_count,
+  input  logic        forward_busy,
+  input  logic        forward_read_done,
+  input  logic        forward_done,
+  input  logic        forward_pass_scratch_bank,
+
+  output logic        backward_start,
+  output logic        backward_scratch_bank,
+  output logic [9:0]  backward_count,
+  output logic [15:0] backward_lowpass,
+  input  logic        backward_busy,
+  input  logic        backward_read_done,
+  input  logic        backward_done,
+  input  logic        backward_pass_scratch_bank,
+  input  logic [9:0]  backward_pass_count,
+
+  output logic        table_valid,
+  output logic        live_bank,
+  output logic [9:0]  live_count,
+  output logic        swap,
+  input  logic        wrap_point,
+  output logic        reader_restart,
+  output logic        reader_hold,
+  input  logic        egress_restart,
+
+  output logic        mute,
+  output logic        select_b,
+  input  logic        running_a,
+  input  logic        running_b,
+  output logic [15:0] status,
+  output logic [15:0] table_count
+);
+
+  // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 2'd0;
+    end else begin
+      frame <= frame + 2'd1;
+    end
+  end
+
+  assign phase = frame[0];
+
+  // ==========================================================================
+  // Mode switch sequence
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    SWITCH_IDLE,
+    SWITCH_WAIT_PASSES,
+    SWITCH_WAIT_MARKER,
+    SWITCH_CHANGE,
+    SWITCH_DRAIN
+  } switch_state_t;
+
+  switch_state_t switch_state;
+  logic [1:0]    markers_after;
+  logic          switch_mute;
+  logic          switch_end;
+  logic          switch_idle;
+  logic          passes_quiet;
+  logic          clock_arrived;
+
+  logic          closed_held;
+  logic [1:0]    scratch_state [2];
+  logic          table_pending;
+
+  localparam logic [1:0] SCRATCH_FREE    = 2'd0;
+  localparam logic [1:0] SCRATCH_WRITING = 2'd1;
+  localparam logic [1:0] SCRATCH_WRITTEN = 2'd2;
+  localparam logic [1:0] SCRATCH_READING = 2'd3;
+
+  assign switch_idle   = (switch_state == SWITCH_IDLE);
+  assign passes_quiet  = ~forward_busy & ~backward_busy & ~table_pending
+                         & (scratch_state[0] == SCRATCH_FREE) & (scratch_state[1] == SCRATCH_FREE);
+  assign clock_arrived = select_b ? (running_b & ~running_a) : (running_a & ~running_b);
+  assign switch_end    = (switch_state == SWITCH_DRAIN) & marker & (markers_after == 2'd2);
+
+  always_comb begin
+    case (switch_state)
+      SWITCH_WAIT_MARKER: drain_request = (mode_b != select_b);
+      SWITCH_CHANGE:      drain_request = 1'b1;
+      SWITCH_DRAIN:       drain_request = (markers_after != 2'd2);
+      default:            drain_request = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_state  <= SWITCH_IDLE;
+      markers_after <= 2'd0;
+      switch_mute   <= 1'b0;
+      select_b      <= 1'b0;
+    end else begin
+      case (switch_state)
+        SWITCH_IDLE: begin
+          if (mode_b != select_b) begin
+            switch_state <= SWITCH_WAIT_PASSES;
+          end
+        end
+        SWITCH_WAIT_PASSES: begin
+          if (passes_quiet) begin
+            switch_state <= SWITCH_WAIT_MARKER;
+          end
+        end
+        SWITCH_WAIT_MARKER: begin
+          if (mode_b == select_b) begin
+            switch_state <= SWITCH_IDLE;
+          end else if (marker) begin
+            switch_state <= SWITCH_CHANGE;
+            switch_mute  <= 1'b1;
+            select_b     <= mode_b;
+          end
+        end
+        SWITCH_CHANGE: begin
+          if (clock_arrived) begin
+            switch_state  <= SWITCH_DRAIN;
+            markers_after <= 2'd0;
+          end
+        end
+        SWITCH_DRAIN: begin
+          if (switch_end) begin
+            switch_state <= SWITCH_IDLE;
+            switch_mute  <= 1'b0;
+          end else if (marker) begin
+            markers_after <= markers_after + 2'd1;
+          end
+        end
+        default: begin
+          switch_state <= SWITCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Pass chaining
+  // ==========================================================================
+
+  logic        closed_source_bank;
+  logic [9:0]  closed_count;
+  logic        forward_bank;
+  logic        backward_bank;
+  logic [9:0]  scratch_count   [2];
+  logic [15:0] scratch_lowpass [2];
+  logic        passes_allowed;
+
+  assign passes_allowed = loop_enable & ~pass_hold & switch_idle;
+  assign close_accept   = passes_allowed & ~closed_held;
+
+  assign forward_start        = closed_held & passes_allowed & ~forward_busy & (scratch_state[forward_bank] == SCRATCH_FREE);
+  assign forward_source_bank  = closed_source_bank;
+  assign forward_scratch_bank = forward_bank;
+  assign forward_count        = closed_count;
+
+  // A window whose forward pass has started always runs through to its swap
+  assign backward_start        = (scratch_state[backward_bank] == SCRATCH_WRITTEN) & ~backward_busy & ~table_pending;
+  assign backward_scratch_bank = backward_bank;
+  assign backward_count        = scratch_count[backward_bank];
+  assign backward_lowpass      = scratch_lowpass[backward_bank];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_held        <= 1'b0;
+      closed_source_bank <= 1'b0;
+      closed_count       <= 10'd0;
+      forward_bank       <= 1'b0;
+      backward_bank      <= 1'b0;
+      scratch_state[0]   <= SCRATCH_FREE;
+      scratch_state[1]   <= SCRATCH_FREE;
+      scratch_count[0]   <= 10'd0;
+      scratch_count[1]   <= 10'd0;
+      scratch_lowpass[0] <= 16'd0;
+      scratch_lowpass[1] <= 16'd0;
+    end else begin
+      // Closed averager bank
+      if (window_close) begin
+        closed_held        <= 1'b1;
+        closed_source_bank <= closed_bank;
+        closed_count       <= window_count;
+      end else if (forward_read_done) begin
+        closed_held <= 1'b0;
+      end else if (switch_state == SWITCH_WAIT_MARKER && marker) begin
+        closed_held <= 1'b0;
+      end
+
+      // Scratch banks
+      if (forward_start) begin
+        scratch_state[forward_bank]   <= SCRATCH_WRITING;
+        scratch_count[forward_bank]   <= closed_count;
+        scratch_lowpass[forward_bank] <= window_lowpass;
+        forward_bank                  <= ~forward_bank;
+      end
+      if (forward_done) begin
+        scratch_state[forward_pass_scratch_bank] <= SCRATCH_WRITTEN;
+      end
+      if (backward_start) begin
+        scratch_state[backward_bank] <= SCRATCH_READING;
+        backward_bank                <= ~backward_bank;
+      end
+      if (backward_read_done) begin
+        scratch_state[backward_pass_scratch_bank] <= SCRATCH_FREE;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tables
+  // ==========================================================================
+
+  logic [9:0] pending_table_count;
+
+  assign swap = table_pending & wrap_point;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_pending       <= 1'b0;
+      pending_table_count <= 10'd0;
+      table_valid         <= 1'b0;
+      live_bank           <= 1'b0;
+      live_count          <= 10'd0;
+      table_count         <= 16'd0;
+    end else begin
+      if (backward_done) begin
+        table_pending       <= 1'b1;
+        pending_table_count <= backward_pass_count;
+      end else if (swap) begin
+        table_pending <= 1'b0;
+      end
+      if (swap) begin
+        table_valid <= 1'b1;
+        live_bank   <= ~live_bank;
+        live_count  <= pending_table_count;
+        table_count <= table_count + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reader restarts
+  // ==========================================================================
+
+  logic bin_reset_seen;
+
+  assign reader_hold = bin_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_reset_seen <= 1'b0;
+      reader_restart <= 1'b0;
+    end else begin
+      bin_reset_seen <= bin_reset;
+      reader_restart <= egress_restart | ingress_overflow | (bin_reset_seen & ~bin_reset) | switch_end;
+    end
+  end
+
+  // ==========================================================================
+  // Mute and status
+  // ==========================================================================
+
+  logic mode;
+  logic overflow_seen;
+  logic abandoned_seen;
+  logic realigned_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mute           <= 1'b1;
+      mode           <= 1'b0;
+      overflow_seen  <= 1'b0;
+      abandoned_seen <= 1'b0;
+      realigned_seen <= 1'b0;
+      status         <= 16'd0;
+    end else begin
+      mute <= ~table_valid | switch_mute;
+
+      if (running_b && !running_a) begin
+        mode <= 1'b1;
+      end else if (running_a && !running_b) begin
+        mode <= 1'b0;
+      end
+
+      // Sticky bits: a new event wins over a clear in the same cycle
+      overflow_seen  <= ingress_overflow | (overflow_seen  & ~status_clear[0]);
+      abandoned_seen <= window_abandoned | (abandoned_seen & ~status_clear[1]);
+      realigned_seen <= egress_restart   | (realigned_seen & ~status_clear[2]);
+
+      status <= {7'd0, realigned_seen, 2'b00, abandoned_seen, overflow_seen,
+                 ~switch_idle, mute, mode, table_valid};
+    end
+  end
+
+endmodule
