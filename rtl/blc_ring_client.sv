@@ -82,10 +82,6 @@ module blc_ring_client #(
     return address >= COEFFICIENT && address < COEFFICIENT + 10'(2 * TAPS);
   endfunction
 
-  function automatic logic is_setting(input logic [9:0] address);
-    return address <= LOWPASS || is_tap(address);
-  endfunction
-
   function automatic logic is_core_bound(input logic [9:0] address);
     return address <= STATUS_CLEAR || is_tap(address) || address[9];
   endfunction
