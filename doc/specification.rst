@@ -7,6 +7,213 @@
 BLC block specification
 ###############################################
 
+1. Design
+=========
+
+The ``blc`` block computes a per-bin beam-loading correction for one RF
+station of the storage ring. The field-feedback block on the west side sends
+the cavity error of every bin, up to 512 bins per turn. The block averages the
+error of each bin over a window of 2 to 256 turns, passes the averages through
+an inverse cavity model, a per-bin gain and a zero-phase low-pass, and adds
+the result to the correction table that it plays back to the west side in
+every turn. Software loads the coefficients, the window and the gains over the
+control ring. The block is implemented flat in IHP SG13G2 with the top module
+``blc`` and seven single-port SRAMs, and it processes one bin per two core
+cycles in both rate modes.
+
+The data flow is shown below. Everything between the two queues runs on
+``core_clk``.
+
+.. code-block:: text
+
+   err_*  --> ingress --16-entry queue--> averager --> forward pass --> backward pass
+   bin_clk                               AVG0, AVG1    GAIN, SCR0/1    SCR0/1, TBL0/1
+                                                                             |
+   corr_* <-- egress  <--8-entry queue--- table reader <---- live table -----+
+   bin_clk
+
+   ring_* <-> ring client --8-entry settings queue--> core control
+   ring_clk               <--status transfer---------
+
+The units and their instances in ``blc`` are listed below.
+
+.. table:: Units
+
+   ======================  ===============  ===========  ==================================================
+   Unit                    Instance         Clock        Function
+   ======================  ===============  ===========  ==================================================
+   Clock switch            u_clock_switch   references   Glitch-free choice of ``ref_a`` or ``ref_b``
+   Ingress                 u_ingress        bin_clk      Samples ``err_*`` and fills the ingress queue
+   Egress                  u_egress         bin_clk      Plays one queue entry per bin on ``corr_*``
+   Ring client             u_ring_client    ring_clk     Ring protocol, held settings, status reads
+   Core                    u_core           core_clk     Averager, passes, table reader, core control
+   Queues                  u_ingress_fifo,  two clocks   Gray-pointer queues across the clock boundaries
+                           u_egress_fifo,
+                           u_settings_fifo
+   Status transfer         u_status_sync    two clocks   Core status towards the ring client
+   ======================  ===============  ===========  ==================================================
+
+2. Clocks and modes
+===================
+
+2.1 Clocks
+----------
+
+The block has three modes on one layout. In func_a the core runs on
+``ref_a``, in func_b on ``ref_b``, and in shift every register shifts on
+``ref_a`` at 25 MHz. The clocks of each mode are given below with their
+setup uncertainty, which is 3% of the clock's own period. The hold
+uncertainty is 50 ps on every clock.
+
+.. table:: Clocks per mode
+
+   ==========  ================================  ==============  ==============  ==============
+   Clock       Source                            func_a          func_b          shift
+   ==========  ================================  ==============  ==============  ==============
+   ref_a       port ``ref_a``                    8.695 ns        8.695 ns        40.0 ns
+   ref_b       port ``ref_b``                    11.363 ns       11.363 ns       not defined
+   core_clk    output of u_core_mux              from ref_a      from ref_b      from ref_a
+   bin_clk     port ``bin_clk``                  17.391 ns       22.727 ns       not defined
+   ring_clk    port ``ring_clk``                 50.0 ns         50.0 ns         not defined
+   ==========  ================================  ==============  ==============  ==============
+
+.. table:: Setup uncertainty
+
+   ==========  ==========  ==========  ==========
+   Clock       func_a      func_b      shift
+   ==========  ==========  ==========  ==========
+   ref_a       0.261 ns    0.261 ns    1.2 ns
+   ref_b       0.341 ns    0.341 ns
+   core_clk    0.261 ns    0.341 ns    1.2 ns
+   bin_clk     0.522 ns    0.682 ns
+   ring_clk    1.5 ns      1.5 ns
+   ==========  ==========  ==========  ==========
+
+The four clock ports are mutually asynchronous. The neighbour derives
+``bin_clk`` from the same reference as ``core_clk``, so the long-run bin rate
+is exactly half the core rate, but the phase between them is unknown and
+``bin_clk`` is treated as asynchronous. Sign-off applies a 5% derate to cells
+and nets, early and late, at the slow corner (1.08 V, 125 C) and the fast
+corner.
+
+2.2 Clock switch
+----------------
+
+The switch sits at the southwest corner, next to the reference pins. Each
+reference pin drives a latch-based clock gate (``sg13g2_slgcp_1`` inside
+``blc_clock_gate``) directly. The gate's enable register, ``enable_a`` or
+``enable_b``, is clocked by its own reference and fed by a two-stage
+synchronizer. A side is enabled only after the enable of the other side has
+been seen low, so the two gated clocks are never on together. The two gated
+clocks are combined by an OR cell, and a scan clock multiplexer, the kit cell
+instance u_core_mux, follows and selects ``ref_a`` while ``test_mode`` is
+high. The output pin of u_core_mux is the root of ``core_clk``. Both
+reference paths therefore pass exactly three cells of the same types, and
+only the register paths of the switch see the enables.
+
+The ``ref_b`` side registers are clocked through their own scan multiplexer,
+which feeds nothing else. ``bin_clk`` and ``ring_clk`` pass through the scan
+multiplexers u_bin_clock_mux and u_ring_clock_mux, which select ``ref_a`` in
+test mode. In func_a and func_b the constraints hold ``enable_a`` and
+``enable_b`` by case analysis, so each mode times one reference path.
+
+A switch takes a few cycles of each reference. The latch in each gate closes
+and opens only while its clock is low, so ``core_clk`` never carries a pulse
+shorter than half a period of the reference that produced it. The gap between
+the last edge of the old clock and the first edge of the new one is about
+23 to 45 ns.
+
+2.3 Insertion budget
+--------------------
+
+The chip's clock budget allows 2.7 ns of insertion from the ``ref_a`` or
+``ref_b`` pin to every ``core_clk`` sink (register and SRAM clock pins) at the
+slow corner, in both functional modes, with at most 0.6 ns of skew over the
+same sinks. The budget is divided as follows.
+
+.. table:: Core clock insertion budget
+
+   ==============================================  ========  ==================================
+   Part                                            Budget    Basis
+   ==============================================  ========  ==================================
+   Clock gate, OR cell and u_core_mux              0.8 ns    about 0.77 ns with the 5% derate
+   Clock tree from u_core_mux to the sinks         1.7 ns    southwest corner to the far macros
+   Margin                                          0.2 ns
+   Total                                           2.7 ns
+   ==============================================  ========  ==================================
+
+The 0.77 ns of the switch comes from the kit's slow-corner tables at the
+loads of short local wires and a 0.1 ns input slew, with the 5% derate. Both
+functional modes share one tree below u_core_mux, so the two modes differ
+only in the switch cells, which are of the same types. The tree must reach
+the north-east macros from the southwest corner, about 3.2 mm of Manhattan
+distance at the planned outline. The ``bin_clk`` tree must hold its skew to
+0.5 ns over the west port registers. The insertion and skew reached are to be
+measured after clock tree synthesis.
+
+3. Ports
+========
+
+The ports, their widths, clocks and protocols are specified in the BLC block
+interface specification, sections 2 to 4. The port timing budgets, the
+drivers and loads that the chip presents, and the obligations of the
+neighbours are given in the BLC block integration notes, section 3. The side
+of the outline on which each port is placed is given in section 9.3.
+
+4. Resets
+=========
+
+4.1 Structure
+-------------
+
+The three resets ``rst_n``, ``bin_rst_n`` and ``ring_rst_n`` are
+asynchronous and active low. What each of them clears, and what it leaves,
+is specified in the BLC block interface specification, section 6. Each reset
+is asserted asynchronously and released through a two-stage reset
+synchronizer (``blc_reset_sync``) in every clock domain that it clears. The
+core keeps running through ``bin_rst_n`` and ``ring_rst_n`` alone, so the
+core's copies of those two resets are asserted synchronously on ``core_clk``.
+Every queue pointer or toggle that enters ``core_clk`` from a domain with its
+own reset passes two synchronizer stages more than the core's copy of that
+reset. The core therefore stops popping before a cleared pointer arrives,
+and no entry is replayed after a reset of the other side.
+
+In test mode each domain's reset is taken from its reset port through a
+multiplexer after the synchronizer, so that shifting never clears a
+register.
+
+4.2 Minimum lengths
+-------------------
+
+A reset must last long enough for every copy of it to be asserted in the
+slowest domain that it clears, and for the register behind that copy to act.
+A synchronously asserted copy passes two stages and may resolve one cycle
+late, so it is asserted at the latest on the third edge of its clock after
+the reset falls. One more cycle lets the cleared register take effect before
+the release begins. Each reset must therefore last four cycles of the
+slowest clock that it clears, with that clock running. The results are given
+below and agree with the minimum lengths of the interface specification,
+section 6.2.
+
+.. table:: Minimum reset lengths
+
+   ==============  ===========================================  ==================  ==========  ==========
+   Reset           Domains cleared                              Slowest clock       4 cycles    Specified
+   ==============  ===========================================  ==================  ==========  ==========
+   ``rst_n``       core_clk, ref_a, ref_b, bin_clk, ring_clk    ring_clk, 50 ns     200 ns      200 ns
+   ``bin_rst_n``   bin_clk, core_clk                            bin_clk, 22.727 ns  90.9 ns     100 ns
+   ``ring_rst_n``  ring_clk, core_clk                           ring_clk, 50 ns     200 ns      200 ns
+   ==============  ===========================================  ==================  ==========  ==========
+
+The four-stage pointer synchronizers fit within the same lengths. After
+``ring_rst_n`` falls, the core's copy is asserted within three core cycles,
+and the cleared write pointer of the settings queue reaches the core after
+at most five core cycles, 57 ns in mode B. The copy is released at the
+earliest two core cycles after ``ring_rst_n`` rises, so at the minimum length
+the cleared pointer is seen more than 140 ns before the core resumes popping.
+The ingress queue's write pointer under ``bin_rst_n`` arrives after at most
+57 ns in the same way, against a minimum length of 100 ns.
+
 5. Processing
 =============
 
@@ -160,3 +367,425 @@ reader. The reader then restarts at entry 0 with a new epoch, and the egress
 discards the entries of the old epoch. The reader also restarts after a
 bin-side reset, after an ingress overflow and at the start of the first
 window after a mode switch.
+
+6.5 Minimum bin count
+---------------------
+
+The table of a window that closes at marker T0 is live from T3 when its
+backward pass has written the last entry before the table reader reads
+entry 0 for marker T3. The latencies that enter this bound are named below
+with their budgets in core cycles.
+
+.. table:: Latency budgets of the schedule
+
+   =======  ======================================================================  ======
+   Symbol   Latency                                                                 Budget
+   =======  ======================================================================  ======
+   t_in     marker at the west port until core control sees it                      12
+   t_start  enabling event until the first read of a pass                           8
+   t_fwd    last closed-bank read until the last scratch write                      16
+   t_bwd    last scratch read until the last table write                            16
+   t_lead   table reader's read of an entry until its bin arrives at the west port  24
+   t_mute   core mute level until the egress can sample it                          8
+   =======  ======================================================================  ======
+
+The reader lead covers the eight entries of the egress queue (16 cycles) and
+up to eight cycles of synchronizer, read and register latency. The ingress
+latency covers the input register, the queue write, a four-stage pointer
+synchronizer with one late cycle, and the read register.
+
+Times are counted from the arrival of marker T0 at the west port, with
+back-to-back bins, so that a turn of N bins lasts 2N core cycles. The forward
+pass reads N + TAPS - 1 entries and the backward pass N entries, one per
+slot. The backward pass therefore finishes at::
+
+   F = t_in + t_start + 2 (N + TAPS - 1) + t_fwd + t_start + 2 N + t_bwd
+
+The backward pass waits only for its own forward pass. The previous window
+closed at T-2 or earlier, so its table was swapped in before T1, while the
+forward pass ends after T1. The reader reads entry 0 for marker T3 no earlier
+than 6N - t_lead, so the table is live from T3 when F <= 6N - t_lead, which
+gives::
+
+   2 N >= D,   D = t_in + 2 t_start + t_fwd + t_bwd + t_lead + 2 (TAPS - 1)
+
+With the budgets, D is 86 cycles for TAPS = 2 and 90 cycles for TAPS = 4, so
+the bound is met from N = 43 and N = 45. The minimum N_min = 64 holds with a
+margin of 21 bins for TAPS = 2 and 19 bins for TAPS = 4. The first table
+after a core reset is swapped in as soon as it is finished, and the egress
+sees the cleared mute at T3 when F + t_mute <= 6N, which is a weaker
+condition. A table never goes live before T3 with back-to-back bins, since
+F exceeds 4N. Idle cycles between bins give the passes more time and can make
+a table live at T2.
+
+For N below the bound, a table goes live at the latest from marker Tk, where
+k is the smallest integer for which F <= 2kN - t_lead::
+
+   k = 2 + ceil(D / 2N)
+
+The marker counts that follow from the budgets are listed below.
+
+.. table:: Latest live marker for small bin counts
+
+   ==========  ==============  ==============
+   N           k, TAPS = 2     k, TAPS = 4
+   ==========  ==============  ==============
+   45 to 63    3               3
+   43 to 44    3               4
+   32          4               4
+   24          4               4
+   16          5               5
+   12          6               6
+   8           8               8
+   4           13              14
+   2           24              25
+   ==========  ==============  ==============
+
+The bound holds for the first window after the loop is enabled, and for every
+window when W >= k. When W < k, the backward pass of a window can wait for
+the previous table to be swapped in, windows queue behind each other, and the
+rules of section 6.2 discard some of them. A later table can then go live
+after Tk.
+
+The averager sets a separate lower limit. It reads two bins and then writes
+both back, in the order read, read, write, write over two slots. A read
+issued in cycle t returns its data in cycle t + 2, and the sum is written in
+that cycle. The two bins of a group must therefore be different entries, and
+an entry must be written before it is read again. Both hold for N >= 2,
+because the two bins of a group are consecutive and an entry is read again N
+bins later, in a later group. With N = 1 a group would read entry 0 twice
+before writing it, and one error would be lost. The interface therefore
+admits N from 2 to 512.
+
+7. Memories
+===========
+
+7.1 Instances
+-------------
+
+The seven SRAMs are IHP single-port macros, each behind a wrapper module in
+u_core. The macro instance inside every wrapper is u_macro. The instances are
+listed below.
+
+.. table:: SRAM instances
+
+   ==========  ==================================  ======  ================  ===============================
+   Instance    Macro                               Words   Size (um)         Role
+   ==========  ==================================  ======  ================  ===============================
+   u_avg0      RM_IHPSG13_1P_512x64_c2_bm_bist     512     784.48 x 191.34   averager bank, I and Q sums
+   u_avg1      RM_IHPSG13_1P_512x64_c2_bm_bist     512     784.48 x 191.34   averager bank, I and Q sums
+   u_scr0      RM_IHPSG13_1P_512x64_c2_bm_bist     512     784.48 x 191.34   scratch bank, low-pass state
+   u_scr1      RM_IHPSG13_1P_512x64_c2_bm_bist     512     784.48 x 191.34   scratch bank, low-pass state
+   u_tbl0      RM_IHPSG13_1P_512x32_c2_bm_bist     512     416.64 x 191.34   correction table bank
+   u_tbl1      RM_IHPSG13_1P_512x32_c2_bm_bist     512     416.64 x 191.34   correction table bank
+   u_gain      RM_IHPSG13_1P_512x16_c2_bm_bist     512     236.80 x 191.34   per-bin gain
+   ==========  ==================================  ======  ================  ===============================
+
+The macros cover 805,160 um2. They are not cleared by any reset, and the
+table-valid flag, the stored bin count of each table and the loop-enable
+setting keep their power-up contents away from the output.
+
+7.2 Wrappers
+------------
+
+Each wrapper ties ``A_DLY`` to 1, every ``A_BM`` bit high and the BIST port
+off. The memory enable is ``A_MEN = enable & ~test_mode``, so every macro is
+disabled in shift mode. ``A_WEN`` is the write request and ``A_REN`` its
+inverse. Every ``A_DOUT`` bit is captured on every clock by a register in the
+wrapper, with no logic in front of it. A read presented in cycle t therefore
+has its data on ``read_data`` in cycle t + 2.
+
+7.3 Read path
+-------------
+
+The macro's clock-to-output delay leaves little of the func_a period. The
+budget of the path from the SRAM clock pin to the capture register is derived
+below for the slow corner.
+
+.. table:: SRAM read path at the slow corner
+
+   ==============================================  ==========  ==========
+   Item                                            func_a      func_b
+   ==============================================  ==========  ==========
+   Clock period                                    8.695 ns    11.363 ns
+   Setup uncertainty                               0.261 ns    0.341 ns
+   Clock-to-output, largest of the three macros    6.73 ns     6.73 ns
+   Same with the 5% derate                         7.07 ns     7.07 ns
+   Left for wire, skew and the register's setup    1.36 ns     3.95 ns
+   ==============================================  ==========  ==========
+
+The capture register must therefore sit next to the macro's output pins, and
+the clock of the capture register must not arrive earlier than the macro's
+clock by more than a small part of the 1.36 ns.
+
+7.4 Hold windows
+----------------
+
+The macros need long hold times on their inputs, above all at the slow
+corner. The largest hold constraints of the kit's tables are given below, at
+the smallest slews and over the whole table.
+
+.. table:: SRAM input hold windows
+
+   =================  ==============  ==============  ==============  ==============
+   Pin, macro         Slow, minimum   Slow, largest   Fast, minimum   Fast, largest
+                      slews           in the table    slews           in the table
+   =================  ==============  ==============  ==============  ==============
+   A_DIN, 512x64      1.05 ns         1.22 ns         0.41 ns         0.48 ns
+   A_DIN, 512x32      0.91 ns         1.08 ns         0.36 ns         0.43 ns
+   A_DIN, 512x16      0.74 ns         0.90 ns         0.30 ns         0.36 ns
+   A_ADDR, all        0.85 ns         1.38 ns         0.34 ns         0.64 ns
+   =================  ==============  ==============  ==============  ==============
+
+The clock tree taps the SRAM clock pins early, within the 0.6 ns skew budget,
+which shortens the hold requirement of the registers that drive the macros.
+Hold buffers placed in the halo on each macro's pin side cover the rest.
+
+8. Clock-domain crossings
+=========================
+
+Every crossing uses one of the structures below. Every synchronizer,
+including the reset synchronizers and the pointer synchronizers, is built
+from the module ``blc_sync``, whose first stage is named ``stage_first``. The
+constraints bound each crossing with ``set_max_delay -ignore_clock_latency``
+of the destination clock's period and ``set_false_path -hold``, and put no
+clock groups between the functional clocks.
+
+.. table:: Clock-domain crossings
+
+   ==============================  ================  ================  ==============================================
+   Crossing                        From              To                Structure
+   ==============================  ================  ================  ==============================================
+   Ingress queue, u_ingress_fifo   bin_clk           core_clk          16 entries, Gray pointers, words qualified
+                                                                       by the synchronized pointer, four stages
+                                                                       into the core
+   Egress queue, u_egress_fifo     core_clk          bin_clk           8 entries, Gray pointers, words qualified,
+                                                                       four stages into the core
+   Settings queue,                 ring_clk          core_clk          8 entries of {address, data}, Gray pointers,
+   u_settings_fifo                                                     words qualified, four stages into the core
+   Status, u_status_sync           core_clk          ring_clk          toggle request and acknowledge, data held
+                                                                       while the request is open
+   Ingress overflow                bin_clk           core_clk          toggle, four stages, one-cycle pulse
+   Egress restart request          bin_clk           core_clk          toggle, four stages, one-cycle pulse
+   Mute                            core_clk          bin_clk           level, two stages, sampled at markers
+   Switch enables                  ref_a, ref_b      each other        two-stage synchronizers in u_clock_switch
+   Switch state                    ref_a, ref_b      core_clk          two stages (``running_a``, ``running_b``)
+   Switch select                   core_clk          ref_a, ref_b      level, two stages in each reference domain
+   Resets                          each reset        each domain       reset synchronizers, and synchronously
+                                                                       asserted copies in the core
+   ==============================  ================  ================  ==============================================
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of aspect 1.5:1 with the long side east to west.
+Its core area is the synthesized cell area, scan flip-flops included, plus
+the macro area, divided by the starting utilization of 0.52::
+
+   A_core = (A_cells + 805,160 um2) / 0.52
+   width  = sqrt(1.5 A_core),   height = width / 1.5
+
+With the first estimate of 0.5 mm2 of cells, the core is 2.51 mm2, about
+1,940 um by 1,294 um. The flow computes the outline from the synthesized
+netlist, so the outline follows the cell area. The synthesized cell area and
+the resulting outline are to be measured.
+
+9.2 Macro placement
+-------------------
+
+The macros are placed along the data flow. The averager banks sit in the
+north-west, the gain memory between them and the tables, the table banks in
+the north-east and the scratch banks in a south row. The figure below shows
+the arrangement.
+
+.. code-block:: text
+
+    North +------------------------------------------------------------------+
+          | AVG0 (R0, pins S)           | GAIN (R0) |     | TBL0 (R0, pins S) |
+          |   averager channel          |           |     |   table channel   |
+          | AVG1 (MX, pins N)           |                 | TBL1 (MX, pins N) |
+    West  |  ingress, egress              forward pass      backward pass     |  East
+    bin   |  bin_clk registers            FIR, gain         low-pass          |
+          | corner block  |  ring  | SCR0 (MX, pins N)  | SCR1 (MX, pins N)   |
+    South +------------------------------------------------------------------+
+            ref_a ref_b rst_n test  ring pins
+
+The placement rules are listed below.
+
+.. table:: Macro placement
+
+   ==========  ============  ================  ================================================
+   Macro       Orientation   Pins face         Position
+   ==========  ============  ================  ================================================
+   AVG0        R0            south             north row, west end
+   AVG1        MX            north             under AVG0, across the averager channel
+   GAIN        R0            south             north row, east of AVG0
+   TBL0        R0            south             north row, east end
+   TBL1        MX            north             under TBL0, across the table channel
+   SCR0        MX            north             south row, east of the corner block and ring pins
+   SCR1        MX            north             south row, east end
+   ==========  ============  ================  ================================================
+
+No macro is rotated by 90 degrees, so the Metal2 signal pins stay on a
+horizontal edge and the Metal4 supply straps run north to south under the
+Metal5 stripes. AVG0 and AVG1 face each other across a channel that holds the
+averager's read registers, adder, saturation and bank select, so each bit's
+pins on the two banks are aligned vertically. TBL0 and TBL1 face each other
+across the backward pass's table channel in the same way. The north row is
+784.48 + 236.80 + 416.64 = 1,437.92 um long, which leaves about 500 um of a
+1,940 um core for halos and channels. The south row is 1,568.96 um long.
+
+Every macro has a hard halo of 4 um, in which no row is placed, and a further
+band of 12 um on its pin side that is kept for hold buffers and pin access.
+Macros are placed on the manufacturing grid with their pins on the routing
+tracks.
+
+9.3 Pins
+--------
+
+Each port is placed on the side that faces its neighbour. The pin sides are
+listed below.
+
+.. table:: Pin sides
+
+   ==========================================  ================================================
+   Ports                                       Side
+   ==========================================  ================================================
+   ``err_*``, ``corr_*``, ``bin_clk``,         west edge, beside the ingress and egress
+   ``bin_rst_n``                               registers
+   ``ring_*``, ``ring_clk``, ``ring_rst_n``    south edge, between the corner block and SCR0
+   ``ref_a``, ``ref_b``, ``rst_n``,            south edge at the southwest corner
+   ``test_mode``, ``scan_en``
+   ``scan_in``, ``scan_out``                   west edge at the southwest corner
+   ==========================================  ================================================
+
+No ring net runs under a macro, and the clock trunk leaves the corner block
+on Metal4 and Metal5.
+
+9.4 Power grid
+--------------
+
+The standard-cell rails are on Metal1. The grid uses Metal5 and TopMetal1,
+and TopMetal2 is left to the chip. Metal5 stripes cross every macro and
+connect to its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` straps. The static
+IR drop must stay within 3% on each rail, measured from the block's own grid
+pins, since the chip's grid above the block adds its own drop. The drop
+reached is to be measured.
+
+10. Test
+========
+
+Every register is a scan flip-flop except the first stage of each
+synchronizer, which belongs to no chain. The registers form eight chains of
+balanced length, stitched by location after global placement, from
+``scan_in[k]`` to ``scan_out[k]``. The chain length is to be measured.
+
+In shift mode ``test_mode`` and ``scan_en`` are high. Every clock domain then
+runs on ``ref_a`` through its scan multiplexer, at 25 MHz. Each domain's reset
+comes from its reset port, past the synchronizer, so shifting never clears a
+register. The clock gates are latch-based cells whose test enable is
+``scan_en``, so they are open while shifting. Every SRAM is disabled, and the
+functional outputs are held at zero.
+
+11. Verification
+================
+
+11.1 Reference model
+--------------------
+
+The Python module ``model.blc_model`` is the reference model of this
+specification and of the interface specification. Its functions
+``average``, ``forward_pass``, ``backward_pass`` and ``window_table`` compute
+section 5 bit for bit. Its class ``BlcModel`` follows the block turn by turn
+at the ports, with the windows, pass chaining, table swaps, muting, egress
+alignment and the mode switch of section 6 and of the interface
+specification. It carries every event time as an interval between the
+shortest latency and the budget of section 6.5, and marks a turn inexact
+when the answer depends on where the latency falls. The model leaves out
+the resets, the bins of the turns around a clock switch, idle cycles between
+bins, ingress overflow, settings overrun and refused writes. It has its own
+hand-computed checks, run with ``python3 -m unittest model.test_blc_model``.
+
+11.2 Testbench runs
+-------------------
+
+The self-checking testbench drives the block from this specification and
+compares every output bin with the model. Every run checks the output timing
+of the interface specification, section 3.2, one answer per valid bin,
+muting in whole turns, and the two-cycle ring latency. The runs are listed
+below.
+
+.. table:: Testbench runs
+
+   ===================  ==============================================================
+   Run                  Content
+   ===================  ==============================================================
+   workload_a           mode A, N = 512, W = 2, settings and gains loaded over the
+                        ring, several table swaps, a switch to B and back
+   workload_b           the same in mode B
+   min_n                N = 64 and a smaller N against the marker count of 6.5
+   reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
+                        settings, an access in the first cycle after the reset
+   reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress
+   reset_ring           ``ring_rst_n`` alone, swept over the cycles of a ring
+                        transfer, no replay of a queued setting
+   resets_together      all resets at their minimum length from random start states
+   ring_traffic         back-to-back writes in mode B, overrun, refusal, read-back,
+                        forwarding of other nodes' words
+   bin_count_change     N changed within a window and at a close, N growing after
+                        the first table
+   settings_in_passes   coefficient and gain writes in every phase of both passes
+   power_up_tables      first table from random SRAM contents
+   ===================  ==============================================================
+
+The workload runs print the figures below, which the sign-off limits hold.
+
+.. table:: Figures
+
+   ========================================  ==========================================  ==========
+   Line                                      Meaning                                     Limit
+   ========================================  ==========================================  ==========
+   ``FIGURE core_cycles_per_bin_a X``        core cycles per bin over whole turns of     2.0
+                                             back-to-back bins in mode A, every bin
+                                             accounted for
+   ``FIGURE core_cycles_per_bin_b X``        the same in mode B                          2.0
+   ``FIGURE table_live_turns K``             largest number of markers from a window's   3
+                                             close to the first turn played from its
+                                             table, with N of 64 or more
+   ========================================  ==========================================  ==========
+
+11.3 Clock-switch run
+---------------------
+
+The clock-switch run makes 40 live switches between A and B over 16 seeds,
+each seed in fewer than 50,000 cycles. A simulation model of ``blc_sync``
+replaces the synchronizer and resolves each change at random to the old or
+the new value, up to one cycle late. The neighbour model changes the
+``bin_clk`` rate at both ends of the interval that the interface
+specification, section 7, allows. The run passes when no ``core_clk`` pulse
+is shorter than half a ``ref_a`` period (4.35 ns), no bin is lost, duplicated
+or shifted, and the tables are unchanged.
+
+11.4 Other checks
+-----------------
+
+The project's own scripts add a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after
+reset, the insertion measurement of section 2.3 in func_a and func_b, and a
+check of the placed database against section 9 (utilization, halos, pin
+sides, macro orientation, chains and routing layers).
+
+12. Sizing
+==========
+
+The parameter ``TAPS`` sets the number of complex taps of the inverse-model
+FIR, from 2 to 4. One complex multiplier serves two taps and is shared over
+the two cycles of a slot, so the throughput does not depend on ``TAPS``. The
+planned value is 2. ``TAPS`` is chosen after the first synthesis to bring the
+cell count nearest to the estimate of 31,000 cells, against a ceiling of
+62,000 in the sign-off limits. Taps from ``TAPS`` up to 3 have register
+addresses that read zero. The chosen value and the cell count are to be
+measured.

@@ -1,0 +1,197 @@
+..
+   ============================================================================
+   design_review.rst  Faults found in the plan and their fixes
+   ============================================================================
+
+###############################################
+BLC block design review
+###############################################
+
+1. Results
+==========
+
+The plan was reviewed twice before the design work, by reviewers who had
+only the requirements and the plan. Each fault below was shown with a
+concrete failing case and was accepted, and each fix is now part of the
+block specification or the interface specification. Severity is high when
+the case gives a wrong output, loses data or misses a requirement, medium
+when it breaks a budget that a later stage would otherwise have to absorb,
+and low otherwise. A test marked as planned does not exist yet.
+
+2. First review
+===============
+
+The faults of the first review are listed below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After power-up no unit writes the table banks, so the first backward
+       pass adds its result to random contents, and that table goes live.
+     - high
+     - A table-valid flag, cleared by ``rst_n`` and set by the first swap,
+       makes the backward pass add zero and keeps the output muted. Passes run
+       only with the loop enabled.
+     - bench run power_up_tables (planned)
+   * - R2
+     - With N = 512 and W = 2, a low-pass coefficient written at a close
+       filters one window with two coefficients, and a gain profile spans
+       several forward passes.
+     - high
+     - Pass settings are latched at each close and travel with the window.
+       Gain words take effect when written, in a free order against a pass
+       read of the same bin. PASS_HOLD defers passes during a load.
+     - bench run settings_in_passes (planned)
+   * - R3
+     - With N = 8 and W = 2 the backward pass writes bin 0 after the egress
+       needs it for marker T3, so the table first plays from T4.
+     - medium
+     - Passes are chained by completion, and section 6.5 of the block
+       specification derives N_min = 64 and the marker count below it.
+     - bench run min_n (planned), FIGURE table_live_turns, model test
+       test_first_table_plays_from_third_marker
+   * - R4
+     - In mode B a toggle handshake takes 184 to 245 ns per word, while
+       gain writes arrive every 100 ns, so about half the words are lost.
+     - high
+     - Core-bound writes cross in an eight-entry queue with an overrun status
+       bit.
+     - bench run ring_traffic (planned)
+   * - R5
+     - A clock switch stops ``core_clk`` for 23 to 45 ns, and the ingress
+       backlog never drains, since the core has no spare rate.
+     - high
+     - From the mute until the new window, the core drains the ingress queue
+       one bin per cycle without averaging. The neighbour changes the rate
+       within the muted turns, and an overflow is reported.
+     - clock-switch run (planned)
+   * - R6
+     - ``bin_rst_n`` alone at bin 100 flushes the egress queue while the table
+       reader keeps its index, so later bins get the wrong entries.
+     - high
+     - The reader restarts at entry 0 after a flush, underflow or alignment
+       loss, and the egress waits for the marker and entry 0.
+     - bench run reset_bin (planned), model test
+       test_shorter_turns_realign_the_egress
+   * - R7
+     - ``rst_n`` alone clears the core's handshake toggles, so the last
+       transfer is applied again after the release, possibly a mode request.
+     - high
+     - Every crossing is cleared on both sides while either reset or its copy
+       is asserted, and the ring client refuses core-bound writes meanwhile.
+     - bench runs reset_core and reset_ring (planned)
+   * - R8
+     - The reset synchronizer's second stage is a scan flip-flop, so a shift
+       pattern clears every core register every fourth cycle.
+     - high
+     - In test mode each domain's reset comes from its port through a
+       multiplexer after the synchronizer.
+     - scan shift simulation through every chain (planned)
+   * - R9
+     - Turns drop from 512 to 256 bins after a close, and the passes read
+       scratch entries that were never written or overwrite unread ones.
+     - high
+     - Each window latches N from its first turn, a turn with another count
+       abandons the window, and each pass waits for the previous one.
+     - bench run bin_count_change (planned), model test
+       test_bin_count_change_abandons_window
+   * - R10
+     - A 1,940 um core holds AVG0, GAIN, TBL0 and TBL1 in the north row with
+       halos of 10.7 um at most.
+     - medium
+     - TBL1 is mirrored under TBL0, so the north row is 1,438 um long.
+     - floorplan check on the placed database
+   * - R11
+     - A scan multiplexer ahead of the ``ref_b`` clock gate makes the func_b
+       insertion 2.66 to 2.75 ns against 2.7 ns.
+     - medium
+     - Each reference pin drives its clock gate directly, and both paths pass
+       three cells of the same types.
+     - insertion measurement, comes with the clock-tree stage
+   * - R12
+     - Ring pins under SCR0 force 36 nets to run horizontally in a halo strip
+       of about 25 Metal3 tracks.
+     - medium
+     - The ring pins sit on the south edge between the corner block and
+       SCR0.
+     - floorplan check on the placed database
+
+3. Second review
+================
+
+The second review worked further cases through the plan. All six held for
+the plan and are listed below.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With N = 512 and W = 2 the backward pass ends just after T2, and the
+       swap at marker T3 comes after the reader has already prefetched entries
+       0 to 7 of the old table. The new table plays from T4. The next window's
+       backward pass then overwrites the old table while the reader still
+       plays it, so one turn mixes two tables.
+     - high
+     - A finished table is swapped in at the reader's wrap to entry 0, and a
+       backward pass waits for the previous swap. Section 6.5 counts the
+       reader's lead in N_min.
+     - bench runs workload_a and workload_b (planned), FIGURE
+       table_live_turns, model test test_first_table_plays_from_third_marker
+   * - S2
+     - Turns grow from 400 to 500 bins after the first table. The backward
+       pass adds live entries 400 to 499, which still hold power-up contents,
+       and plays them.
+     - high
+     - Each table stores its bin count N_live, and the backward pass adds zero
+       for every bin at or above it.
+     - bench run bin_count_change (planned), model test
+       test_entries_above_live_count_are_not_added
+   * - S3
+     - ``rst_n`` alone returns the core's settings to their reset values while
+       the ring registers still show the loop enabled. No pass runs again and
+       the output stays muted, although the status looks normal.
+     - high
+     - After ``rst_n`` the ring client sends every held setting again, CONTROL
+       last, and refuses writes until done, with STATUS.CORE_RESET set.
+     - bench run reset_core (planned)
+   * - S4
+     - Averaging restarts one marker after the switch, while the neighbour may
+       still change the bin rate. From A to B the ingress queue overflows
+       within about 68 bins, and from B to A one window mixes both rates.
+     - high
+     - The core drains for two more markers after the switch. The new window
+       starts at the third, and the output is unmuted one marker later.
+     - clock-switch run (planned), with the rate changed at both ends of the
+       allowed interval
+   * - S5
+     - A pass that is running when a mode request arrives finishes after the
+       mute, and its table is swapped in during the switch, so the tables
+       differ after the switch.
+     - high
+     - On a request no new pass starts, and the core waits for running passes
+       and their swap before it mutes.
+     - clock-switch run (planned), model test test_mode_switch_keeps_tables
+   * - S6
+     - ``ring_rst_n`` clears the settings queue's write pointer, and the
+       cleared pointer can reach the core one cycle before the reset copy. The
+       core then takes a stale entry, possibly a mode request, as new. An
+       asynchronous clear during a pop can also capture a mixed word.
+     - high
+     - The core's copy of ``ring_rst_n`` is asserted synchronously and blocks
+       pops, and the write pointer passes two more synchronizer stages than
+       that copy.
+     - bench run reset_ring (planned), swept over the cycles of a ring
+       transfer
