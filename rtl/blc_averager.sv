@@ -57,15 +57,8 @@ module blc_averager (
   // Pops follow the frame while averaging: slot 0 in cycle 0, slot 1 in cycle 1.
   // While discarding, any bin leaves in any cycle, except a marker that will
   // start a window, which must still land in a slot.
-  always_comb begin
-    if (bin_reset) begin
-      ingress_pop = 1'b0;
-    end else if (collecting) begin
-      ingress_pop = ingress_valid & ~frame[1];
-    end else begin
-      ingress_pop = ingress_valid & (~head_marker | drain_request | ~frame[1]);
-    end
-  end
+  assign ingress_pop = ~bin_reset & ingress_valid
+                       & (collecting ? ~frame[1] : (~head_marker | drain_request | ~frame[1]));
 
   assign pop_slot = frame[0];
 
@@ -79,15 +72,8 @@ module blc_averager (
   assign start_window = marker & ~drain_request & (~collecting | ~turn_valid | window_full);
   assign next_bank    = window_close ? ~accumulate_bank : accumulate_bank;
 
-  always_comb begin
-    if (head_marker) begin
-      bin_written = ~drain_request;
-      bin_address = 9'd0;
-    end else begin
-      bin_written = collecting & ~bin_count[9];
-      bin_address = bin_count[8:0];
-    end
-  end
+  assign bin_written = head_marker ? ~drain_request : (collecting & ~bin_count[9]);
+  assign bin_address = head_marker ? 9'd0 : bin_count[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,12 +172,8 @@ module blc_averager (
   assign access_write = frame[1] ~^ frame[0];
   assign access       = slot_valid[access_slot] & (access_write | ~slot_first[access_slot]);
 
-  always_comb begin
-    bank_enable = 2'b00;
-    bank_write  = 2'b00;
-    bank_enable[slot_bank[access_slot]] = access;
-    bank_write[slot_bank[access_slot]]  = access & access_write;
-  end
+  assign bank_enable = {access & slot_bank[access_slot], access & ~slot_bank[access_slot]};
+  assign bank_write  = bank_enable & {2{access_write}};
 
   assign bank_address = slot_address[access_slot];
 
@@ -204,12 +186,8 @@ module blc_averager (
   assign saturated_i = (sum_i[32] != sum_i[31]) ? {sum_i[32], {31{~sum_i[32]}}} : sum_i[31:0];
   assign saturated_q = (sum_q[32] != sum_q[31]) ? {sum_q[32], {31{~sum_q[32]}}} : sum_q[31:0];
 
-  always_comb begin
-    if (slot_first[access_slot]) begin
-      bank_write_data = {{16{error[31]}}, error[31:16], {16{error[15]}}, error[15:0]};
-    end else begin
-      bank_write_data = {saturated_i, saturated_q};
-    end
-  end
+  assign bank_write_data = slot_first[access_slot]
+                           ? {{16{error[31]}}, error[31:16], {16{error[15]}}, error[15:0]}
+                           : {saturated_i, saturated_q};
 
 endmodule

@@ -213,10 +213,8 @@ module blc_forward_pass #(
   assign shifted_re = $signed(sum_data[63:32]) >>> normalize;
   assign shifted_im = $signed(sum_data[31:0]) >>> normalize;
 
-  always_comb begin
-    sample_re = (shifted_re[31:17] == {15{shifted_re[31]}}) ? shifted_re[17:0] : {shifted_re[31], {17{~shifted_re[31]}}};
-    sample_im = (shifted_im[31:17] == {15{shifted_im[31]}}) ? shifted_im[17:0] : {shifted_im[31], {17{~shifted_im[31]}}};
-  end
+  assign sample_re = (shifted_re[31:17] == {15{shifted_re[31]}}) ? shifted_re[17:0] : {shifted_re[31], {17{~shifted_re[31]}}};
+  assign sample_im = (shifted_im[31:17] == {15{shifted_im[31]}}) ? shifted_im[17:0] : {shifted_im[31], {17{~shifted_im[31]}}};
 
   always_ff @(posedge datapath_clock) begin
     if (read_track[2]) begin
