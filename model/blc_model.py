@@ -328,16 +328,17 @@ class BlcModel:
         self.pending_writes.append((address & 0x3FF, data & 0xFFFF))
 
         # Held values change at once, the core applies them later
+        # A read returns every written bit, and only the field bits are used.
         address &= 0x3FF
         data &= 0xFFFF
         if address == CONTROL:
-            self.control = data & 0x7
+            self.control = data
         elif address == WINDOW:
             self.settings.window = data
         elif address == LOOKAHEAD:
-            self.settings.lookahead = data & 0x3F
+            self.settings.lookahead = data
         elif address == NORMALIZE:
-            self.settings.normalize = data & 0xF
+            self.settings.normalize = data
         elif address == LOWPASS:
             self.settings.lowpass = data
         elif COEF_BASE <= address < COEF_BASE + 2 * TAPS_MAX:

@@ -155,3 +155,15 @@ class Schedule(unittest.TestCase):
         self.assertEqual(model.read(TABLE_COUNT), before + 1)
         start = muted.index(True)
         self.assertEqual(muted[start:start + 4], [True, True, True, False])
+
+    def test_reads_return_held_words(self):
+        model = BlcModel()
+        model.write(0x002, 0x0141)
+        model.write(0x00A, 0x1234)
+        model.write(0x00C, 0x5678)
+        self.assertEqual(model.read(0x002), 0x0141)
+        self.assertEqual(model.read(0x00A), 0x1234)
+        self.assertEqual(model.read(0x00C), 0)
+        self.assertEqual(model.read(0x008), UNITY)
+        self.assertEqual(model.read(WINDOW), 16)
+        self.assertEqual(model.read(GAIN_BASE), 0)
