@@ -29,32 +29,32 @@ The ports are listed below by interface. Every input is driven by a
 
 .. table:: Ports
 
-   ===================  =====  =========  ===========  =========================================
-   Port                 Dir    Width      Clock        Function
-   ===================  =====  =========  ===========  =========================================
-   ``ref_a``            in     1          (clock)      Reference for mode A, 115 MHz
-   ``ref_b``            in     1          (clock)      Reference for mode B, 88 MHz
-   ``rst_n``            in     1          async        Core reset, active low
-   ``bin_clk``          in     1          (clock)      Forwarded bin clock, 57.5 or 44 MHz
-   ``bin_rst_n``        in     1          async        Bin-side reset, active low
-   ``err_i``            in     16         ``bin_clk``  In-phase error, two's complement
-   ``err_q``            in     16         ``bin_clk``  Quadrature error, two's complement
-   ``err_turn``         in     1          ``bin_clk``  First bin of a turn (turn marker)
-   ``err_valid``        in     1          ``bin_clk``  A bin is present
-   ``corr_i``           out    16         ``bin_clk``  In-phase correction
-   ``corr_q``           out    16         ``bin_clk``  Quadrature correction
-   ``corr_valid``       out    1          ``bin_clk``  A correction is present
-   ``ring_clk``         in     1          (clock)      Ring clock, 20 MHz
-   ``ring_rst_n``       in     1          async        Ring reset, active low
-   ``ring_in_data``     in     16         ``ring_clk`` Ring word from the upstream node
-   ``ring_in_frame``    in     1          ``ring_clk`` First word of a message
-   ``ring_out_data``    out    16         ``ring_clk`` Ring word to the downstream node
-   ``ring_out_frame``   out    1          ``ring_clk`` First word of a message
-   ``test_mode``        in     1          static       Test mode, low in operation
-   ``scan_en``          in     1          ``ref_a``    Scan shift enable
-   ``scan_in``          in     8          ``ref_a``    Scan chain inputs
-   ``scan_out``         out    8          ``ref_a``    Scan chain outputs
-   ===================  =====  =========  ===========  =========================================
+   ===================  =====  =========  ============  =========================================
+   Port                 Dir    Width      Clock         Function
+   ===================  =====  =========  ============  =========================================
+   ``ref_a``            in     1          (clock)       Reference for mode A, 115 MHz
+   ``ref_b``            in     1          (clock)       Reference for mode B, 88 MHz
+   ``rst_n``            in     1          async         Core reset, active low
+   ``bin_clk``          in     1          (clock)       Forwarded bin clock, 57.5 or 44 MHz
+   ``bin_rst_n``        in     1          async         Bin-side reset, active low
+   ``err_i``            in     16         ``bin_clk``   In-phase error, two's complement
+   ``err_q``            in     16         ``bin_clk``   Quadrature error, two's complement
+   ``err_turn``         in     1          ``bin_clk``   First bin of a turn (turn marker)
+   ``err_valid``        in     1          ``bin_clk``   A bin is present
+   ``corr_i``           out    16         ``bin_clk``   In-phase correction
+   ``corr_q``           out    16         ``bin_clk``   Quadrature correction
+   ``corr_valid``       out    1          ``bin_clk``   A correction is present
+   ``ring_clk``         in     1          (clock)       Ring clock, 20 MHz
+   ``ring_rst_n``       in     1          async         Ring reset, active low
+   ``ring_in_data``     in     16         ``ring_clk``  Ring word from the upstream node
+   ``ring_in_frame``    in     1          ``ring_clk``  First word of a message
+   ``ring_out_data``    out    16         ``ring_clk``  Ring word to the downstream node
+   ``ring_out_frame``   out    1          ``ring_clk``  First word of a message
+   ``test_mode``        in     1          static        Test mode, low in operation
+   ``scan_en``          in     1          ``ref_a``     Scan shift enable
+   ``scan_in``          in     8          ``ref_a``     Scan chain inputs
+   ``scan_out``         out    8          ``ref_a``     Scan chain outputs
+   ===================  =====  =========  ============  =========================================
 
 3. Bin protocol
 ===============
@@ -84,20 +84,25 @@ on rising edge n + 2 and hold for one cycle. In cycles that answer no bin,
 
 For an answered bin, ``corr_valid`` is high and ``corr_i`` and ``corr_q``
 hold entry b of the live correction table, where b is the bin's position in
-its turn. A muted bin is answered with ``corr_valid`` low and zero data. The
-output is muted for whole turns only. It is unmuted at a turn marker when all
-of the following hold at that marker:
+its turn. A muted bin is answered with ``corr_valid`` low and zero data.
 
-* a correction table is valid (section 6.2),
+The core's mute is applied for whole turns, since the egress samples it at
+markers only. A turn is answered when all of the following hold at its
+marker:
+
+* a correction table is valid (specification, section 6.2),
 * the core is not muting the output for a mode switch (section 7), and
 * the egress is aligned, which means that the bin at the marker receives
   entry 0 of the live table.
 
-The egress checks its alignment at every bin. When a marker meets an entry
-other than entry 0, when entry 0 meets a bin other than a marker, or when no
-entry is ready for a bin, the egress loses alignment and the rest of that
-turn is muted. The table reader then restarts at entry 0, and the egress is
-aligned again at the next marker.
+While a table is valid, the egress checks its alignment at every bin. When a
+marker meets an entry other than entry 0, when entry 0 meets a bin other than
+a marker, or when no entry is ready for a bin, the egress loses alignment and
+the rest of that turn is muted. The table reader then restarts at entry 0,
+and the egress is aligned again at the first marker after the restarted entry
+0 has reached it. This is the next marker unless alignment was lost within a
+few bins of it. While no table is valid the reader is idle and the egress
+does not check alignment.
 
 4. Ring protocol
 ================
@@ -220,19 +225,19 @@ window's bin count N.
 
 .. table:: STATUS fields
 
-   =====  =================  ====  ===============================================================
-   Bit    Field              Kind  Meaning
-   =====  =================  ====  ===============================================================
-   0      TABLE_VALID        live  A table computed since the core reset is live
-   1      MODE               live  Clock running in the core: 0 for ``ref_a``, 1 for ``ref_b``
-   2      MUTED              live  The core mutes the output (no valid table, or a mode switch)
-   3      SWITCH_BUSY        live  A mode switch is in progress
-   4      INGRESS_OVERFLOW   sticky A bin was lost because the ingress queue was full
-   5      WINDOW_ABANDONED   sticky A window was abandoned (bin count change, overflow, reset)
-   6      SETTINGS_OVERRUN   sticky A write was refused because the settings queue was full
-   7      CORE_RESET         live  The core is in reset or its settings are being sent again
-   8      REALIGNED          sticky The egress lost alignment and restarted the table reader
-   =====  =================  ====  ===============================================================
+   =====  =================  ======  ===============================================================
+   Bit    Field              Kind    Meaning
+   =====  =================  ======  ===============================================================
+   0      TABLE_VALID        live    A table computed since the core reset is live
+   1      MODE               live    Clock running in the core: 0 for ``ref_a``, 1 for ``ref_b``
+   2      MUTED              live    The core mutes the output (no valid table, or a mode switch)
+   3      SWITCH_BUSY        live    A mode switch is in progress
+   4      INGRESS_OVERFLOW   sticky  A bin was lost because the ingress queue was full
+   5      WINDOW_ABANDONED   sticky  A window was abandoned (bin count change, overflow, reset)
+   6      SETTINGS_OVERRUN   sticky  A write was refused because the settings queue was full
+   7      CORE_RESET         live    The core is in reset or its settings are being sent again
+   8      REALIGNED          sticky  The egress lost alignment and restarted the table reader
+   =====  =================  ======  ===============================================================
 
 A sticky bit is cleared by writing 1 to the same bit of STATUS_CLEAR.
 

@@ -349,7 +349,7 @@ first entry of a turn.
 6.3 Table latency
 -----------------
 
-A window that closes at marker T0 is live from marker T3 when N is at least
+A window that closes at marker T0 is live by marker T3 when N is at least
 64, for any W. The forward pass takes N + TAPS - 1 slots plus its pipeline,
 the backward pass takes N slots plus its pipeline, and the reader wraps a
 little more than eight bins ahead of the marker, since the egress queue holds
