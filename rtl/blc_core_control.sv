@@ -78,10 +78,9 @@ module blc_core_control (
   // Mode switch sequence
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     SWITCH_IDLE,
-    SWITCH_WAIT_PASSES,
-    SWITCH_WAIT_MARKER,
+    SWITCH_WAIT,
     SWITCH_CHANGE,
     SWITCH_DRAIN
   } switch_state_t;
@@ -111,10 +110,10 @@ module blc_core_control (
 
   always_comb begin
     case (switch_state)
-      SWITCH_WAIT_MARKER: drain_request = (mode_b != select_b);
-      SWITCH_CHANGE:      drain_request = 1'b1;
-      SWITCH_DRAIN:       drain_request = (markers_after != 2'd2);
-      default:            drain_request = 1'b0;
+      SWITCH_WAIT:   drain_request = (mode_b != select_b) & passes_quiet;
+      SWITCH_CHANGE: drain_request = 1'b1;
+      SWITCH_DRAIN:  drain_request = (markers_after != 2'd2);
+      default:       drain_request = 1'b0;
     endcase
   end
 
@@ -128,18 +127,13 @@ module blc_core_control (
       case (switch_state)
         SWITCH_IDLE: begin
           if (mode_b != select_b) begin
-            switch_state <= SWITCH_WAIT_PASSES;
+            switch_state <= SWITCH_WAIT;
           end
         end
-        SWITCH_WAIT_PASSES: begin
-          if (passes_quiet) begin
-            switch_state <= SWITCH_WAIT_MARKER;
-          end
-        end
-        SWITCH_WAIT_MARKER: begin
+        SWITCH_WAIT: begin
           if (mode_b == select_b) begin
             switch_state <= SWITCH_IDLE;
-          end else if (marker) begin
+          end else if (marker && passes_quiet) begin
             switch_state <= SWITCH_CHANGE;
             switch_mute  <= 1'b1;
             select_b     <= mode_b;
@@ -158,9 +152,6 @@ module blc_core_control (
           end else if (marker) begin
             markers_after <= markers_after + 2'd1;
           end
-        end
-        default: begin
-          switch_state <= SWITCH_IDLE;
         end
       endcase
     end
@@ -213,7 +204,7 @@ module blc_core_control (
         closed_count       <= window_count;
       end else if (forward_read_done) begin
         closed_held <= 1'b0;
-      end else if (switch_state == SWITCH_WAIT_MARKER && marker) begin
+      end else if (switch_state == SWITCH_WAIT && drain_request && marker) begin
         closed_held <= 1'b0;
       end
 
