@@ -62,7 +62,9 @@ module blc_averager (
 
   assign pop_slot = frame[0];
 
-  // Marker decisions
+  // Marker decisions. A turn of one bin would give both slots of a frame the
+  // same address, with the second read ahead of the first write, so it is
+  // never a valid turn.
   assign turn_valid   = ~overlong & (first_turn ? (bin_count >= 10'd2) : (bin_count == window_count));
   assign window_full  = (turns_done + 9'd1 == window_turns);
   assign mismatch     = collecting & ~drain_request & ~turn_valid;
