@@ -1,0 +1,786 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Bench vectors of every run from the reference model
+# ============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.blc_model import (CONTROL, GAIN_BASE, LIVE_COUNT, LOOKAHEAD, LOOP_ENABLE,  # noqa: E402
+                             LOWPASS, MODE_B, NORMALIZE, PASS_HOLD, STATUS, STATUS_CLEAR,
+                             TABLE_COUNT, WINDOW, WINDOW_ABANDONED, BlcModel, window_table)
+
+CASES = ROOT / "tests" / "cases"
+
+# ============================================================================
+# Layout shared with tb/blc_tb_pkg.sv
+# ============================================================================
+
+TAPS             = 2          # the design's default, which the bench never overrides
+BINS_MAX         = 512
+TABLES_MAX       = 64
+STEPS_MAX        = 1024
+OPS_BASE         = 1024
+CLOSES_BASE      = TABLES_MAX * BINS_MAX
+
+STEP_FIELDS = {              # name: (low bit, width)
+    "bins":      (0, 10),
+    "measure":   (10, 1),
+    "kept":      (11, 1),
+    "idle":      (12, 1),
+    "measure_b": (13, 1),
+    "answered":  (16, 10),
+    "shift":     (32, 4),
+    "expect":    (36, 4),
+    "span":      (40, 8),
+    "table":     (48, 16),
+    "op_first":  (64, 16),
+    "op_count":  (80, 12),
+    "op_at":     (92, 10),
+    "action":    (102, 4),
+    "action_at": (106, 10),
+    "parameter": (116, 12),
+    "pattern":   (128, 16),
+}
+STEP_LAST        = 159
+
+FREE, MUTED, EXACT, SEQUENCE, PLAYED = range(5)
+
+NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, FOREIGN, \
+    WAIT_READY, PAUSE = range(11)
+
+KIND_WRITE, KIND_READ, KIND_RAW, KIND_GAINS = range(4)
+ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER = range(3)
+
+# Ring register values after a ring reset
+HELD_RESET = {CONTROL: 0x0000, WINDOW: 0x0010, LOOKAHEAD: 0x0000, NORMALIZE: 0x0004,
+              LOWPASS: 0x4000, 0x008: 0x4000, 0x009: 0x0000, 0x00A: 0x0000, 0x00B: 0x0000}
+STATUS_ADDRESSES = (STATUS, LIVE_COUNT, TABLE_COUNT)
+
+MUTED_BIT        = 1 << 2
+REALIGNED_BIT    = 1 << 8
+
+# ============================================================================
+# Patterns, as in tb/blc_tb_pkg.sv
+# ============================================================================
+
+
+def mix32(x):
+    x &= 0xFFFFFFFF
+    x ^= x >> 16
+    x = (x * 0x7FEB352D) & 0xFFFFFFFF
+    x ^= x >> 15
+    x = (x * 0x846CA68B) & 0xFFFFFFFF
+    x ^= x >> 16
+    return x
+
+
+def signed16(word):
+    word &= 0xFFFF
+    return word - 0x10000 if word & 0x8000 else word
+
+
+def error_bin(pattern, b, shift):
+    word = mix32(((pattern & 0xFFFF) << 10) | b)
+    return signed16(word) >> shift, signed16(word >> 16) >> shift
+
+
+def gain_word(seed, b):
+    word = mix32((1 << 26) | ((seed & 0xFFFF) << 10) | b)
+    return ((word & 0x7FFF) - 0x2000) & 0xFFFF
+
+
+def op_word(kind, error, address, data, mask, delay=0):
+    return (kind << 62) | (error << 60) | ((address & 0x3FF) << 48) | ((data & 0xFFFF) << 32) \
+        | ((mask & 0xFFFF) << 16) | (delay & 0xFFFF)
+
+
+# ============================================================================
+# One run: steps, ring operations and tables
+# ============================================================================
+
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.steps = []
+        self.ops = []
+        self.batch = []
+        self.status_reads = []
+        self.tables = []
+        self.table_index = {}
+        self.closes = []
+        self.model = BlcModel(TAPS)
+        self.held = dict(HELD_RESET)
+        self.jobs = {}
+        self.rate_actions = {}
+        self.rate_b = False
+        self.switch_end = "early"
+        self.last_state = "idle"
+        self.last_exact = 0
+
+    # ------------------------------------------------------------------------
+    # Ring operations of the next step
+    # ------------------------------------------------------------------------
+
+    def write(self, address, data, error=ERROR_NEVER, delay=0, model=True):
+        self.batch.append(op_word(KIND_WRITE, error, address, data, 0, delay))
+        if error != ERROR_NEVER:
+            return
+        if address in self.held:
+            self.held[address] = data
+        if model and self.model is not None:
+            self.model.write(address, data)
+
+    def read(self, address, expected=None, mask=0xFFFF, delay=0):
+        if expected is None and address in STATUS_ADDRESSES:
+            self.status_reads.append((len(self.batch), address))
+            expected, mask = 0, 0
+        elif expected is None:
+            expected = self.held.get(address, 0)
+        self.batch.append(op_word(KIND_READ, ERROR_NEVER, address, expected, mask, delay))
+
+    def gains(self, first, count, seed):
+        self.batch.append(op_word(KIND_GAINS, ERROR_NEVER, first, seed, count))
+        if self.model is not None:
+            for b in range(first, first + count):
+                self.model.write(GAIN_BASE + b, gain_word(seed, b))
+
+    def raw(self, head, data):
+        self.batch.append(op_word(KIND_RAW, ERROR_NEVER, 0, data, head))
+
+    def read_settings(self):
+        for address in sorted(self.held):
+            self.read(address)
+
+    # ------------------------------------------------------------------------
+    # Tables
+    # ------------------------------------------------------------------------
+
+    def register(self, entries, close=None, small=False, must=False, stated=0):
+        key = tuple(entries)
+        if key in self.table_index:
+            k = self.table_index[key]
+            if self.closes[k]["close"] is None and close is not None:
+                self.closes[k]["close"] = close
+            return k
+        if len(self.tables) >= TABLES_MAX:
+            raise RuntimeError(f"{self.name}: more than {TABLES_MAX} tables")
+        self.table_index[key] = len(self.tables)
+        self.tables.append(key)
+        self.closes.append({"close": close, "small": small, "must": must, "stated": stated})
+        return len(self.tables) - 1
+
+    def track_jobs(self, step):
+        for job in self.model.jobs:
+            if id(job) not in self.jobs:
+                self.jobs[id(job)] = (job, step + 1, False)
+        for key, (job, close, done) in list(self.jobs.items()):
+            if not done and job.table is not None:
+                self.register(job.table, close)
+                self.jobs[key] = (job, close, True)
+        if self.model.table_valid:
+            self.register(self.model.live_table)
+
+    # ------------------------------------------------------------------------
+    # Steps
+    # ------------------------------------------------------------------------
+
+    def take_batch(self):
+        first = len(self.ops)
+        self.ops += self.batch
+        count = len(self.batch)
+        self.batch = []
+        return first, count
+
+    def quiet(self, action=NONE, parameter=0):
+        first, count = self.take_batch()
+        self.steps.append({"bins": 0, "op_first": first, "op_count": count,
+                           "action": action, "parameter": parameter})
+
+    def turn(self, count, pattern, shift=4, op_at=16, action=NONE, action_at=0, parameter=0,
+             expect=None, table=0, span=0, answered=None, kept=False, model=True):
+        step = len(self.steps)
+        first, op_count = self.take_batch()
+        reads = self.status_reads
+        self.status_reads = []
+        if step in self.rate_actions:
+            action = self.rate_actions.pop(step)
+        if action in (RATE_A, RATE_B):
+            self.rate_b = action == RATE_B
+
+        fields = {"bins": count, "pattern": pattern, "shift": shift, "op_first": first,
+                  "op_count": op_count, "op_at": op_at, "action": action,
+                  "action_at": action_at, "parameter": parameter, "kept": int(kept),
+                  "rate_b": self.rate_b}
+
+        if model and self.model is not None:
+            bins = [error_bin(pattern, b, shift) for b in range(count)]
+            answers = self.model.turn(bins)
+            self.track_jobs(step)
+            fields.update(self.classify(answers))
+            self.resolve_reads(reads, first, op_at, count)
+            self.follow_switch(step)
+        else:
+            if reads:
+                raise RuntimeError(f"{self.name}: status read in a turn without the model")
+            answered = count if answered is None else answered
+            fields.update({"expect": expect, "table": table, "span": span,
+                           "answered": answered})
+        self.steps.append(fields)
+        return step
+
+    def classify(self, answers):
+        count = len(answers)
+        given = [a is not None for a in answers]
+        whole = all(given) or not any(given)
+        if not self.model.exact:
+            if not whole:
+                return {"expect": FREE}
+            span = len(self.tables) - 1 - self.last_exact
+            return {"expect": SEQUENCE, "table": self.last_exact, "span": max(0, span)}
+        if not any(given):
+            return {"expect": MUTED}
+        answered = given.index(False) if not all(given) else count
+        if any(given[answered:]):
+            print(f"{self.name}: turn {len(self.steps)} answered in pieces, left free")
+            return {"expect": FREE}
+        values = tuple(answers[:answered])
+        for k, entries in enumerate(self.tables):
+            if entries[:answered] == values and len(entries) >= answered:
+                live = self.table_index.get(tuple(self.model.live_table))
+                k = live if live is not None and self.tables[live][:answered] == values else k
+                self.last_exact = k
+                return {"expect": EXACT, "table": k, "answered": answered}
+        raise RuntimeError(f"{self.name}: turn {len(self.steps)} plays no registered table")
+
+    def resolve_reads(self, reads, first, op_at, count):
+        for position, address in reads:
+            issue = op_at + 6 * position
+            window = range(max(0, issue - 48), min(count, issue + 8))
+            values = [self.model.read(address, at_bin=b) for b in window]
+            mask = self.model.read_mask(address)
+            for value in values:
+                mask &= ~(value ^ values[0])
+            index = first + position
+            self.ops[index] = op_word(KIND_READ, ERROR_NEVER, address, values[0], mask)
+
+    # A switch mutes at the west port from the marker after the core mutes.
+    # The neighbour changes its rate at the first muted turn (early), at the
+    # latest allowed marker (late) or one turn too late (broken).
+    def follow_switch(self, step):
+        state = self.model.switch_state
+        if state == "draining" and self.last_state != "draining":
+            first_muted = step + 2
+            delay = {"early": 0, "late": 2, "broken": 3}[self.switch_end]
+            self.rate_actions[first_muted + delay] = RATE_B if self.model.mode_b else RATE_A
+        self.last_state = state
+
+    # ------------------------------------------------------------------------
+    # Files
+    # ------------------------------------------------------------------------
+
+    def step_word(self, fields):
+        word = 0
+        for name, (low, width) in STEP_FIELDS.items():
+            value = fields.get(name, 0) or 0
+            if value >= 1 << width:
+                raise ValueError(f"{self.name}: field {name} = {value} does not fit")
+            word |= value << low
+        return word
+
+    def mark_measured(self):
+        stem = self.name.rsplit("_", 1)[-1]
+        for s, fields in enumerate(self.steps):
+            follows = s + 1 < len(self.steps) and self.steps[s + 1]["bins"] > 0
+            full = fields.get("expect") == EXACT and fields.get("answered") == fields["bins"]
+            mode_b = fields.get("rate_b", False)
+            if self.name.startswith("workload") and follows and full and fields["bins"] > 0 \
+                    and mode_b == (stem == "b"):
+                fields["measure"] = 1
+                fields["measure_b"] = int(mode_b)
+
+    def save(self):
+        self.mark_measured()
+        if len(self.steps) >= STEPS_MAX or len(self.ops) > STEPS_MAX:
+            raise RuntimeError(f"{self.name}: too many steps or ring operations")
+        header = "// Generated by tests/gen_cases.py from the reference model; do not edit\n"
+
+        lines = [header]
+        lines += [f"{self.step_word(fields):040x}\n" for fields in self.steps]
+        lines.append(f"{1 << STEP_LAST:040x}\n")
+        lines.append(f"@{OPS_BASE:x}\n")
+        lines += [f"{op:040x}\n" for op in self.ops]
+        (CASES / f"{self.name}_script.hex").write_text("".join(lines))
+
+        lines = [header]
+        for k, entries in enumerate(self.tables):
+            lines.append(f"@{k * BINS_MAX:x}\n")
+            lines += [f"{i & 0xFFFF:04x}{q & 0xFFFF:04x}\n" for i, q in entries]
+        lines.append(f"@{CLOSES_BASE:x}\n")
+        for close in self.closes:
+            word = 0xFFFF if close["close"] is None else close["close"]
+            word |= close["small"] << 16 | close["must"] << 17 | close["stated"] << 20
+            lines.append(f"{word:08x}\n")
+        lines += ["0000ffff\n"] * (TABLES_MAX - len(self.closes))
+        (CASES / f"{self.name}_tables.hex").write_text("".join(lines))
+
+
+# ============================================================================
+# Common steps
+# ============================================================================
+
+
+def setup(case, count, window=2, lookahead=0, normalize=4, lowpass=0x4000,
+          taps=((0x4000, 0), (0, 0)), gain_seed=1, control=LOOP_ENABLE):
+    case.quiet(action=WAIT_READY)
+    case.read(STATUS, MUTED_BIT, 0xFFFF & ~REALIGNED_BIT)
+    case.write(WINDOW, window)
+    case.write(LOOKAHEAD, lookahead)
+    case.write(NORMALIZE, normalize)
+    case.write(LOWPASS, lowpass)
+    for t, (re, im) in enumerate(taps):
+        case.write(0x008 + 2 * t, re)
+        case.write(0x009 + 2 * t, im)
+    case.gains(0, count, gain_seed)
+    case.read_settings()
+    case.write(CONTROL, control)
+    case.read(CONTROL)
+    case.quiet()
+
+
+def random_taps(case):
+    return [(case.random.randrange(0x2000, 0x5000), case.random.randrange(-0x800, 0x800) & 0xFFFF),
+            (case.random.randrange(-0x1800, 0x1800) & 0xFFFF,
+             case.random.randrange(-0x400, 0x400) & 0xFFFF)]
+
+
+def traffic(case, turns, count, pattern=None, shift=None, **options):
+    for _ in range(turns):
+        p = case.random.randrange(1, 0xFFFF) if pattern is None else pattern
+        s = case.random.choice((2, 3, 4, 5)) if shift is None else shift
+        case.turn(count, p, s, **options)
+
+
+def status_reads(case):
+    case.read(STATUS)
+    case.read(LIVE_COUNT)
+    case.read(TABLE_COUNT)
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+
+def workload(name, seed, start_b):
+    case = Case(name, seed)
+    setup(case, 512, window=2, lookahead=5, normalize=3, lowpass=0x5000,
+          taps=random_taps(case), gain_seed=seed)
+    control = LOOP_ENABLE | (MODE_B if start_b else 0)
+
+    # The model applies a write at the marker that ends its turn, so a
+    # request for mode B goes with the first turn, not with the setup.
+    case.write(CONTROL, control)
+    traffic(case, 8, 512)
+    case.write(LOWPASS, 0x3000)
+    status_reads(case)
+    traffic(case, 1, 512)
+    case.write(LOOKAHEAD, 40)
+    case.write(0x00B, 0xFE00)
+    traffic(case, 3, 512)
+    case.write(NORMALIZE, 2)
+    status_reads(case)
+    traffic(case, 2, 512)
+
+    # Switch away and back, the neighbour's rate at both ends of its interval
+    case.switch_end = "early"
+    case.write(CONTROL, control ^ MODE_B)
+    traffic(case, 12, 512)
+    status_reads(case)
+    case.switch_end = "late"
+    case.write(CONTROL, control)
+    traffic(case, 10, 512)
+    status_reads(case)
+    traffic(case, 2, 512)
+    case.save()
+
+
+def min_n(seed):
+    case = Case("min_n", seed)
+    setup(case, 64, window=2, lookahead=3, normalize=2, lowpass=0x6000, taps=random_taps(case),
+          gain_seed=seed)
+    traffic(case, 14, 64, op_at=4)
+
+    # Loop off until every pass has ended, then turns of 16 bins
+    case.write(CONTROL, 0)
+    traffic(case, 5, 64, op_at=4)
+    while case.model.window is None or case.model.window.count is None:
+        traffic(case, 1, 64, op_at=4)
+    settings = case.model.settings.copy()
+    gains = case.model.gains
+    base = case.model.live_table
+    case.model = None
+
+    small = 16
+    pattern = case.random.randrange(1, 0xFFFF)
+    bins = [error_bin(pattern, b, 6) for b in range(small)]
+    first = len(case.steps)
+    chain = []
+    live, live_count = base, 64
+    for _ in range(24):
+        live = window_table([bins, bins], settings, gains, live, live_count)
+        live_count = small
+        chain.append(case.register(live))
+    case.closes[chain[0]].update(close=first + 3, small=True, must=True)
+
+    for t in range(40):
+        if t == 1:
+            case.write(CONTROL, LOOP_ENABLE)
+        expect = FREE if t < 16 else PLAYED
+        case.turn(small, pattern, 6, op_at=0, expect=expect, table=chain[0],
+                  span=chain[-1] - chain[0], model=False)
+    case.save()
+
+
+def bin_count_change(seed):
+    case = Case("bin_count_change", seed)
+    setup(case, 512, window=2, lookahead=7, normalize=3, lowpass=0x4800, taps=random_taps(case),
+          gain_seed=seed)
+    traffic(case, 9, 256)
+
+    # Count change in the middle of a window
+    while case.model.window is None or case.model.window.done != 0:
+        traffic(case, 1, 256)
+    traffic(case, 1, 256)
+    traffic(case, 9, 200)
+    status_reads(case)
+    traffic(case, 1, 200)
+    case.write(STATUS_CLEAR, 0x0020)
+    traffic(case, 1, 200)
+    status_reads(case)
+
+    # Growth at a close, over entries never written by a pass
+    while case.model.window is None or case.model.window.done != 1:
+        traffic(case, 1, 200)
+    traffic(case, 1, 200)
+    traffic(case, 10, 300)
+    status_reads(case)
+    traffic(case, 1, 300)
+    case.save()
+
+
+def settings_in_passes(seed):
+    case = Case("settings_in_passes", seed)
+    count = 128
+    setup(case, count, window=2, lookahead=2, normalize=3, lowpass=0x4000, taps=random_taps(case),
+          gain_seed=seed)
+    traffic(case, 4, count)
+
+    # Settings written in every phase of both passes
+    for t in range(18):
+        position = case.random.randrange(8, 80) if t % 2 else case.random.randrange(56, 72)
+        for _ in range(case.random.randrange(1, 4) if t % 2 else 0):
+            address = case.random.choice((LOWPASS, NORMALIZE, LOOKAHEAD, 0x008, 0x009, 0x00A,
+                                          0x00B))
+            value = {LOWPASS: case.random.randrange(0x1000, 0xF000),
+                     NORMALIZE: case.random.randrange(1, 6),
+                     LOOKAHEAD: case.random.randrange(0, 64)}.get(
+                address, case.random.randrange(-0x3000, 0x5000) & 0xFFFF)
+            case.write(address, value)
+
+        # Gain words of bins that the running pass has read, and same-value words
+        # of the rest, since the order against that pass's read is free
+        for b in case.random.sample(range(position - 48), 3 if t % 2 == 0 else 0):
+            case.write(GAIN_BASE + b, case.random.randrange(0, 0x6000))
+        for b in case.random.sample(range(position, count), 2 if t % 2 == 0 else 0):
+            case.write(GAIN_BASE + b, case.model.gains[b])
+        if t == 9:
+            case.write(WINDOW, 3)
+        traffic(case, 1, count, op_at=position)
+
+    # Pass hold over a whole gain profile, then loop off
+    case.write(CONTROL, LOOP_ENABLE | PASS_HOLD)
+    traffic(case, 1, count)
+    case.gains(0, 16, seed + 100)
+    traffic(case, 1, count, op_at=8)
+    case.gains(16, 16, seed + 100)
+    traffic(case, 1, count, op_at=8)
+    case.write(CONTROL, LOOP_ENABLE)
+    traffic(case, 8, count)
+    case.write(CONTROL, 0)
+    status_reads(case)
+    traffic(case, 8, count)
+    case.save()
+
+
+def power_up_tables(seed):
+    case = Case("power_up_tables", seed)
+    setup(case, 512, window=2, lookahead=1, normalize=4, lowpass=0x5000, taps=random_taps(case),
+          gain_seed=seed)
+
+    # Taps beyond TAPS and unlisted addresses read zero and ignore writes
+    case.write(0x00C, 0x1234, model=False)
+    case.write(0x007, 0x5678, model=False)
+    case.read(0x00C, 0)
+    case.read(0x00F, 0)
+    case.read(0x007, 0)
+    case.read(0x3FF, 0)
+    case.quiet()
+
+    traffic(case, 10, 400)
+    status_reads(case)
+    traffic(case, 1, 400)
+    traffic(case, 10, 500)
+    status_reads(case)
+    traffic(case, 1, 500)
+    case.save()
+
+
+def ring_traffic(seed):
+    case = Case("ring_traffic", seed)
+    setup(case, 64, window=2)
+    case.quiet(action=FOREIGN, parameter=1)
+    case.write(CONTROL, LOOP_ENABLE | MODE_B)
+    traffic(case, 12, 64, op_at=4)
+    case.read(STATUS, 0x0002, 0x00FA)
+    case.quiet()
+
+    # Back-to-back writes in mode B with other nodes' words in between
+    case.gains(0, 64, seed)
+    for address, value in ((WINDOW, 5), (LOOKAHEAD, 9), (NORMALIZE, 6), (LOWPASS, 0x2345),
+                           (0x008, 0x3FFF), (0x009, 0x0101), (0x00A, 0xC000), (0x00B, 0x7FFF)):
+        case.write(address, value, model=False)
+    case.read_settings()
+    case.quiet()
+
+    # Settings queue overrun while the core clock stands
+    for i in range(12):
+        case.write(LOWPASS, 0x1000 + i, error=ERROR_NEVER if i < 8 else ERROR_ALWAYS, model=False)
+    case.read(STATUS, 0x0040, 0x0040)
+    case.quiet(action=HOLD_CORE, parameter=300)
+    case.quiet(action=PAUSE, parameter=100)
+    case.read(LOWPASS, 0x1007)
+    case.read(STATUS, 0x0040, 0x0040)
+    case.write(STATUS_CLEAR, 0x0040, model=False)
+    case.read(STATUS, 0x0000, 0x0040)
+    case.quiet()
+
+    # Refusals while the core is in reset, then after its settings are sent again
+    case.write(LOWPASS, 0x0777, error=ERROR_ALWAYS, delay=6, model=False)
+    case.read(STATUS, 0x0080, 0xFFFF)
+    case.write(WINDOW, 7, error=ERROR_ALWAYS, model=False)
+    case.quiet(action=RESET_CORE, parameter=2000)
+    case.read_settings()
+    case.quiet(action=WAIT_READY)
+    case.write(LOWPASS, 0x0888, model=False)
+    case.read(LOWPASS)
+    case.read(0x200, 0)
+    case.quiet(action=FOREIGN, parameter=0)
+    case.save()
+
+
+def reset_core(seed):
+    case = Case("reset_core", seed)
+    count = 128
+    setup(case, count, window=2, lookahead=4, normalize=3, lowpass=0x5800,
+          taps=random_taps(case), gain_seed=seed)
+    traffic(case, 8, count)
+
+    for iteration in range(4):
+
+        # rst_n alone at its minimum length, with a harmless write swept over its release
+        position = case.random.randrange(20, 60)
+        case.write(LOWPASS, case.held[LOWPASS], error=ERROR_EITHER, delay=iteration * 2,
+                   model=False)
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position,
+                  action=RESET_CORE, action_at=position, parameter=200, expect=FREE, model=False)
+        restart_model(case)
+        traffic(case, 10, count)
+        status_reads(case)
+        traffic(case, 1, count)
+
+    # A held request for mode B starts a switch after the core reset
+    case.write(CONTROL, LOOP_ENABLE | MODE_B)
+    traffic(case, 10, count)
+    case.turn(count, 7, 4, op_at=20, action=RESET_CORE, action_at=20, parameter=200,
+              expect=FREE, model=False)
+    restart_model(case)
+    lowest = len(case.tables)
+    for t in range(16):
+        case.turn(count, 7, 4)
+    for fields in case.steps[-16:]:
+        fields.update(expect=PLAYED if fields is case.steps[-1] else SEQUENCE, table=lowest,
+                      span=len(case.tables) - 1 - lowest, answered=0)
+    case.closes[lowest]["must"] = True
+    case.read(STATUS, 0x0003, 0x00CB)
+    case.quiet()
+    case.save()
+
+
+# After rst_n the ring client sends its held settings again, the tables
+# are no longer valid and the first window starts at the next marker.
+def restart_model(case):
+    gains = case.model.gains
+    case.model = BlcModel(TAPS)
+    case.model.gains = list(gains)
+    for address in sorted(case.held):
+        if address != CONTROL:
+            case.model.write(address, case.held[address])
+    case.model.write(CONTROL, case.held[CONTROL])
+    case.jobs = {}
+    case.last_state = "idle"
+    case.last_exact = len(case.tables)
+
+
+def reset_bin(seed):
+    case = Case("reset_bin", seed)
+    count = 128
+    setup(case, count, window=2, lookahead=4, normalize=3, lowpass=0x5800,
+          taps=random_taps(case), gain_seed=seed)
+    traffic(case, 8, count)
+
+    for iteration in range(6):
+        position = case.random.randrange(8, count - 16)
+        pattern = case.random.randrange(1, 0xFFFF)
+        case.model.window = None
+        case.model.sticky |= WINDOW_ABANDONED
+        case.turn(count, pattern, 4, action=RESET_BIN, action_at=position, parameter=100)
+        case.steps[-1].update(expect=FREE)
+        restart_reader(case.model, position)
+        traffic(case, 7 + iteration % 2, count)
+    status_reads(case)
+    traffic(case, 2, count)
+    case.save()
+
+
+# The model has no bin-side reset. The window in progress is abandoned before
+# the turn is fed, so the next marker starts one, and the table reader
+# restarts after the release, ready to be aligned at that marker.
+def restart_reader(model, position):
+    release = (model.turn_start + position + 8) * 2
+    model.aligned = False
+    model.restart_wrap = (release, release)
+    model.ready = (release + 8, release + 40)
+
+
+def reset_ring(seed):
+    case = Case("reset_ring", seed)
+    count = 128
+    setup(case, count, window=2, lookahead=4, normalize=3, lowpass=0x5800,
+          taps=random_taps(case), gain_seed=seed)
+    case.quiet(action=FOREIGN, parameter=1)
+    traffic(case, 8, count)
+
+    for iteration in range(5):
+
+        # The last eight entries of the settings queue differ, so a replay shows
+        values = case.random.sample(range(0x2000, 0xE000, 0x100), 8)
+        for value in values:
+            case.write(LOWPASS, value)
+        bin_swept = case.random.randrange(count)
+        case.write(GAIN_BASE + bin_swept, case.model.gains[bin_swept], error=ERROR_EITHER,
+                   delay=2 + 3 * iteration, model=False)
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=4, action=RESET_RING,
+                  action_at=66, parameter=200)
+        case.held = dict(HELD_RESET)
+        case.read_settings()
+        traffic(case, 1, count, op_at=8)
+        traffic(case, 5, count)
+    status_reads(case)
+    traffic(case, 2, count)
+    case.quiet(action=FOREIGN, parameter=0)
+    case.save()
+
+
+def resets_together(seed):
+    case = Case("resets_together", seed)
+    count = 64
+    setup(case, count, window=2, lookahead=4, normalize=3, lowpass=0x5800,
+          taps=random_taps(case), gain_seed=seed)
+    traffic(case, 8, count, op_at=4)
+
+    for iteration in range(3):
+        position = case.random.randrange(4, count - 40)
+        case.write(LOWPASS, 0x4000, error=ERROR_EITHER, delay=iteration * 3, model=False)
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position, action=RESET_ALL,
+                  action_at=position, parameter=200, expect=FREE, model=False)
+        case.held = dict(HELD_RESET)
+        restart_model(case)
+        traffic(case, 2, count, op_at=4)
+        case.read(STATUS, 0x0004, 0x00CF)
+        case.read(WINDOW)
+        case.read(LOWPASS)
+        case.read(CONTROL)
+        traffic(case, 1, count, op_at=4)
+        case.write(WINDOW, 2)
+        case.write(LOWPASS, 0x5800)
+        case.write(CONTROL, LOOP_ENABLE)
+        traffic(case, 23, count, op_at=4)
+    case.save()
+
+
+def mode_switch(seed):
+    case = Case("mode_switch", seed)
+    count = 128
+    setup(case, count, window=2, lookahead=4, normalize=3, lowpass=0x5000,
+          taps=random_taps(case), gain_seed=seed)
+    traffic(case, 9, count)
+
+    # Requests while passes run, the neighbour early and then late
+    case.switch_end = "early"
+    case.write(CONTROL, LOOP_ENABLE | MODE_B)
+    traffic(case, 12, count)
+    case.switch_end = "late"
+    case.write(CONTROL, LOOP_ENABLE)
+    traffic(case, 12, count)
+
+    # A neighbour too late overflows the ingress queue
+    case.write(CONTROL, 0)
+    traffic(case, 6, count)
+    case.switch_end = "broken"
+    case.write(CONTROL, MODE_B)
+    for _ in range(3):
+        traffic(case, 1, count)
+    kept = case.last_exact
+    case.model = None
+    rate_step = min(case.rate_actions)
+    for t in range(14):
+        step = len(case.steps)
+        action = case.rate_actions.pop(step, NONE)
+        if t == 10:
+            case.read(STATUS, 0x0030, 0x0030)
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=action,
+                  expect=FREE if step < rate_step + 6 else PLAYED, table=kept, model=False)
+    case.save()
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+RUNS = {
+    "workload_a":         lambda: workload("workload_a", 1, False),
+    "workload_b":         lambda: workload("workload_b", 2, True),
+    "min_n":              lambda: min_n(3),
+    "reset_core":         lambda: reset_core(4),
+    "reset_bin":          lambda: reset_bin(5),
+    "reset_ring":         lambda: reset_ring(6),
+    "resets_together":    lambda: resets_together(7),
+    "ring_traffic":       lambda: ring_traffic(8),
+    "bin_count_change":   lambda: bin_count_change(9),
+    "settings_in_passes": lambda: settings_in_passes(10),
+    "power_up_tables":    lambda: power_up_tables(11),
+    "mode_switch":        lambda: mode_switch(12),
+}
+
+if __name__ == "__main__":
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in sys.argv[1:] or RUNS:
+        RUNS[name]()
