@@ -366,8 +366,11 @@ module blc_tb;
   // ==========================================================================
   // Resets and actions
   // ==========================================================================
+  // A reset starts anywhere within one ring cycle, and a ring read follows
+  // its release at once, so that it arrives in the first ring cycle after.
   task automatic pulse(input int which, input int length_ns);
-    #(next_random(20000) / 1000.0);
+    op_t probe;
+    #(next_random(RING_PS) / 1000.0);
     case (which)
       ACTION_RESET_CORE: rst_n = 1'b0;
       ACTION_RESET_BIN:  bin_rst_n = 1'b0;
@@ -388,6 +391,13 @@ module blc_tb;
     rst_n      = 1'b1;
     bin_rst_n  = 1'b1;
     ring_rst_n = 1'b1;
+    if (which != ACTION_RESET_BIN && ring_words.size() == 0) begin
+      probe = '0;
+      probe[OP_KIND +: 2]     = 2'(KIND_READ);
+      probe[OP_ERROR +: 2]    = 2'(ERROR_EITHER);
+      probe[OP_ADDRESS +: 10] = ADDRESS_STATUS;
+      push_op(probe);
+    end
   endtask
 
   task automatic wait_ready();
@@ -479,6 +489,12 @@ module blc_tb;
       return;
     end
 
+    // Pause before the marker
+    if (action == ACTION_PAUSE) begin
+      idle_bin();
+      act(action, field(step, STEP_PARAMETER, 12));
+    end
+
     // Neighbour's rate for this turn
     if (action == ACTION_RATE_A)
       set_rate(1'b0);
@@ -493,7 +509,8 @@ module blc_tb;
       @(negedge bin_clk);
       if (b == field(step, STEP_OP_AT, 10))
         issue_ops(step);
-      if (b == field(step, STEP_ACTION_AT, 10) && action != ACTION_RATE_A && action != ACTION_RATE_B)
+      if (b == field(step, STEP_ACTION_AT, 10) && action != ACTION_RATE_A && action != ACTION_RATE_B
+          && action != ACTION_PAUSE)
         fork
           act(action, field(step, STEP_PARAMETER, 12));
         join_none

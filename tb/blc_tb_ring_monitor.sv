@@ -102,7 +102,7 @@ module blc_tb_ring_monitor
     dropped   = seen == '0 && (uncertain[1] || is_data && uncertain[2]);
 
     // A request cut by a ring reset still gets its record
-    if (enable && is_pair && !is_data) begin
+    if (enable && is_pair && (!is_data || !ring_rst_n)) begin
       response_valid    <= 1'b1;
       response_answered <= 1'b0;
       response_error    <= 1'b0;

@@ -205,7 +205,7 @@ class Case:
                            "action": action, "parameter": parameter})
 
     def turn(self, count, pattern, shift=4, op_at=16, action=NONE, action_at=0, parameter=0,
-             expect=None, table=0, span=0, answered=None, kept=False, model=True):
+             expect=None, table=0, span=0, answered=None, kept=False, idle=False, model=True):
         step = len(self.steps)
         first, op_count = self.take_batch()
         reads = self.status_reads
@@ -218,6 +218,7 @@ class Case:
         fields = {"bins": count, "pattern": pattern, "shift": shift, "op_first": first,
                   "op_count": op_count, "op_at": op_at, "action": action,
                   "action_at": action_at, "parameter": parameter, "kept": int(kept),
+                  "idle": int(idle),
                   "rate_b": self.rate_b}
 
         if model and self.model is not None:
@@ -434,18 +435,36 @@ def min_n(seed):
     first = len(case.steps)
     chain = []
     live, live_count = base, 64
-    for _ in range(24):
+    for _ in range(20):
         live = window_table([bins, bins], settings, gains, live, live_count)
         live_count = small
         chain.append(case.register(live))
-    case.closes[chain[0]].update(close=first + 3, small=True, must=True)
+    case.closes[chain[0]].update(close=first + 3, small=True, must=True, stated=5)
 
-    for t in range(40):
+    for t in range(36):
         if t == 1:
             case.write(CONTROL, LOOP_ENABLE)
-        expect = FREE if t < 16 else PLAYED
+        expect = FREE if t < 3 + 5 else PLAYED
         case.turn(small, pattern, 6, op_at=0, expect=expect, table=chain[0],
                   span=chain[-1] - chain[0], model=False)
+
+    # Smaller counts after a core reset, live by the stated marker at the latest
+    for small, latest in ((32, 4), (8, 8), (2, 24)):
+        reset = case.turn(64, pattern, 4, action=RESET_CORE, action_at=8, parameter=200,
+                          expect=FREE, model=False)
+        pattern = case.random.randrange(1, 0xFFFF)
+        bins = [error_bin(pattern, b, 6) for b in range(small)]
+        chain = []
+        live = None
+        for _ in range(10):
+            live = window_table([bins, bins], settings, gains, live, small)
+            chain.append(case.register(live))
+        case.closes[chain[0]].update(close=reset + 3, small=True, must=True, stated=latest)
+        for t in range(3 + latest + 10):
+            step = reset + 1 + t
+            case.turn(small, pattern, 6, op_at=0, action=PAUSE if t == 0 else NONE,
+                      parameter=300, expect=SEQUENCE if step < reset + 3 + latest else PLAYED,
+                      table=chain[0], span=chain[-1] - chain[0], model=False)
     case.save()
 
 
@@ -517,6 +536,12 @@ def settings_in_passes(seed):
     case.write(CONTROL, 0)
     status_reads(case)
     traffic(case, 8, count)
+
+    # Idle cycles between bins, while the live table stays
+    live = case.last_exact
+    for _ in range(6):
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, idle=True, expect=EXACT,
+                  table=live, model=False)
     case.save()
 
 
@@ -593,11 +618,11 @@ def reset_core(seed):
           taps=random_taps(case), gain_seed=seed)
     traffic(case, 8, count)
 
-    for iteration in range(4):
+    for iteration in range(7):
 
         # rst_n alone at its minimum length, with a harmless write swept over its release
         position = case.random.randrange(20, 60)
-        case.write(LOWPASS, case.held[LOWPASS], error=ERROR_EITHER, delay=iteration * 2,
+        case.write(LOWPASS, case.held[LOWPASS], error=ERROR_EITHER, delay=iteration % 4 * 2,
                    model=False)
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position,
                   action=RESET_CORE, action_at=position, parameter=200, expect=FREE, model=False)
@@ -646,7 +671,7 @@ def reset_bin(seed):
           taps=random_taps(case), gain_seed=seed)
     traffic(case, 8, count)
 
-    for iteration in range(6):
+    for iteration in range(12):
         position = case.random.randrange(8, count - 16)
         pattern = case.random.randrange(1, 0xFFFF)
         case.model.window = None
@@ -678,7 +703,7 @@ def reset_ring(seed):
     case.quiet(action=FOREIGN, parameter=1)
     traffic(case, 8, count)
 
-    for iteration in range(5):
+    for iteration in range(10):
 
         # The last eight entries of the settings queue differ, so a replay shows
         values = case.random.sample(range(0x2000, 0xE000, 0x100), 8)
@@ -686,7 +711,7 @@ def reset_ring(seed):
             case.write(LOWPASS, value)
         bin_swept = case.random.randrange(count)
         case.write(GAIN_BASE + bin_swept, case.model.gains[bin_swept], error=ERROR_EITHER,
-                   delay=2 + 3 * iteration, model=False)
+                   delay=2 + iteration % 6 * 2, model=False)
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=4, action=RESET_RING,
                   action_at=66, parameter=200)
         case.held = dict(HELD_RESET)
