@@ -2,6 +2,7 @@
 // blc_tb.sv  Self-checking top-level testbench of the BLC block
 // ============================================================================
 `timescale 1ns/1ps
+`include "blc_tb_pkg.sv"
 
 module blc_tb;
   import blc_tb_pkg::*;

@@ -2,6 +2,7 @@
 // blc_tb_corr_checker.sv  Correction output timing, values and figures
 // ============================================================================
 `timescale 1ns/1ps
+`include "blc_tb_pkg.sv"
 
 module blc_tb_corr_checker
   import blc_tb_pkg::*;

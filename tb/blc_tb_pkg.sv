@@ -3,6 +3,11 @@
 // ============================================================================
 `timescale 1ns/1ps
 
+// Every bench module includes this file, so the bench compiles in any file
+// order, and the guard keeps one copy.
+`ifndef BLC_TB_PKG_SV
+`define BLC_TB_PKG_SV
+
 package blc_tb_pkg;
 
   // ==========================================================================
@@ -136,3 +141,5 @@ package blc_tb_pkg;
   endfunction
 
 endpackage
+
+`endif

@@ -2,6 +2,7 @@
 // blc_tb_ring_monitor.sv  Ring forwarding, latency and response checks
 // ============================================================================
 `timescale 1ns/1ps
+`include "blc_tb_pkg.sv"
 
 module blc_tb_ring_monitor
   import blc_tb_pkg::*;
