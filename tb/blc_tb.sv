@@ -465,7 +465,6 @@ module blc_tb;
     step_t step;
     int    bin_count;
     int    action;
-    int    issued_before;
 
     step   = script[s];
     bin_count   = field(step, STEP_BINS, 10);
@@ -502,7 +501,6 @@ module blc_tb;
     if (action == ACTION_RATE_B)
       set_rate(1'b1);
 
-    issued_before = ops_issued;
     for (int b = 0; b < bin_count; b++) begin
       if (step[STEP_IDLE])
         repeat (next_random(3))

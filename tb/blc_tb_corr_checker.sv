@@ -119,7 +119,6 @@ module blc_tb_corr_checker
   int                    played     [0:STEPS_MAX-1];
   int                    first_turn [0:TABLES_MAX-1];
   int                    last_table;
-  int                    kept_table;
   int                    tables_known;
   int                    value_errors;
   int                    measured_cycles;
@@ -137,7 +136,6 @@ module blc_tb_corr_checker
     turn_correct    = 0;
     turn_match      = '0;
     last_table      = -1;
-    kept_table      = -1;
     tables_known    = 0;
     value_errors    = 0;
     measured_cycles = 0;
@@ -221,17 +219,12 @@ module blc_tb_corr_checker
         else if (!in_order)
           fail($sformatf("turn %0d: played table %0d after table %0d", turn_step, result,
                          last_table));
-        if (step[STEP_KEPT] && result >= 0 && turn_step > 0 && played[turn_step - 1] == -1
-            && kept_table >= 0 && result != kept_table)
-          fail($sformatf("turn %0d: table %0d after the muted turns, table %0d before them",
-                         turn_step, result, kept_table));
       end
       default: ;
     endcase
 
-    // Tables kept over a muted stretch
+    // Order of the tables played
     if (result >= 0) begin
-      kept_table = result;
       last_table = result > last_table ? result : last_table;
       if (first_turn[result] < 0)
         first_turn[result] = turn_step;

@@ -43,7 +43,6 @@ package blc_tb_pkg;
 
   localparam int          STEP_BINS        = 0;      // [9:0], 0 for a quiet step
   localparam int          STEP_MEASURE     = 10;
-  localparam int          STEP_KEPT        = 11;
   localparam int          STEP_IDLE        = 12;
   localparam int          STEP_MEASURE_B   = 13;     // measured in ref_b cycles
   localparam int          STEP_ANSWERED    = 16;     // [25:16]

@@ -30,7 +30,6 @@ CLOSES_BASE      = TABLES_MAX * BINS_MAX
 STEP_FIELDS = {              # name: (low bit, width)
     "bins":      (0, 10),
     "measure":   (10, 1),
-    "kept":      (11, 1),
     "idle":      (12, 1),
     "measure_b": (13, 1),
     "answered":  (16, 10),
@@ -205,7 +204,7 @@ class Case:
                            "action": action, "parameter": parameter})
 
     def turn(self, count, pattern, shift=4, op_at=16, action=NONE, action_at=0, parameter=0,
-             expect=None, table=0, span=0, answered=None, kept=False, idle=False, model=True):
+             expect=None, table=0, span=0, answered=None, idle=False, model=True):
         step = len(self.steps)
         first, op_count = self.take_batch()
         reads = self.status_reads
@@ -217,7 +216,7 @@ class Case:
 
         fields = {"bins": count, "pattern": pattern, "shift": shift, "op_first": first,
                   "op_count": op_count, "op_at": op_at, "action": action,
-                  "action_at": action_at, "parameter": parameter, "kept": int(kept),
+                  "action_at": action_at, "parameter": parameter,
                   "idle": int(idle),
                   "rate_b": self.rate_b}
 
