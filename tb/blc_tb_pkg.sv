@@ -18,7 +18,6 @@ package blc_tb_pkg;
   localparam int          HEADER_RESPONSE  = 11;
   localparam int          HEADER_ERROR     = 10;
 
-  localparam logic [9:0]  ADDRESS_CONTROL  = 10'h000;
   localparam logic [9:0]  ADDRESS_STATUS   = 10'h010;
 
   localparam int          STATUS_CORE_RESET = 7;

@@ -577,6 +577,8 @@ def ring_traffic(seed):
     case.quiet()
 
     # Back-to-back writes in mode B with other nodes' words in between
+    case.raw(0x6000 | 0x1000 | 0x010, 0x1234)
+    case.raw(0xA000 | 0x1800 | 0x004, 0x5678)
     case.gains(0, 64, seed)
     for address, value in ((WINDOW, 5), (LOOKAHEAD, 9), (NORMALIZE, 6), (LOWPASS, 0x2345),
                            (0x008, 0x3FFF), (0x009, 0x0101), (0x00A, 0xC000), (0x00B, 0x7FFF)):
