@@ -312,11 +312,13 @@ sees them.
 2. At the next marker the core mutes the output, abandons the averaging
    window in progress and starts to drain the ingress queue, one bin per core
    cycle, without averaging.
-3. The clock switch changes the core clock to the requested reference.
-4. The core keeps draining for two more markers after the switch has
+3. At the following marker, which starts the first muted turn, the clock
+   switch changes the core clock to the requested reference. The clock gap
+   therefore never falls into a turn that is still played.
+4. The core keeps draining until the second marker after the switch has
    completed. The neighbour must change the rate of ``bin_clk`` within this
    interval.
-5. At the third marker after the switch has completed, a new window starts,
+5. At the second marker after the switch has completed, a new window starts,
    the table reader restarts at entry 0 and the core stops muting.
 
 A mute that the core sets or clears at a marker takes effect at the west port

@@ -120,8 +120,10 @@ test mode. In func_a and func_b the constraints hold ``enable_a`` and
 A switch takes a few cycles of each reference. The latch in each gate closes
 and opens only while its clock is low, so ``core_clk`` never carries a pulse
 shorter than half a period of the reference that produced it. The gap between
-the last edge of the old clock and the first edge of the new one is about
-23 to 45 ns.
+the last edge of the old clock and the first edge of the new one was 31 to
+47 ns in the clock-switch run, with synchronizers that resolve up to one
+cycle late. The core makes the switch only while the output is muted
+(interface specification, section 7).
 
 2.3 Insertion budget
 --------------------

@@ -78,15 +78,16 @@ module blc_core_control (
   // Mode switch sequence
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SWITCH_IDLE,
     SWITCH_WAIT,
+    SWITCH_MUTED,
     SWITCH_CHANGE,
     SWITCH_DRAIN
   } switch_state_t;
 
   switch_state_t switch_state;
-  logic [1:0]    markers_after;
+  logic          markers_after;
   logic          switch_mute;
   logic          switch_end;
   logic          switch_idle;
@@ -106,13 +107,14 @@ module blc_core_control (
   assign passes_quiet  = ~forward_busy & ~backward_busy & ~table_pending
                          & (scratch_state[0] == SCRATCH_FREE) & (scratch_state[1] == SCRATCH_FREE);
   assign clock_arrived = select_b ? (running_b & ~running_a) : (running_a & ~running_b);
-  assign switch_end    = (switch_state == SWITCH_DRAIN) & marker & (markers_after == 2'd2);
+  assign switch_end    = (switch_state == SWITCH_DRAIN) & marker & (markers_after);
 
   always_comb begin
     case (switch_state)
       SWITCH_WAIT:   drain_request = (mode_b != select_b) & passes_quiet;
+      SWITCH_MUTED:  drain_request = 1'b1;
       SWITCH_CHANGE: drain_request = 1'b1;
-      SWITCH_DRAIN:  drain_request = (markers_after != 2'd2);
+      SWITCH_DRAIN:  drain_request = ~markers_after;
       default:       drain_request = 1'b0;
     endcase
   end
@@ -120,7 +122,7 @@ module blc_core_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       switch_state  <= SWITCH_IDLE;
-      markers_after <= 2'd0;
+      markers_after <= 1'b0;
       switch_mute   <= 1'b0;
       select_b      <= 1'b0;
     end else begin
@@ -134,15 +136,22 @@ module blc_core_control (
           if (mode_b == select_b) begin
             switch_state <= SWITCH_IDLE;
           end else if (marker && passes_quiet) begin
-            switch_state <= SWITCH_CHANGE;
+            switch_state <= SWITCH_MUTED;
             switch_mute  <= 1'b1;
+          end
+        end
+        // The clock changes only once the egress mutes, one marker later, so
+        // that the clock gap never falls into a turn that is still played.
+        SWITCH_MUTED: begin
+          if (marker) begin
+            switch_state <= SWITCH_CHANGE;
             select_b     <= mode_b;
           end
         end
         SWITCH_CHANGE: begin
           if (clock_arrived) begin
             switch_state  <= SWITCH_DRAIN;
-            markers_after <= 2'd0;
+            markers_after <= 1'b0;
           end
         end
         SWITCH_DRAIN: begin
@@ -150,7 +159,7 @@ module blc_core_control (
             switch_state <= SWITCH_IDLE;
             switch_mute  <= 1'b0;
           end else if (marker) begin
-            markers_after <= markers_after + 2'd1;
+            markers_after <= 1'b1;
           end
         end
       endcase

@@ -84,6 +84,7 @@ module blc_settings #(
   // ==========================================================================
 
   logic               settings_write;
+  logic               settings_enable;
   logic               settings_clock;
   logic [5:0]         lookahead;
   logic [3:0]         normalize;
@@ -92,9 +93,13 @@ module blc_settings #(
 
   assign settings_write = command_valid & ~command_address[9];
 
+  // The gate stays open during reset, so that the registers also see the
+  // clock edges of the reset in simulation, where the clear is edge-started.
+  assign settings_enable = settings_write | ~rst_n;
+
   blc_clock_gate u_settings_gate (
     .clk         (clk),
-    .enable      (settings_write),
+    .enable      (settings_enable),
     .test_enable (scan_en),
     .gated_clock (settings_clock)
   );

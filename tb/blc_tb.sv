@@ -527,6 +527,12 @@ module blc_tb;
   // Run
   // ==========================================================================
   initial begin
+    // Resets start high for an instant, so that asserting them is an edge
+    // whatever value the simulator gave the signals at time zero.
+    rst_n      = 1'b1;
+    bin_rst_n  = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.5;
     rst_n      = 1'b0;
     bin_rst_n  = 1'b0;
     ring_rst_n = 1'b0;
