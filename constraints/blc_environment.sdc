@@ -1,0 +1,17 @@
+# ============================================================================
+# blc_environment.sdc  Port drivers, loads and derates of every mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

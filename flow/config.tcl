@@ -1,0 +1,123 @@
+# ============================================================================
+# config.tcl  Flow settings of the BLC block, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_root           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+set sram_lefs          {}
+set sram_libs_slow     {}
+set sram_libs_fast     {}
+foreach master $sram_masters {
+    lappend sram_lefs      $kit_root/sg13g2_sram/lef/$master.lef
+    lappend sram_libs_slow $kit_root/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend sram_libs_fast $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_top         blc
+set build_dir          [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir         $build_dir/reports
+set thread_count       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set sdc_files {
+    func_a  constraints/blc_func_a.sdc
+    func_b  constraints/blc_func_b.sdc
+    shift   constraints/blc_shift.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Clock gates, latches and tri-state cells stay out of the mapper; the kit
+# cells that the RTL instantiates are kept as written.
+set synth_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
+    sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+    sg13g2_antennanp
+}
+set synth_clock_ps     8695
+set synth_abc_driver   sg13g2_buf_4
+set synth_abc_load_ff  6.0
+set tie_high           {sg13g2_tiehi L_HI}
+set tie_low            {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization   0.52
+set core_aspect        1.5
+set core_margin_x      10.08
+set core_margin_y      11.34
+set site_name          CoreSite
+set row_height         3.78
+set site_width         0.48
+
+# Macros: plan position, orientation, and the kit master of each bank
+#   instance pattern        master                              place       orient
+set macro_plan {
+    u_core.u_avg0.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     north_west  R0
+    u_core.u_avg1.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     under_avg0  MX
+    u_core.u_gain.u_macro   RM_IHPSG13_1P_512x16_c2_bm_bist     north_mid   R0
+    u_core.u_tbl0.u_macro   RM_IHPSG13_1P_512x32_c2_bm_bist     north_east  R0
+    u_core.u_tbl1.u_macro   RM_IHPSG13_1P_512x32_c2_bm_bist     under_tbl0  MX
+    u_core.u_scr1.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     south_east  MX
+    u_core.u_scr0.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     south_mid   MX
+}
+set bank_channel       70.0
+set macro_gap          40.0
+set halo_hard          4.0
+set halo_pin_side      12.0
+
+# South-west corner block, kept free of macros, and the pin layers
+set corner_block       {150.0 150.0}
+set pin_layer_west     Metal3
+set pin_layer_south    Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set strap_top_width    3.28
+set strap_top_pitch    60.0
+set strap_top_offset   20.0
+set macro_m5_width     2.0
+set macro_m5_pitch     20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.60
+set setup_margin       0.0
+set repair_tns_percent 100
+set scan_chain_count   8
+set scan_band          60.0
+set scan_exclude       {*stage_first*}
+set scan_swap {
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layer_min   Metal1
+set signal_layer_max   Metal5
+set track_pitch_x      0.48
+set track_pitch_y      0.42

@@ -1,0 +1,45 @@
+# ============================================================================
+# place.tcl  Electrical repair and detailed placement of the BLC block
+# ============================================================================
+source flow/config.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_liberty $cell_lib_slow
+foreach lib $sram_libs_slow {
+    read_liberty $lib
+}
+read_db $build_dir/4_place_global.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_sdc [dict get $sdc_files func_a]
+set_dont_use $synth_dont_use
+
+# Case analysis hides the scan enable and test mode nets from repair, which
+# would leave them unbuffered at a fanout of several thousand.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+repair_design
+report_design_area
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/5_place.odb
