@@ -11,5 +11,5 @@ foreach control {Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4 Layers/
                  Layers/TopMetal1 Layers/TopMetal2} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 640 {*}$hidden $report_dir/5_place.png
+save_image -width 600 {*}$hidden $report_dir/5_place.png
 exit

@@ -31,13 +31,18 @@ repair_design
 report_design_area
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Legalization and timing repair
+# ----------------------------------------------------------------------------
+# Cells are legal before repair_timing, so that the final legalization moves
+# only the cells that repair sized or added; legalizing afterwards alone
+# cost 0.17 ns.
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 report_design_area
 
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -85,18 +85,23 @@ def check_settings(settings):
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+def utilization(block):
+    core = block.getCoreArea()
+    used = sum(area(block, inst.getMaster()) for inst in block.getInsts())
+    return used / (microns(block, core.dx()) * microns(block, core.dy()))
+
+
 def check_outline(block, settings):
     core = block.getCoreArea()
     width, height = microns(block, core.dx()), microns(block, core.dy())
-    used = sum(area(block, inst.getMaster()) for inst in block.getInsts())
-    utilization = used / (width * height)
+    starting = utilization(block)
     target = float(settings["core_utilization"][0])
-    check(abs(utilization - target) <= 0.01,
-          f"floorplan utilization {utilization:.3f}, target {target:.2f}")
+    check(abs(starting - target) <= 0.01,
+          f"floorplan utilization {starting:.3f}, target {target:.2f}")
     aspect = width / height
     check(abs(aspect - float(settings["core_aspect"][0])) <= 0.02 and width > height,
           f"core {width:.1f} x {height:.1f} um is not 1.5:1 with the long side east-west")
-    return utilization
+    return starting
 
 
 def check_macros(block, settings):
@@ -294,14 +299,15 @@ def main():
     settings = read_settings(arguments.config)
     check_settings(settings)
     _, block = read_block(floorplan)
-    utilization = check_outline(block, settings)
+    starting = check_outline(block, settings)
     _, block = read_block(placed)
+    placed_utilization = utilization(block)
     boxes = check_macros(block, settings)
     check_pins(block, settings, boxes)
     lengths = check_scan(block, settings)
     check_layers(block, settings)
 
-    print(f"floorplan utilization {utilization:.3f}, chains {lengths}")
+    print(f"utilization {starting:.3f} at floorplan, {placed_utilization:.3f} placed; chains {lengths}")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} violations)")
