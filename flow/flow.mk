@@ -5,7 +5,9 @@
 # rewrites only when their content changes, so a fresh checkout or a touched
 # file with the same content reruns nothing.
 
-.DEFAULT_GOAL ?= place
+ifeq ($(.DEFAULT_GOAL),)
+.DEFAULT_GOAL := place
+endif
 
 # ----------------------------------------------------------------------------
 # Settings

@@ -47,4 +47,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the repair buffers
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $build_dir/5_place.odb
