@@ -103,6 +103,7 @@ set macro_m5_pitch     20.0
 # ----------------------------------------------------------------------------
 set place_density      0.60
 set setup_margin       0.05
+set slew_margin        10
 set repair_tns_percent 100
 set scan_chain_count   8
 set scan_band          60.0

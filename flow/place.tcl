@@ -27,7 +27,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_design_area
-repair_design
+repair_design -slew_margin $slew_margin
 report_design_area
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -41,6 +41,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+report_design_area
+
+# repair_timing removes buffers, which can leave long SRAM input nets over
+# the macros' 0.6 ns transition limit.
+repair_design -slew_margin $slew_margin
 report_design_area
 
 detailed_placement

@@ -29,8 +29,9 @@ select -clear
 # ----------------------------------------------------------------------------
 yosys proc
 
-# Register names must survive flattening, where a register that drives a
-# port of its module would otherwise take the name of the net outside.
+# A register that drives a port of its module would take the name of the
+# net outside once nets merge; marking the register's own wire, which
+# read_slang names in each driver cell, keeps the RTL name.
 set registers [tee -q -s result.string select -list \
     {t:$dff} {t:$dffe} {t:$adff} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} \
     {t:$dffsr} {t:$dffsre} {t:$aldff} {t:$aldffe}]
@@ -44,17 +45,20 @@ synth -top $design_top -flatten -run coarse:fine
 synth -top $design_top -run fine:check -noabc
 opt_clean -purge
 
+# One flop per register bit, named after it
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_*SR*} {t:$_DLATCH*}
 
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
+# Cells kept out of mapping
 set dont_use {}
 foreach cell $synth_dont_use {
     lappend dont_use -dont_use $cell
 }
 
+# Flops
 dfflibmap -liberty $cell_lib_slow {*}$dont_use
 opt
 
@@ -75,6 +79,7 @@ close $handle
 abc -script $abc_script -liberty $cell_lib_slow {*}$dont_use \
     -constr $abc_constraints -D $synth_clock_ps
 
+# Netlist clean-up and constants
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
@@ -89,6 +94,8 @@ foreach lib $sram_libs_slow {
 }
 tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat {*}$lib_args
+
+# Logic cells, without buffers and ties
 tee -o $report_dir/synth_logic.txt stat {*}$lib_args \
     t:sg13g2_* t:sg13g2_buf_* %d t:sg13g2_tie* %d
 

@@ -21,6 +21,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc [dict get $sdc_files $mode]
 estimate_parasitics -placement
 
+# Worst paths, electrical limits and constraint checks
 set report $report_dir/${stage}_$mode.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
@@ -38,6 +39,7 @@ foreach launch $clock_names {
     }
 }
 
+# Summary
 set summary [open $report_dir/${stage}_${mode}_summary.txt w]
 puts $summary [format "%-12s %10.3f ns" "setup wns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-12s %10.3f ns" "setup tns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
