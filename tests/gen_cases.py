@@ -491,6 +491,22 @@ def bin_count_change(seed):
     traffic(case, 10, 300)
     status_reads(case)
     traffic(case, 1, 300)
+
+    # A turn of more than 512 bins as the second turn of a 512-bin window
+    traffic(case, 6, 512)
+    while case.model.window is None or case.model.window.count is not None:
+        traffic(case, 1, 512)
+    traffic(case, 1, 512)
+    traffic(case, 1, 600)
+    traffic(case, 1, 512)
+    status_reads(case)
+    traffic(case, 1, 512)
+
+    # Recovery: the next windows close and their tables go live
+    case.write(STATUS_CLEAR, 0x0020)
+    traffic(case, 8, 512)
+    status_reads(case)
+    traffic(case, 1, 512)
     case.save()
 
 
