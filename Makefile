@@ -1,0 +1,52 @@
+# ============================================================================
+# Makefile  BLC block: model, bench, flow and sign-off
+# ============================================================================
+.DEFAULT_GOAL := help
+
+THREADS ?= 8
+SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
+
+include flow/flow.mk
+
+.PHONY: help ci model-test function gate early checks signoff
+
+help:
+	@echo "make ci          the checks that CI runs on every landing"
+	@echo "make place       the flow from synthesis to placement"
+	@echo "make signoff     every stage to GDS, the whole sign-off and the own checks"
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+model-test:
+	python3 -m unittest -v model.test_blc_model
+
+# ----------------------------------------------------------------------------
+# Bench, coverage and mutants on the RTL
+# ----------------------------------------------------------------------------
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ----------------------------------------------------------------------------
+# Placed database: flow gate, early sign-off and floorplan targets
+# ----------------------------------------------------------------------------
+gate: $(FLOW_DIR)/5_place.odb
+	for mode in $(MODES); do \
+	    $(FLOW_ENV) MODE=$$mode STAGE=5_place $(OPENROAD) flow/gate.tcl \
+	        > $(LOGS)/gate_$$mode.log 2>&1 || { grep GATE $(LOGS)/gate_$$mode.log; exit 1; }; \
+	    grep "GATE $$mode" $(LOGS)/gate_$$mode.log; \
+	done
+
+early: $(FLOW_DIR)/5_place.odb
+	$(SIGNOFF) --early $(FLOW_DIR)/5_place.odb --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+ci: model-test function gate early check_floorplan
+
+# ----------------------------------------------------------------------------
+# Project's own simulation checks
+# ----------------------------------------------------------------------------
+checks:
+	python3 tests/run_checks.py
