@@ -1,0 +1,40 @@
+..
+   ============================================================================
+   runs.rst  Table of the BLC block's runs
+   ============================================================================
+
+Runs of the BLC block
+=====================
+
+Each run below decided something or is the source of a figure in the
+README. A run is named by a letter for its kind (b for the bench and
+function checks, p for the flow to placement, r for a run with its own
+record) and a number. Slack figures are at the slow corner, 1.08 V and
+125 C. A dash means that the run did not reach the stage that measures the
+figure.
+
+.. table:: Runs
+
+   =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
+   Run    Commit    Stage reached    Setup WNS    TNS        Hold WNS    Overflow  DRC     Cell area     Record
+   =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
+   r01    8024524   synthesis        -            -          -           -         -       629,000 um2   r01_sizing.rst (TAPS = 4)
+   r02    62b1a09   bench            -            -          -           -         -       -             r02_random_start.rst
+   r03    62b1a09   clock switch     -            -          -           -         -       -             r03_clock_switch.rst
+   b01    ad07a69   bench, mutants   -            -          -           -         -       -             this table
+   p01    ad07a69   placement        +0.049 ns    0          -0.365 ns   -         -       480,076 um2   p01_placement.rst
+   =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
+
+Run b01 is the function part of ``make ci`` in a clean clone at commit
+ad07a69. It gave bench PASS in all twelve runs, 98.8% line and 97.4% branch
+coverage, and 28 of 30 drawn mutants and 20 of 20 control mutants caught.
+Its two survivors are open. One holds the enable of SRAM AVG1 at one,
+which only adds reads while the bank is idle, and the other breaks the
+test-mode input of the clock multiplexer that feeds the ``ref_b``
+synchronizer, which shows only in scan shift.
+
+Run p01 is the flow part of the same ``make ci``. Its setup WNS is func_a's
+with ideal clocks and parasitics estimated from placement. func_b had
++2.637 ns and shift +26.752 ns, and the hold figure is before the clock tree
+and any hold repair. The cell area is the synthesized logic without buffers
+and ties.
