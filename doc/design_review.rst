@@ -16,7 +16,8 @@ concrete failing case and was accepted, and each fix is now part of the
 block specification or the interface specification. Severity is high when
 the case gives a wrong output, loses data or misses a requirement, medium
 when it breaks a budget that a later stage would otherwise have to absorb,
-and low otherwise. A test marked as planned does not exist yet.
+and low otherwise. A test marked as planned does not exist yet. Results
+name the run that gave them (runs/runs.rst).
 
 2. First review
 ===============
@@ -39,7 +40,7 @@ The faults of the first review are listed below.
      - A table-valid flag, cleared by ``rst_n`` and set by the first swap,
        makes the backward pass add zero and keeps the output muted. Passes run
        only with the loop enabled.
-     - bench run power_up_tables (planned)
+     - bench run power_up_tables, passes in run b01
    * - R2
      - With N = 512 and W = 2, a low-pass coefficient written at a close
        filters one window with two coefficients, and a gain profile spans
@@ -48,22 +49,22 @@ The faults of the first review are listed below.
      - Pass settings are latched at each close and travel with the window.
        Gain words take effect when written, in a free order against a pass
        read of the same bin. PASS_HOLD defers passes during a load.
-     - bench run settings_in_passes (planned)
+     - bench run settings_in_passes, passes in run b01
    * - R3
      - With N = 8 and W = 2 the backward pass writes bin 0 after the egress
        needs it for marker T3, so the table first plays from T4.
      - medium
      - Passes are chained by completion, and section 6.5 of the block
        specification derives N_min = 64 and the marker count below it.
-     - bench run min_n (planned), FIGURE table_live_turns, model test
-       test_first_table_plays_from_third_marker
+     - bench run min_n, passes in run b01 with table_live_turns 3 at
+       N = 64, model test test_first_table_plays_from_third_marker
    * - R4
      - In mode B a toggle handshake takes 184 to 245 ns per word, while
        gain writes arrive every 100 ns, so about half the words are lost.
      - high
      - Core-bound writes cross in an eight-entry queue with an overrun status
        bit.
-     - bench run ring_traffic (planned)
+     - bench run ring_traffic, passes in run b01
    * - R5
      - A clock switch stops ``core_clk`` for 23 to 45 ns, and the ingress
        backlog never drains, since the core has no spare rate.
@@ -71,14 +72,15 @@ The faults of the first review are listed below.
      - From the mute until the new window, the core drains the ingress queue
        one bin per cycle without averaging. The neighbour changes the rate
        within the muted turns, and an overflow is reported.
-     - clock-switch run (planned)
+     - clock-switch run, 16 of 16 seeds pass in run r03, bench run
+       mode_switch passes in run b01
    * - R6
      - ``bin_rst_n`` alone at bin 100 flushes the egress queue while the table
        reader keeps its index, so later bins get the wrong entries.
      - high
      - The reader restarts at entry 0 after a flush, underflow or alignment
        loss, and the egress waits for the marker and entry 0.
-     - bench run reset_bin (planned), model test
+     - bench run reset_bin, passes in run b01, model test
        test_shorter_turns_realign_the_egress
    * - R7
      - ``rst_n`` alone clears the core's handshake toggles, so the last
@@ -86,7 +88,7 @@ The faults of the first review are listed below.
      - high
      - Every crossing is cleared on both sides while either reset or its copy
        is asserted, and the ring client refuses core-bound writes meanwhile.
-     - bench runs reset_core and reset_ring (planned)
+     - bench runs reset_core and reset_ring, pass in run b01
    * - R8
      - The reset synchronizer's second stage is a scan flip-flop, so a shift
        pattern clears every core register every fourth cycle.
@@ -100,14 +102,14 @@ The faults of the first review are listed below.
      - high
      - Each window latches N from its first turn, a turn with another count
        abandons the window, and each pass waits for the previous one.
-     - bench run bin_count_change (planned), model test
+     - bench run bin_count_change, passes in run b01, model test
        test_bin_count_change_abandons_window
    * - R10
      - A 1,940 um core holds AVG0, GAIN, TBL0 and TBL1 in the north row with
        halos of 10.7 um at most.
      - medium
      - TBL1 is mirrored under TBL0, so the north row is 1,438 um long.
-     - floorplan check on the placed database
+     - floorplan check on the placed database, passes in run p01
    * - R11
      - A scan multiplexer ahead of the ``ref_b`` clock gate makes the func_b
        insertion 2.66 to 2.75 ns against 2.7 ns.
@@ -121,7 +123,8 @@ The faults of the first review are listed below.
      - medium
      - The ring pins sit on the south edge between the corner block and
        SCR0.
-     - floorplan check on the placed database
+     - floorplan check on the placed database, passes in run p01; the
+       routed congestion map is planned
 
 3. Second review
 ================
@@ -148,8 +151,8 @@ the plan and are listed below.
      - A finished table is swapped in at the reader's wrap to entry 0, and a
        backward pass waits for the previous swap. Section 6.5 counts the
        reader's lead in N_min.
-     - bench runs workload_a and workload_b (planned), FIGURE
-       table_live_turns, model test test_first_table_plays_from_third_marker
+     - bench runs workload_a and workload_b, pass in run b01 with
+       table_live_turns 3, model test test_first_table_plays_from_third_marker
    * - S2
      - Turns grow from 400 to 500 bins after the first table. The backward
        pass adds live entries 400 to 499, which still hold power-up contents,
@@ -157,8 +160,8 @@ the plan and are listed below.
      - high
      - Each table stores its bin count N_live, and the backward pass adds zero
        for every bin at or above it.
-     - bench run bin_count_change (planned), model test
-       test_entries_above_live_count_are_not_added
+     - bench runs bin_count_change and power_up_tables, pass in run b01,
+       model test test_entries_above_live_count_are_not_added
    * - S3
      - ``rst_n`` alone returns the core's settings to their reset values while
        the ring registers still show the loop enabled. No pass runs again and
@@ -166,16 +169,17 @@ the plan and are listed below.
      - high
      - After ``rst_n`` the ring client sends every held setting again, CONTROL
        last, and refuses writes until done, with STATUS.CORE_RESET set.
-     - bench run reset_core (planned)
+     - bench run reset_core, passes in run b01
    * - S4
      - Averaging restarts one marker after the switch, while the neighbour may
        still change the bin rate. From A to B the ingress queue overflows
        within about 68 bins, and from B to A one window mixes both rates.
      - high
-     - The core drains for two more markers after the switch. The new window
-       starts at the third, and the output is unmuted one marker later.
-     - clock-switch run (planned), with the rate changed at both ends of the
-       allowed interval
+     - The core drains until the second marker after the switch, which it
+       makes only once the output is muted. The new window starts at that
+       marker, and the output is unmuted one marker later.
+     - clock-switch run with the rate changed at both ends of the allowed
+       interval, 16 of 16 seeds pass in run r03
    * - S5
      - A pass that is running when a mode request arrives finishes after the
        mute, and its table is swapped in during the switch, so the tables
@@ -183,7 +187,8 @@ the plan and are listed below.
      - high
      - On a request no new pass starts, and the core waits for running passes
        and their swap before it mutes.
-     - clock-switch run (planned), model test test_mode_switch_keeps_tables
+     - clock-switch run, 16 of 16 seeds pass in run r03, bench run
+       mode_switch, model test test_mode_switch_keeps_tables
    * - S6
      - ``ring_rst_n`` clears the settings queue's write pointer, and the
        cleared pointer can reach the core one cycle before the reset copy. The
@@ -193,5 +198,5 @@ the plan and are listed below.
      - The core's copy of ``ring_rst_n`` is asserted synchronously and blocks
        pops, and the write pointer passes two more synchronizer stages than
        that copy.
-     - bench run reset_ring (planned), swept over the cycles of a ring
-       transfer
+     - bench run reset_ring, swept over the cycles of a ring transfer,
+       passes in run b01
