@@ -3,6 +3,7 @@
 # run_checks.py  Project's own simulation checks, one verdict each
 # ============================================================================
 
+import argparse
 import subprocess
 import sys
 from pathlib import Path
@@ -15,14 +16,24 @@ CHECKS = [
 
 
 def main():
+    parser = argparse.ArgumentParser(description="the project's own simulation checks")
+    parser.add_argument("--scan-netlist", type=Path,
+                        help="placed or final .odb, or its netlist, for the scan shift simulation")
+    options = parser.parse_args()
+
+    # The scan shift simulation needs a placed design, so it runs only when asked.
+    checks = list(CHECKS)
+    if options.scan_netlist is not None:
+        checks.append(("scan_shift", ["tests/scan_shift/run.py", str(options.scan_netlist.resolve())]))
+
     failed = []
-    for name, command in CHECKS:
+    for name, command in checks:
         result = subprocess.run([sys.executable] + command, cwd=ROOT)
         verdict = "PASS" if result.returncode == 0 else "FAIL"
         print(f"CHECK {name} {verdict}")
         if result.returncode != 0:
             failed.append(name)
-    print(f"{len(CHECKS) - len(failed)} passed, {len(failed)} failed")
+    print(f"{len(checks) - len(failed)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
 
 

@@ -21,6 +21,23 @@ module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
 endmodule
 
 // ----------------------------------------------------------------------------
+// Clock gate without test enable, latch open while CLK is low
+// ----------------------------------------------------------------------------
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+
+  reg enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = GATE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+// ----------------------------------------------------------------------------
 // Two-input multiplexer, X = S ? A1 : A0
 // ----------------------------------------------------------------------------
 module sg13g2_mux2_2 (X, A0, A1, S);
