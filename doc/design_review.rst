@@ -95,7 +95,8 @@ The faults of the first review are listed below.
      - high
      - In test mode each domain's reset comes from its port through a
        multiplexer after the synchronizer.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through every chain (tests/scan_shift), passes
+       on the placed database of run p01; the final netlist is planned
    * - R9
      - Turns drop from 512 to 256 bins after a close, and the passes read
        scratch entries that were never written or overwrite unread ones.

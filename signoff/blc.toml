@@ -8,9 +8,14 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# An earlier database can be judged with -D database=... while working.
+[vars]
+netlist  = "build/flow/1_synth.v"
+database = "build/flow/final.odb"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
+synth = "$netlist"
+odb   = "$database"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
