@@ -66,3 +66,66 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (specification, section 8)
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.write_pointer_gray[*]_reg", "u_ingress_fifo.read_pointer_gray[*]_reg",
+          "u_ingress_fifo.write_pointer[4]_reg", "u_ingress_fifo.read_pointer[4]_reg",
+          "u_egress_fifo.write_pointer_gray[*]_reg", "u_egress_fifo.read_pointer_gray[*]_reg",
+          "u_egress_fifo.write_pointer[3]_reg", "u_egress_fifo.read_pointer[3]_reg",
+          "u_settings_fifo.write_pointer_gray[*]_reg", "u_settings_fifo.read_pointer_gray[*]_reg",
+          "u_settings_fifo.write_pointer[3]_reg", "u_settings_fifo.read_pointer[3]_reg"]
+reason = "Gray-coded queue pointers, the top bit being the Gray code's own top bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_control.mute_reg", "u_egress.restart_toggle_reg", "u_ingress.overflow_toggle_reg",
+          "u_status_sync.request_reg", "u_status_sync.acknowledge_reg", "core_started_reg"]
+reason = "level and toggle signals that change at most once in several cycles of the receiving clock"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_switch.enable_a_reg"]
+to       = ["u_clock_switch.u_request_b_sync.stage_first_reg"]
+gated_by = ["u_core.u_control.select_b_reg"]
+reason   = "glitch-free clock switch: the other side's enable is fed back, gated by the requested reference"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_switch.enable_b_reg"]
+to       = ["u_clock_switch.u_request_a_sync.stage_first_reg"]
+gated_by = ["u_core.u_control.select_b_reg"]
+reason   = "glitch-free clock switch: the other side's enable is fed back, gated by the requested reference"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core.u_control.select_b_reg"]
+to       = ["u_clock_switch.u_request_b_sync.stage_first_reg"]
+gated_by = ["u_clock_switch.enable_a_reg"]
+reason   = "glitch-free clock switch: the requested reference, gated by the other side's enable"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_core.u_control.select_b_reg"]
+to       = ["u_clock_switch.u_request_a_sync.stage_first_reg"]
+gated_by = ["u_clock_switch.enable_b_reg"]
+reason   = "glitch-free clock switch: the requested reference, gated by the other side's enable"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_fifo.g_row[*].word[*]_reg", "u_egress_fifo.g_row[*].word[*]_reg",
+          "u_settings_fifo.g_row[*].word[*]_reg"]
+reason = "queue words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_sync.held[*]_reg"]
+reason = "status held by the core until the ring side acknowledges the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "bin_rst_n", "ring_rst_n"]
+reason = "asynchronous resets, released through a synchronizer in each domain that they clear"
