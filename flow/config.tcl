@@ -122,3 +122,54 @@ set signal_layer_min   Metal1
 set signal_layer_max   Metal5
 set track_pitch_x      0.48
 set track_pitch_y      0.42
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The switch sits in the first rows beside ref_a and ref_b; offsets count
+# from the ref_a pin. Clock wires are estimated, and routed, on Metal4 and
+# Metal5, whose resistance is a quarter of the platform's clock default.
+set switch_offset_x        0.0
+set switch_row             1
+set clock_wire_layers      {Metal4 Metal5}
+set clock_buffer           sg13g2_buf_8
+set clock_buffers          {sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set trunk_step             450
+set clock_fanout_limit     8
+set clock_cluster_size     8
+set clock_cluster_diameter 100
+set clock_buffer_distance  500
+set early_gates {
+    u_core.u_forward_pass.u_datapath_gate.u_cell
+    u_core.u_backward_pass.u_datapath_gate.u_cell
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+# Setup in shift has 26 ns to spare and is not repaired.
+set repair_setup           {shift 0 func_b 1 func_a 1}
+set hold_margin            0.05
+set hold_buffer_percent    20
+set repair_max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Adjustments follow the kit notes for a block of this size: Metal2 crowding
+# slows detailed routing most.
+set clock_layer_min        Metal4
+set route_adjustments {
+    Metal1                 0.90
+    Metal2                 0.65
+    Metal3                 0.50
+    Metal4                 0.15
+    Metal5                 0.15
+}
+set route_congestion_iterations 50
+set route_end_iteration    64
+set antenna_diode          sg13g2_antennanp
+set antenna_iterations     5
+set antenna_margin         10
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Make rules of the BLC physical flow, synthesis to placement
+# flow.mk  Make rules of the BLC physical flow, synthesis to GDS
 # ============================================================================
 # Each stage depends on a digest of its inputs, which scripts/stamp.py
 # rewrites only when their content changes, so a fresh checkout or a touched
@@ -26,10 +26,13 @@ YOSYS      := yosys
 OPENROAD   := openroad -no_init -threads $(THREADS) -exit
 FLOW_ENV   := FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
 CONFIG     := flow/config.tcl
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KLAYOUT    := klayout -zz
 SDC_FILES  := $(wildcard constraints/*.sdc)
 TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
+.PHONY: cts global_route route final views clocks
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -103,3 +106,104 @@ $(FLOW_DIR)/5_place.odb: $(DIGESTS)/5_place
 # ----------------------------------------------------------------------------
 check_floorplan: $(FLOW_DIR)/5_place.odb
 	python3 scripts/check_floorplan.py --build $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# 6 Clock trees, then setup and hold repair of every mode
+# ----------------------------------------------------------------------------
+# Each mode is repaired on the database of the one before; func_a, the
+# tightest, goes last.
+REPAIR_ORDER := shift func_b func_a
+
+cts: $(FLOW_DIR)/6_cts.odb
+
+$(DIGESTS)/6_1_tree: $(FLOW_DIR)/5_place.odb FORCE
+	$(STAMP) $@ flow/cts.tcl $(CONFIG) $(SDC_FILES) $<
+
+$(FLOW_DIR)/6_1_tree.odb: $(DIGESTS)/6_1_tree
+	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl > $(LOGS)/6_1_tree.log 2>&1
+
+$(DIGESTS)/6_cts: $(FLOW_DIR)/6_1_tree.odb FORCE
+	$(STAMP) $@ flow/repair.tcl flow/report_timing.tcl flow/measure_clocks.tcl \
+	    scripts/measure_clocks.py $(CONFIG) $(SDC_FILES) $<
+
+$(FLOW_DIR)/6_cts.odb: $(DIGESTS)/6_cts
+	input=6_1_tree; \
+	for mode in $(REPAIR_ORDER); do \
+	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=6_2_$$mode $(OPENROAD) flow/repair.tcl \
+	        > $(LOGS)/6_2_$$mode.log 2>&1 || exit 1; \
+	    echo "repair $$mode: $$(grep '^before\|^after' $(LOGS)/6_2_$$mode.log | paste -sd ' ')"; \
+	    input=6_2_$$mode; \
+	done; \
+	cp $(FLOW_DIR)/$$input.odb $@
+	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=6_cts PARASITICS=placement timing
+
+# ----------------------------------------------------------------------------
+# 7 Global route, antennas, fill and detailed route
+# ----------------------------------------------------------------------------
+global_route: $(FLOW_DIR)/7_1_global_route.odb
+route: $(FLOW_DIR)/7_route.odb
+
+$(DIGESTS)/7_1_global_route: $(FLOW_DIR)/6_cts.odb FORCE
+	$(STAMP) $@ flow/global_route.tcl $(CONFIG) $(SDC_FILES) $<
+
+# Detailed routing starts only from a global route without overflow.
+$(FLOW_DIR)/7_1_global_route.odb: $(DIGESTS)/7_1_global_route
+	$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1
+	grep -A8 "Final congestion report" $(LOGS)/7_1_global_route.log | tail -1
+	grep "^global route:" $(LOGS)/7_1_global_route.log
+	grep -A8 "Final congestion report" $(LOGS)/7_1_global_route.log | tail -1 \
+	    | awk '{ if ($$NF != 0) { print "global route: overflow " $$NF; exit 1 } }'
+
+$(DIGESTS)/7_route: $(FLOW_DIR)/7_1_global_route.odb FORCE
+	$(STAMP) $@ flow/detail_route.tcl $(CONFIG) $<
+
+$(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
+	$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_route.log 2>&1
+	grep "DRT-0199\|Total wire length\|Total number of vias" $(LOGS)/7_route.log | tail -3
+	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_route PARASITICS=extracted timing
+
+# ----------------------------------------------------------------------------
+# 8 Final database, netlist, GDS and views
+# ----------------------------------------------------------------------------
+GDS_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+             $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+             $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+             $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+             $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+final: $(FLOW_DIR)/final.gds
+
+$(DIGESTS)/8_final: $(FLOW_DIR)/7_route.odb FORCE
+	$(STAMP) $@ flow/final.tcl scripts/gds.py $(CONFIG) $<
+
+$(FLOW_DIR)/final.odb: $(DIGESTS)/8_final
+	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(KLAYOUT) -r scripts/gds.py -rd top=blc -rd def=$(FLOW_DIR)/final.def -rd gds=$@ \
+	    -rd layer_map=$(LAYER_MAP) -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    > $(LOGS)/8_gds.log 2>&1 || { tail -5 $(LOGS)/8_gds.log; exit 1; }
+	tail -1 $(LOGS)/8_gds.log
+
+# Liberty of the routed block, one session for each corner
+views: $(FLOW_DIR)/final_slow.lib $(FLOW_DIR)/final_fast.lib
+
+$(FLOW_DIR)/final_%.lib: $(FLOW_DIR)/final.odb
+	$(FLOW_ENV) CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_timing_model_$*.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Timing of every mode at both corners, and the clock budgets
+# ----------------------------------------------------------------------------
+timing:
+	for mode in $(MODES); do \
+	    $(FLOW_ENV) MODE=$$mode STAGE=$(STAGE) PARASITICS=$(PARASITICS) $(OPENROAD) \
+	        flow/report_timing.tcl > $(LOGS)/$(STAGE)_timing_$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode: $$(tr -s ' ' < $(REPORTS)/$(STAGE)_$${mode}_summary.txt | paste -sd ' ')"; \
+	done
+
+clocks: $(FLOW_DIR)/6_cts.odb
+	python3 scripts/measure_clocks.py --build $(FLOW_DIR) --stage 6_cts --threads $(THREADS)

@@ -1,0 +1,229 @@
+# ============================================================================
+# cts.tcl  Clock trees of the core, bin and ring clocks
+# ============================================================================
+source flow/config.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_liberty $cell_lib_slow
+foreach lib $sram_libs_slow {
+    read_liberty $lib
+}
+read_db $build_dir/5_place.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+read_sdc [dict get $sdc_files func_a]
+set_dont_use $synth_dont_use
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+proc place_near {name x y} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock switch at the reference pins
+# ----------------------------------------------------------------------------
+# Placement left the switch 400 um from ref_a and ref_b, and the tree builder
+# moves an unfixed root driver to the middle of its sinks. The gates, the OR
+# and the scan muxes go next to the pins and stay fixed from here on; the
+# ref_b synchronizer's mux comes too, since ref_b's port net also feeds it.
+set pin_box  [[lindex [[$block findBTerm ref_a] getBPins] 0] getBBox]
+set switch_x [expr {[ord::dbu_to_microns [$pin_box xMin]] + $switch_offset_x}]
+set switch_y [expr {[ord::dbu_to_microns [$core yMin]] + $switch_row * $row_height}]
+
+#   cell                                      x offset   row
+set switch_cells {
+    u_clock_switch.u_gate_a.u_cell            -16.0      0
+    u_clock_switch.u_gate_b.u_cell            -16.0      1
+    u_clock_switch.u_clock_or.u_cell           -4.0      0
+    u_clock_switch.u_core_mux.u_cell            2.0      0
+    u_clock_switch.u_sync_b_clock_mux.u_cell  -30.0      1
+}
+foreach {name dx row} $switch_cells {
+    place_near $name [expr {$switch_x + $dx}] [expr {$switch_y + $row * $row_height}]
+}
+
+# ref_a reaches ten pins, over the kit's fanout limit. The clock gate and the
+# scan mux keep the port net; the switch's own registers and the three other
+# scan muxes share one buffer beside the switch.
+set core_path_pins {u_clock_switch.u_gate_a.u_cell/CLK u_clock_switch.u_core_mux.u_cell/A1}
+set side_pins {}
+foreach iterm [[$block findNet ref_a] getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$pin ni $core_path_pins} {
+        lappend side_pins $pin
+    }
+}
+insert_buffer -buffer_cell $clock_buffer -net ref_a -load_pins $side_pins \
+    -location [list [expr {$switch_x - 28.0}] [expr {$switch_y + 2 * $row_height}]] \
+    -buffer_name ref_a_side_buffer -net_name ref_a_side
+
+detailed_placement
+foreach {name dx row} $switch_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder balances macros against registers with long chains of
+# delay buffers. The SRAM clock pins are taken off core_clk here and tapped
+# into the finished tree below, earlier than their read registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    lappend sram_clock_pins [$inst getName] [$iterm getNet]
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Core clock trunk
+# ----------------------------------------------------------------------------
+# The scan mux is a weak driver at the corner, and the tree builder would
+# reach the middle of the core from it with a few long, slow wires. A fixed
+# chain of large buffers carries core_clk north along the west side and then
+# east, clear of the south macro row, to the middle of its sinks; the tree
+# starts at the end of the chain.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+set centre_x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+set centre_y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+set start_x  [expr {$switch_x + 8.0}]
+set start_y  [expr {$switch_y + $row_height}]
+set trunk_length [expr {abs($centre_y - $start_y) + abs($centre_x - $start_x)}]
+set trunk_count  [expr {int(ceil($trunk_length / $trunk_step))}]
+
+set trunk_net core_clk
+set trunk_cells {}
+for {set i 0} {$i <= $trunk_count} {incr i} {
+    set along [expr {$i * $trunk_length / $trunk_count}]
+    if {$along <= $centre_y - $start_y} {
+        set location [list $start_x [expr {$start_y + $along}]]
+    } else {
+        set location [list [expr {$start_x + $along - ($centre_y - $start_y)}] $centre_y]
+    }
+    set loads {}
+    foreach iterm [[$block findNet $trunk_net] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -net $trunk_net -load_pins $loads -location $location \
+        -buffer_name core_clk_trunk_$i -net_name core_clk_trunk_$i
+    set load_iterm [[$block findInst [file dirname [lindex $loads 0]]] findITerm [file tail [lindex $loads 0]]]
+    set trunk_net [[$load_iterm getNet] getName]
+    foreach iterm [[$load_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend trunk_cells [[$iterm getInst] getName]
+        }
+    }
+}
+puts [format "trunk: %d buffers over %.0f um to (%.0f, %.0f)" [llength $trunk_cells] $trunk_length $centre_x $centre_y]
+
+detailed_placement
+# insert_buffer marks its cells as timing repair, and the tree builder
+# skips a net whose driver is such a cell of its own buffer list.
+foreach name $trunk_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+    [$block findInst $name] setSourceType NETLIST
+}
+
+# The forward and backward pass gates clock four fifths of the core's
+# registers behind a gate delay and a deep tree of their own. They take
+# their clock from the last trunk stage but one, ahead of every other sink.
+set early_net [[[$block findInst [lindex $trunk_cells end-1]] findITerm X] getNet]
+foreach name $early_gates {
+    set iterm [[$block findInst $name] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $early_net
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# One tree for each clock root below the muxes, and one for each clock gate
+# output. The reference nets stay unbuffered, since a tree there would
+# lengthen the core clock's insertion.
+set clock_nets [list $trunk_net bin_clock ring_clock]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[string match u_clock_switch.* [$inst getName]]} continue
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+clock_tree_synthesis -clk_nets [join $clock_nets " "] \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin joins the tree one buffer above the leaf that clocks its
+# read registers, which brings the macro's edge about one buffer delay ahead
+# of its read path. A net already at the fanout limit passes the tap down to
+# the leaf net.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set tap_report {}
+foreach {name old_net} $sram_clock_pins {
+    set wrapper [string range $name 0 end-[string length .u_macro]]
+    set register [$block findInst "${wrapper}.read_data\\\[0\\\]_reg"]
+    set leaf_net [[$register findITerm CLK] getNet]
+    set leaf_driver [lindex [$leaf_net getITerms] 0]
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver $iterm
+        }
+    }
+    set parent_net [[[$leaf_driver getInst] findITerm A] getNet]
+    set tap $leaf_net
+    set level leaf
+    if {$parent_net ne "NULL" && [load_count $parent_net] < $clock_fanout_limit} {
+        set tap $parent_net
+        set level parent
+    }
+    [[$block findInst $name] findITerm A_CLK] connect $tap
+    lappend tap_report [format "%-26s %-7s %s" $name $level [$tap getName]]
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+set report [open $report_dir/6_clock_taps.txt w]
+puts $report [join $tap_report "\n"]
+close $report
+
+write_db $build_dir/6_1_tree.odb
