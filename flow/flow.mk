@@ -149,10 +149,11 @@ $(DIGESTS)/7_1_global_route: $(FLOW_DIR)/6_cts.odb FORCE
 # Detailed routing starts only from a global route without overflow.
 $(FLOW_DIR)/7_1_global_route.odb: $(DIGESTS)/7_1_global_route
 	$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl > $(LOGS)/7_1_global_route.log 2>&1
-	grep -A8 "Final congestion report" $(LOGS)/7_1_global_route.log | tail -1
-	grep "^global route:" $(LOGS)/7_1_global_route.log
-	grep -A8 "Final congestion report" $(LOGS)/7_1_global_route.log | tail -1 \
-	    | awk '{ if ($$NF != 0) { print "global route: overflow " $$NF; exit 1 } }'
+	grep "^global route:\|^after repair" $(LOGS)/7_1_global_route.log
+	awk '/Final congestion report/ { found = 1 } found && /^Total +[0-9]/ { total = $$0 } \
+	    END { print total; count = split(total, field); \
+	          if (total == "" || field[count] != 0) { print "global route: overflow"; exit 1 } }' \
+	    $(LOGS)/7_1_global_route.log
 
 $(DIGESTS)/7_route: $(FLOW_DIR)/7_1_global_route.odb FORCE
 	$(STAMP) $@ flow/detail_route.tcl $(CONFIG) $<

@@ -1,0 +1,95 @@
+# ============================================================================
+# global_route.tcl  Global route, antenna repair and fill of the BLC block
+# ============================================================================
+source flow/config.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $cell_lib_slow
+read_liberty -corner fast $cell_lib_fast
+foreach slow $sram_libs_slow fast $sram_libs_fast {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+}
+read_db $build_dir/6_cts.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func_a]
+set_dont_use $synth_dont_use
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Metal1 carries the rails and the cell pins, so the router gets only a
+# tenth of its tracks. Metal2 and Metal3 are held back so that detailed
+# routing finds room at the pins.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $report_dir/7_congestion.rpt -allow_congestion -verbose
+
+proc report_slack {step} {
+    puts "$step: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]\
+        hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+}
+
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# Placement estimates from pin distances. Nets that start south of AVG1 and
+# end at its pins in the AVG channel run round the 785 um macro, which only
+# the routed wires show.
+repair_design -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+report_slack "after repair_design"
+
+repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent \
+    -max_utilization $repair_max_utilization
+
+# Hold repair on routed wires reroutes each touched net and ran for over
+# ten minutes on one thread without finishing. Hold paths are short, so
+# it runs on placement estimates and the new buffers are routed after.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_slack "after repair_timing"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill cells go in ahead of detailed routing; the kit's decap cells
+# break Metal1 spacing beside some cells.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/7_1_global_route.odb
