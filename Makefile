@@ -43,10 +43,14 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test function gate early check_floorplan
+ci: model-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
 # ----------------------------------------------------------------------------
-checks:
-	python3 tests/run_checks.py
+# The scan shift simulation takes the latest database that the flow has
+# built, the placed one in CI.
+SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
+
+checks: $(SCAN_DATABASE)
+	python3 tests/run_checks.py --scan-netlist $(SCAN_DATABASE)
