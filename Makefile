@@ -14,6 +14,7 @@ help:
 	@echo "make ci          the checks that CI runs on every landing"
 	@echo "make place       the flow from synthesis to placement"
 	@echo "make signoff     every stage to GDS, the whole sign-off and the own checks"
+	@echo "make checks      the clock-switch, four-state and scan shift checks"
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -54,3 +55,16 @@ SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
 
 checks: $(SCAN_DATABASE)
 	python3 tests/run_checks.py --scan-netlist $(SCAN_DATABASE)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Every stage to GDS, the whole signoff run, and the project's own checks on
+# the final database. It takes hours and runs outside CI. A SIGNOFF OPEN or
+# FAIL still runs the own checks, and make then fails.
+signoff: final views
+	$(SIGNOFF) --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
+	    status=$$?; tail -60 $(LOGS)/signoff.log; \
+	    $(MAKE) clocks; clocks=$$?; \
+	    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
+	    grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ]
