@@ -177,6 +177,49 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Fanout of the tree roots
+# ----------------------------------------------------------------------------
+# The builder's root buffer of a small tree can drive 16 branches, twice the
+# kit's limit. A copy of that buffer, on the same input net, takes the half
+# of the branches that lies east of the middle.
+set split_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $clock_buffers} continue
+    set output_net [[$inst findITerm X] getNet]
+    if {$output_net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $clock_fanout_limit} continue
+    set loads  [lsort -integer -index 0 $loads]
+    set moved  [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name   [$inst getName]_split
+    set copy   [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType [$output_net getSigType]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    incr split_count
+}
+puts "tree roots split: $split_count"
+
+# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin joins the tree one buffer above the leaf that clocks its

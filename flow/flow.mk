@@ -179,7 +179,7 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 final: $(FLOW_DIR)/final.gds
 
 $(DIGESTS)/8_final: $(FLOW_DIR)/7_route.odb FORCE
-	$(STAMP) $@ flow/final.tcl scripts/gds.py $(CONFIG) $<
+	$(STAMP) $@ flow/final.tcl flow/image_route.tcl scripts/gds.py $(CONFIG) $<
 
 $(FLOW_DIR)/final.odb: $(DIGESTS)/8_final
 	$(FLOW_ENV) $(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1
@@ -189,6 +189,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    -rd layer_map=$(LAYER_MAP) -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	    > $(LOGS)/8_gds.log 2>&1 || { tail -5 $(LOGS)/8_gds.log; exit 1; }
 	tail -1 $(LOGS)/8_gds.log
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_route.tcl > $(LOGS)/8_image.log 2>&1
 
 # Liberty of the routed block, one session for each corner
 views: $(FLOW_DIR)/final_slow.lib $(FLOW_DIR)/final_fast.lib
