@@ -180,8 +180,8 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
 # Fanout of the tree roots
 # ----------------------------------------------------------------------------
 # The builder's root buffer of a small tree can drive 16 branches, twice the
-# kit's limit. A copy of that buffer, on the same input net, takes the half
-# of the branches that lies east of the middle.
+# kit's limit. A copy of that buffer, placed beside it on the same input
+# net, takes the half of the branches that lies east of the middle.
 set split_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -204,16 +204,12 @@ foreach inst [$block getInsts] {
     $net setSigType [$output_net getSigType]
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach load $moved {
         lassign $load x y iterm
         $iterm disconnect
         $iterm connect $net
-        incr sum_x $x
-        incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
     incr split_count
 }

@@ -23,7 +23,16 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files $mode]
-estimate_parasitics -placement
+
+# Extracted parasitics where the stage has them, else placement estimates
+set spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+    puts "CLOCK parasitics_extracted 1"
+} else {
+    estimate_parasitics -placement
+    puts "CLOCK parasitics_extracted 0"
+}
 sta::worst_slack_cmd max
 
 # Late arrival of the rising clock edge at a pin, in ns from the reference

@@ -109,6 +109,8 @@ def main():
     value, _ = figures["func_a"]["utilization"]
     check(f"{arguments.stage} utilization", value, "info", True)
 
+    source = "extracted" if figures["func_a"]["parasitics_extracted"][0] else "placement estimates"
+    print(f"{arguments.stage}: parasitics from {source}")
     failed = 0
     print(f"{'figure':32s} {'value':>8s}  {'limit':14s} verdict")
     for name, value, limit, passed, where in rows:
