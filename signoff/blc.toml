@@ -12,11 +12,12 @@ patience = 4
 [vars]
 netlist  = "build/flow/1_synth.v"
 database = "build/flow/final.odb"
+layout   = "build/flow/final.gds"
 
 [files]
 synth = "$netlist"
 odb   = "$database"
-gds   = "build/flow/final.gds"
+gds   = "$layout"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -49,17 +50,20 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # Scan
 # ----------------------------------------------------------------------------
 # The tester drives scan_in up to 10 ns after the ref_a edge and strobes
-# scan_out 10 ns before the next one, which leaves 20 ns of the 40 ns shift
-# period for the chain's first and last hops.
+# scan_out 10 ns before the next one, both at its own ref_a pin, which leaves
+# 20 ns of the 40 ns shift period for the chain's first and last hops and the
+# clock tree. The budgets therefore count from the ref_a pin.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
+against   = "pin"
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+against   = "pin"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
