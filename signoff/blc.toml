@@ -133,3 +133,11 @@ reason = "status held by the core until the ring side acknowledges the synchroni
 scheme = "reset"
 from   = ["rst_n", "bin_rst_n", "ring_rst_n"]
 reason = "asynchronous resets, released through a synchronizer in each domain that they clear"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# Over 10,000 cells a release leaves IHP's extra rules out; they run on one
+# core for most of an hour on this block, so working runs leave them out too.
+[decks]
+extra_rules = false
