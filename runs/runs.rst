@@ -23,6 +23,9 @@ figure.
    r03    62b1a09   clock switch     -            -          -           -         -       -             r03_clock_switch.rst
    b01    ad07a69   bench, mutants   -            -          -           -         -       -             this table
    p01    ad07a69   placement        +0.049 ns    0          -0.365 ns   -         -       480,076 um2   p01_placement.rst
+   r04    4fc12e0   clock tree       +0.000 ns    0          +0.050 ns   -         -       54.9% util    r04_clock_tree.rst
+   r05    4fc12e0   route, GDS       -2.242 ns    -68.37 ns  -0.183 ns   0         0       641,700 um2   r05_route.rst
+   s01    f37d7ce   sign-off         -1.536 ns    see s01    -0.285 ns   0         0       640,672 um2   s01_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -38,3 +41,8 @@ with ideal clocks and parasitics estimated from placement. func_b had
 +2.637 ns and shift +26.752 ns, and the hold figure is before the clock tree
 and any hold repair. The cell area is the synthesized logic without buffers
 and ties.
+
+Run r04 measured timing on placement estimates after the clock tree and
+repair, and its hold figure is at the fast corner. Run r05 is the flow's own
+timing on extracted routed wires. Run s01 is signoff's whole run, whose
+hold figure is at the fast corner, and its DRC count is signoff's main rules.
