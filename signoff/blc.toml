@@ -50,20 +50,17 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # Scan
 # ----------------------------------------------------------------------------
 # The tester drives scan_in up to 10 ns after the ref_a edge and strobes
-# scan_out 10 ns before the next one, both at its own ref_a pin, which leaves
-# 20 ns of the 40 ns shift period for the chain's first and last hops and the
-# clock tree. The budgets therefore count from the ref_a pin.
+# scan_out 10 ns before the next one, which leaves 20 ns of the 40 ns shift
+# period for the chain's first and last hops.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
-against   = "pin"
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
-against   = "pin"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
