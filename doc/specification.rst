@@ -150,8 +150,13 @@ functional modes share one tree below u_core_mux, so the two modes differ
 only in the switch cells, which are of the same types. The tree must reach
 the north-east macros from the southwest corner, about 3.2 mm of Manhattan
 distance at the planned outline. The ``bin_clk`` tree must hold its skew to
-0.5 ns over the west port registers. The insertion and skew reached are to be
-measured after clock tree synthesis.
+0.5 ns over the west port registers.
+
+The clock measurement of run r05 (``make clocks``) on extracted routed wires
+gave 2.366 ns of insertion in func_a and 2.339 ns in func_b, within the
+budget, and 0.698 ns of skew over all ``core_clk`` sinks, which misses the
+0.6 ns limit. The ``bin_clk`` skew over the west port registers was
+0.086 ns.
 
 3. Ports
 ========
@@ -592,8 +597,9 @@ the macro area, divided by the starting utilization of 0.52::
 
 With the first estimate of 0.5 mm2 of cells, the core is 2.51 mm2, about
 1,940 um by 1,294 um. The flow computes the outline from the synthesized
-netlist, so the outline follows the cell area. The synthesized cell area and
-the resulting outline are to be measured.
+netlist, so the outline follows the cell area. In run p01 the synthesized
+cell area with scan flip-flops was 559,962 um2, which gave a core of
+1,984.8 um by 1,323.0 um and a die of 2,005.0 um by 1,345.7 um.
 
 9.2 Macro placement
 -------------------
@@ -674,8 +680,10 @@ The standard-cell rails are on Metal1. The grid uses Metal5 and TopMetal1,
 and TopMetal2 is left to the chip. Metal5 stripes cross every macro and
 connect to its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` straps. The static
 IR drop must stay within 3% on each rail, measured from the block's own grid
-pins, since the chip's grid above the block adds its own drop. The drop
-reached is to be measured.
+pins, since the chip's grid above the block adds its own drop. The grid
+built so far has Metal5 only over the macros, with TopMetal1 stripes over the
+Metal1 rails elsewhere, because Metal5 stripes in the logic area cut the
+rails from TopMetal1 in the tries made. The drop has not been measured yet.
 
 10. Test
 ========
@@ -683,7 +691,8 @@ reached is to be measured.
 Every register is a scan flip-flop except the first stage of each
 synchronizer, which belongs to no chain. The registers form eight chains of
 balanced length, stitched by location after global placement, from
-``scan_in[k]`` to ``scan_out[k]``. The chain length is to be measured.
+``scan_in[k]`` to ``scan_out[k]``. In run p01 seven chains held 447
+flip-flops and one held 448.
 
 In shift mode ``test_mode`` and ``scan_en`` are high. Every clock domain then
 runs on ``ref_a`` through its scan multiplexer, at 25 MHz. Each domain's reset
@@ -789,5 +798,16 @@ the two cycles of a slot, so the throughput does not depend on ``TAPS``. The
 planned value is 2. ``TAPS`` is chosen after the first synthesis to bring the
 cell count nearest to the estimate of 31,000 cells, against a ceiling of
 62,000 in the sign-off limits. Taps from ``TAPS`` up to 3 have register
-addresses that read zero. The chosen value and the cell count are to be
-measured.
+addresses that read zero. ``TAPS`` is 2. It gave 37,137 logic cells,
+counted without buffers and ties, in run p01, against 51,516 with ``TAPS``
+set to 4 in run r01, so every larger value moves further from the estimate.
+
+13. RTL freeze
+==============
+
+The RTL was frozen at commit 62b1a09, the last change of ``rtl/``. The first
+whole sign-off runs on the routed block, s01 and s02, called for no RTL
+change, since their misses lie in the layout and the netlist written from
+it, and line and branch coverage were 98.8% and 97.4%. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
