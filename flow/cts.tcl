@@ -93,6 +93,9 @@ foreach inst [$block getInsts] {
 # chain of large buffers carries core_clk north along the west side and then
 # east, clear of the south macro row, to the middle of its sinks; the tree
 # starts at the end of the chain.
+# Buffer and net names must differ: insert_buffer appends the same number to
+# both, and a netlist with an instance and a net of one name is unreadable
+# by Yosys and leaves the net's SPEF nodes read as instance pins.
 set sum_x 0.0
 set sum_y 0.0
 set count 0
@@ -126,7 +129,7 @@ for {set i 0} {$i <= $trunk_count} {incr i} {
         }
     }
     insert_buffer -buffer_cell $clock_root_buffer -net $trunk_net -load_pins $loads -location $location \
-        -buffer_name core_clk_trunk_$i -net_name core_clk_trunk_$i
+        -buffer_name core_clk_trunk_buffer_$i -net_name core_clk_trunk_$i
     set load_iterm [[$block findInst [file dirname [lindex $loads 0]]] findITerm [file tail [lindex $loads 0]]]
     set trunk_net [[$load_iterm getNet] getName]
     foreach iterm [[$load_iterm getNet] getITerms] {
@@ -252,6 +255,15 @@ foreach {name old_net} $sram_clock_pins {
     }
     [[$block findInst $name] findITerm A_CLK] connect $tap
     lappend tap_report [format "%-26s %-7s %s" $name $level [$tap getName]]
+
+    # AVG0 and AVG1 share one tap net whose wire to both macros gave their
+    # clock pins a 0.71 ns slew. Each macro's clock pin gets its own buffer
+    # beside its read registers, at the pin side.
+    set sram_name [lindex [split $wrapper .] end]
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell $clock_buffer -net [$tap getName] -load_pins [list $name/A_CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${sram_name}_clock_buffer -net_name ${sram_name}_clock
 }
 
 detailed_placement

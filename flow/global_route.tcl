@@ -55,7 +55,8 @@ report_slack "global route"
 # Placement estimates from pin distances. Nets that start south of AVG1 and
 # end at its pins in the AVG channel run round the 785 um macro, which only
 # the routed wires show.
-repair_design -slew_margin $slew_margin
+set route_slew_margin 30
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt
@@ -77,10 +78,21 @@ global_route -end_incremental -congestion_report_file $report_dir/7_congestion_r
 estimate_parasitics -global_routing
 report_slack "after repair_timing"
 
+# Setup and hold buffers lengthen other nets; their slews are repaired again.
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_slew.rpt
+estimate_parasitics -global_routing
+report_slack "after slew repair"
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Detailed routing lengthened err_i wires at hold buffers on Metal3 to a
+# ratio of 275 after a clean global-route check at a margin of 10.
+set antenna_ratio_margin 40
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
