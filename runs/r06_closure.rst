@@ -112,8 +112,7 @@ AVG1. Both point at the floorplan: the pin-side soft blockages cover 32 um of
 each 70 um bank channel and the channel logic is placed outside it. The
 rebuffer chains and the channel blockage were not touched in this round.
 The clock pins of the AVG1 read registers got worse, 410 ps at
-``u_core.u_avg1.read_data[19]_reg/CLK`` against 150, on a leaf net that
-spans the row of 64 read registers along the macro; its cluster diameter
-was not looked at. Hold at the SRAM data inputs (``u_avg1.read_data[40]_reg/Q`` to
+``u_core.u_avg1.read_data[19]_reg/CLK`` against 150. Those leaf nets were
+not examined in this round. Hold at the SRAM data inputs (``u_avg1.read_data[40]_reg/Q`` to
 ``A_DIN[40]``, -0.122 ns fast) and five ``corr_q`` output holds at the fast
 corner (-0.045 ns) remain, as do the 17 antenna nets.
