@@ -26,6 +26,8 @@ figure.
    r04    4fc12e0   clock tree       +0.000 ns    0          +0.050 ns   -         -       54.9% util    r04_clock_tree.rst
    r05    4fc12e0   route, GDS       -2.242 ns    -68.37 ns  -0.183 ns   0         0       641,700 um2   r05_route.rst
    s01    f37d7ce   sign-off         -1.536 ns    see s01    -0.285 ns   0         0       640,672 um2   s01_signoff.rst
+   s02    4fc12e0   sign-off         -2.727 ns    see s01    -0.134 ns   0         0       640,824 um2   this table
+   r06    0a74435   route, GDS       -0.823 ns    -35.22 ns  -0.163 ns   0         0       -             r06_closure.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -46,3 +48,9 @@ Run r04 measured timing on placement estimates after the clock tree and
 repair, and its hold figure is at the fast corner. Run r05 is the flow's own
 timing on extracted routed wires. Run s01 is signoff's whole run, whose
 hold figure is at the fast corner, and its DRC count is signoff's main rules.
+
+Run s02 repeated the whole run on the final database of commit 4fc12e0, in
+out folder build/signoff/full2. Its misses were those of s01, with func_a at
+-2.727 ns and func_b at -0.139 ns of setup, and its lock check refused the
+pin reference that commit da4c3de had put on the scan budgets. Run r06 gives
+the flow's own extracted timing, with hold at the fast corner.
