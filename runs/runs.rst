@@ -28,6 +28,7 @@ figure.
    s01    f37d7ce   sign-off         -1.536 ns    see s01    -0.285 ns   0         0       640,672 um2   s01_signoff.rst
    s02    4fc12e0   sign-off         -2.727 ns    see s01    -0.134 ns   0         0       640,824 um2   this table
    r06    0a74435   route, GDS       -0.823 ns    -35.22 ns  -0.163 ns   0         0       -             r06_closure.rst
+   s03    0a74435   sign-off         -1.472 ns    -88.23 ns  -0.122 ns   0         0       642,517 um2   this table
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -54,3 +55,14 @@ out folder build/signoff/full2. Its misses were those of s01, with func_a at
 -2.727 ns and func_b at -0.139 ns of setup, and its lock check refused the
 pin reference that commit da4c3de had put on the scan budgets. Run r06 gives
 the flow's own extracted timing, with hold at the fast corner.
+
+Run s03 is the whole sign-off run, with ``--record``, on the final database
+that run r06 built (out folder build/signoff/full3). It passed 25 checks,
+among them gatesim, equiv, rtl, structure, crossings, parasitics, power,
+ir (0.24%), routing, drc (0 markers) and lvs, and failed antenna (17 nets),
+slack (func_a setup -1.472 ns at the slow corner over 144 endpoints, hold
+-0.122 ns at the fast corner, five ``corr_q`` output holds at -0.045 ns),
+clocks (clock-pin slew of 410 ps at nine AVG1 read registers) and electrical
+(42 slew and 12 capacitance pins). Its figures are in runs/signoff.csv and
+its misses in signoff/pending. func_b setup was +1.116 ns and shift
++24.990 ns. The routed picture runs/blc_route.png is of this database.
