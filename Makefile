@@ -65,6 +65,6 @@ checks: $(SCAN_DATABASE)
 signoff: final views
 	$(SIGNOFF) --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -60 $(LOGS)/signoff.log; \
-	    $(MAKE) clocks; clocks=$$?; \
+	    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
 	    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
 	    grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ]

@@ -78,10 +78,9 @@ set macro_plan {
     u_core.u_scr1.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     south_east  MX
     u_core.u_scr0.u_macro   RM_IHPSG13_1P_512x64_c2_bm_bist     south_mid   MX
 }
-set bank_channel       70.0
+set bank_channel       90.0
 set macro_gap          40.0
 set halo_hard          4.0
-set halo_pin_side      12.0
 
 # South-west corner block, kept free of macros, and the pin layers
 set corner_block       {150.0 150.0}
@@ -105,6 +104,10 @@ set place_density      0.60
 set setup_margin       0.05
 set slew_margin        10
 set repair_tns_percent 100
+# Data nets are repaired to a transition well inside the kit's 2.5 ns table
+# limit; detoured nets at that limit cost 2 ns a stage on the AVG0 path.
+set repair_max_transition  0.9
+set repair_max_wire_length 500
 set scan_chain_count   8
 set scan_band          60.0
 set scan_exclude       {*stage_first*}
@@ -172,4 +175,21 @@ set route_end_iteration    64
 set antenna_diode          sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
+set antenna_route_rounds   3
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# Extracted wires are read with their corner scale, so the margins are small.
+set eco_slew_margin        20
+set eco_setup_margin       0.03
+set eco_hold_margin        0.05
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit's rules give nominal wires; the slow corner is read with 12% more
+# capacitance and the fast corner with 12% less (max and min RC).
+set extraction_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set extraction_scale       {slow 1.12 fast 0.88}
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

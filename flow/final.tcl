@@ -13,7 +13,7 @@ read_liberty $cell_lib_slow
 foreach lib $sram_libs_slow {
     read_liberty $lib
 }
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 
 global_connect
 write_db      $build_dir/final.odb

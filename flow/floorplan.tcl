@@ -153,26 +153,10 @@ if {[lindex $scr0 0] - $core_x0 < [lindex $corner_block 0] + $macro_gap} {
 }
 
 # Rows end at a hard halo round every macro, so neither cells nor rails
-# reach its pins. A soft band on the pin side keeps global placement away
-# and leaves room that detailed placement gives to hold and repair buffers.
+# reach its pins. The bank channels carry no soft blockage: one on each pin
+# side took 32 um of a 70 um channel, and the placer put the averager and
+# table logic south of AVG1 and TBL1, whose nets then ran round the banks.
 cut_rows -halo_width_x $halo_hard -halo_width_y $halo_hard
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set x1 [$box xMax]
-    set band [ord::microns_to_dbu [expr {$halo_hard + $halo_pin_side}]]
-    if {[$inst getOrient] eq "R0"} {
-        set y1 [$box yMin]
-        set y0 [expr {$y1 - $band}]
-    } else {
-        set y0 [$box yMax]
-        set y1 [expr {$y0 + $band}]
-    }
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
-}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -32,7 +32,7 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
-.PHONY: cts global_route route final views clocks
+.PHONY: cts global_route route eco final views clocks
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -156,12 +156,33 @@ $(FLOW_DIR)/7_1_global_route.odb: $(DIGESTS)/7_1_global_route
 	    $(LOGS)/7_1_global_route.log
 
 $(DIGESTS)/7_route: $(FLOW_DIR)/7_1_global_route.odb FORCE
-	$(STAMP) $@ flow/detail_route.tcl $(CONFIG) $<
+	$(STAMP) $@ flow/detail_route.tcl flow/report_timing.tcl flow/parasitics.tcl $(CONFIG) $<
 
 $(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
 	$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_route.log 2>&1
 	grep "DRT-0199\|Total wire length\|Total number of vias" $(LOGS)/7_route.log | tail -3
 	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_route PARASITICS=extracted timing
+
+# ----------------------------------------------------------------------------
+# 7.2 Repair on extracted wires, one session for each mode
+# ----------------------------------------------------------------------------
+ECO_ORDER := shift func_b func_a
+
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(DIGESTS)/7_eco: $(FLOW_DIR)/7_route.odb FORCE
+	$(STAMP) $@ flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
+
+$(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
+	input=7_route; \
+	for mode in $(ECO_ORDER); do \
+	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=7_eco_$$mode $(OPENROAD) flow/eco.tcl \
+	        > $(LOGS)/7_eco_$$mode.log 2>&1 || exit 1; \
+	    echo "eco $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/7_eco_$$mode.log | paste -sd ' ')"; \
+	    input=7_eco_$$mode; \
+	done; \
+	cp $(FLOW_DIR)/$$input.odb $@
+	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_eco PARASITICS=extracted timing
 
 # ----------------------------------------------------------------------------
 # 8 Final database, netlist, GDS and views
@@ -178,7 +199,7 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 final: $(FLOW_DIR)/final.gds
 
-$(DIGESTS)/8_final: $(FLOW_DIR)/7_route.odb FORCE
+$(DIGESTS)/8_final: $(FLOW_DIR)/7_eco.odb FORCE
 	$(STAMP) $@ flow/final.tcl flow/image_route.tcl scripts/gds.py $(CONFIG) $<
 
 $(FLOW_DIR)/final.odb: $(DIGESTS)/8_final
@@ -207,5 +228,8 @@ timing:
 	    echo "$$mode: $$(tr -s ' ' < $(REPORTS)/$(STAGE)_$${mode}_summary.txt | paste -sd ' ')"; \
 	done
 
-clocks: $(FLOW_DIR)/6_cts.odb
-	python3 scripts/measure_clocks.py --build $(FLOW_DIR) --stage 6_cts --threads $(THREADS)
+# On the final database the clocks are timed on its extracted wires.
+CLOCK_STAGE ?= 6_cts
+
+clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	python3 scripts/measure_clocks.py --build $(FLOW_DIR) --stage $(CLOCK_STAGE) --threads $(THREADS)

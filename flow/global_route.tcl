@@ -21,6 +21,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_wire_rc -clock -layers $clock_wire_layers
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files func_a]
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $synth_dont_use
 
 # ----------------------------------------------------------------------------
@@ -32,6 +33,27 @@ set_dont_use $synth_dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Rebuffer chains
+# ----------------------------------------------------------------------------
+# repair_timing after the tree strings rebuffer cells along side paths (45
+# buf_1 cells in a row on a func_a path into AVG1). They are taken out here,
+# before the global route, since remove_buffers during an incremental route
+# crashes the router; the paths are repaired again on routed wires. With no
+# names remove_buffers strips every buffer, the clock tree too, so an empty
+# list skips it.
+set rebuffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+        lappend rebuffers [$inst getName]
+    }
+}
+puts "rebuffer cells removed: [llength $rebuffers]"
+if {[llength $rebuffers] > 0} {
+    remove_buffers {*}$rebuffers
+    detailed_placement
 }
 
 # ----------------------------------------------------------------------------
@@ -52,11 +74,12 @@ report_slack "global route"
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
+
 # Placement estimates from pin distances. Nets that start south of AVG1 and
 # end at its pins in the AVG channel run round the 785 um macro, which only
 # the routed wires show.
 set route_slew_margin 30
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt
@@ -80,7 +103,7 @@ report_slack "after repair_timing"
 
 # Setup and hold buffers lengthen other nets; their slews are repaired again.
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -max_wire_length $repair_max_wire_length
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_slew.rpt
 estimate_parasitics -global_routing

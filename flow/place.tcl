@@ -16,6 +16,7 @@ foreach lib $sram_libs_slow {
 read_db $build_dir/4_place_global.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc [dict get $sdc_files func_a]
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $synth_dont_use
 
 # Case analysis hides the scan enable and test mode nets from repair, which
@@ -27,7 +28,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_design_area
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $repair_max_wire_length
 report_design_area
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -45,7 +46,7 @@ report_design_area
 
 # repair_timing removes buffers, which can leave long SRAM input nets over
 # the macros' 0.6 ns transition limit.
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $repair_max_wire_length
 report_design_area
 
 detailed_placement

@@ -33,6 +33,7 @@ set_wire_rc -clock -layers $clock_wire_layers
 # propagated clocks and mean arrivals at the port registers.
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files $mode]
+set_max_transition $repair_max_transition [current_design]
 set_dont_use $synth_dont_use
 estimate_parasitics -placement
 

@@ -42,10 +42,8 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-        write_spef $report_dir/${stage}_$mode.spef
-        read_spef $report_dir/${stage}_$mode.spef
+        source flow/parasitics.tcl
+        extract_corners $report_dir/${stage}_$mode
     }
 }
 

@@ -1,0 +1,142 @@
+# ============================================================================
+# eco.tcl  Timing and slew repair of one mode on routed wires
+# ============================================================================
+# Each mode's session starts from the database of the one before. Repairs
+# are timed on extracted wires at both corners; only nets whose pins were
+# added, moved or resized lose their wires and are routed again.
+source flow/config.tcl
+source flow/parasitics.tcl
+set_thread_count $thread_count
+
+set mode   $::env(MODE)
+set input  $::env(INPUT)
+set output $::env(OUTPUT)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+define_corners slow fast
+read_liberty -corner slow $cell_lib_slow
+read_liberty -corner fast $cell_lib_fast
+foreach slow $sram_libs_slow fast $sram_libs_fast {
+    read_liberty -corner slow $slow
+    read_liberty -corner fast $fast
+}
+read_db $build_dir/$input.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files $mode]
+set_max_transition $repair_max_transition [current_design]
+set_dont_use $synth_dont_use
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc report_slack {step} {
+    puts "$step: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]\
+        hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+}
+
+# Pin positions and masters of every net, to find the ones that change
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_corners $report_dir/${output}_before
+report_slack "routed"
+set before [net_shapes]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -max_wire_length $repair_max_wire_length \
+    -max_utilization $repair_max_utilization
+report_slack "after repair_design"
+if {[dict get $repair_setup $mode]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
+        -max_utilization $repair_max_utilization
+    report_slack "after setup repair"
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_max_utilization
+report_slack "after hold repair"
+
+# Cells that repair left alone are locked, so that legalization moves only
+# new and resized cells and their neighbours keep their wires.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed lose their wires, new nets have none
+set after   [net_shapes]
+set touched 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route, antennas and fill
+# ----------------------------------------------------------------------------
+if {$touched > 0} {
+    detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+    check_antennas -report_file $report_dir/${output}_antennas_$round.txt
+    set violations [ant::antenna_violation_count]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route -output_drc $report_dir/${output}_drc_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+extract_corners $report_dir/${output}_after
+report_slack "after eco"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${output}_electrical.txt
+
+write_db $build_dir/$output.odb
