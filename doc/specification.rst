@@ -646,8 +646,10 @@ across the backward pass's table channel in the same way. The north row is
 784.48 + 236.80 + 416.64 = 1,437.92 um long, which leaves about 500 um of a
 1,940 um core for halos and channels. The south row is 1,568.96 um long.
 
-Every macro has a hard halo of 4 um, in which no row is placed, and a further
-band of 12 um on its pin side that is kept for hold buffers and pin access.
+Each bank channel is 90 um high between the facing banks. Every macro has a
+hard halo of 4 um, in which no row is placed. The channels carry no further
+placement blockage, so that the placer keeps the averager and table logic
+between the banks' pins and gives the rest of each channel to hold buffers.
 Macros are placed on the manufacturing grid with their pins on the routing
 tracks.
 

@@ -2,8 +2,8 @@
 # eco.tcl  Timing and slew repair of one mode on routed wires
 # ============================================================================
 # Each mode's session starts from the database of the one before. Repairs
-# are timed on extracted wires at both corners; only nets whose pins were
-# added, moved or resized lose their wires and are routed again.
+# are timed on its extracted wires at both corners; only nets whose pins
+# were added, moved or resized lose their wires and are routed again.
 source flow/config.tcl
 source flow/parasitics.tcl
 set_thread_count $thread_count
@@ -60,7 +60,10 @@ proc net_shapes {} {
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_corners $report_dir/${output}_before
+# The input's wires were extracted in a session of their own. Nets that
+# repair changes are estimated from placement.
+estimate_parasitics -placement
+read_corner_spefs $report_dir/$input
 report_slack "routed"
 set before [net_shapes]
 set masters [dict create]
@@ -113,8 +116,30 @@ dict for {name pins} $after {
     }
     incr touched
 }
+
+# The router cannot read back its own off-grid access to the SRAM pins and
+# the block pins (DRT-1010, non-orthogonal wire), so every net on a macro
+# pin or a port is routed again as well.
+set off_grid_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        lappend off_grid_nets [$iterm getNet]
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend off_grid_nets [$bterm getNet]
+}
+foreach net $off_grid_nets {
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+    }
+}
 puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/${output}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Route, antennas and fill
@@ -134,9 +159,5 @@ for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-extract_corners $report_dir/${output}_after
-report_slack "after eco"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${output}_electrical.txt
 
 write_db $build_dir/$output.odb

@@ -171,11 +171,14 @@ ECO_ORDER := shift func_b func_a
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(DIGESTS)/7_eco: $(FLOW_DIR)/7_route.odb FORCE
-	$(STAMP) $@ flow/eco.tcl flow/parasitics.tcl flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
+	$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/report_timing.tcl \
+	    $(CONFIG) $(SDC_FILES) $<
 
 $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
 	input=7_route; \
 	for mode in $(ECO_ORDER); do \
+	    $(FLOW_ENV) INPUT=$$input $(OPENROAD) flow/extract.tcl \
+	        > $(LOGS)/7_eco_extract_$$mode.log 2>&1 || exit 1; \
 	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=7_eco_$$mode $(OPENROAD) flow/eco.tcl \
 	        > $(LOGS)/7_eco_$$mode.log 2>&1 || exit 1; \
 	    echo "eco $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/7_eco_$$mode.log | paste -sd ' ')"; \

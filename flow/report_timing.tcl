@@ -43,7 +43,8 @@ switch $parasitics {
     }
     extracted {
         source flow/parasitics.tcl
-        extract_corners $report_dir/${stage}_$mode
+        write_corner_spefs $report_dir/${stage}_$mode
+        read_corner_spefs $report_dir/${stage}_$mode
     }
 }
 
