@@ -151,12 +151,28 @@ foreach name $trunk_cells {
 # The forward and backward pass gates clock four fifths of the core's
 # registers behind a gate delay and a deep tree of their own. They take
 # their clock from the last trunk stage but one, ahead of every other sink.
+# On routed wires the backward pass registers still arrived 0.35 ns before
+# the common registers, so the gates hang on one more buffer, placed between
+# them.
 set early_net [[[$block findInst [lindex $trunk_cells end-1]] findITerm X] getNet]
+set gate_pins {}
+set sum_x 0.0
+set sum_y 0.0
 foreach name $early_gates {
     set iterm [[$block findInst $name] findITerm CLK]
     $iterm disconnect
     $iterm connect $early_net
+    lappend gate_pins $name/CLK
+    lassign [[$block findInst $name] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
 }
+set count [llength $early_gates]
+insert_buffer -buffer_cell $clock_root_buffer -net [$early_net getName] -load_pins $gate_pins \
+    -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+                    [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
+    -buffer_name early_gate_clock_buffer -net_name early_gate_clock
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -235,10 +251,28 @@ proc load_count {net} {
     return $count
 }
 
+# The read register nearest the macro's clock pin picks the tap, and the
+# tap buffer sits between the two. Taps taken at read_data[0] ran 400 um of
+# parent wire to a buffer at the channel's end, which put AVG1's clock pin
+# 0.47 ns after the common registers on routed wires.
 set tap_report {}
 foreach {name old_net} $sram_clock_pins {
     set wrapper [string range $name 0 end-[string length .u_macro]]
-    set register [$block findInst "${wrapper}.read_data\\\[0\\\]_reg"]
+    lassign [[[$block findInst $name] findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set register NULL
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![string match "${wrapper}.read_data*_reg" [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$register eq "NULL" || $distance < $best_distance} {
+            set register $inst
+            set best_distance $distance
+        }
+    }
+    if {$register eq "NULL"} {
+        error "cts: no read register of $wrapper"
+    }
     set leaf_net [[$register findITerm CLK] getNet]
     set leaf_driver [lindex [$leaf_net getITerms] 0]
     foreach iterm [$leaf_net getITerms] {
@@ -261,6 +295,8 @@ foreach {name old_net} $sram_clock_pins {
     # beside its read registers, at the pin side.
     set sram_name [lindex [split $wrapper .] end]
     lassign [$register getLocation] x y
+    set x [expr {($x + $pin_x) / 2}]
+    set y [expr {($y + $pin_y) / 2}]
     insert_buffer -buffer_cell $clock_buffer -net [$tap getName] -load_pins [list $name/A_CLK] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${sram_name}_clock_buffer -net_name ${sram_name}_clock
