@@ -60,9 +60,9 @@ proc net_shapes {} {
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-# The input's wires were extracted in a session of their own. Nets that
-# repair changes are estimated from placement.
-estimate_parasitics -placement
+# The input's wires were extracted in a session of their own. Placement
+# estimates beside the SPEF stop repair (EST-0104), so nets that repair
+# changes fall back to wire-load models until they are routed (EST-0027).
 read_corner_spefs $report_dir/$input
 report_slack "routed"
 set before [net_shapes]
