@@ -75,7 +75,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -max_wire_length $repair_max_wire_length \
     -max_utilization $repair_max_utilization
 report_slack "after repair_design"
@@ -139,7 +138,11 @@ foreach net $off_grid_nets {
     }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
+
+# A full global route gives every net fresh guides. The incremental one
+# kept guides that missed moved hold buffers, and repair stopped on them in
+# the next mode's session (RSZ-0074).
+global_route -allow_congestion -congestion_report_file $report_dir/${output}_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Route, antennas and fill

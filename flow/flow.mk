@@ -166,7 +166,9 @@ $(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
 # ----------------------------------------------------------------------------
 # 7.2 Repair on extracted wires, one session for each mode
 # ----------------------------------------------------------------------------
-ECO_ORDER := shift func_b func_a
+# func_b is left out: its core_clk hold paths are func_a's, and its hold
+# repair, blind to func_a setup, put 0.87 ns of delay on a func_a path.
+ECO_ORDER := shift func_a
 
 eco: $(FLOW_DIR)/7_eco.odb
 
