@@ -60,10 +60,11 @@ checks: $(SCAN_DATABASE)
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Every stage to GDS, the whole signoff run, and the project's own checks on
-# the final database. It takes hours and runs outside CI. A SIGNOFF OPEN or
-# FAIL still runs the own checks, and make then fails.
+# the final database. It takes hours and runs outside CI. The run's figures
+# go to runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the own checks,
+# and make then fails.
 signoff: final views
-	$(SIGNOFF) --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
+	$(SIGNOFF) --record --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -60 $(LOGS)/signoff.log; \
 	    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
 	    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
