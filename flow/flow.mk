@@ -168,23 +168,26 @@ $(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
 # ----------------------------------------------------------------------------
 # func_b is left out: its core_clk hold paths are func_a's, and its hold
 # repair, blind to func_a setup, put 0.87 ns of delay on a func_a path.
-ECO_ORDER := shift func_a
+# func_a gets a second round, since nets changed in the first are timed on
+# wire-load models until they are routed.
+ECO_ORDER := shift func_a func_a
 
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(DIGESTS)/7_eco: $(FLOW_DIR)/7_route.odb FORCE
-	$(STAMP) $@ flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/report_timing.tcl \
-	    $(CONFIG) $(SDC_FILES) $<
+	$(STAMP) $@ --value ECO_ORDER="$(ECO_ORDER)" flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
+	    flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
 
 $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
-	input=7_route; \
+	input=7_route; round=1; \
 	for mode in $(ECO_ORDER); do \
+	    output=7_eco_$${round}_$$mode; \
 	    $(FLOW_ENV) INPUT=$$input $(OPENROAD) flow/extract.tcl \
-	        > $(LOGS)/7_eco_extract_$$mode.log 2>&1 || exit 1; \
-	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=7_eco_$$mode $(OPENROAD) flow/eco.tcl \
-	        > $(LOGS)/7_eco_$$mode.log 2>&1 || exit 1; \
-	    echo "eco $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/7_eco_$$mode.log | paste -sd ' ')"; \
-	    input=7_eco_$$mode; \
+	        > $(LOGS)/$${output}_extract.log 2>&1 || exit 1; \
+	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
+	        > $(LOGS)/$$output.log 2>&1 || exit 1; \
+	    echo "eco $$round $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/$$output.log | paste -sd ' ')"; \
+	    input=$$output; round=$$((round + 1)); \
 	done; \
 	cp $(FLOW_DIR)/$$input.odb $@
 	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_eco PARASITICS=extracted timing
