@@ -66,6 +66,15 @@ insert_buffer -buffer_cell $clock_buffer -net ref_a -load_pins $side_pins \
     -location [list [expr {$switch_x - 28.0}] [expr {$switch_y + 2 * $row_height}]] \
     -buffer_name ref_a_side_buffer -net_name ref_a_side
 
+# The switch's own registers follow it: placed 550 um away, they left the
+# ref_b synchronizer mux's clock net at a slew of 181 ps (limit 150 ps).
+foreach inst [$block getInsts] {
+    if {![string match u_clock_switch.* [$inst getName]]} continue
+    if {![string match *dfrb* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    place_near [$inst getName] [expr {$switch_x - 24.0}] [expr {$switch_y + 3 * $row_height}]
+}
+
 detailed_placement
 foreach {name dx row} $switch_cells {
     [$block findInst $name] setPlacementStatus FIRM

@@ -6,6 +6,7 @@
 # were added, moved or resized lose their wires and are routed again.
 source flow/config.tcl
 source flow/parasitics.tcl
+source flow/nets.tcl
 set_thread_count $thread_count
 
 set mode   $::env(MODE)
@@ -42,21 +43,6 @@ proc report_slack {step} {
         hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 }
 
-# Pin positions and masters of every net, to find the ones that change
-proc net_shapes {} {
-    set shapes [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
-
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -75,8 +61,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
-repair_design -slew_margin $eco_slew_margin -max_wire_length $repair_max_wire_length \
-    -max_utilization $repair_max_utilization
+# The SRAM outputs' 64 fF limit was missed by up to 20 fF after routing.
+set eco_cap_margin 20
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+    -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilization
 report_slack "after repair_design"
 if {[dict get $repair_setup $mode]} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
@@ -105,16 +93,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed lose their wires, new nets have none
-set after   [net_shapes]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
+set touched [release_changed_nets $before]
 
 # The router cannot read back its own off-grid access to the SRAM pins and
 # the block pins (DRT-1010, non-orthogonal wire), so every net on a macro
@@ -155,8 +134,10 @@ for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
     set violations [ant::antenna_violation_count]
     puts "antenna round $round: $violations nets"
     if {$violations == 0} break
+    set before [net_shapes]
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
     check_placement -verbose
+    puts "antenna round $round: [release_changed_nets $before] nets to route again"
     detailed_route -output_drc $report_dir/${output}_drc_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 filler_placement $fill_cells

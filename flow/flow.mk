@@ -156,7 +156,8 @@ $(FLOW_DIR)/7_1_global_route.odb: $(DIGESTS)/7_1_global_route
 	    $(LOGS)/7_1_global_route.log
 
 $(DIGESTS)/7_route: $(FLOW_DIR)/7_1_global_route.odb FORCE
-	$(STAMP) $@ flow/detail_route.tcl flow/report_timing.tcl flow/parasitics.tcl $(CONFIG) $<
+	$(STAMP) $@ flow/detail_route.tcl flow/nets.tcl flow/report_timing.tcl flow/parasitics.tcl \
+	    $(CONFIG) $<
 
 $(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
 	$(FLOW_ENV) $(OPENROAD) flow/detail_route.tcl > $(LOGS)/7_route.log 2>&1
@@ -175,7 +176,7 @@ ECO_ORDER := shift func_a func_a
 eco: $(FLOW_DIR)/7_eco.odb
 
 $(DIGESTS)/7_eco: $(FLOW_DIR)/7_route.odb FORCE
-	$(STAMP) $@ --value ECO_ORDER="$(ECO_ORDER)" flow/eco.tcl flow/extract.tcl flow/parasitics.tcl \
+	$(STAMP) $@ --value ECO_ORDER="$(ECO_ORDER)" flow/eco.tcl flow/nets.tcl flow/extract.tcl flow/parasitics.tcl \
 	    flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
 
 $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco

@@ -1,0 +1,31 @@
+# ============================================================================
+# nets.tcl  Nets whose pins change between two points of a session
+# ============================================================================
+# Instance, master, location and orientation of every pin of each net
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+
+# Nets that changed since the snapshot lose their wires; returns their count
+proc release_changed_nets {before} {
+    set count 0
+    dict for {name pins} [net_shapes] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
