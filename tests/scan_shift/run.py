@@ -88,7 +88,18 @@ def netlist_from(path, folder):
         raise RunError(f"{path} is neither a database (.odb) nor a netlist (.v)")
     netlist = folder / f"{path.stem}.v"
     script = folder / "write_netlist.tcl"
-    script.write_text(f"read_db {path}\nwrite_verilog {netlist}\n")
+    # Fill and decap cells have no logic and no Liberty model.
+    script.write_text(
+        f"read_db {path}\n"
+        "set physical {}\n"
+        "foreach library [[ord::get_db] getLibs] {\n"
+        "    foreach master [$library getMasters] {\n"
+        "        if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {\n"
+        "            lappend physical [$master getName]\n"
+        "        }\n"
+        "    }\n"
+        "}\n"
+        f"write_verilog -remove_cells $physical {netlist}\n")
     run_tool(["openroad", "-no_init", "-threads", "1", "-exit", str(script)],
              folder / "write_netlist.log")
     return netlist
