@@ -111,7 +111,35 @@ nearest its clock pin and places the tap buffer between them. The datapath
 clock gates of the forward and backward passes hang on one more buffer after
 the second-last trunk stage, which moves their registers later.
 
-5. Open
+5. Run r07c, taps and repair on routed wires
+--------------------------------------------
+
+Run r07c repeated r07b from the tree stage in the same work tree, with the
+new SRAM taps and gate buffer of commit 1d5443b and the ECO stage as it
+stood from commit c4b75f5 to 6e2d093. Its figures are the flow's own at
+the slow corner for setup and the fast corner for hold.
+
+.. table:: Run r07c, func_a
+
+   ======================================  ===========  ===========  ==========
+   Point                                   Setup WNS    Setup TNS    Hold WNS
+   ======================================  ===========  ===========  ==========
+   After the tree-stage repair             +0.032 ns    0            +0.050 ns
+   Extracted routed wires                  -0.250 ns    -7.211 ns    -0.167 ns
+   After ECO of shift and func_a           -0.054 ns    -0.251 ns    +0.034 ns
+   After a second func_a round             +0.050 ns    0            +0.041 ns
+   ======================================  ===========  ===========  ==========
+
+The first ECO order, shift, func_b and func_a, failed in two ways. The
+func_b session's hold repair took func_a setup from -0.250 to -1.124 ns,
+since it saw only func_b's 2.3 ns of setup slack, and the func_a session
+then stopped in repair_timing with RSZ-0074 on a hold buffer of the func_b
+session whose incremental guide missed one of its pins. The ECO now repairs
+shift and then func_a twice, and routes the changed nets after a full
+global route. On placement estimates after the tree, r07c read a
+``core_clk`` skew of 0.321 ns and SRAM clock arrivals of 2.32 to 2.36 ns.
+
+6. Open
 -------
 
 Run r07b's routed database could not be repaired in place at first. An ECO
@@ -121,5 +149,4 @@ wires. Extraction now runs in a session of its own before each ECO. The
 router also refused its own off-grid access to SRAM pins and ports when it
 read them back (DRT-1010, non-orthogonal wire), so those nets are routed
 again in every ECO. Clock-pin slew at the typical corner was not measured
-in r07, and the routed skew of the new taps is measured in the next whole
-run.
+in r07, and the routed skew of the new taps was measured in run s04.

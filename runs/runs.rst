@@ -29,6 +29,10 @@ figure.
    s02    4fc12e0   sign-off         -2.727 ns    see s01    -0.134 ns   0         0       640,824 um2   this table
    r06    0a74435   route, GDS       -0.823 ns    -35.22 ns  -0.163 ns   0         0       -             r06_closure.rst
    s03    0a74435   sign-off         -1.472 ns    -88.23 ns  -0.122 ns   0         0       642,517 um2   this table
+   r07a   0a74435   global route     -5.225 ns    -          -           11        -       -             r07_channels.rst
+   r07b   0a74435   route            -0.218 ns    -2.28 ns   -0.256 ns   0         0       -             r07_channels.rst
+   r07c   6e2d093   route, ECO       +0.050 ns    0          +0.041 ns   0         0       -             r07_channels.rst
+   s04    b0ab18d   sign-off         +0.149 ns    0          +0.066 ns   0         0       661,303 um2   s04_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -66,3 +70,20 @@ clocks (clock-pin slew of 410 ps at nine AVG1 read registers) and electrical
 (42 slew and 12 capacitance pins). Its figures are in runs/signoff.csv and
 its misses in signoff/pending. func_b setup was +1.116 ns and shift
 +24.990 ns. The routed picture runs/blc_route.png is of this database.
+
+Runs r07a and r07b are the flow from the synthesized netlist of commit
+0a74435 with the repair changes of commit da9b64f, r07a on the old bank
+channels and r07b on the open ones. The r07a setup figure is at global route
+before repair, where it was stopped, and the r07b figures are the flow's own
+on extracted wires read at the corner scales, with hold at the fast corner.
+Run r07c continued r07b from the tree stage with the flow of commits
+1d5443b to 6e2d093, and its figures are the flow's own after the second
+func_a ECO round.
+
+Run s04 is ``make signoff`` in a fresh clone of commit b0ab18d with an
+empty build folder (out folder build/signoff/blc of that clone). Its setup
+and hold figures are signoff's, with hold at the fast corner, and its
+figures were recorded in runs/signoff.csv. It met timing and antennas in
+every mode and failed on five open nets, four SRAM pin loads and eight
+clock pins, as its record describes.
+
