@@ -152,11 +152,10 @@ the north-east macros from the southwest corner, about 3.2 mm of Manhattan
 distance at the planned outline. The ``bin_clk`` tree must hold its skew to
 0.5 ns over the west port registers.
 
-The clock measurement of run r05 (``make clocks``) on extracted routed wires
-gave 2.366 ns of insertion in func_a and 2.339 ns in func_b, within the
-budget, and 0.698 ns of skew over all ``core_clk`` sinks, which misses the
-0.6 ns limit. The ``bin_clk`` skew over the west port registers was
-0.086 ns.
+The clock measurement of run s04 (``make signoff``) on the extracted wires
+of the final database gave 2.440 ns of insertion in func_a and 2.417 ns in
+func_b, and 0.534 ns of skew over all ``core_clk`` sinks, within the
+budget. The ``bin_clk`` skew over the west port registers was 0.085 ns.
 
 3. Ports
 ========

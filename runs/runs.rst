@@ -33,6 +33,7 @@ figure.
    r07b   0a74435   route            -0.218 ns    -2.28 ns   -0.256 ns   0         0       -             r07_channels.rst
    r07c   6e2d093   route, ECO       +0.050 ns    0          +0.041 ns   0         0       -             r07_channels.rst
    s04    b0ab18d   sign-off         +0.149 ns    0          +0.066 ns   0         0       661,303 um2   s04_signoff.rst
+   s05    95435f3   ECO (stopped)    -0.562 ns    -8.34 ns   -0.199 ns   0         -       -             s04_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -84,6 +85,11 @@ Run s04 is ``make signoff`` in a fresh clone of commit b0ab18d with an
 empty build folder (out folder build/signoff/blc of that clone). Its setup
 and hold figures are signoff's, with hold at the fast corner, and its
 figures were recorded in runs/signoff.csv. It met timing and antennas in
-every mode and failed on five open nets, four SRAM pin loads and eight
+every mode and failed on five open nets, four SRAM pin limits and eight
 clock pins, as its record describes.
+
+Run s05 is ``make signoff`` in the same clone at commit 95435f3, resumed
+from the tree stage by the flow's digests. Its figures are the flow's own
+on extracted wires before the ECO. It stopped in the first func_a ECO round
+with DRT-0206 and reached no GDS.
 

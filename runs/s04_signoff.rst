@@ -67,3 +67,41 @@ The clock-switch run and the four-state run passed. The scan shift check
 stopped on a fill cell, for which it had no model (``no model of cell
 sg13g2_fill_8``). Its netlist now leaves fill cells out, and on the final
 database of s04 all 13 of its checks then passed.
+
+2. Run s05
+----------
+
+Run s05 is ``make signoff THREADS=8`` in the same clone after a pull to
+commit 95435f3, which carries the fixes above and a second func_a ECO
+round. Synthesis to placement had the same inputs as in s04, so make
+reused them by their digests and started at the tree stage. The scan shift
+fix of commit 81ea5df was pulled while the run was routing. The run did not
+reach the GDS. The flow's own figures before the ECO are given below, setup
+at the slow corner and hold at the fast corner.
+
+.. table:: Flow figures of run s05, func_a
+
+   ======================================  ===========  ===========
+   Point                                   Setup WNS    Hold WNS
+   ======================================  ===========  ===========
+   After the tree-stage repair             +0.051 ns    +0.050 ns
+   Global route, after repair              -0.077 ns    -0.154 ns
+   Extracted routed wires                  -0.562 ns    -0.199 ns
+   After the shift ECO                     -0.352 ns    -0.212 ns
+   First func_a ECO, before routing        +0.033 ns    +0.050 ns
+   ======================================  ===========  ===========
+
+The first func_a ECO round stopped in its detailed route::
+
+   Error: _28847_ 1 pin not visited #guides = 3
+   Error: checkConnectivity break, net _28847_
+   [ERROR DRT-0206] checkConnectivity error.
+
+Net ``_28847_``, driven by ``_33182_/Y``, kept a wire piece at
+(400.32, 821.10) um that no longer reached its pin once the global route of
+the round had given it new guides. The same ECO had routed cleanly in runs
+r07c and s04. The likely cause is a kept wire that leaves its fresh guides,
+and the likely cure is to release the wires of nets whose guides no longer
+cover them. That was not tried, since there was no time for another run in
+this session. Until it is fixed, ``make signoff`` at the latest commit does
+not reach the GDS, and s04 is the whole run of record.
