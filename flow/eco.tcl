@@ -127,7 +127,7 @@ global_route -allow_congestion -congestion_report_file $report_dir/${output}_con
 # Route, antennas and fill
 # ----------------------------------------------------------------------------
 if {$touched > 0} {
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    route_released_nets $report_dir/${output}_drc.rpt
 }
 for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
     check_antennas -report_file $report_dir/${output}_antennas_$round.txt
@@ -138,7 +138,7 @@ for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
     check_placement -verbose
     puts "antenna round $round: [release_changed_nets $before] nets to route again"
-    detailed_route -output_drc $report_dir/${output}_drc_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+    route_released_nets $report_dir/${output}_drc_$round.rpt
 }
 filler_placement $fill_cells
 global_connect

@@ -29,3 +29,20 @@ proc release_changed_nets {before} {
     }
     return $count
 }
+
+# Detailed route of the released nets. The router can stop in its last
+# connectivity check on a net whose wire it kept (DRT-0206, run s05); it
+# then routes every signal net again on the guides that it has.
+proc route_released_nets {drc_report} {
+    set route {detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1}
+    if {![catch $route message]} return
+    puts "route: detailed route stopped ($message), every signal net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    eval $route
+}
