@@ -37,7 +37,7 @@ for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $report_dir/7_route_drc_$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+    route_released_nets $report_dir/7_route_drc_$round.rpt
 }
 check_antennas -report_file $report_dir/7_route_antennas.txt
 
