@@ -63,7 +63,7 @@ checks: $(SCAN_DATABASE)
 # the final database. It takes hours and runs outside CI. The run's figures
 # go to runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the own checks,
 # and make then fails.
-signoff: final views
+signoff: final views congestion
 	$(SIGNOFF) --record --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -60 $(LOGS)/signoff.log; \
 	    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \

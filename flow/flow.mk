@@ -32,7 +32,7 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
-.PHONY: cts global_route route eco final views clocks
+.PHONY: cts global_route route eco final views congestion clocks
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -220,6 +220,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    > $(LOGS)/8_gds.log 2>&1 || { tail -5 $(LOGS)/8_gds.log; exit 1; }
 	tail -1 $(LOGS)/8_gds.log
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_route.tcl > $(LOGS)/8_image.log 2>&1
+
+# Congestion map of a fresh global route on the final database
+congestion: $(REPORTS)/final_congestion.png
+
+$(REPORTS)/final_congestion.png: $(FLOW_DIR)/final.odb flow/image_congestion.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_congestion.tcl > $(LOGS)/8_congestion.log 2>&1
+	grep "^congestion:" $(LOGS)/8_congestion.log
 
 # Liberty of the routed block, one session for each corner
 views: $(FLOW_DIR)/final_slow.lib $(FLOW_DIR)/final_fast.lib
