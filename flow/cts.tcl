@@ -184,12 +184,45 @@ insert_buffer -buffer_cell $clock_root_buffer -net [$early_net getName] -load_pi
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# AVG channel
+# ----------------------------------------------------------------------------
+# The channel between AVG0 and AVG1 opens only to the east. The builder
+# reached its registers from branch buffers south of AVG1, and the routed
+# wires round the macro put them 0.4 ns late in run s06. They get a tree of
+# their own from a buffer at the channel's mouth.
+set upper_box [[$block findInst u_core.u_avg0.u_macro] getBBox]
+set lower_box [[$block findInst u_core.u_avg1.u_macro] getBBox]
+set channel_pins {}
+foreach iterm [[$block findNet $trunk_net] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < [$upper_box xMax] && $y > [$lower_box yMax] && $y < [$upper_box yMin]} {
+        lappend channel_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set mouth_inset 20.0
+set mouth_x [expr {[ord::dbu_to_microns [$lower_box xMax]] - $mouth_inset}]
+set mouth_y [ord::dbu_to_microns [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]]
+insert_buffer -buffer_cell $clock_root_buffer -net $trunk_net -load_pins $channel_pins \
+    -location [list $mouth_x $mouth_y] -buffer_name channel_clock_buffer -net_name channel_clock
+detailed_placement
+set first_pin [lindex $channel_pins 0]
+set channel_net [[[$block findInst [file dirname $first_pin]] findITerm [file tail $first_pin]] getNet]
+foreach iterm [$channel_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setPlacementStatus FIRM
+        [$iterm getInst] setSourceType NETLIST
+    }
+}
+puts [format "channel: %d sinks on %s from (%.0f, %.0f)" [llength $channel_pins] [$channel_net getName] $mouth_x $mouth_y]
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 # One tree for each clock root below the muxes, and one for each clock gate
 # output. The reference nets stay unbuffered, since a tree there would
 # lengthen the core clock's insertion.
-set clock_nets [list $trunk_net bin_clock ring_clock]
+set clock_nets [list $trunk_net [$channel_net getName] bin_clock ring_clock]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     if {[string match u_clock_switch.* [$inst getName]]} continue

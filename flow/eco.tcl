@@ -75,6 +75,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
     -max_utilization $repair_max_utilization
 report_slack "after hold repair"
 
+# Setup repair sizes up the loads of SRAM outputs, and hold repair puts
+# delay cells on SRAM inputs, so both limits are repaired once more. Run
+# s06 missed 64 fF by 4 fF and the input slew limit by 0.10 ns without it.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+    -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilization
+report_slack "after the last repair_design"
+
 # Cells that repair left alone are locked, so that legalization moves only
 # new and resized cells and their neighbours keep their wires.
 set locked {}

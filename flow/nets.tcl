@@ -1,7 +1,9 @@
 # ============================================================================
 # nets.tcl  Nets whose pins change between two points of a session
 # ============================================================================
-# Instance, master, location and orientation of every pin of each net
+# Instance, pin, master, location and orientation of every pin of each net.
+# The pin name matters: repair swaps the commutative inputs of a cell that
+# stays in place (RSZ-0043), which left two nets open in run s06.
 proc net_shapes {} {
     set shapes [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -9,7 +11,8 @@ proc net_shapes {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                              [$inst getLocation] [$inst getOrient]]
         }
         dict set shapes [$net getName] [lsort $pins]
     }

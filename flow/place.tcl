@@ -19,19 +19,23 @@ read_sdc [dict get $sdc_files func_a]
 set_max_transition $repair_max_transition [current_design]
 set_dont_use $synth_dont_use
 
-# Case analysis hides the scan enable and test mode nets from repair, which
-# would leave them unbuffered at a fanout of several thousand.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Case analysis hides the scan nets from repair, which would leave the scan
+# enable and test mode unbuffered at a fanout of several thousand, and from
+# the port buffers.
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, and clock ports are left
+# to the tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 report_design_area
 repair_design -slew_margin $slew_margin -max_wire_length $repair_max_wire_length
 report_design_area
 
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Legalization and timing repair
