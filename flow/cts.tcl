@@ -66,6 +66,14 @@ insert_buffer -buffer_cell $clock_buffer -net ref_a -load_pins $side_pins \
     -location [list [expr {$switch_x - 28.0}] [expr {$switch_y + 2 * $row_height}]] \
     -buffer_name ref_a_side_buffer -net_name ref_a_side
 
+# ref_b drives its clock gate and the synchronizer's scan mux, and with no
+# buffer at the port it failed the port buffer rule in run s07. The mux
+# takes a buffer as ref_a's side pins do, so that both reference pins still
+# reach u_core_mux through three cells of the same types.
+insert_buffer -buffer_cell $clock_buffer -net ref_b -load_pins {u_clock_switch.u_sync_b_clock_mux.u_cell/A0} \
+    -location [list [expr {$switch_x - 34.0}] [expr {$switch_y + 2 * $row_height}]] \
+    -buffer_name ref_b_side_buffer -net_name ref_b_side
+
 # The switch's own registers follow it: placed 550 um away, they left the
 # ref_b synchronizer mux's clock net at a slew of 181 ps (limit 150 ps).
 foreach inst [$block getInsts] {
@@ -240,9 +248,10 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
 # ----------------------------------------------------------------------------
 # Fanout of the tree roots
 # ----------------------------------------------------------------------------
-# The builder's root buffer of a small tree can drive 16 branches, twice the
-# kit's limit. A copy of that buffer, placed beside it on the same input
-# net, takes the half of the branches that lies east of the middle.
+# The builder's root buffer of a small tree can drive 16 or 32 branches, two
+# or four times the kit's limit (32 at the AVG channel's root in run s07).
+# Copies of that buffer, placed beside it on the same input net, take the
+# branches in strips from west to east, at most the limit each.
 set split_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -258,21 +267,28 @@ foreach inst [$block getInsts] {
     }
     if {[llength $loads] <= $clock_fanout_limit} continue
     set loads  [lsort -integer -index 0 $loads]
-    set moved  [lrange $loads [expr {[llength $loads] / 2}] end]
-    set name   [$inst getName]_split
-    set copy   [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block ${name}_net]
-    $net setSigType [$output_net getSigType]
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $net
-    foreach load $moved {
-        lassign $load x y iterm
-        $iterm disconnect
-        $iterm connect $net
+    set groups [expr {int(ceil([llength $loads] / double($clock_fanout_limit)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set moved [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name  [$inst getName]_split
+        if {$group > 1} {
+            append name _$group
+        }
+        set copy  [odb::dbInst_create $block $master $name]
+        set net   [odb::dbNet_create $block ${name}_net]
+        $net setSigType [$output_net getSigType]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $net
+        foreach load $moved {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        incr split_count
     }
-    $copy setLocation {*}[$inst getLocation]
-    $copy setPlacementStatus PLACED
-    incr split_count
 }
 puts "tree roots split: $split_count"
 
