@@ -152,10 +152,15 @@ the north-east macros from the southwest corner, about 3.2 mm of Manhattan
 distance at the planned outline. The ``bin_clk`` tree must hold its skew to
 0.5 ns over the west port registers.
 
-The clock measurement of run s04 (``make signoff``) on the extracted wires
-of the final database gave 2.440 ns of insertion in func_a and 2.417 ns in
-func_b, and 0.534 ns of skew over all ``core_clk`` sinks, within the
-budget. The ``bin_clk`` skew over the west port registers was 0.085 ns.
+The channel between AVG0 and AVG1 opens only to the east (section 9.2), so
+its registers take ``core_clk`` from a tree of their own, rooted at a
+buffer in the channel's east mouth. A branch of the common tree would reach
+them round AVG1.
+
+The clock measurement of run s07 (``make signoff``) on the extracted wires
+of the final database gave 2.390 ns of insertion in func_a and 2.369 ns in
+func_b, and 0.483 ns of skew over all ``core_clk`` sinks, within the
+budget. The ``bin_clk`` skew over the west port registers was 0.089 ns.
 
 3. Ports
 ========
@@ -165,6 +170,13 @@ interface specification, sections 2 to 4. The port timing budgets, the
 drivers and loads that the chip presents, and the obligations of the
 neighbours are given in the BLC block integration notes, section 3. The side
 of the outline on which each port is placed is given in section 9.3.
+
+Every switching port meets one buffer cell next to its pin, so that the
+chip sees the same load and drive at each port whatever logic lies behind
+it. The clock ports ``bin_clk`` and ``ring_clk`` meet their clock
+multiplexers. ``ref_a`` meets its clock gate and the scan multiplexer
+``u_core_mux`` directly, and ``ref_b`` its clock gate. The other loads of
+each reference pin share one buffer.
 
 4. Resets
 =========
@@ -809,6 +821,7 @@ set to 4 in run r01, so every larger value moves further from the estimate.
 The RTL was frozen at commit 62b1a09, the last change of ``rtl/``. The first
 whole sign-off runs on the routed block, s01 and s02, called for no RTL
 change, since their misses lie in the layout and the netlist written from
-it, and line and branch coverage were 98.8% and 97.4%. From the freeze on,
+it, and line and branch coverage were 98.8% and 97.4%. The later whole
+runs s04, s06 and s07 called for no RTL change either. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.

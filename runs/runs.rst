@@ -34,6 +34,9 @@ figure.
    r07c   6e2d093   route, ECO       +0.050 ns    0          +0.041 ns   0         0       -             r07_channels.rst
    s04    b0ab18d   sign-off         +0.149 ns    0          +0.066 ns   0         0       661,303 um2   s04_signoff.rst
    s05    95435f3   ECO (stopped)    -0.562 ns    -8.34 ns   -0.199 ns   0         -       -             s04_signoff.rst
+   r08    07dae20   ECO round        -            -          -           0         8       -             s06_signoff.rst
+   s06    906293f   sign-off         +0.224 ns    0          +0.069 ns   0         0       661,889 um2   s06_signoff.rst
+   s07    d28ebba   sign-off         +0.275 ns    0          +0.073 ns   0         0       662,256 um2   s06_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -92,4 +95,17 @@ Run s05 is ``make signoff`` in the same clone at commit 95435f3, resumed
 from the tree stage by the flow's digests. Its figures are the flow's own
 on extracted wires before the ECO. It stopped in the first func_a ECO round
 with DRT-0206 and reached no GDS.
+
+Run r08 repeated the first func_a ECO round of run s05 with probes, from
+s05's databases, and then routed every signal net again after the router
+stopped. Its DRC figure is the router's count after that route, which the
+next round cleared.
+
+Runs s06 and s07 are ``make signoff`` in fresh clones of commits 906293f
+and d28ebba with empty build folders. Their setup and hold figures are
+signoff's, with hold at the fast corner. Run s06 failed on two open nets,
+three SRAM pin limits, 48 ports without a buffer and, in the project's
+clock script, 0.650 ns of ``core_clk`` skew. Run s07 passed all of these
+and failed on two clock roots over the fanout limit and the port ``ref_b``.
+Its figures are in runs/signoff.csv.
 

@@ -98,10 +98,10 @@ The first func_a ECO round stopped in its detailed route::
    [ERROR DRT-0206] checkConnectivity error.
 
 Net ``_28847_``, driven by ``_33182_/Y``, kept a wire piece at
-(400.32, 821.10) um that no longer reached its pin once the global route of
-the round had given it new guides. The same ECO had routed cleanly in runs
-r07c and s04. The likely cause is a kept wire that leaves its fresh guides,
-and the likely cure is to release the wires of nets whose guides no longer
-cover them. That was not tried, since there was no time for another run in
-this session. Until it is fixed, ``make signoff`` at the latest commit does
-not reach the GDS, and s04 is the whole run of record.
+(400.32, 821.10) um that no longer reached its pin. The same ECO had routed
+cleanly in runs r07c and s04. This record first gave a kept wire that
+leaves its fresh guides as the likely cause. A repeat of that session with
+probes, run r08, showed that the net's pins, wire and guides were all
+unchanged by the round's repair and global route, so that cause is ruled
+out. The cause and the cure are given in section 2 of the record of runs
+s06 and s07.
