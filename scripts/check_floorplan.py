@@ -251,8 +251,7 @@ def check_scan(block, settings):
             gates = [iterm.getInst() for iterm in loads if iterm.getInst().getName() == f"u_scan_out_gate_{chain}"]
             if gates:
                 output = gates[0].findITerm("X").getNet()
-                reaches = output is not None and any(
-                    bterm.getName() == f"scan_out[{chain}]" for bterm in output.getBTerms())
+                reaches = output is not None and f"scan_out[{chain}]" in loads_through_buffers(output)[1]
                 break
             if len(scan_loads) != 1:
                 failures.append(f"chain {chain} has {len(scan_loads)} next flops after {length}")
