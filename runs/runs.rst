@@ -37,6 +37,7 @@ figure.
    r08    07dae20   ECO round        -            -          -           0         8       -             s06_signoff.rst
    s06    906293f   sign-off         +0.224 ns    0          +0.069 ns   0         0       661,889 um2   s06_signoff.rst
    s07    d28ebba   sign-off         +0.275 ns    0          +0.073 ns   0         0       662,256 um2   s06_signoff.rst
+   s08    1e7d736   ECO (crashed)    -0.710 ns    -4.90 ns   -0.038 ns   0         -       -             s06_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -108,4 +109,9 @@ three SRAM pin limits, 48 ports without a buffer and, in the project's
 clock script, 0.650 ns of ``core_clk`` skew. Run s07 passed all of these
 and failed on two clock roots over the fanout limit and the port ``ref_b``.
 Its figures are in runs/signoff.csv.
+
+Run s08 is ``make signoff`` in a fresh clone of commit 1e7d736. Its
+figures are the flow's own on extracted wires before the ECO, with hold at
+the fast corner. Its second func_a ECO round crashed in the resizer's
+setup repair, inside the global router's data, and reached no GDS.
 

@@ -3,8 +3,8 @@
    s06_signoff.rst  make signoff with the ECO route fallback
    ============================================================================
 
-Runs r08, s06 and s07: make signoff with the ECO route fallback
-===============================================================
+Runs r08, s06, s07 and s08: make signoff with the ECO route fallback
+====================================================================
 
 1. Run r08, the stop of run s05
 -------------------------------
@@ -212,11 +212,45 @@ south row. The regular stripes of high usage lie under the TopMetal1
 straps of the power grid, whose stacked vias down to the Metal1 rails take
 part of each gcell's capacity.
 
-4. Open
+4. Run s08
+----------
+
+Run s08 is ``make signoff THREADS=8`` in a fresh clone of commit 1e7d736
+with an empty build folder. Its tree stage split six roots and left no
+clock driver over 8 loads, and on the routed wires before the ECO the
+project's clock script read 2.379 ns of insertion and 0.481 ns of skew in
+func_a. The flow's func_a setup on those wires was -0.710 ns. The shift
+round and the first func_a round passed, the latter from -0.284 ns to
++0.059 ns before routing. The second func_a round crashed in setup
+repair::
+
+   Signal 11 received
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+    7# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+A trial that repeated the crashed round with ``-skip_buffer_removal``
+crashed again in setup repair, this time in the global router's callback
+for a resized cell::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+Both crashes lie in the global router's data, which the ECO session reads
+from the database's guides and does not build itself. The same ECO ran
+through in s06 and s07, and the cause in s08's database was not found. The
+flow is unchanged, so ``make signoff`` at the latest commit does not reach
+the GDS, and s07 is the whole run of record. Run s08 reached no GDS, so the
+fixes of commit 1e7d736 are not yet measured by a whole run.
+
+5. Open
 -------
 
 The two electrical misses of s07 stand in signoff/pending until a whole
-run of commit 1e7d736 measures them. The ECO's fallback routes every
+run measures the fixes of commit 1e7d736, which needs the ECO crash of
+section 4 cured first. The ECO's fallback routes every
 signal net again, which took about 26 minutes in run s06 and changes every
 wire of the block. The cause of the router's DRT-0206 stop was not found
 further than section 1.
