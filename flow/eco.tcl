@@ -61,16 +61,54 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
+
+# The router cannot read back its own off-grid access to the SRAM pins and
+# the block pins (DRT-1010, non-orthogonal wire), and the resizer cannot
+# build a tree from it either (RSZ-0074). Every net on a macro pin or a port
+# therefore loses its wire before repair and is routed again.
+set off_grid_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        lappend off_grid_nets [$iterm getNet]
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend off_grid_nets [$bterm getNet]
+}
+set off_grid_count 0
+foreach net $off_grid_nets {
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr off_grid_count
+    }
+}
+
+# The resizer reads routed nets through the global router, whose data a
+# session that only reads the database leaves empty. Setup repair then
+# crashed in run s08 (signal 11 in getPinGridPositions, and in the router's
+# callback for a resized cell). A global route before each repair step fills
+# that data, after nets changed by the step before have lost their wires.
+proc refresh_routes {before} {
+    release_changed_nets $before
+    global_route -allow_congestion
+}
+refresh_routes $before
+
 # The SRAM outputs' 64 fF limit was missed by up to 20 fF after routing.
 set eco_cap_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
     -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilization
 report_slack "after repair_design"
 if {[dict get $repair_setup $mode]} {
+    refresh_routes $before
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent \
         -max_utilization $repair_max_utilization
     report_slack "after setup repair"
 }
+refresh_routes $before
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $repair_max_utilization
 report_slack "after hold repair"
@@ -78,6 +116,7 @@ report_slack "after hold repair"
 # Setup repair sizes up the loads of SRAM outputs, and hold repair puts
 # delay cells on SRAM inputs, so both limits are repaired once more. Run
 # s06 missed 64 fF by 4 fF and the input slew limit by 0.10 ns without it.
+refresh_routes $before
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
     -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilization
 report_slack "after the last repair_design"
@@ -100,29 +139,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed lose their wires, new nets have none
-set touched [release_changed_nets $before]
-
-# The router cannot read back its own off-grid access to the SRAM pins and
-# the block pins (DRT-1010, non-orthogonal wire), so every net on a macro
-# pin or a port is routed again as well.
-set off_grid_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        lappend off_grid_nets [$iterm getNet]
-    }
-}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    lappend off_grid_nets [$bterm getNet]
-}
-foreach net $off_grid_nets {
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-    }
-}
+set touched [expr {[release_changed_nets $before] + $off_grid_count}]
 puts "eco: $touched nets to route again"
 
 # A full global route gives every net fresh guides. The incremental one
