@@ -2,16 +2,16 @@ name,figure,value
 blc,bench_core_cycles_per_bin_a,2
 blc,bench_core_cycles_per_bin_b,2
 blc,bench_table_live_turns,3
-blc,cell_area_um2,662256
+blc,cell_area_um2,663744
 blc,core_area_um2,2.62589e+06
 blc,die_area_um2,2.69803e+06
 blc,excepted_endpoints,2910
 blc,exceptions,14
-blc,hold_slack_ns,0.072965
+blc,hold_slack_ns,0.07418
 blc,max_delays_ns,110.176
 blc,period_ns,8.695
-blc,power_mw,31.724
-blc,setup_slack_ns,0.274948
+blc,power_mw,31.8253
+blc,setup_slack_ns,0.248344
 blc,synth_cells,37151
 blc,timed_endpoints,24365
-blc,wire_length_um,1.88466e+06
+blc,wire_length_um,1.89168e+06
