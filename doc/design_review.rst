@@ -96,8 +96,8 @@ The faults of the first review are listed below.
      - In test mode each domain's reset comes from its port through a
        multiplexer after the synchronizer.
      - scan shift simulation through every chain (tests/scan_shift), passes
-       on the placed database of run p01 and on the final database of run
-       s07, all eight chains and 3,577 scan flip-flops
+       on the placed database of run p01 and on the final databases of runs
+       s07 and s09, all eight chains and 3,577 scan flip-flops
    * - R9
      - Turns drop from 512 to 256 bins after a close, and the passes read
        scratch entries that were never written or overwrite unread ones.
@@ -118,8 +118,8 @@ The faults of the first review are listed below.
      - medium
      - Each reference pin drives its clock gate directly, and both paths pass
        three cells of the same types.
-     - clock measurement on the final database, 2.390 ns in func_a and
-       2.369 ns in func_b against 2.7 ns in run s07
+     - clock measurement on the final database, 2.376 ns in func_a and
+       2.368 ns in func_b against 2.7 ns in run s09
    * - R12
      - Ring pins under SCR0 force 36 nets to run horizontally in a halo strip
        of about 25 Metal3 tracks.

@@ -157,10 +157,12 @@ its registers take ``core_clk`` from a tree of their own, rooted at a
 buffer in the channel's east mouth. A branch of the common tree would reach
 them round AVG1.
 
-The clock measurement of run s07 (``make signoff``) on the extracted wires
-of the final database gave 2.390 ns of insertion in func_a and 2.369 ns in
-func_b, and 0.483 ns of skew over all ``core_clk`` sinks, within the
-budget. The ``bin_clk`` skew over the west port registers was 0.089 ns.
+The clock measurement of run s09 (``make signoff``) on the extracted wires
+of the final database gave 2.376 ns of insertion in func_a and 2.368 ns in
+func_b, and 0.477 ns of skew over all ``core_clk`` sinks, within the
+budget. The ``bin_clk`` skew over the west port registers was 0.091 ns. No
+clock pin drives more than 8 loads, the kit's fanout limit, since the tree
+stage splits any root with more into copies.
 
 3. Ports
 ========
@@ -822,6 +824,7 @@ The RTL was frozen at commit 62b1a09, the last change of ``rtl/``. The first
 whole sign-off runs on the routed block, s01 and s02, called for no RTL
 change, since their misses lie in the layout and the netlist written from
 it, and line and branch coverage were 98.8% and 97.4%. The later whole
-runs s04, s06 and s07 called for no RTL change either. From the freeze on,
+runs s04, s06, s07 and s09 called for no RTL change either. Run s09 is
+the first whole run with no miss. From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.

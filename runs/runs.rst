@@ -38,6 +38,8 @@ figure.
    s06    906293f   sign-off         +0.224 ns    0          +0.069 ns   0         0       661,889 um2   s06_signoff.rst
    s07    d28ebba   sign-off         +0.275 ns    0          +0.073 ns   0         0       662,256 um2   s06_signoff.rst
    s08    1e7d736   ECO (crashed)    -0.710 ns    -4.90 ns   -0.038 ns   0         -       -             s06_signoff.rst
+   r09    1e7d736   ECO round        +0.070 ns    0          +0.050 ns   -         0       -             s09_signoff.rst
+   s09    06fc993   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -115,3 +117,13 @@ figures are the flow's own on extracted wires before the ECO, with hold at
 the fast corner. Its second func_a ECO round crashed in the resizer's
 setup repair, inside the global router's data, and reached no GDS.
 
+Run r09 repeated the crashed ECO round of run s08 from s08's databases, in
+ten trials of the ECO session. Its figures are trial h1's, which the flow
+took over, and are the flow's own before the round's route. Its DRC figure
+is the router's count after that route.
+
+Run s09 is ``make signoff`` in a fresh clone of commit 06fc993 with an empty
+build folder. Its setup and hold figures are signoff's, with hold at the
+fast corner. It failed only on the pending row of the electrical check,
+under which nothing failed, and ``signoff run`` on its build with the row
+removed ended SIGNOFF PASS. Its figures are in runs/signoff.csv.
