@@ -165,3 +165,21 @@ random cycles rather than a proof. The equivalence and rtl checks compare
 with ``scan_en`` and ``test_mode`` at 0, and leave the scan outputs to the
 project's scan shift simulation. DRC ran the kit's main deck, without its
 extra rules and density, and treats the SRAMs as black boxes.
+
+4. Open
+-------
+
+The following items were not settled by runs r09 and s09.
+
+* The cause of the RSZ-0074 stop on a kept wire to an SRAM pin was read
+  from the log only. The flow removes such wires before repair, which
+  avoids it, and the resizer's source was not read.
+* The cause of the detailed router's DRT-0206 stop (run s05) is still not
+  known beyond run r08's probes. The fallback that routes every signal net
+  again was not taken in s09.
+* Each ECO global route reported 19 gcells of no capacity with one wire
+  over them. The detailed routes after them ended clean, and the cause was
+  not examined.
+* The two mutant survivors of run b01 stand. One holds AVG1's enable at
+  one, the other breaks the test-mode input of the clock multiplexer of
+  the ``ref_b`` synchronizer. The mutants check passes its bars with them.
