@@ -741,8 +741,10 @@ hand-computed checks, run with ``python3 -m unittest model.test_blc_model``.
 The self-checking testbench drives the block from this specification and
 compares every output bin with the model. Every run checks the output timing
 of the interface specification, section 3.2, one answer per valid bin,
-muting in whole turns, and the two-cycle ring latency. The runs are listed
-below.
+muting in whole turns, and the two-cycle ring latency. Every run ends with 64
+cycles of shift mode at 25 MHz (section 10), in which bins, ring words and
+scan data keep arriving and every functional output must stay at zero. The
+runs are listed below.
 
 .. table:: Testbench runs
 

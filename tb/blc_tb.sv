@@ -563,8 +563,53 @@ module blc_tb;
     wait_ring_idle();
     repeat (4)
       @(negedge ring_clk);
+    shift_interval();
     finish_run();
   end
+
+  // ==========================================================================
+  // Shift mode
+  // ==========================================================================
+  // Every run ends in shift mode, where the functional outputs must stay at
+  // zero while bins, ring words and scan data keep arriving. The run ends
+  // there, since shifting leaves no functional state behind. Inputs change
+  // on the falling edge of ref_a and the outputs are checked on the rising.
+  localparam int SHIFT_CYCLES = 64;
+  localparam int SHIFT_PS     = 40000;
+
+  logic shifting;
+
+  initial
+    shifting = 1'b0;
+
+  always @(posedge ref_a) begin
+    if (shifting && (corr_valid || corr_i != '0 || corr_q != '0))
+      fail($sformatf("shift: corr_valid %0b data %04h %04h, expected zero", corr_valid, corr_i,
+                     corr_q));
+    if (shifting && (ring_out_frame || ring_out_data != '0))
+      fail($sformatf("shift: ring_out frame %0b data %04h, expected zero", ring_out_frame,
+                     ring_out_data));
+  end
+
+  task automatic shift_interval();
+    checking = 1'b0;
+    foreign  = 1'b1;
+    bin_step = -1;
+    ref_a_ps = SHIFT_PS;
+    @(negedge ref_a);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    shifting  = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge ref_a);
+      scan_in   = 8'(next_random(256));
+      err_valid = 1'(next_random(2));
+      err_turn  = 1'(next_random(2));
+      err_i     = 16'(next_random(65536));
+      err_q     = 16'(next_random(65536));
+    end
+    shifting = 1'b0;
+  endtask
 
   task automatic finish_run();
     int total;
