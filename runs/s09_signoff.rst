@@ -180,6 +180,19 @@ The following items were not settled by runs r09 and s09.
 * Each ECO global route reported 19 gcells of no capacity with one wire
   over them. The detailed routes after them ended clean, and the cause was
   not examined.
-* The two mutant survivors of run b01 stand. One holds AVG1's enable at
-  one, the other breaks the test-mode input of the clock multiplexer of
-  the ``ref_b`` synchronizer. The mutants check passes its bars with them.
+* The two mutant survivors of run b01 stand, and the mutants check passes
+  its bars with them. The first holds AVG1's enable at one, which adds
+  reads of the macro in idle cycles whose data no unit takes, so it shows
+  only at the macro's pins, which the bench does not reach. signoff's
+  analysis that sets such mutants aside did not decide it. The second
+  breaks the test-mode input of the clock multiplexer of the ``ref_b``
+  synchronizer, which acts only while ``test_mode`` is high, when every
+  functional output is held at zero. It would show in the scan shift
+  simulation of the netlist, not in the RTL bench.
+* Commit c91f06e ends every bench run with 64 cycles of shift mode, in
+  which every functional output must stay at zero (specification, section
+  10). It catches neither survivor. It was seen to fail on RTL copies with
+  the test-mode gate taken off ``ring_out_frame`` and with ``corr_i``
+  forced high in test mode. ``signoff run --only bench,gatesim,power`` on
+  s09's build with it passed, and the power figure became 31.69 mW, since
+  the workload run now ends in shift mode.
