@@ -40,6 +40,7 @@ figure.
    s08    1e7d736   ECO (crashed)    -0.710 ns    -4.90 ns   -0.038 ns   0         -       -             s06_signoff.rst
    r09    1e7d736   ECO round        +0.070 ns    0          +0.050 ns   -         0       -             s09_signoff.rst
    s09    06fc993   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
+   s10    d44a3ea   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -127,3 +128,7 @@ build folder. Its setup and hold figures are signoff's, with hold at the
 fast corner. It failed only on the pending row of the electrical check,
 under which nothing failed, and ``signoff run`` on its build with the row
 removed ended SIGNOFF PASS. Its figures are in runs/signoff.csv.
+
+Run s10 is ``make signoff`` in a fresh clone of commit d44a3ea, which has
+the pending list empty. It repeated every figure of s09, with an equal
+runs/signoff.csv, and ended SIGNOFF PASS with 29 checks passed.

@@ -166,7 +166,21 @@ with ``scan_en`` and ``test_mode`` at 0, and leave the scan outputs to the
 project's scan shift simulation. DRC ran the kit's main deck, without its
 extra rules and density, and treats the SRAMs as black boxes.
 
-4. Open
+4. Run s10
+----------
+
+Run s10 is ``make signoff THREADS=8`` in a fresh clone of commit d44a3ea,
+which differs from 06fc993 only in the empty pending list and in records.
+It took about 60 minutes and ended::
+
+   SIGNOFF PASS blc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its runs/signoff.csv equals s09's, and the project's clock script, the
+clock-switch run, the four-state run and the scan shift simulation gave
+s09's figures and verdicts again. The flow therefore repeats exactly at
+eight threads from a clean checkout.
+
+5. Open
 -------
 
 The following items were not settled by runs r09 and s09.
