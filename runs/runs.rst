@@ -41,6 +41,7 @@ figure.
    r09    1e7d736   ECO round        +0.070 ns    0          +0.050 ns   -         0       -             s09_signoff.rst
    s09    06fc993   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    s10    d44a3ea   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
+   s11    f6baf7d   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -132,3 +133,8 @@ removed ended SIGNOFF PASS. Its figures are in runs/signoff.csv.
 Run s10 is ``make signoff`` in a fresh clone of commit d44a3ea, which has
 the pending list empty. It repeated every figure of s09, with an equal
 runs/signoff.csv, and ended SIGNOFF PASS with 29 checks passed.
+
+Run s11 is ``make signoff`` in a fresh clone of commit f6baf7d, whose bench
+ends every run in shift mode. Its layout figures equal those of s09 and
+s10, its power is 31.69 mW against 31.83 mW, and it ended SIGNOFF PASS
+with 29 checks passed. It is the run of record.

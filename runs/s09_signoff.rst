@@ -1,10 +1,10 @@
 ..
-   ============================================================================
-   s09_signoff.rst  The ECO crash of run s08 and run s09
+   ==============================================================================
+   s09_signoff.rst  The ECO crash of run s08 and runs s09 to s11
    ============================================================================
 
-Runs r09 and s09: the global router's data in the ECO
-=====================================================
+Runs r09 to s11: the global router's data in the ECO
+====================================================
 
 1. Run r09, the crash of run s08
 --------------------------------
@@ -180,10 +180,27 @@ clock-switch run, the four-state run and the scan shift simulation gave
 s09's figures and verdicts again. The flow therefore repeats exactly at
 eight threads from a clean checkout.
 
-5. Open
+5. Run s11
+----------
+
+Run s11 is ``make signoff THREADS=8`` in a fresh clone of commit f6baf7d,
+which adds the shift-mode tail of every bench run (section 6) to s10's
+commit. It took about 60 minutes and ended::
+
+   SIGNOFF PASS blc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its runs/signoff.csv differs from s10's only in the power, 31.69 mW against
+31.83 mW, since the workload run now ends with 64 cycles of shift mode.
+Branch coverage rose from 97.4% to 98.0% (337 of 344), line coverage stayed
+at 98.8%, and mutants stayed at 28 of 30 and 20 of 20. The clock figures,
+the clock-switch run, the four-state run and the scan shift simulation
+repeated s09's. The routed picture and the congestion map in runs/ are of
+s09's layout, which s10 and s11 repeated.
+
+6. Open
 -------
 
-The following items were not settled by runs r09 and s09.
+The following items were not settled by runs r09 to s11.
 
 * The cause of the RSZ-0074 stop on a kept wire to an SRAM pin was read
   from the log only. The flow removes such wires before repair, which

@@ -10,7 +10,7 @@ blc,exceptions,14
 blc,hold_slack_ns,0.07418
 blc,max_delays_ns,110.176
 blc,period_ns,8.695
-blc,power_mw,31.8253
+blc,power_mw,31.6876
 blc,setup_slack_ns,0.248344
 blc,synth_cells,37151
 blc,timed_endpoints,24365
