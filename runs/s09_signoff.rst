@@ -194,8 +194,8 @@ Its runs/signoff.csv differs from s10's only in the power, 31.69 mW against
 Branch coverage rose from 97.4% to 98.0% (337 of 344), line coverage stayed
 at 98.8%, and mutants stayed at 28 of 30 and 20 of 20. The clock figures,
 the clock-switch run, the four-state run and the scan shift simulation
-repeated s09's. The routed picture and the congestion map in runs/ are of
-s09's layout, which s10 and s11 repeated.
+repeated s09's. The routed picture and the congestion map in runs/ are
+s11's, and the path excerpts are s09's, whose slacks s11 repeated.
 
 6. Open
 -------
