@@ -120,3 +120,8 @@ max = 2.0
 [[goal]]
 figure = "bench_table_live_turns"
 max = 3
+
+# Outline at RTL freeze: 52% starting utilization, 1.5:1, about 2,005 x 1,346 um
+[[goal]]
+figure = "die_area_um2"
+max = 2700000
