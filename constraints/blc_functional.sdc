@@ -114,3 +114,24 @@ foreach launch_group $clock_groups {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Gray pointer buses
+# ----------------------------------------------------------------------------
+# A pointer bus must reach its synchronizer within one period of the faster
+# of its two clocks. Only then is at most one bit in flight at a capture
+# edge, whichever side launches, and the synchronizer never holds a code
+# that the pointer did not hold. The bound ends at the first stage, so it
+# overrides the clock-pair bound above for these paths alone.
+#   queue              write clock   read clock
+set pointer_queues {
+    u_ingress_fifo     bin_clk       core_clk
+    u_egress_fifo      core_clk      bin_clk
+    u_settings_fifo    ring_clk      core_clk
+}
+foreach {queue write_clock read_clock} $pointer_queues {
+    set bound [expr {min($clock_period($write_clock), $clock_period($read_clock))}]
+    # Write pointer into the read domain, read pointer into the write domain
+    set_max_delay -ignore_clock_latency $bound \
+        -to [get_pins "$queue.u_write_pointer_sync.stage_first*_reg/D $queue.u_read_pointer_sync.stage_first*_reg/D"]
+}
