@@ -86,6 +86,17 @@ foreach net $off_grid_nets {
     }
 }
 
+# The router keeps the gcells of its last congested route as markers in the
+# block, and each later -congestion_report_file writes them out as its own.
+# All three ECO reports of run s11 held the markers of two refresh routes
+# in round 1, so they are cleared before every route.
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # The resizer reads routed nets through the global router, whose data a
 # session that only reads the database leaves empty. Setup repair then
 # crashed in run s08 (signal 11 in getPinGridPositions, and in the router's
@@ -93,6 +104,7 @@ foreach net $off_grid_nets {
 # that data, after nets changed by the step before have lost their wires.
 proc refresh_routes {before} {
     release_changed_nets $before
+    clear_route_markers
     global_route -allow_congestion
 }
 refresh_routes $before
@@ -141,6 +153,10 @@ check_placement -verbose
 # Nets whose pins changed lose their wires, new nets have none
 set touched [expr {[release_changed_nets $before] + $off_grid_count}]
 puts "eco: $touched nets to route again"
+
+# The router writes the report only when this route overflows.
+clear_route_markers
+file delete -force $report_dir/${output}_congestion.rpt
 
 # A full global route gives every net fresh guides. The incremental one
 # kept guides that missed moved hold buffers, and repair stopped on them in
