@@ -489,6 +489,12 @@ module blc_tb;
       return;
     end
 
+    // Turn in test mode
+    if (step[STEP_TEST]) begin
+      play_test_turn(s);
+      return;
+    end
+
     // Pause before the marker
     if (action == ACTION_PAUSE) begin
       idle_bin();
@@ -521,6 +527,78 @@ module blc_tb;
       bin_step       = s;
       bin_index      = b;
     end
+  endtask
+
+  // ==========================================================================
+  // Turns in test mode
+  // ==========================================================================
+  // In test mode every register of the block runs on ref_a, the ref_b side
+  // of the clock switch included, so such a turn is sent on ref_a with one
+  // bin in every second cycle. The outputs are held at zero, so the checkers
+  // pause until the block is back in operation. Test mode is entered and
+  // left only while all four clocks are low, so that no register sees a
+  // short pulse.
+  task automatic wait_clocks_low();
+    do begin
+      @(negedge ref_a);
+      #0.05;
+    end while (ref_b || bin_clk || ring_clk);
+  endtask
+
+  task automatic idle_test_cycle();
+    @(negedge ref_a);
+    err_valid = 1'b0;
+    err_turn  = 1'(next_random(2));
+    err_i     = 16'(next_random(65536));
+    err_q     = 16'(next_random(65536));
+  endtask
+
+  task automatic enter_test_mode();
+    wait_ring_idle();
+    repeat (4)
+      idle_bin();
+    checking = 1'b0;
+    bin_step = -1;
+    wait_clocks_low();
+    test_mode = 1'b1;
+  endtask
+
+  // The ring client's two-cycle pipeline refills from ring_in before the
+  // checkers resume.
+  task automatic leave_test_mode();
+    repeat (8)
+      idle_test_cycle();
+    wait_clocks_low();
+    test_mode = 1'b0;
+    repeat (4)
+      @(negedge ring_clk);
+    checking = 1'b1;
+  endtask
+
+  task automatic play_test_turn(input int s);
+    step_t step;
+    int    bin_count;
+    int    action;
+
+    step      = script[s];
+    bin_count = field(step, STEP_BINS, 10);
+    action    = field(step, STEP_ACTION, 4);
+    if (action == ACTION_RATE_A)
+      set_rate(1'b0);
+    if (action == ACTION_RATE_B)
+      set_rate(1'b1);
+
+    if (!test_mode)
+      enter_test_mode();
+    for (int b = 0; b < bin_count; b++) begin
+      @(negedge ref_a);
+      err_valid      = 1'b1;
+      err_turn       = b == 0;
+      {err_i, err_q} = error_word(16'(field(step, STEP_PATTERN, 16)), b, field(step, STEP_SHIFT, 4));
+      idle_test_cycle();
+    end
+    if (!script[s + 1][STEP_TEST])
+      leave_test_mode();
   endtask
 
   // ==========================================================================

@@ -44,6 +44,7 @@ package blc_tb_pkg;
   localparam int          STEP_MEASURE     = 10;
   localparam int          STEP_IDLE        = 12;
   localparam int          STEP_MEASURE_B   = 13;     // measured in ref_b cycles
+  localparam int          STEP_TEST        = 14;     // sent in test mode on ref_a
   localparam int          STEP_ANSWERED    = 16;     // [25:16]
   localparam int          STEP_SHIFT       = 32;     // [35:32]
   localparam int          STEP_EXPECT      = 36;     // [39:36]

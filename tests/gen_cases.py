@@ -32,6 +32,7 @@ STEP_FIELDS = {              # name: (low bit, width)
     "measure":   (10, 1),
     "idle":      (12, 1),
     "measure_b": (13, 1),
+    "test":      (14, 1),
     "answered":  (16, 10),
     "shift":     (32, 4),
     "expect":    (36, 4),
@@ -204,7 +205,7 @@ class Case:
                            "action": action, "parameter": parameter})
 
     def turn(self, count, pattern, shift=4, op_at=16, action=NONE, action_at=0, parameter=0,
-             expect=None, table=0, span=0, answered=None, idle=False, model=True):
+             expect=None, table=0, span=0, answered=None, idle=False, test=False, model=True):
         step = len(self.steps)
         first, op_count = self.take_batch()
         reads = self.status_reads
@@ -218,6 +219,7 @@ class Case:
                   "op_count": op_count, "op_at": op_at, "action": action,
                   "action_at": action_at, "parameter": parameter,
                   "idle": int(idle),
+                  "test": int(test),
                   "rate_b": self.rate_b}
 
         if model and self.model is not None:
@@ -800,6 +802,23 @@ def mode_switch(seed):
             case.read(STATUS, 0x0030, 0x0030)
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=action,
                   expect=FREE if step < rate_step + 6 else PLAYED, table=kept, model=False)
+
+    # A switch back to A made in test mode, where the ref_b side of the clock
+    # switch runs on ref_a. The core mutes at the first test-mode marker, the
+    # switch completes in the second test-mode turn and the output is unmuted
+    # from the fifth. The first turn after test mode begins with queue
+    # entries read while the SRAMs were disabled, so it is left free.
+    case.write(CONTROL, 0)
+    case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=PLAYED, table=kept,
+              model=False)
+    for t in range(6):
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RATE_A if t == 0 else NONE,
+                  test=True, expect=FREE, model=False)
+    case.read(STATUS, 0x0001, 0x000F)
+    case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=FREE, model=False)
+    for _ in range(3):
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=EXACT, table=kept,
+                  model=False)
     case.save()
 
 
