@@ -162,22 +162,135 @@ levels. The drop reached is to be measured.
 6. Hand-off views
 =================
 
-The block is handed over with the views listed below, each built by make
-from a clean checkout of the repository.
+6.1 Files
+---------
 
-.. table:: Hand-off views
+The block is handed over with the files listed below. Each is built by make
+from a clean checkout of the repository, ``make final`` for the layout,
+netlist and abstract and ``make views`` for the rest, and all of them come
+from the one routed database ``final.odb``.
 
-   ====================  ================================================================
-   View                  Content
-   ====================  ================================================================
-   GDS                   layout of the routed block
-   LEF                   abstract with the outline, pins and routing blockages
-   Liberty               timing models per mode (func_a, func_b, shift) at the slow and
-                         fast corners
-   Netlist               Verilog netlist of the routed block, scan chains included
-   SPEF                  extracted parasitics of the routed block
-   SDC                   constraints of func_a, func_b and shift
-   ====================  ================================================================
+.. table:: Hand-off files
+
+   ===========================  ==============================================================
+   File                         Purpose
+   ===========================  ==============================================================
+   ``final.gds``                Layout of the routed block, streamed with the kit's cell and
+                                SRAM layouts.
+   ``final.lef``                Abstract for the chip's floorplan and router. It holds the
+                                outline, every signal pin on its planned side, the ``VDD``
+                                and ``VSS`` pins on TopMetal1, and obstructions on Metal1 to
+                                Metal5 and TopMetal1 over the whole block.
+   ``final_MODE_CORNER.lib``    Timing model of one mode (``func_a``, ``func_b``, ``shift``)
+                                at one corner (``slow``, ``fast``), six files in all.
+   ``final.v``                  Verilog netlist of the routed block, scan chains included,
+                                without filler cells.
+   ``final_CORNER.spef``        Extracted parasitics of the routed block at the ``slow``,
+                                ``typ`` and ``fast`` corners.
+   ``final_MODE.sdc``           Stand-alone constraints of one mode, three files in all.
+   ===========================  ==============================================================
+
+6.2 Timing models
+-----------------
+
+Each model is written from flat timing of the block with the extracted
+parasitics of its corner and the constraints of its mode, in a session with
+that corner alone. The port driving cell of the constraints is left out, so
+that the chip's own driver is not counted twice, and an input arc starts
+from an ideal edge at the pin. The models carry no on-chip variation. The
+chip applies its own derates of 5% to them, as it does to its own cells.
+
+Input arcs are setup and hold checks against the clock pin of the port's
+interface, and output arcs are clock-to-output delays over a table of
+output load. Every arc counts from the clock at the block's pin, so the
+block's own clock insertion is inside it. The clock tree path of ``ref_a``
+and ``ref_b`` gives the insertion to every register and SRAM clock pin that
+the reference clocks in the model's mode, through the clock switch. For
+that, the models take ``core_clk`` as its reference clock itself, which it
+is at the block's pins. A clock generated inside the block reaches no pin
+of a model, so its registers would otherwise be left out of the insertion
+and its port arcs dropped.
+
+The clock-to-output arcs read up to 85 ps slower than flat timing at the
+slow corner and up to 35 ps slower at the fast corner, for the same load.
+The offset changes little over the table, so these arcs are
+pessimistic by that amount.
+
+The figures below set chosen arcs of the models against flat timing of the
+block at the slow corner.
+
+.. table:: Model arcs against flat timing, slow corner
+
+   ==========================  =========  ================  ================
+   Arc                         Mode       Model             Flat
+   ==========================  =========  ================  ================
+   ``err_*`` setup             func_a     TODO-FIGURE       TODO-FIGURE
+   ``err_*`` hold              func_a     TODO-FIGURE       TODO-FIGURE
+   ``corr_*`` clock to output  func_a     TODO-FIGURE       TODO-FIGURE
+   ``ring_in_*`` setup         func_a     TODO-FIGURE       TODO-FIGURE
+   ``ring_out_*`` clock to     func_a     TODO-FIGURE       TODO-FIGURE
+   output
+   ``core_clk`` insertion      func_a     TODO-FIGURE       TODO-FIGURE
+   from ``ref_a``
+   ``core_clk`` insertion      func_b     TODO-FIGURE       TODO-FIGURE
+   from ``ref_b``
+   ==========================  =========  ================  ================
+
+The full comparison of every mode and corner is written by ``make views``
+to ``reports/8_view_models.txt`` in the build folder.
+
+6.3 Parasitics
+--------------
+
+The parasitics are extracted once at nominal with the kit's extraction
+rules. The typical file is that extraction, and the slow and fast files
+scale its capacitance by 1.12 and 0.88, which is how sign-off reads the
+corners. Resistance is the same in all three files.
+
+6.4 Constraints
+---------------
+
+Each SDC view is written from the committed constraints of its mode on the
+final database. It sources no file and uses no Tcl variable. Each
+exception, case analysis and disabled arc keeps its reason as a comment,
+and the file states that it is generated. The ring budgets of the
+functional modes and the tester budgets of shift mode count from the mean
+clock arrival at the port registers. The view names the register nearest
+that mean at every corner as the ``-reference_pin`` of those delays, and
+lists the mean arrival at each corner in a comment. Sign-off times one
+corner a session, and there the register nearest the mean can differ with
+the corner. The comment names that register too, and the worst slack of a
+view differs from sign-off's by the distance between the two registers
+where a budgeted port path is the worst path of its mode and corner.
+
+.. table:: Reference registers of the SDC views
+
+   =========  ============  ========================================  ===============
+   Mode       Clock         Reference pin                             Mean, slow
+   =========  ============  ========================================  ===============
+   func_a     ``ring_clk``  TODO-FIGURE                               TODO-FIGURE
+   func_b     ``ring_clk``  TODO-FIGURE                               TODO-FIGURE
+   shift      ``ref_a``     TODO-FIGURE                               TODO-FIGURE
+   =========  ============  ========================================  ===============
+
+Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
+setup and hold slack of the committed constraints at that corner, within
+2 ps apart from the case above. ``make views`` checks this at every mode
+and corner and writes the result to ``reports/8_view_sdc.txt``. The worst slacks of the release run
+are listed below.
+
+.. table:: Worst slack under the SDC views, release run
+
+   =========  ============  ==============  ==============
+   Mode       Corner        Setup           Hold
+   =========  ============  ==============  ==============
+   func_a     slow          TODO-FIGURE     TODO-FIGURE
+   func_a     fast          TODO-FIGURE     TODO-FIGURE
+   func_b     slow          TODO-FIGURE     TODO-FIGURE
+   func_b     fast          TODO-FIGURE     TODO-FIGURE
+   shift      slow          TODO-FIGURE     TODO-FIGURE
+   shift      fast          TODO-FIGURE     TODO-FIGURE
+   =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current
 state of sign-off and the figures reached are given in the repository's

@@ -32,7 +32,7 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
-.PHONY: cts global_route route eco final views congestion clocks
+.PHONY: cts global_route route eco final views views_against_signoff congestion clocks crossings size
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -228,11 +228,69 @@ $(REPORTS)/final_congestion.png: $(FLOW_DIR)/final.odb flow/image_congestion.tcl
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_congestion.tcl > $(LOGS)/8_congestion.log 2>&1
 	grep "^congestion:" $(LOGS)/8_congestion.log
 
-# Liberty of the routed block, one session for each corner
-views: $(FLOW_DIR)/final_slow.lib $(FLOW_DIR)/final_fast.lib
+# ----------------------------------------------------------------------------
+# 8.1 Hand-off views
+# ----------------------------------------------------------------------------
+# Corner parasitics, a timing model of each mode and corner, a stand-alone
+# SDC of each mode, and their checks: each model is read back in a session
+# of its own and set against flat timing, each SDC view must give the
+# committed constraints' worst slacks at every corner, and the abstract is
+# held to the DEF and the pin plan.
+MODEL_CORNERS := slow fast
+SPEF_CORNERS  := slow typ fast
+VIEW_SCRIPTS  := flow/view_libraries.tcl flow/view_check.tcl $(CONFIG)
+VIEW_SPEFS    := $(foreach corner,$(SPEF_CORNERS),$(FLOW_DIR)/final_$(corner).spef)
+VIEW_SDCS     := $(foreach mode,$(MODES),$(FLOW_DIR)/final_$(mode).sdc)
+VIEW_LIBS     := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(FLOW_DIR)/final_$(mode)_$(corner).lib))
+SDC_CHECKS    := $(foreach label,committed generated,$(foreach mode,$(MODES),\
+                     $(foreach corner,$(SPEF_CORNERS),$(REPORTS)/8_view_$(label)_$(mode)_$(corner).tsv)))
 
-$(FLOW_DIR)/final_%.lib: $(FLOW_DIR)/final.odb
-	$(FLOW_ENV) CORNER=$* $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_timing_model_$*.log 2>&1
+views: $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
+       $(REPORTS)/8_view_models.txt $(REPORTS)/8_view_sdc.txt $(REPORTS)/8_view_abstract.txt
+
+# One extraction at nominal gives all three corners.
+$(VIEW_SPEFS) &: $(FLOW_DIR)/final.odb flow/view_parasitics.tcl flow/parasitics.tcl $(CONFIG) | $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/view_parasitics.tcl > $(LOGS)/8_view_parasitics.log 2>&1
+
+define timing_model_rule
+$(FLOW_DIR)/final_$(1)_$(2).lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_$(2).spef flow/timing_model.tcl \
+        $(VIEW_SCRIPTS) $(SDC_FILES) | $(REPORTS)
+	$(FLOW_ENV) MODE=$(1) CORNER=$(2) $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_view_model_$(1)_$(2).log 2>&1
+	$(FLOW_ENV) CHECK=model MODE=$(1) CORNER=$(2) $(OPENROAD) flow/view_check.tcl \
+	    > $(LOGS)/8_view_read_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
+	tail -1 $(LOGS)/8_view_read_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call timing_model_rule,$(mode),$(corner)))))
+
+$(FLOW_DIR)/final_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/sdc_view.tcl $(VIEW_SCRIPTS) $(SDC_FILES)
+	$(FLOW_ENV) MODE=$* $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/8_view_sdc_$*.log 2>&1
+	grep "^reference\|^sdc view" $(LOGS)/8_view_sdc_$*.log
+
+# Worst slacks of final.v under the committed SDC and under the view
+define sdc_check_rule
+$(REPORTS)/8_view_$(1)_$(2)_$(3).tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_$(3).spef $(4) $(VIEW_SCRIPTS) | $(REPORTS)
+	$(FLOW_ENV) CHECK=sdc LABEL=$(1) SDC=$(5) MODE=$(2) CORNER=$(3) $(OPENROAD) flow/view_check.tcl \
+	    > $(LOGS)/8_view_$(1)_$(2)_$(3).log 2>&1
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(SPEF_CORNERS),\
+    $(eval $(call sdc_check_rule,committed,$(mode),$(corner),$(SDC_FILES),constraints/blc_$(mode).sdc))\
+    $(eval $(call sdc_check_rule,generated,$(mode),$(corner),$(FLOW_DIR)/final_$(mode).sdc,$(FLOW_DIR)/final_$(mode).sdc))))
+
+# Reports are kept only when their check passes, so that make repeats a
+# failed check.
+$(REPORTS)/8_view_models.txt: $(VIEW_LIBS) scripts/compare_views.py
+	python3 scripts/compare_views.py models --build $(FLOW_DIR) --out $@.new && mv $@.new $@
+
+$(REPORTS)/8_view_sdc.txt: $(SDC_CHECKS) scripts/compare_views.py
+	python3 scripts/compare_views.py sdc --build $(FLOW_DIR) --out $@.new && mv $@.new $@
+
+$(REPORTS)/8_view_abstract.txt: $(FLOW_DIR)/final.odb scripts/check_abstract.py $(CONFIG) | $(REPORTS)
+	python3 scripts/check_abstract.py --build $(FLOW_DIR) > $@.new; status=$$?; cat $@.new; \
+	    [ $$status -eq 0 ] && mv $@.new $@
+
+# The SDC views against the figures of a signoff run (SIGNOFF_REPORT=.../report.json)
+views_against_signoff: $(SDC_CHECKS)
+	python3 scripts/compare_views.py sdc --build $(FLOW_DIR) --report $(SIGNOFF_REPORT)
 
 # ----------------------------------------------------------------------------
 # Timing of every mode at both corners, and the clock budgets
@@ -243,6 +301,26 @@ timing:
 	        flow/report_timing.tcl > $(LOGS)/$(STAGE)_timing_$$mode.log 2>&1 || exit 1; \
 	    echo "$$mode: $$(tr -s ' ' < $(REPORTS)/$(STAGE)_$${mode}_summary.txt | paste -sd ' ')"; \
 	done
+
+# Worst routed delay of each crossing in the functional modes
+crossings: $(REPORTS)/final_crossings.txt
+
+$(REPORTS)/final_crossings.txt: $(FLOW_DIR)/final_slow.spef flow/report_crossings.tcl $(SDC_FILES)
+	for mode in func_a func_b; do \
+	    $(FLOW_ENV) MODE=$$mode $(OPENROAD) flow/report_crossings.tcl > $(LOGS)/8_crossings_$$mode.log 2>&1 \
+	        || { tail -3 $(LOGS)/8_crossings_$$mode.log; exit 1; }; \
+	done
+	sed -n '/^crossing /,$$p' $(LOGS)/8_crossings_func_a.log > $@
+	sed -n '/^crossing /,$$p' $(LOGS)/8_crossings_func_b.log | tail -n +2 >> $@
+	cat $@
+
+# Logic cells of each unit, from a hierarchical synthesis of the same RTL
+size: $(REPORTS)/synth_units.txt
+
+$(REPORTS)/synth_units.txt: $(FLOW_DIR)/1_synth.v flow/synth_units.tcl
+	$(FLOW_ENV) TAPS=$(TAPS) RTL_FILES="$(RTL_FILES)" \
+	    $(YOSYS) -c flow/synth_units.tcl > $(LOGS)/1_synth_units.log 2>&1
+	grep -A2 "=== design hierarchy ===" $@ | tail -1
 
 # On the final database the clocks are timed on its extracted wires.
 CLOCK_STAGE ?= 6_cts
