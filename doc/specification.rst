@@ -567,9 +567,9 @@ Hold buffers placed in the halo on each macro's pin side cover the rest.
 Every crossing uses one of the structures below. Every synchronizer,
 including the reset synchronizers and the pointer synchronizers, is built
 from the module ``blc_sync``, whose first stage is named ``stage_first``. The
-constraints bound each crossing with ``set_max_delay -ignore_clock_latency``
-of the destination clock's period and ``set_false_path -hold``, and put no
-clock groups between the functional clocks.
+constraints put no clock groups between the functional clocks. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
+``set_false_path -hold``.
 
 .. table:: Clock-domain crossings
 
@@ -594,6 +594,53 @@ clock groups between the functional clocks.
    Resets                          each reset        each domain       reset synchronizers, and synchronously
                                                                        asserted copies in the core
    ==============================  ================  ================  ==============================================
+
+8.1 Delay bounds
+----------------
+
+A crossing path is bounded by the period of its capturing clock, with one
+exception. A Gray-coded pointer must reach its synchronizer within one
+period of the faster of its two clocks, whichever side launches it, so that
+at most one of its bits is in flight at any capture edge. A slower bound
+would let the synchronizer capture a code that the pointer never held. The
+bounds and the worst routed arrival of each crossing in run s13, from
+``make crossings``, are listed below. The arrivals count from the launching
+clock at its port and leave the launching register's clock latency out.
+The least slack of a Gray pointer bus is 6.670 ns, so the spread of its
+bits' launch times, at most the 0.477 ns skew of ``core_clk``, stays far
+inside the bound.
+
+.. table:: Crossing bounds and worst routed arrivals in ns, slow corner, run s13
+
+   ==========================  ==================  ==========  ==========  ==========  ==========
+   Crossing                    Bound               func_a      func_b      Arrival A   Arrival B
+   ==========================  ==================  ==========  ==========  ==========  ==========
+   Ingress write pointer       faster period       8.695       11.363      1.783       1.783
+   Ingress read pointer        faster period       8.695       11.363      0.474       0.474
+   Egress write pointer        faster period       8.695       11.363      0.518       0.518
+   Egress read pointer         faster period       8.695       11.363      1.834       1.834
+   Settings write pointer      faster period       8.695       11.363      1.783       1.783
+   Settings read pointer       faster period       8.695       11.363      0.510       0.510
+   Ingress queue words         capturing period    8.695       11.363      6.086       6.086
+   Egress queue words          capturing period    17.391      22.727      7.367       7.367
+   Settings queue words        capturing period    8.695       11.363      3.673       3.673
+   Status data                 capturing period    50.000      50.000      0.793       0.793
+   Status handshake            capturing period    8.695       11.363      1.702       1.702
+   Ingress overflow toggle     capturing period    8.695       11.363      1.668       1.668
+   Egress restart toggle       capturing period    8.695       11.363      1.785       1.785
+   Mute                        capturing period    17.391      22.727      0.650       0.650
+   Core started                capturing period    17.391      22.727      0.357       0.357
+   Switch enables              capturing period    11.363      8.695       1.289       1.509
+   Switch select               capturing period    11.363      11.363      1.724       3.851
+   ==========================  ==================  ==========  ==========  ==========  ==========
+
+The reasons for the capturing period are these. A one-bit level or toggle
+changes at most once in several capturing cycles, so one period of delay
+only moves the cycle in which it is seen. A queue word or the held status
+is read only after the synchronized pointer or request shows it written,
+which takes at least two capturing cycles, so it is stable when it is read.
+The resets are bounded by the period of the fastest clock that they clear,
+as section 4 states.
 
 9. Floorplan
 ============
@@ -767,7 +814,22 @@ runs are listed below.
                         the first table
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
+   mode_switch          switches while passes run with the neighbour early and late,
+                        a neighbour too late that overflows the ingress queue, then a
+                        switch from B to A carried out in six turns sent in test mode
    ===================  ==============================================================
+
+The last step of mode_switch checks the clock switch in test mode. A switch
+from B to A is requested over the ring, and the next six turns are sent on
+``ref_a`` with ``test_mode`` high and ``scan_en`` low. Every register, the
+``ref_b`` side of the switch included, then runs on ``ref_a`` (section 10),
+so the switch completes within those turns. After test mode is left, a
+STATUS read must show mode A with no mute and no switch in progress, and
+the next three turns must play the kept table in full. The first turn after
+test mode is not checked, since its queue entries were read while the SRAMs
+were disabled. ``test_mode`` is changed only while all four clocks are low.
+The step relies on the block keeping its state when test mode is entered
+and left without a reset, which the interface specification does not state.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
@@ -809,15 +871,59 @@ sides, macro orientation, chains and routing layers).
 12. Sizing
 ==========
 
+12.1 Planned size
+-----------------
+
 The parameter ``TAPS`` sets the number of complex taps of the inverse-model
 FIR, from 2 to 4. One complex multiplier serves two taps and is shared over
-the two cycles of a slot, so the throughput does not depend on ``TAPS``. The
-planned value is 2. ``TAPS`` is chosen after the first synthesis to bring the
-cell count nearest to the estimate of 31,000 cells, against a ceiling of
-62,000 in the sign-off limits. Taps from ``TAPS`` up to 3 have register
-addresses that read zero. ``TAPS`` is 2. It gave 37,137 logic cells,
-counted without buffers and ties, in run p01, against 51,516 with ``TAPS``
-set to 4 in run r01, so every larger value moves further from the estimate.
+the two cycles of a slot, so the throughput does not depend on ``TAPS``.
+Taps from ``TAPS`` up to 3 have register addresses that read zero. The
+first estimate of the block was about 31,000 cells, and ``TAPS`` was to be
+chosen after the first synthesis to come nearest to it. ``TAPS`` is 2, the
+smallest setting, and it gave 37,137 logic cells in run p01, counted without
+buffers and ties, against 51,516 with ``TAPS`` set to 4 in run r01. The
+planned size of the block is therefore 37,137 logic cells and seven SRAMs,
+20% over the first estimate and within the ceiling of 62,000 in the sign-off
+limits. The function is the one specified, with nothing added or removed
+to meet either figure.
+
+12.2 Cells by unit
+------------------
+
+The flow synthesizes flat, so a second synthesis of the same RTL with the
+same cells and mapping script keeps the hierarchy for a count by unit. Its
+total is 39,028 cells with the seven macros, 1,884 more than the flat
+netlist, because no logic is shared across unit boundaries. The count by
+unit from the report ``synth_units.txt`` of ``make size`` is listed below.
+
+.. table:: Logic cells by unit, TAPS = 2
+
+   ================================  ========  =======
+   Unit                              Cells     Share
+   ================================  ========  =======
+   Ingress and its queue             1,635     4.2%
+   Averager                          1,393     3.6%
+   Forward pass, complex multiplier  11,341    29.1%
+   Forward pass, low-pass            6,332     16.2%
+   Forward pass, other               5,396     13.8%
+   Backward pass, low-pass           6,332     16.2%
+   Backward pass, other              800       2.0%
+   Table reader                      513       1.3%
+   SRAM wrappers and macros          364       0.9%
+   Core control and settings         1,589     4.1%
+   Egress and its queue              1,067     2.7%
+   Ring client and settings queue    2,197     5.6%
+   Clocks, resets and top            69        0.2%
+   Total                             39,028    100.0%
+   ================================  ========  =======
+
+The arithmetic of the passes holds the difference. The shared complex
+multiplier and the two low-pass filters take 24,005 cells, 61% of the
+block. Each low-pass filter forms two products of a 20-bit sample or state
+by a 17-bit coefficient in one slot, and the complex multiplier forms four
+18 by 16 products, so these three units alone come close to the whole
+first estimate. The control, queue and ring units together take under 8,000
+cells.
 
 13. RTL freeze
 ==============

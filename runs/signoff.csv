@@ -5,8 +5,8 @@ blc,bench_table_live_turns,3
 blc,cell_area_um2,663744
 blc,core_area_um2,2.62589e+06
 blc,die_area_um2,2.69803e+06
-blc,excepted_endpoints,2910
-blc,exceptions,14
+blc,excepted_endpoints,2962
+blc,exceptions,15
 blc,hold_slack_ns,0.07418
 blc,max_delays_ns,110.176
 blc,period_ns,8.695
