@@ -43,9 +43,25 @@ The chip supplies four clocks. Their requirements are listed below.
 
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
-functional modes, with 0.6 ns of skew. The chip's clock tree balances
-against that figure. The value reached is to be measured after clock tree
-synthesis and will be given in the block's timing models.
+functional modes, with 0.6 ns of skew. The figures reached in the release
+run rel1 are listed below. The chip's clock tree balances against the
+insertion of the timing model of its mode and corner, which excludes the
+on-chip derates as every model arc does.
+
+.. table:: Clock insertion of the block, release run rel1
+
+   ==========  ==========  =====================  =====================  ==========
+   Mode        Reference   Model, slow / fast     Derated, slow          Skew
+   ==========  ==========  =====================  =====================  ==========
+   func_a      ``ref_a``   2.290 / 1.033 ns       2.376 ns               0.477 ns
+   func_b      ``ref_b``   2.282 / 1.029 ns       2.368 ns               0.477 ns
+   shift       ``ref_a``   1.983 / 0.903 ns       not measured           not measured
+   ==========  ==========  =====================  =====================  ==========
+
+The derated figures and the skew are the project's clock measurement on the
+extracted wires of the final database, with the 5% derates of sign-off,
+over every ``core_clk`` register and SRAM clock pin. The ``bin_clk`` skew
+over the west port registers is 0.091 ns.
 
 2.2 Resets
 ----------
@@ -53,9 +69,23 @@ synthesis and will be given in the block's timing models.
 The three resets are asynchronous and active low, and may be asserted and
 released in any order. Each reset must be held low for at least its minimum
 length, while the clocks of the domains that it clears are running. The
-minimum lengths are given in the interface specification, section 6.2, and
-derived in the block specification, section 4.2. ``test_mode`` must be low
-and static in operation.
+minimum lengths are listed below. They are given in the interface
+specification, section 6.2, and derived in the block specification,
+section 4.2.
+
+.. table:: Minimum reset lengths
+
+   ==============  =========  ====================================================
+   Reset           Minimum    Slowest domain that it clears
+   ==============  =========  ====================================================
+   ``rst_n``       200 ns     ``ring_clk``, four cycles of 50 ns
+   ``bin_rst_n``   100 ns     ``bin_clk`` in mode B, four cycles of 22.7 ns
+   ``ring_rst_n``  200 ns     ``ring_clk``, four cycles of 50 ns
+   ==============  =========  ====================================================
+
+Each reset port is bounded in the constraints by the period of the fastest
+clock that it clears and has no hold check. ``test_mode`` must be low and
+static in operation.
 
 3. Port timing budgets
 ======================
@@ -154,10 +184,12 @@ is clear.
 
 The block takes one supply, VDD at 1.2 V nominal and 1.08 V at the slow
 corner, and VSS. The chip connects to the block's TopMetal1 grid from
-TopMetal2. The block holds its static IR drop to 3% of the supply on each
-rail, measured from its own grid pins. The chip's grid above the block adds
-its own drop, so the chip must budget its share of the total on its own
-levels. The drop reached is to be measured.
+TopMetal2. The block's supply pins are 34 ``VDD`` and 34 ``VSS`` shapes on
+TopMetal1. The block holds its static IR drop to 3% of the supply on each
+rail, measured from its own grid pins. In the release run rel1 the drop was
+0.046% of the supply (0.55 mV) at 31.69 mW of the ``workload_a`` run, fed
+over all its TopMetal1 pins. The chip's grid above the block adds its own
+drop, so the chip has the rest of its IR budget for its own levels.
 
 6. Hand-off views
 =================
@@ -165,10 +197,11 @@ levels. The drop reached is to be measured.
 6.1 Files
 ---------
 
-The block is handed over with the files listed below. Each is built by make
-from a clean checkout of the repository, ``make final`` for the layout,
-netlist and abstract and ``make views`` for the rest, and all of them come
-from the one routed database ``final.odb``.
+The block is handed over with the files listed below, in ``build/flow`` of
+the checkout. ``make release`` builds all of them from a clean checkout and
+then runs the sign-off at the release bars. Of its parts, ``make final``
+builds the layout, netlist and abstract and ``make views`` the rest. All of
+them come from the one routed database ``final.odb``.
 
 .. table:: Hand-off files
 
@@ -216,25 +249,23 @@ slow corner and up to 35 ps slower at the fast corner, for the same load.
 The offset changes little over the table, so these arcs are
 pessimistic by that amount.
 
-The figures below set chosen arcs of the models against flat timing of the
-block at the slow corner.
+The figures below set chosen arcs of the func_a model against flat timing
+of the block at the slow corner in the release run rel1, without the
+derates, as the model is written. The func_b model has the same port arcs.
 
-.. table:: Model arcs against flat timing, slow corner
+.. table:: Model arcs against flat timing, func_a, slow corner, run rel1
 
-   ==========================  =========  ================  ================
-   Arc                         Mode       Model             Flat
-   ==========================  =========  ================  ================
-   ``err_*`` setup             func_a     TODO-FIGURE       TODO-FIGURE
-   ``err_*`` hold              func_a     TODO-FIGURE       TODO-FIGURE
-   ``corr_*`` clock to output  func_a     TODO-FIGURE       TODO-FIGURE
-   ``ring_in_*`` setup         func_a     TODO-FIGURE       TODO-FIGURE
-   ``ring_out_*`` clock to     func_a     TODO-FIGURE       TODO-FIGURE
-   output
-   ``core_clk`` insertion      func_a     TODO-FIGURE       TODO-FIGURE
-   from ``ref_a``
-   ``core_clk`` insertion      func_b     TODO-FIGURE       TODO-FIGURE
-   from ``ref_b``
-   ==========================  =========  ================  ================
+   ==============================  ================  ================
+   Arc                             Model             Flat
+   ==============================  ================  ================
+   ``err_*`` setup to bin_clk      0.615 ns          0.615 ns
+   ``err_*`` hold to bin_clk       0.388 ns          0.388 ns
+   ``corr_*`` clock to output      3.484 ns          3.407 ns
+   ``ring_in_*`` setup             2.696 ns          2.696 ns
+   ``ring_in_*`` hold              0.477 ns          0.477 ns
+   ``ring_out_*`` clock to output  2.028 ns          1.946 ns
+   ``ref_a`` insertion             2.290 ns          2.290 ns
+   ==============================  ================  ================
 
 The full comparison of every mode and corner is written by ``make views``
 to ``reports/8_view_models.txt`` in the build folder.
@@ -265,31 +296,31 @@ where a budgeted port path is the worst path of its mode and corner.
 
 .. table:: Reference registers of the SDC views
 
-   =========  ============  ========================================  ===============
-   Mode       Clock         Reference pin                             Mean, slow
-   =========  ============  ========================================  ===============
-   func_a     ``ring_clk``  TODO-FIGURE                               TODO-FIGURE
-   func_b     ``ring_clk``  TODO-FIGURE                               TODO-FIGURE
-   shift      ``ref_a``     TODO-FIGURE                               TODO-FIGURE
-   =========  ============  ========================================  ===============
+   =========  ============  ===========================================  ===============
+   Mode       Clock         Reference pin                                Mean, slow
+   =========  ============  ===========================================  ===============
+   func_a     ``ring_clk``  u_ring_client.lookahead[3]_reg/CLK           1.095 ns
+   func_b     ``ring_clk``  u_ring_client.lookahead[3]_reg/CLK           1.095 ns
+   shift      ``ref_a``     u_settings_fifo.g_row[0].word[11]_reg/CLK    1.520 ns
+   =========  ============  ===========================================  ===============
 
 Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
 setup and hold slack of the committed constraints at that corner, within
 2 ps apart from the case above. ``make views`` checks this at every mode
-and corner and writes the result to ``reports/8_view_sdc.txt``. The worst slacks of the release run
-are listed below.
+and corner and writes the result to ``reports/8_view_sdc.txt``. The worst
+slacks of the release run rel1 are listed below.
 
-.. table:: Worst slack under the SDC views, release run
+.. table:: Worst slack under the SDC views, release run rel1
 
    =========  ============  ==============  ==============
    Mode       Corner        Setup           Hold
    =========  ============  ==============  ==============
-   func_a     slow          TODO-FIGURE     TODO-FIGURE
-   func_a     fast          TODO-FIGURE     TODO-FIGURE
-   func_b     slow          TODO-FIGURE     TODO-FIGURE
-   func_b     fast          TODO-FIGURE     TODO-FIGURE
-   shift      slow          TODO-FIGURE     TODO-FIGURE
-   shift      fast          TODO-FIGURE     TODO-FIGURE
+   func_a     slow          +0.2483 ns      +0.1405 ns
+   func_a     fast          +4.9827 ns      +0.0742 ns
+   func_b     slow          +2.8363 ns      +0.1405 ns
+   func_b     fast          +7.5707 ns      +0.0742 ns
+   shift      slow          +26.7296 ns     +0.2796 ns
+   shift      fast          +27.9962 ns     +0.0801 ns
    =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current

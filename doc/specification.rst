@@ -933,6 +933,6 @@ whole sign-off runs on the routed block, s01 and s02, called for no RTL
 change, since their misses lie in the layout and the netlist written from
 it, and line and branch coverage were 98.8% and 97.4%. The later whole
 runs s04, s06, s07 and s09 called for no RTL change either. Run s09 is
-the first whole run with no miss. From the freeze on,
-an RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+the first whole run with no miss, and release 1.0 (run rel1) was built
+from the same RTL. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.

@@ -42,6 +42,9 @@ figure.
    s09    06fc993   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    s10    d44a3ea   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
    s11    f6baf7d   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s09_signoff.rst
+   s12    5356139   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
+   s13    c71abac   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
+   rel1   b46af5a   release          +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -137,4 +140,20 @@ runs/signoff.csv, and ended SIGNOFF PASS with 29 checks passed.
 Run s11 is ``make signoff`` in a fresh clone of commit f6baf7d, whose bench
 ends every run in shift mode. Its layout figures equal those of s09 and
 s10, its power is 31.69 mW against 31.83 mW, and it ended SIGNOFF PASS
-with 29 checks passed. It is the run of record.
+with 29 checks passed.
+
+Run s12 is ``make signoff`` in a fresh clone of commit 5356139, which bounds
+each Gray pointer bus by the faster of its two clocks and clears the
+router's congestion markers before each ECO route. Its layout and timing
+figures equal those of s11, and it ended SIGNOFF PASS with 29 checks
+passed.
+
+Run s13 is ``make signoff`` at commit c71abac in run s12's clone and build
+folder. It rebuilt only the hand-off views, the new reports and the
+sign-off, whose bench now catches mutant 19. It ended SIGNOFF PASS, and its
+runs/signoff.csv is the record of release 1.0.
+
+Run rel1 is ``make release`` in a fresh clone of commit b46af5a, release
+1.0. It built every stage and view from an empty build folder and ended
+SIGNOFF PASS under ``--release``, with its figures equal to the record. It
+is the run of record.

@@ -101,7 +101,10 @@ and the three ECO rounds then ran through::
 No round needed the route of every signal net (DRT-0206 did not occur).
 Each ECO global route listed 19 gcells of no capacity with one wire over
 it in its congestion report, near the east mouth of the AVG channel, and
-the detailed route after it ended with 0 violations each time. The global
+the detailed route after it ended with 0 violations each time. The later
+reading of run s11's databases found them inside AVG1's footprint and in
+round 1 alone, with rounds 2 and 3 repeating round 1's stored markers
+(runs/s12_release.rst, section 1.3). The global
 route of the routing stage had no overflow.
 
 Sign-off ended SIGNOFF FAIL with 28 checks passed. The one failed item was
@@ -219,7 +222,8 @@ The following items were not settled by runs r09 to s11.
   breaks the test-mode input of the clock multiplexer of the ``ref_b``
   synchronizer, which acts only while ``test_mode`` is high, when every
   functional output is held at zero. It would show in the scan shift
-  simulation of the netlist, not in the RTL bench.
+  simulation of the netlist, not in the RTL bench. A later bench step in
+  test mode catches it (runs/s12_release.rst, section 1.4).
 * Commit c91f06e ends every bench run with 64 cycles of shift mode, in
   which every functional output must stay at zero (specification, section
   10). It catches neither survivor. It was seen to fail on RTL copies with
