@@ -205,3 +205,149 @@ the plan and are listed below.
        that copy.
      - bench run reset_ring, swept over the cycles of a ring transfer,
        passes in run b01
+
+4. Release 1.1 ECO plan review
+==============================
+
+This section lists the findings of a review of the release 1.1 ECO plan
+(eco/plan.rst) against the specification and the statement of the release
+1.1 change. The review took about ten minutes and was done before any ECO
+script was written. Each row names the test, check or run that is meant to
+cover the finding, and none of them has yet been run for release 1.1. A row
+marked open has nothing planned that covers it.
+
+.. list-table:: Release 1.1 ECO plan review
+   :header-rows: 1
+   :widths: 5 62 8 25
+
+   * - No.
+     - Finding
+     - Severity
+     - Covered by
+   * - E1
+     - The plan does not name the reset net of each new register.
+       ``clipped_seen``, ``status[9]`` and ``held[41]`` must take
+       ``core_reset_n`` as ``status[8]_reg`` and ``held[40]_reg`` do, and
+       ``ring_status[41]`` must take ``ring_side_reset_n`` as
+       ``ring_status[40]_reg`` does. On ``ring_reset_n``, the reset of
+       ``output_data[9]_reg``, a set bit 9 would stay set in core reset and
+       STATUS would read 0x0280 instead of 0x0080.
+     - error
+     - bench run reset_core with bit 9 set before ``rst_n``, in the
+       netlist simulation of the final database, and signoff equiv
+   * - E2
+     - The clock step takes the leaf of the nearest register of the domain,
+       which may be a gated leaf. Next to the clip taps lie the leaves of the
+       backward pass's datapath gate, and the settings queue's word gates are
+       on ``ring_clk``. The new registers must take an ungated leaf of the
+       clock of ``status[8]_reg``, ``held[40]_reg`` and ``ring_status[40]_reg``,
+       or a clear written between passes is lost.
+     - error
+     - open (no leaf check is planned), partly the netlist simulation of a
+       bench run that clears bit 9 between passes
+   * - E3
+     - The place step removes every filler and places fillers again. The
+       frozen placement check fails when a start cell is removed, and new
+       fillers may count in ``cells_added``. Only the fillers in the sites
+       that new cells take should go, and the way the frozen check and
+       ``cells_added`` treat fill cells should be settled before the targets
+       are set.
+     - error
+     - signoff frozen, ``cells_added`` goal
+   * - E4
+     - The plan names no bench run, model, vector or bench patch for the six
+       required tests, and no change to the interface specification. The
+       bench already has twelve runs, the tool's maximum, and all runs must
+       stay under 40 seconds together, so the new checks must go into
+       existing runs.
+     - gap
+     - open
+   * - E5
+     - The bench cannot reach inside the design, and the cycle in which a
+       STATUS_CLEAR write reaches the core depends on the settings queue's
+       synchronizers. A bench run from the ports cannot show a clear in the
+       cycle of a clip event. It can sweep the clear across the write of a
+       clipping entry, and a model test can show the priority. A mutant that
+       lets the clear win may survive.
+     - gap
+     - mutants on the patched copy, model test of the clear priority, a
+       swept clear in a bench run (not planned)
+   * - E6
+     - ``ring_rst_n`` clears ``ring_status``, so until the first refresh
+       every core-held STATUS bit reads 0, bit 9 and TABLE_VALID included.
+       The plan does not say what a read in the first ring cycle after the
+       reset returns, and section 6.1 of the interface specification does not
+       say it either.
+     - gap
+     - open, then bench run reset_ring with reads before and after the
+       first refresh
+   * - E7
+     - The patched RTL sets ``clipped_seen`` at the clock edge of the table
+       write and ``status[9]`` one cycle later, which meets the bound of two
+       core cycles. The ports cannot show this bound, because a STATUS read
+       sees the bit only after the status transfer.
+     - note
+     - signoff equiv of the ECO'd layout with the patched RTL, open at the
+       bench
+   * - E8
+     - The OR term of ``output_data[9]`` is exact. Release 1.0 loads 0 on a
+       STATUS read that no header request overrides, the ECO's header term
+       equals the RTL's, including the port ``ring_in_frame``, and the
+       register's asynchronous reset is unchanged. The 1.0 netlist also
+       carries the net ``u_ring_client.header_request``, which could be
+       tapped instead of rebuilding it from seven taps and the port.
+     - note
+     - signoff equiv, netlist simulation of bench run ring_traffic
+   * - E9
+     - In the 1.0 netlist the load multiplexers of ``held[40]`` and
+       ``ring_status[40]`` keep the old value on select 1 (pin A1), as the
+       ECO logic assumes. The stage should take the polarity from the pin
+       that carries the register's own Q, and not only check that the
+       inputs come from the expected registers.
+     - risk
+     - signoff equiv, the ECO stage's multiplexer check
+   * - E10
+     - The fanout rule covers the taps and the clock leaves, but the reset
+       and scan enable nets also gain loads. A tapped register whose Q
+       already drives 8 loads without a buffer tree has no fallback in the
+       plan, and a buffer there counts in ``cells_added``.
+     - risk
+     - signoff fanout check
+   * - E11
+     - The scan step does not exclude the first and last hops of a chain,
+       which have the 20 ns port budget, and it names hold repair without the
+       shift mode. The new hops are short, so hold in shift mode at the fast
+       corner is the likely miss. The source of the new chain lengths for the
+       scan shift simulation is not given.
+     - risk
+     - signoff hold in shift mode, scan shift simulation through every chain
+       on the ECO'd database
+   * - E12
+     - The crossing from ``held[41]`` to ``ring_status[41]`` falls under the
+       clock-group bound of the constraints and under the status_data row
+       of the crossing report, whose pattern ``u_status_sync.held*_reg``
+       takes the new register.
+     - note
+     - signoff clock-domain crossing check, crossing report status_data row
+   * - E13
+     - Every tapped 1.0 net loses its wires and is routed again, for example
+       ``result`` towards the TBL0 and TBL1 data pins, while repair touches
+       only ECO cells. The 1.0 paths on these nets can lose slack.
+     - risk
+     - signoff setup and hold in every mode and corner, the before and after
+       table of the run record
+   * - E14
+     - A fresh Yosys mapping of the ECO logic gives instance and net names of
+       the form ``_NNNNN_``, which can collide with release 1.0's names. The
+       insert step should give them a prefix of their own.
+     - risk
+     - open
+   * - E15
+     - The ``cells_added`` limit of 80 rests on a trial mapping of 44 cells
+       and 4 registers with 32 for repair, clock and antenna cells, which
+       holds only if fillers do not count. The ``nets_rerouted`` limit of 300
+       doubles an estimate of about 130 for ripped-up neighbours without a
+       measured basis. The reroute counts of release 1.0's repair steps on
+       routed wires could give one.
+     - note
+     - ``cells_added`` and ``nets_rerouted`` goals
