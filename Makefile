@@ -7,6 +7,7 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 
 include flow/flow.mk
+include eco/eco1.mk
 
 .PHONY: help ci model-test function gate early checks signoff release
 
@@ -45,7 +46,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test function gate early check_floorplan checks
+ci: model-test function gate early check_floorplan checks eco1-ci
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
@@ -60,21 +61,38 @@ checks: $(SCAN_DATABASE)
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Every stage to GDS and the hand-off views, the whole signoff run, the
-# project's own checks on the final database, and the SDC views against the
-# run's slacks. It takes about an hour and runs outside CI. The run's
-# figures go to runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the own
-# checks, and make then fails.
+# Release 1.0 to GDS and its views, the release 1.1 ECO on its final
+# database and the ECO'd layout's views; then, for each release in turn, the
+# whole signoff run, the clock measurement, the own checks and the SDC views
+# against the run's slacks. It takes about two hours and runs outside CI.
+# The runs' figures go to runs/signoff.csv, a set of rows for each release.
+# A SIGNOFF OPEN or FAIL still runs the rest, and make then fails.
 BUILT := final views congestion crossings size
 
-signoff: $(BUILT)
-	$(SIGNOFF) --record --out build/signoff/blc > $(LOGS)/signoff.log 2>&1; \
-	    status=$$?; tail -60 $(LOGS)/signoff.log; \
-	    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
-	    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
-	    $(MAKE) views_against_signoff SIGNOFF_REPORT=build/signoff/blc/report.json; views=$$?; \
-	    grep -q "^SIGNOFF PASS" $(LOGS)/signoff.log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ] \
-	        && [ $$views -eq 0 ]
+define judge_release_1v0
+$(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
+    status=$$?; tail -40 $(LOGS)/$(2).log; \
+    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
+    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
+    $(MAKE) views_against_signoff SIGNOFF_REPORT=build/signoff/$(2)/report.json; views=$$?; \
+    grep -q "^SIGNOFF PASS" $(LOGS)/$(2).log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ] \
+        && [ $$views -eq 0 ]
+endef
+
+define judge_release_1v1
+$(SIGNOFF_ECO) $(1) --out build/signoff/$(2) > $(ECO_LOGS)/$(2).log 2>&1; \
+    status=$$?; tail -40 $(ECO_LOGS)/$(2).log; \
+    $(MAKE) eco1-clocks; clocks=$$?; \
+    $(MAKE) eco1-checks; checks=$$?; \
+    $(MAKE) eco1-views-against-signoff SIGNOFF_REPORT=build/signoff/$(2)/report.json; views=$$?; \
+    grep -q "^SIGNOFF PASS" $(ECO_LOGS)/$(2).log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ] \
+        && [ $$views -eq 0 ]
+endef
+
+signoff: $(BUILT) $(ECO_BUILT)
+	$(call judge_release_1v0,--record,blc); first=$$?; \
+	    $(call judge_release_1v1,--record,blc-eco1); second=$$?; \
+	    [ $$first -eq 0 ] && [ $$second -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Release
@@ -83,11 +101,7 @@ signoff: $(BUILT)
 # it compares its figures with runs/signoff.csv, which the record run of the
 # same sources wrote, so it runs in a clean clone after that file is
 # committed.
-release: $(BUILT)
-	$(SIGNOFF) --release --out build/signoff/release > $(LOGS)/release.log 2>&1; \
-	    status=$$?; tail -60 $(LOGS)/release.log; \
-	    $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
-	    $(MAKE) checks SCAN_DATABASE=$(FLOW_DIR)/final.odb; checks=$$?; \
-	    $(MAKE) views_against_signoff SIGNOFF_REPORT=build/signoff/release/report.json; views=$$?; \
-	    grep -q "^SIGNOFF PASS" $(LOGS)/release.log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ] \
-	        && [ $$views -eq 0 ]
+release: $(BUILT) $(ECO_BUILT)
+	$(call judge_release_1v0,--release,release); first=$$?; \
+	    $(call judge_release_1v1,--release,release-eco1); second=$$?; \
+	    [ $$first -eq 0 ] && [ $$second -eq 0 ]
