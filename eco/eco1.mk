@@ -84,7 +84,7 @@ $(ECO_FLOW_DIR)/eco1_logic.v: $(ECO_DIGESTS)/eco1_logic | $(ECO_LOGS) $(ECO_REPO
 eco1-insert: $(ECO_FLOW_DIR)/eco1_3_scan.odb
 
 $(ECO_DIGESTS)/eco1_insert: $(ECO_START) $(ECO_FLOW_DIR)/eco1_logic.v FORCE
-	$(STAMP) $@ flow/eco1_insert.tcl $(ECO_COMMON) $^
+	$(STAMP) $@ flow/eco1_insert.tcl $(ECO_COMMON) $(filter-out FORCE,$^)
 
 $(ECO_FLOW_DIR)/eco1_3_scan.odb: $(ECO_DIGESTS)/eco1_insert
 	$(ECO_ENV) INPUT=$(ECO_START) $(ECO_RUN) flow/eco1_insert.tcl > $(ECO_LOGS)/eco1_insert.log 2>&1 \
@@ -123,10 +123,13 @@ $(ECO_FLOW_DIR)/eco1_5_route.odb: $(ECO_DIGESTS)/eco1_route
 eco1-final: $(ECO_FLOW_DIR)/final.gds
 
 $(ECO_DIGESTS)/eco1_final: $(ECO_FLOW_DIR)/eco1_5_route.odb FORCE
-	$(STAMP) $@ flow/final.tcl flow/eco1_image.tcl scripts/gds.py $(CONFIG) $<
+	$(STAMP) $@ flow/final.tcl flow/eco1_image.tcl scripts/eco_picture.py scripts/gds.py $(CONFIG) $<
 
+# The floorplan report goes with it: the floorplan is release 1.0's, and
+# the clock script reads its utilization.
 $(ECO_FLOW_DIR)/final.odb: $(ECO_DIGESTS)/eco1_final
 	cp $(ECO_FLOW_DIR)/eco1_5_route.odb $(ECO_FLOW_DIR)/7_eco.odb
+	cp $(REPORTS)/2_floorplan.txt $(ECO_REPORTS)/2_floorplan.txt
 	$(ECO_ENV) $(ECO_RUN) flow/final.tcl > $(ECO_LOGS)/8_final.log 2>&1
 
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
@@ -134,16 +137,19 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb
 	    -rd layer_map=$(LAYER_MAP) -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	    > $(ECO_LOGS)/8_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/8_gds.log; exit 1; }
 	tail -1 $(ECO_LOGS)/8_gds.log
-	$(ECO_ENV) QT_QPA_PLATFORM=offscreen $(ECO_RUN) flow/eco1_image.tcl > $(ECO_LOGS)/8_image.log 2>&1
+	$(ECO_ENV) $(ECO_RUN) flow/eco1_image.tcl > $(ECO_LOGS)/8_image.log 2>&1
+	python3 scripts/eco_picture.py $(ECO_REPORTS)/final_eco1_instances.txt $(ECO_REPORTS)/final_eco1.png
 
 eco1: $(ECO_FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Views, crossings, clocks and own checks of the ECO'd layout
 # ----------------------------------------------------------------------------
-# The 1.0 rules build them for another folder; -o keeps make from
-# rebuilding the ECO'd final database by the 1.0 stages.
-ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) FINAL_TARGET= -o $(ECO_FLOW_DIR)/final.odb
+# The 1.0 rules of flow/flow.mk build them for another folder; -o and an
+# empty FINAL_TARGET keep make from rebuilding the ECO'd final database by
+# the 1.0 stages.
+ECO_MAKE := $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(ECO_FLOW_DIR) FINAL_TARGET= THREADS=$(THREADS) \
+            -o $(ECO_FLOW_DIR)/final.odb
 
 .PHONY: eco1-views eco1-crossings eco1-clocks eco1-checks eco1-views-against-signoff
 

@@ -197,3 +197,38 @@ database.
 Whether fill cells count in ``cells_added`` and in the frozen placement is
 read from the first frozen run on a trial database, before the targets are
 used. The targets do not change with it.
+
+9. Changes made while the stage was built
+=========================================
+
+The sections above are the plan as it was reviewed. The stage differs from
+it in the points below, each found in a trial on a copy of the database.
+
+.. table:: Changes from the plan
+
+   ==========================  ==================================================================
+   Step                        Change and reason
+   ==========================  ==================================================================
+   Names                       Logic cells are ``eco1_cell_N``, their nets ``eco1_net_N`` and the
+                               fanout buffers ``eco1_fanout_buffer_N`` on ``eco1_fanout_net_N``.
+                               A cell and a net of one name stopped signoff's netlist reader.
+   Fanout                      ``request_address[3]`` and two buffered branches had 8 loads and
+                               no free branch. A new ``sg13g2_buf_2`` takes the nearest logic load
+                               of each, so the three nets keep 8 loads.
+   Place                       Each new cell goes into the nearest stretch of fill of its width,
+                               within 60 um in y, and only the fillers under it are removed.
+                               Windows of fill round the new cells removed 683 fillers and left
+                               detailed placement with no legal site for one cell (DPL-0036).
+   Repair                      Repair is ``repair_design`` alone, with every 1.0 cell and every
+                               unchanged net dont-touch. Hold repair stopped on a 1.0 buffer
+                               (RSZ-3009), so setup and hold of the new paths are judged by
+                               signoff on the extracted layout. The changed nets lose their 1.0
+                               wires before the global route, since repair could not build a
+                               tree from wires that miss the new pins (RSZ-0074).
+   Scan                        A new register is stitched only between two flops of its own
+                               clock tree. The first trial put ``ring_status[41]`` ahead of a
+                               core flop, and hold in shift missed by 0.330 ns at the slow corner.
+   Picture                     The picture is drawn from an instance table by
+                               scripts/eco_picture.py, since the GUI's highlight does not run in
+                               a batch session.
+   ==========================  ==================================================================
