@@ -244,31 +244,50 @@ is at the block's pins. A clock generated inside the block reaches no pin
 of a model, so its registers would otherwise be left out of the insertion
 and its port arcs dropped.
 
-The clock-to-output arcs read up to 85 ps slower than flat timing at the
-slow corner and up to 35 ps slower at the fast corner, for the same load.
-The offset changes little over the table, so these arcs are
-pessimistic by that amount.
+Each clock-to-output arc is a table over the whole load on the output's
+net. The model gives each output pin a capacitance of 0.8 to 6.6 fF, which
+is the block's own wire and pins from its output buffer to the port, and a
+chip timer adds it to the load that it sees outside the block. The arcs
+hold with the chip's clocks propagated. With ideal clocks, OpenSTA takes
+the clock pin's clock tree path off each clock-to-output arrival, which is
+1.721 ns on ``bin_clk`` and 1.112 ns on ``ring_clk`` in the func_a model at
+the slow corner.
 
 The figures below set chosen arcs of the func_a model against flat timing
-of the block at the slow corner in the release run rel1, without the
-derates, as the model is written. The func_b model has the same port arcs.
+of the block at the slow corner on release 1.0's final database, without
+the derates, as the model is written. Output arcs are read at 20 fF plus
+the pin's own capacitance. The func_b model has the same port arcs. Each
+compared arc of every mode and corner equals flat timing without derates
+within 1 ps.
 
-.. table:: Model arcs against flat timing, func_a, slow corner, run rel1
+.. table:: Model arcs against flat timing, func_a, slow corner, release 1.0 database
 
    ==============================  ================  ================
    Arc                             Model             Flat
    ==============================  ================  ================
    ``err_*`` setup to bin_clk      0.615 ns          0.615 ns
    ``err_*`` hold to bin_clk       0.388 ns          0.388 ns
-   ``corr_*`` clock to output      3.484 ns          3.407 ns
+   ``corr_*`` clock to output      3.407 ns          3.407 ns
    ``ring_in_*`` setup             2.696 ns          2.696 ns
    ``ring_in_*`` hold              0.477 ns          0.477 ns
-   ``ring_out_*`` clock to output  2.028 ns          1.946 ns
+   ``ring_out_*`` clock to output  1.946 ns          1.946 ns
    ``ref_a`` insertion             2.290 ns          2.290 ns
    ==============================  ================  ================
 
+The models handed over with release 1.0 in run rel1 count the 20 fF output
+load of the constraints twice in their clock-to-output arcs. The wires that
+each session reduced for its flat figures kept that load.
+``write_timing_model`` sets the output loads aside and adds the load back
+from the output buffer's delay table, but it started from arrivals that
+already held the 20 fF. Each model is now written after a fresh read of the
+parasitics. At 20 fF plus the pin capacitance the release 1.0 arcs read 91
+to 101 ps over flat timing at the slow corner and about 38 ps over it at
+the fast corner. The comparison of run rel1 gave 77 to 84 ps and 33 to 35
+ps, because it read the tables at 20 fF alone.
+
 The full comparison of every mode and corner is written by ``make views``
-to ``reports/8_view_models.txt`` in the build folder.
+to ``reports/8_view_models.txt`` in the build folder. It fails where a
+compared arc differs from flat timing without derates by more than 2 ps.
 
 6.3 Parasitics
 --------------

@@ -235,42 +235,69 @@ $(REPORTS)/final_congestion.png: $(FLOW_DIR)/final.odb flow/image_congestion.tcl
 # SDC of each mode, and their checks: each model is read back in a session
 # of its own and set against flat timing, each SDC view must give the
 # committed constraints' worst slacks at every corner, and the abstract is
-# held to the DEF and the pin plan.
+# held to the DEF and the pin plan. Each view depends on a digest of its
+# inputs, as the stages do.
 MODEL_CORNERS := slow fast
 SPEF_CORNERS  := slow typ fast
 VIEW_SCRIPTS  := flow/view_libraries.tcl flow/view_check.tcl $(CONFIG)
 VIEW_SPEFS    := $(foreach corner,$(SPEF_CORNERS),$(FLOW_DIR)/final_$(corner).spef)
 VIEW_SDCS     := $(foreach mode,$(MODES),$(FLOW_DIR)/final_$(mode).sdc)
 VIEW_LIBS     := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(FLOW_DIR)/final_$(mode)_$(corner).lib))
+MODEL_TABLES  := $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),\
+                     $(foreach table,flat flat_underated arcs,$(REPORTS)/final_$(mode)_$(corner)_$(table).tsv)))
 SDC_CHECKS    := $(foreach label,committed generated,$(foreach mode,$(MODES),\
                      $(foreach corner,$(SPEF_CORNERS),$(REPORTS)/8_view_$(label)_$(mode)_$(corner).tsv)))
+
+# The make target that writes the database. The views of a database that
+# another flow wrote, such as the ECO's, are made with FINAL_TARGET empty:
+# make then takes final.odb, final.v, final.def and final.lef in FLOW_DIR
+# as they are and looks for no stage behind them.
+FINAL_TARGET  ?= $(FLOW_DIR)/final.odb
 
 views: $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
        $(REPORTS)/8_view_models.txt $(REPORTS)/8_view_sdc.txt $(REPORTS)/8_view_abstract.txt
 
 # One extraction at nominal gives all three corners.
-$(VIEW_SPEFS) &: $(FLOW_DIR)/final.odb flow/view_parasitics.tcl flow/parasitics.tcl $(CONFIG) | $(LOGS)
-	$(FLOW_ENV) $(OPENROAD) flow/view_parasitics.tcl > $(LOGS)/8_view_parasitics.log 2>&1
+$(DIGESTS)/8_view_parasitics: $(FINAL_TARGET) FORCE
+	$(STAMP) $@ flow/view_parasitics.tcl flow/parasitics.tcl $(CONFIG) $(FLOW_DIR)/final.odb
 
+$(VIEW_SPEFS) &: $(DIGESTS)/8_view_parasitics | $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/view_parasitics.tcl > $(LOGS)/8_view_parasitics.log 2>&1 \
+	    || { rm -f $(VIEW_SPEFS); exit 1; }
+
+# Timing model of one mode and corner, read back in a session of its own
 define timing_model_rule
-$(FLOW_DIR)/final_$(1)_$(2).lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_$(2).spef flow/timing_model.tcl \
-        $(VIEW_SCRIPTS) $(SDC_FILES) | $(REPORTS)
-	$(FLOW_ENV) MODE=$(1) CORNER=$(2) $(OPENROAD) flow/timing_model.tcl > $(LOGS)/8_view_model_$(1)_$(2).log 2>&1
+$(DIGESTS)/8_view_model_$(1)_$(2): $(FINAL_TARGET) $(FLOW_DIR)/final_$(2).spef FORCE
+	$(STAMP) $$@ flow/timing_model.tcl $(VIEW_SCRIPTS) $(SDC_FILES) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_$(2).spef
+
+$(FLOW_DIR)/final_$(1)_$(2).lib: $(DIGESTS)/8_view_model_$(1)_$(2) | $(LOGS) $(REPORTS)
+	$(FLOW_ENV) MODE=$(1) CORNER=$(2) $(OPENROAD) flow/timing_model.tcl \
+	    > $(LOGS)/8_view_model_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
 	$(FLOW_ENV) CHECK=model MODE=$(1) CORNER=$(2) $(OPENROAD) flow/view_check.tcl \
 	    > $(LOGS)/8_view_read_$(1)_$(2).log 2>&1 || { rm -f $$@; exit 1; }
 	tail -1 $(LOGS)/8_view_read_$(1)_$(2).log
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call timing_model_rule,$(mode),$(corner)))))
 
-$(FLOW_DIR)/final_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/sdc_view.tcl $(VIEW_SCRIPTS) $(SDC_FILES)
-	$(FLOW_ENV) MODE=$* $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/8_view_sdc_$*.log 2>&1
-	grep "^reference\|^sdc view" $(LOGS)/8_view_sdc_$*.log
+# Stand-alone SDC of one mode
+define sdc_view_rule
+$(DIGESTS)/8_view_sdc_$(1): $(FINAL_TARGET) $(VIEW_SPEFS) FORCE
+	$(STAMP) $$@ flow/sdc_view.tcl $(VIEW_SCRIPTS) $(SDC_FILES) $(FLOW_DIR)/final.odb $(VIEW_SPEFS)
+
+$(FLOW_DIR)/final_$(1).sdc: $(DIGESTS)/8_view_sdc_$(1) | $(LOGS)
+	$(FLOW_ENV) MODE=$(1) $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/8_view_sdc_$(1).log 2>&1 || { rm -f $$@; exit 1; }
+	grep "^reference\|^sdc view" $(LOGS)/8_view_sdc_$(1).log
+endef
+$(foreach mode,$(MODES),$(eval $(call sdc_view_rule,$(mode))))
 
 # Worst slacks of final.v under the committed SDC and under the view
 define sdc_check_rule
-$(REPORTS)/8_view_$(1)_$(2)_$(3).tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_$(3).spef $(4) $(VIEW_SCRIPTS) | $(REPORTS)
+$(DIGESTS)/8_view_$(1)_$(2)_$(3): $(FINAL_TARGET) $(FLOW_DIR)/final_$(3).spef $(4) FORCE
+	$(STAMP) $$@ $(VIEW_SCRIPTS) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_$(3).spef $(4)
+
+$(REPORTS)/8_view_$(1)_$(2)_$(3).tsv: $(DIGESTS)/8_view_$(1)_$(2)_$(3) | $(LOGS) $(REPORTS)
 	$(FLOW_ENV) CHECK=sdc LABEL=$(1) SDC=$(5) MODE=$(2) CORNER=$(3) $(OPENROAD) flow/view_check.tcl \
-	    > $(LOGS)/8_view_$(1)_$(2)_$(3).log 2>&1
+	    > $(LOGS)/8_view_$(1)_$(2)_$(3).log 2>&1 || { rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(SPEF_CORNERS),\
     $(eval $(call sdc_check_rule,committed,$(mode),$(corner),$(SDC_FILES),constraints/blc_$(mode).sdc))\
@@ -278,13 +305,22 @@ $(foreach mode,$(MODES),$(foreach corner,$(SPEF_CORNERS),\
 
 # Reports are kept only when their check passes, so that make repeats a
 # failed check.
-$(REPORTS)/8_view_models.txt: $(VIEW_LIBS) scripts/compare_views.py
+$(DIGESTS)/8_view_models: $(VIEW_LIBS) FORCE
+	$(STAMP) $@ scripts/compare_views.py $(VIEW_LIBS) $(MODEL_TABLES)
+
+$(REPORTS)/8_view_models.txt: $(DIGESTS)/8_view_models
 	python3 scripts/compare_views.py models --build $(FLOW_DIR) --out $@.new && mv $@.new $@
 
-$(REPORTS)/8_view_sdc.txt: $(SDC_CHECKS) scripts/compare_views.py
+$(DIGESTS)/8_view_sdc: $(SDC_CHECKS) FORCE
+	$(STAMP) $@ scripts/compare_views.py $(SDC_CHECKS)
+
+$(REPORTS)/8_view_sdc.txt: $(DIGESTS)/8_view_sdc
 	python3 scripts/compare_views.py sdc --build $(FLOW_DIR) --out $@.new && mv $@.new $@
 
-$(REPORTS)/8_view_abstract.txt: $(FLOW_DIR)/final.odb scripts/check_abstract.py $(CONFIG) | $(REPORTS)
+$(DIGESTS)/8_view_abstract: $(FINAL_TARGET) FORCE
+	$(STAMP) $@ scripts/check_abstract.py $(CONFIG) $(FLOW_DIR)/final.lef $(FLOW_DIR)/final.def
+
+$(REPORTS)/8_view_abstract.txt: $(DIGESTS)/8_view_abstract | $(REPORTS)
 	python3 scripts/check_abstract.py --build $(FLOW_DIR) > $@.new; status=$$?; cat $@.new; \
 	    [ $$status -eq 0 ] && mv $@.new $@
 

@@ -141,11 +141,6 @@ proc write_figures {file} {
 file mkdir $report_dir
 write_figures $report_dir/${view}_flat.tsv
 
-# ----------------------------------------------------------------------------
-# Timing model
-# ----------------------------------------------------------------------------
-write_timing_model -library_name ${design_top}_${mode}_$corner $build_dir/$view.lib
-
 # write_timing_model leaves the derates out of the arcs; the same figures
 # without them show what the model must reproduce exactly.
 set_timing_derate -early 1.0 -cell_delay
@@ -153,3 +148,13 @@ set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
 write_figures $report_dir/${view}_flat_underated.tsv
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# write_timing_model sets the SDC's output loads aside and adds the load of
+# each output back from the driver's table. The wires reduced for the flat
+# figures keep the 20 fF that they were reduced with, which the model would
+# then count twice, so the wires are read afresh.
+read_spef $spef
+write_timing_model -library_name ${design_top}_${mode}_$corner $build_dir/$view.lib

@@ -5,10 +5,11 @@
 """Compare the hand-off timing views with flat timing of the block.
 
 'models' sets chosen arcs of each final_MODE_CORNER.lib beside the same
-figures from flat timing of that mode and corner. 'sdc' sets the worst
-setup and hold slack under each generated SDC view beside a reference,
-either flat timing under the committed constraints or a signoff report,
-and fails on a difference over the tolerance or a missing figure.
+figures from flat timing of that mode and corner, and fails where an arc
+differs from flat timing without derates by over the tolerance. 'sdc'
+sets the worst setup and hold slack under each generated SDC view beside
+a reference, either flat timing under the committed constraints or a
+signoff report. Either fails on a missing figure.
 """
 
 import argparse
@@ -22,6 +23,10 @@ MODES = ("func_a", "func_b", "shift")
 MODEL_CORNERS = ("slow", "fast")
 SDC_CORNERS = ("slow", "typ", "fast")
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+# An output arc is a table over the whole load of the pin's net. A
+# top-level timer adds the pin's own capacitance, the block's wire to the
+# port, to the chip's load, so the arcs are read at both together.
 OUTPUT_LOAD_PF = 0.020
 
 #   figure            ports        clock      timing type
@@ -51,9 +56,11 @@ TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*"?([^";]*)"?\s*;|(\w+)
 # Liberty
 # ----------------------------------------------------------------------------
 def read_arcs(path):
-    """Every timing() group of the model as a dict, with its pin's name."""
+    """Every timing() group of the model as a dict, with its pin's name
+    and capacitance."""
     text = re.sub(r"/\*.*?\*/", "", path.read_text(), flags=re.S)
     stack, arcs, pin, arc, table = [], [], None, None, None
+    capacitance = {}
     for match in TOKEN.finditer(text):
         group, argument, key, value, complex_key, complex_value, close = match.groups()
         if group:
@@ -66,11 +73,14 @@ def read_arcs(path):
                 table = arc.setdefault(group, {})
         elif key and arc is not None:
             arc[key] = value.strip()
+        elif key == "capacitance" and stack and stack[-1] == "pin":
+            capacitance[pin] = float(value)
         elif complex_key and table is not None:
             table[complex_key] = [float(number) for number in complex_value.replace('"', "").split(",")]
         elif close:
             ended = stack.pop() if stack else None
             if ended == "timing":
+                arc["capacitance"] = capacitance.get(pin, 0.0)
                 arcs.append(arc)
                 arc = None
             elif arc is not None and ended not in ("pin",):
@@ -97,7 +107,7 @@ def model_figure(arcs, ports, clock, timing_type):
             continue
         for name in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
             if name in arc:
-                found.append(table_value(arc[name], OUTPUT_LOAD_PF))
+                found.append(table_value(arc[name], OUTPUT_LOAD_PF + arc["capacitance"]))
     return max(found) if found else None
 
 
@@ -117,10 +127,11 @@ def number(value, digits=3):
 # ----------------------------------------------------------------------------
 # Models against flat timing
 # ----------------------------------------------------------------------------
-def compare_models(build):
+def compare_models(build, tolerance_ps):
     reports = build / "reports"
     lines = ["Timing models against flat timing (ns); flat is the mode's SDC without the port",
-             "driver, with derates as signed off and without them as write_timing_model writes.", ""]
+             "driver, with derates as signed off and without them as write_timing_model writes.",
+             f"Output arcs are read at {OUTPUT_LOAD_PF * 1000:.0f} fF plus the pin's own capacitance.", ""]
     header = f"{'mode':<7} {'corner':<6} {'figure':<16} {'model':>8} {'flat':>8} {'model-flat':>10} {'flat 1.0':>8} {'model-flat 1.0':>14}"
     lines += [header, "-" * len(header)]
     failed = []
@@ -145,6 +156,11 @@ def compare_models(build):
                 plain_difference = None if model is None or plain is None else model - plain
                 lines.append(f"{mode:<7} {corner:<6} {figure:<16} {number(model):>8} {number(derated):>8} "
                              f"{number(difference):>10} {number(plain):>8} {number(plain_difference):>14}")
+                if plain_difference is None:
+                    failed.append(f"{mode} {corner} {figure}: figure missing")
+                elif abs(plain_difference) * 1000 > tolerance_ps:
+                    failed.append(f"{mode} {corner} {figure}: model {plain_difference * 1000:+.1f} ps "
+                                  "from flat timing without derates")
     return lines, failed
 
 
@@ -212,7 +228,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.what == "models":
-        lines, failed = compare_models(arguments.build)
+        lines, failed = compare_models(arguments.build, arguments.tolerance_ps)
     else:
         lines, failed = compare_sdc(arguments.build, arguments.report, arguments.tolerance_ps)
     lines += [""] + [f"FAIL {reason}" for reason in failed] + [f"views {arguments.what}: {'FAIL' if failed else 'PASS'}"]
