@@ -526,7 +526,7 @@
      # A neighbour too late overflows the ingress queue
      case.write(CONTROL, 0)
      traffic(case, 6, count)
-@@ -823,6 +909,241 @@
+@@ -823,6 +909,244 @@
  
  
  # ============================================================================
@@ -750,7 +750,10 @@
 +    case.read(STATUS, clipped=True)
 +    traffic(case, 1, count)
 +
-+    # STATUS reads 0x0080 during rst_n, and bit 9 is clear after it
++    # STATUS reads 0x0080 during rst_n, and bit 9 is clear after it. A
++    # pause of 100 ns lets the last turn's answers leave first, because
++    # rst_n mutes every answer still in flight.
++    case.quiet(action=PAUSE, parameter=10)
 +    case.read(STATUS, 0x0080, 0xFFFF, delay=6)
 +    case.quiet(action=RESET_CORE, parameter=2000)
 +    case.quiet(action=WAIT_READY)
