@@ -69,7 +69,7 @@ ECO_REPAIR_ORDER := func_a shift
 ECO_COMMON       := flow/eco1_common.tcl $(CONFIG)
 ECO_RUN          := openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: eco1 eco1-logic eco1-insert eco1-repair eco1-route eco1-final
+.PHONY: eco1 eco1-logic eco1-insert eco1-repair eco1-route eco1-fix eco1-final
 
 eco1-logic: $(ECO_FLOW_DIR)/eco1_logic.v
 
@@ -119,16 +119,27 @@ $(ECO_FLOW_DIR)/eco1_5_route.odb: $(ECO_DIGESTS)/eco1_route
 	    > $(ECO_LOGS)/eco1_route.log 2>&1 || { tail -5 $(ECO_LOGS)/eco1_route.log; exit 1; }
 	grep "^eco1:\|^antenna round\|^route:" $(ECO_LOGS)/eco1_route.log
 
+# Fixes of violations that the router took as clean
+eco1-fix: $(ECO_FLOW_DIR)/eco1_6_fix.odb
+
+$(ECO_DIGESTS)/eco1_fix: $(ECO_FLOW_DIR)/eco1_5_route.odb FORCE
+	$(STAMP) $@ flow/eco1_fix.tcl flow/nets.tcl $(ECO_COMMON) $<
+
+$(ECO_FLOW_DIR)/eco1_6_fix.odb: $(ECO_DIGESTS)/eco1_fix
+	$(ECO_ENV) INPUT=eco1_5_route OUTPUT=eco1_6_fix $(ECO_RUN) flow/eco1_fix.tcl \
+	    > $(ECO_LOGS)/eco1_fix.log 2>&1 || { tail -5 $(ECO_LOGS)/eco1_fix.log; exit 1; }
+	grep "^eco1 fix:\|^route:" $(ECO_LOGS)/eco1_fix.log
+
 # Final database, netlist, abstract, parasitics, GDS and picture
 eco1-final: $(ECO_FLOW_DIR)/final.gds
 
-$(ECO_DIGESTS)/eco1_final: $(ECO_FLOW_DIR)/eco1_5_route.odb FORCE
+$(ECO_DIGESTS)/eco1_final: $(ECO_FLOW_DIR)/eco1_6_fix.odb FORCE
 	$(STAMP) $@ flow/final.tcl flow/eco1_image.tcl scripts/eco_picture.py scripts/gds.py $(CONFIG) $<
 
 # The floorplan report goes with it: the floorplan is release 1.0's, and
 # the clock script reads its utilization.
 $(ECO_FLOW_DIR)/final.odb: $(ECO_DIGESTS)/eco1_final
-	cp $(ECO_FLOW_DIR)/eco1_5_route.odb $(ECO_FLOW_DIR)/7_eco.odb
+	cp $(ECO_FLOW_DIR)/eco1_6_fix.odb $(ECO_FLOW_DIR)/7_eco.odb
 	cp $(REPORTS)/2_floorplan.txt $(ECO_REPORTS)/2_floorplan.txt
 	$(ECO_ENV) $(ECO_RUN) flow/final.tcl > $(ECO_LOGS)/8_final.log 2>&1
 
