@@ -21,6 +21,10 @@ This document states everything that can be seen at the ports and in the
 registers. The arithmetic of the correction is given in the specification,
 section 5, and the reference model implements both documents.
 
+This edition specifies release 1.1 of the block. Release 1.1 adds the sticky
+STATUS bit 9, TABLE_CLIPPED, and changes nothing else at the ports or in the
+registers. Section 9 lists what differs from release 1.0.
+
 2. Ports
 ========
 
@@ -50,7 +54,7 @@ The ports are listed below by interface. Every input is driven by a
    ``ring_in_frame``    in     1          ``ring_clk``  First word of a message
    ``ring_out_data``    out    16         ``ring_clk``  Ring word to the downstream node
    ``ring_out_frame``   out    1          ``ring_clk``  First word of a message
-   ``test_mode``        in     1          static        Test mode, low in operation
+   ``test_mode``        in     1          static        Test mode, low in operation (section 8)
    ``scan_en``          in     1          ``ref_a``     Scan shift enable
    ``scan_in``          in     8          ``ref_a``     Scan chain inputs
    ``scan_out``         out    8          ``ref_a``     Scan chain outputs
@@ -168,8 +172,9 @@ operation.
 
 The registers are listed below. The ring client holds the last accepted value
 of every setting, and a read returns that held value. Status registers are
-read from a copy that the core refreshes every few ring cycles. Addresses not
-listed read zero, and writes to them are acknowledged and ignored.
+read from a copy that the core refreshes every few ring cycles (section 6.5).
+Addresses not listed read zero, and writes to them are acknowledged and
+ignored.
 
 .. table:: Register map
 
@@ -192,7 +197,9 @@ listed read zero, and writes to them are acknowledged and ignored.
 
 Note 1: COEF_RE(0) resets to 0x4000 (1.0), and the other taps reset to zero.
 Taps t from ``TAPS`` up to 3 are not built. Their addresses read zero and
-ignore writes. Note 2: STATUS reads 0x0080 while the core is in reset.
+ignore writes. Note 2: STATUS reads 0x0080 while the core is in reset, bit 9
+included. After ``ring_rst_n`` alone it reads 0x0000 until the first refresh
+of the ring's status copy (section 6.5).
 
 GAIN words are write-only and read zero. The gain memory is not cleared by
 any reset, so software must load every gain word that a turn uses before it
@@ -237,9 +244,41 @@ window's bin count N.
    6      SETTINGS_OVERRUN   sticky  A write was refused because the settings queue was full
    7      CORE_RESET         live    The core is in reset or its settings are being sent again
    8      REALIGNED          sticky  The egress lost alignment and restarted the table reader
+   9      TABLE_CLIPPED      sticky  An entry of a new table was written at full scale (section 5.5)
    =====  =================  ======  ===============================================================
 
-A sticky bit is cleared by writing 1 to the same bit of STATUS_CLEAR.
+Bits 10 to 15 read zero. A sticky bit is set by its event and stays set
+until it is cleared by writing 1 to the same bit of STATUS_CLEAR. The core
+holds bits 4, 5, 8 and 9, and the ring client holds bit 6. The clear of a
+core-held bit reaches the core through the settings queue like any other
+write to the core, and a STATUS_CLEAR write that is refused (section 4.3)
+clears no bit, bit 6 included. When the event of a core-held bit falls in the
+core cycle in which its clear is applied, the event wins and the bit stays
+set.
+
+A STATUS read returns the ring's status copy as it stands when the response
+data word is formed, two ring cycles after the request header arrives. A
+core-held bit that the core sets or clears is therefore seen by reads from
+the next refresh of that copy on. How the resets and a mode switch act on
+the sticky bits is given in section 6.4.
+
+5.5 TABLE_CLIPPED
+-----------------
+
+TABLE_CLIPPED shows that a correction table has reached full scale. The core
+sets it at most two core cycles after the backward pass writes an entry of
+the next table whose I or Q component equals +32767 (0x7FFF) or -32768
+(0x8000). This holds for every entry that the pass writes, whether the
+saturation ``sat16`` of the specification, section 5.4, limited the sum or
+the sum was exact at full scale. An entry that stays inside full scale in
+both components does not set the bit.
+
+The bit is set when the entry is written into the next table, not when that
+table goes live, so it can be seen before the swap that makes the clipped
+table live. Writing 1 to STATUS_CLEAR bit 9 clears it, and an entry written
+at full scale in the cycle in which the clear is applied leaves it set.
+``rst_n`` clears it with the other core-held status bits. ``bin_rst_n``,
+``ring_rst_n`` and a mode switch keep it.
 
 6. Resets
 =========
@@ -272,7 +311,9 @@ asserted. The memories are never cleared.
    ==============  ============================================================================
 
 While ``bin_rst_n`` or ``rst_n`` is asserted, no bin is accepted, and
-``corr_valid`` stays low.
+``corr_valid`` stays low. What each reset does to the sticky STATUS bits is
+given in section 6.4, and what STATUS reads after ``ring_rst_n`` in section
+6.5.
 
 6.2 Minimum reset lengths
 -------------------------
@@ -299,6 +340,68 @@ the core again, in address order from WINDOW to the last tap, and CONTROL
 last. Core-bound writes are refused until this is done, and STATUS bit 7
 stays set until then. A held mode request of B therefore starts a mode switch
 after every core reset.
+
+6.4 Sticky status bits
+----------------------
+
+The resets and a mode switch act on the sticky STATUS bits as listed below.
+A bit that is kept can still be set by a new event.
+
+.. table:: Sticky bits under each reset and a mode switch
+
+   ===  ==================  ===========  ==========================  =============  ==================  ===========
+   Bit  Field               Held in      ``rst_n``                   ``bin_rst_n``  ``ring_rst_n``      Mode switch
+   ===  ==================  ===========  ==========================  =============  ==================  ===========
+   4    INGRESS_OVERFLOW    core         cleared                     kept           kept (note)         kept
+   5    WINDOW_ABANDONED    core         cleared                     kept, and set  kept (note)         kept
+                                                                     if a window
+                                                                     was being
+                                                                     averaged
+   6    SETTINGS_OVERRUN    ring client  cleared, and held clear     kept           cleared             kept
+                                         while the core is in reset
+   8    REALIGNED           core         cleared                     kept           kept (note)         kept
+   9    TABLE_CLIPPED       core         cleared                     kept           kept (note)         kept
+   ===  ==================  ===========  ==========================  =============  ==================  ===========
+
+Note: a core-held bit that ``ring_rst_n`` keeps is read as 0 until the first
+refresh of the ring's status copy after the reset (section 6.5).
+
+While the core is in reset, STATUS reads 0x0080, since the ring's status
+copy is cleared and only CORE_RESET is set. After ``rst_n`` is released the
+core-held bits read 0 until an event sets them again.
+
+6.5 Status reads after a ring reset
+-----------------------------------
+
+The ring client reads STATUS, LIVE_COUNT and TABLE_COUNT from its copy of
+the core's status, which the status transfer refreshes every few ring
+cycles. ``ring_rst_n`` clears this copy, and the core keeps its own status.
+The core starts a new transfer as soon as its copy of ``ring_rst_n`` is
+released, and the ring's copy is refreshed when that transfer completes on
+the ring side. In simulation the first refresh is made on the fifth rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises, two edges after the ring
+client's first cycle, so a STATUS read whose request header arrives on the
+fourth edge or later shows the refreshed copy.
+
+The ring client leaves reset through a two-stage synchronizer, so it accepts
+ring words from the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises, or one edge later when the synchronizer resolves late. The first ring
+cycle after the reset is the cycle whose word that edge samples.
+
+A STATUS read whose request header arrives in the first ring cycle after
+``ring_rst_n`` alone returns 0x0000. Every bit reads 0, the live bits and the
+kept core-held sticky bits included. CORE_RESET reads 0 because the core is
+not in reset, and SETTINGS_OVERRUN reads 0 because the reset cleared it. The
+status transfer is released by the same synchronizer as the ring client and
+needs two more ring cycles to see the core's request, so the first refresh
+falls no earlier than the cycle in which this read's response data is
+formed, and the read takes the copy from before the refresh. LIVE_COUNT and
+TABLE_COUNT read 0x0000 in the same way.
+
+Every read whose response data is formed after the first refresh shows the
+core's status, with the kept sticky bits 4, 5, 8 and 9. Reads of the
+settings return the values that ``ring_rst_n`` restored (section 5.1), while
+the core goes on with the settings that it applied before the reset.
 
 7. Mode switch
 ==============
@@ -332,3 +435,140 @@ kept throughout.
 
 A request that arrives while a switch is in progress is served after it. A
 request for the mode that is already running has no effect.
+
+8. Test mode
+============
+
+8.1 Effect of test_mode
+-----------------------
+
+``test_mode`` is low in operation. With ``test_mode`` and ``scan_en`` high,
+the registers form the scan chains and shift on ``ref_a`` (specification,
+section 10). The table below lists what ``test_mode`` changes, whatever the
+level of ``scan_en``.
+
+.. table:: Effect of test_mode
+
+   ==============================  ====================================  ======================================
+   Item                            ``test_mode`` low                     ``test_mode`` high
+   ==============================  ====================================  ======================================
+   ``core_clk``                    ``ref_a`` or ``ref_b``, as the clock  ``ref_a``, whatever the clock switch
+                                   switch enables them                   enables
+   Bin and ring domains            ``bin_clk`` and ``ring_clk``          ``ref_a``
+   Clock switch enable registers   ``ref_a`` side on ``ref_a``,          both sides on ``ref_a``
+                                   ``ref_b`` side on ``ref_b``
+   Reset of each domain            reset port through the domain's       reset port directly, past the
+                                   reset synchronizer                    synchronizer
+   SRAMs                           enabled by their units                disabled, no read and no write
+   ``corr_*``, ``ring_out_*``      driven by the block                   held at zero
+   ==============================  ====================================  ======================================
+
+``test_mode`` asserts no reset. While it is high, a reset port that falls
+clears its domains at once, and a reset port that rises releases them at
+once, with no synchronization to ``ref_a``. The reset synchronizers keep
+running on ``ref_a``, so a synchronizer whose port has been high for two
+``ref_a`` cycles is released when ``test_mode`` falls, and the domain stays
+out of reset.
+
+The four clock multiplexers that ``test_mode`` drives, one each for
+``core_clk``, the bin domain, the ring domain and the ``ref_b`` side of the
+clock switch, are single kit cells (``sg13g2_mux2_2``) and are not
+glitch-free. A change of ``test_mode`` while one of their inputs is high can
+give a register a short pulse or take an edge from it.
+
+8.2 Test mode without a reset
+-----------------------------
+
+``test_mode`` can rise and fall without a reset. The block is then not reset,
+and every register keeps its state across both changes of ``test_mode`` and
+goes on operating, clocked by ``ref_a`` while ``test_mode`` is high, when all
+of the following hold:
+
+* ``scan_en`` stays low while ``test_mode`` is high. A ``ref_a`` edge with
+  ``scan_en`` high shifts every chain, and the functional state is lost.
+* ``rst_n``, ``bin_rst_n`` and ``ring_rst_n`` have been released in every
+  domain before ``test_mode`` rises, and stay high until it has fallen.
+* ``test_mode`` changes only while ``ref_a``, ``ref_b``, ``bin_clk`` and
+  ``ring_clk`` are all low.
+
+The SRAMs keep their contents while ``test_mode`` is high, because nothing
+writes them, but the reads made in that time return data that the block
+does not define. The registers go on operating on that data. The following
+is therefore not kept, and the user must allow for it as stated:
+
+* A pass that runs while ``test_mode`` is high writes nothing, and its table
+  is swapped in with whatever its bank held before. In release 1.1 such a
+  pass can also set TABLE_CLIPPED. Before ``test_mode`` rises, LOOP_ENABLE
+  must be cleared or PASS_HOLD set, and every window whose forward pass has
+  started must have finished its backward pass. No STATUS bit shows a
+  running pass, so the wait is taken from the table latency (specification,
+  section 6.3).
+* Bins averaged while ``test_mode`` is high are lost, and the window in
+  progress when it falls holds undefined sums. LOOP_ENABLE must stay clear,
+  or PASS_HOLD set, until that window has closed, at most W of its turns
+  after ``test_mode`` falls, so that the window is discarded (specification,
+  section 6.2).
+* The entries that the table reader read while ``test_mode`` was high, at
+  most the eight of the egress queue and the two of the reader's buffer, are
+  played for the first bins after ``test_mode`` falls, and their data is not
+  defined.
+
+Bins and ring words are sampled on ``ref_a`` while ``test_mode`` is high. The
+core takes one bin per two ``ref_a`` cycles, so the neighbour must send at
+most one valid bin in every two ``ref_a`` cycles, or the ingress queue
+overflows (section 5.4, INGRESS_OVERFLOW). The bins sent in test mode are
+not answered, since ``corr_*`` are held at zero, except that a bin sampled
+in the last two ``ref_a`` cycles before ``test_mode`` falls can be answered
+after it, with data that is not defined. The ring must carry no message while
+``test_mode`` is high, because words are sampled at the ``ref_a`` rate and
+``ring_out_*`` forward nothing. The muting and the egress alignment go on
+through test mode as in operation.
+
+8.3 Core clock selection
+------------------------
+
+While ``test_mode`` is high, ``core_clk`` is ``ref_a`` whatever the clock
+switch selects, and the enable registers of both sides of the switch run on
+``ref_a``. A mode switch
+that is requested before or during test mode therefore goes on without
+``ref_b`` and can complete in test mode. When ``test_mode`` falls,
+``core_clk`` comes from the reference whose clock gate is enabled at that
+moment, and STATUS.MODE shows that reference. If test mode ends while a
+switch has disabled one side and not yet enabled the other, ``core_clk``
+stays low until the switch completes on the references, as in the gap of a
+switch in operation.
+
+8.4 Timing in test mode
+-----------------------
+
+No sign-off mode times the block with ``test_mode`` high and ``scan_en`` low.
+Shift mode times only the scan paths, at 25 MHz. func_a times the core at
+the ``ref_a`` period, but the bin and ring domains only at their own periods
+of 17.391 ns and 50 ns, and the paths between domains only by the crossing
+bounds of the specification, section 8.1. Whether every register path meets
+timing on ``ref_a`` at 115 MHz in this state is therefore not known. The
+testbench run mode_switch makes a mode switch in test mode, in simulation
+without delays only (specification, section 11.2).
+
+9. Release 1.1
+==============
+
+Release 1.1 is a functional change of release 1.0 made on its layout. The
+differences seen at the ports and in the registers are listed below.
+
+.. table:: Differences from release 1.0
+
+   ========================  ==============================  ==============================================
+   Item                      Release 1.0                     Release 1.1
+   ========================  ==============================  ==============================================
+   STATUS bit 9              reads 0                         TABLE_CLIPPED, sticky (section 5.5)
+   STATUS_CLEAR bit 9        ignored                         clears TABLE_CLIPPED
+   ========================  ==============================  ==============================================
+
+A release 1.0 layout reads STATUS bit 9 as 0 at all times, so software that
+runs on both releases must not take a 0 in bit 9 as proof that no table
+clipped. Nothing else differs. The ports, the rest of the register map, the
+timing of every other STATUS bit, the throughput and the table latency are
+those of release 1.0. Sections 6.4, 6.5 and 8 state behaviour that release
+1.0 already has, except for bit 9, and that its edition of this document
+left out.

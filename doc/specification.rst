@@ -21,6 +21,10 @@ control ring. The block is implemented flat in IHP SG13G2 with the top module
 ``blc`` and seven single-port SRAMs, and it processes one bin per two core
 cycles in both rate modes.
 
+This edition describes release 1.1. Release 1.1 adds the sticky STATUS bit
+9, TABLE_CLIPPED, as a functional ECO on the routed database of release 1.0,
+and section 14 states the change and how it is built.
+
 The data flow is shown below. Everything between the two queues runs on
 ``core_clk``.
 
@@ -299,6 +303,11 @@ table bank together with its bin count N, and becomes the live table at the
 next swap. Entries of T at or above N_live were never written by a pass and
 are not added.
 
+In release 1.1, every entry T'[b] that the pass writes with an I or Q
+component of +32767 (0x7FFF) or -32768 (0x8000) sets STATUS.TABLE_CLIPPED
+(section 6.6). This includes entries that ``sat16`` limited and entries whose
+sum was exactly at full scale.
+
 5.5 Settings of a window
 ------------------------
 
@@ -477,6 +486,63 @@ bins later, in a later group. With N = 1 a group would read entry 0 twice
 before writing it, and one error would be lost. The interface therefore
 admits N from 2 to 512.
 
+6.6 Status path
+---------------
+
+Core control forms the core's part of STATUS in one register, which follows
+its sources one core cycle later. Each sticky bit is a register of its own,
+set by its event and cleared by its bit of STATUS_CLEAR, and an event in the
+cycle of a clear wins. The sources are listed below. Bits 6 and 7 are formed
+by the ring client.
+
+.. table:: Sources of the core's status bits
+
+   ===  ==================  ==================================================  ==========================
+   Bit  Field               Source                                              Clear
+   ===  ==================  ==================================================  ==========================
+   0    TABLE_VALID         table-valid flag                                    live, follows its source
+   1    MODE                ``running_a`` and ``running_b`` of the clock        live, follows its source
+                            switch, two stages into the core
+   2    MUTED               core mute register                                  live, follows its source
+   3    SWITCH_BUSY         mode switch sequence not idle                       live, follows its source
+   4    INGRESS_OVERFLOW    overflow toggle of the ingress, four stages         STATUS_CLEAR bit 4, ``rst_n``
+   5    WINDOW_ABANDONED    abandon pulse of the averager                       STATUS_CLEAR bit 5, ``rst_n``
+   8    REALIGNED           restart toggle of the egress, four stages           STATUS_CLEAR bit 8, ``rst_n``
+   9    TABLE_CLIPPED       full-scale table write of the backward pass,        STATUS_CLEAR bit 9, ``rst_n``
+                            release 1.1
+   ===  ==================  ==================================================  ==========================
+
+The backward pass flags a table write whose I or Q component is 0x7FFF or
+0x8000, taken from the registers that drive the table bank's data input in
+the cycle of the write. The sticky register takes the flag at the next edge
+and the status register one edge later, so TABLE_CLIPPED is set two core
+cycles after the write.
+
+The status transfer u_status_sync carries a 48-bit word to the ring side.
+Its bits 47:32 are the core's part of STATUS, so TABLE_CLIPPED is bit 41,
+and bits 31:16 and 15:0 are LIVE_COUNT and TABLE_COUNT. The core side loads
+the word into a held register and toggles its request whenever the
+acknowledge, returned through four stages, equals the request. The ring side
+sees the request through two stages, copies the held word into its status
+copy and returns the acknowledge. Every completed handshake thus refreshes
+the ring's copy, a few ring cycles apart. The ring client answers a STATUS
+read with bits 15:8 and 5:0 of the STATUS part of the copy, and with its own
+CORE_RESET (bit 7) and SETTINGS_OVERRUN (bit 6).
+
+``rst_n`` clears the core side, and its synchronized copy on the ring side
+clears the ring's copy, so STATUS reads 0x0080 while the core is in reset.
+``ring_rst_n`` clears the ring side, the acknowledge included. The core's
+synchronously asserted copy of it holds the request low and leaves the held
+word and the core's status as they are. When that copy is released, the
+core starts a transfer of its current status, so the ring's copy shows the
+kept sticky bits from the first refresh after the reset on. A read in the
+first ring cycle after the reset returns 0x0000 (interface specification,
+section 6.5). ``bin_rst_n`` does not reach the status transfer.
+
+In release 1.0, bit 9 of the core's status and bit 41 of the held word and
+of the ring's copy are constant zero, and synthesis removed their
+registers. Release 1.1 adds them (section 14).
+
 7. Memories
 ===========
 
@@ -584,7 +650,7 @@ crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
    Settings queue,                 ring_clk          core_clk          8 entries of {address, data}, Gray pointers,
    u_settings_fifo                                                     words qualified, four stages into the core
    Status, u_status_sync           core_clk          ring_clk          toggle request and acknowledge, data held
-                                                                       while the request is open
+                                                                       while the request is open (section 6.6)
    Ingress overflow                bin_clk           core_clk          toggle, four stages, one-cycle pulse
    Egress restart request          bin_clk           core_clk          toggle, four stages, one-cycle pulse
    Mute                            core_clk          bin_clk           level, two stages, sampled at markers
@@ -763,6 +829,9 @@ register. The clock gates are latch-based cells whose test enable is
 ``scan_en``, so they are open while shifting. Every SRAM is disabled, and the
 functional outputs are held at zero.
 
+What the block keeps when ``test_mode`` rises and falls without a reset, and
+the conditions for it, are stated in the interface specification, section 8.
+
 11. Verification
 ================
 
@@ -829,7 +898,11 @@ the next three turns must play the kept table in full. The first turn after
 test mode is not checked, since its queue entries were read while the SRAMs
 were disabled. ``test_mode`` is changed only while all four clocks are low.
 The step relies on the block keeping its state when test mode is entered
-and left without a reset, which the interface specification does not state.
+and left without a reset. The interface specification, section 8.2, states
+the conditions for it, and the step meets them. ``scan_en`` stays low, the
+resets stay high, the ring is idle, the loop has been disabled since well
+before test mode and stays disabled to the end of the run, and the turns in
+test mode carry one bin in every second ``ref_a`` cycle.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
@@ -936,3 +1009,134 @@ runs s04, s06, s07 and s09 called for no RTL change either. Run s09 is
 the first whole run with no miss, and release 1.0 (run rel1) was built
 from the same RTL. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
+
+Release 1.1 leaves ``rtl/`` as frozen for release 1.0 and carries its RTL
+change as a patch on a copy (section 14.2).
+
+14. Release 1.1
+===============
+
+14.1 Change
+-----------
+
+Release 1.1 adds STATUS bit 9, TABLE_CLIPPED, which station software reads to
+learn that a correction table has clipped. The bit is sticky. It is set at
+most two core cycles after the backward pass writes an entry of the next
+table whose I or Q component equals +32767 (0x7FFF) or -32768 (0x8000),
+whether ``sat16`` limited it or the sum was exact (sections 5.4 and 6.6).
+Writing 1 to STATUS_CLEAR bit 9 clears it, and an event in the cycle of the
+clear wins, as for bits 4, 5 and 8. ``rst_n`` clears it with the rest of the
+core's status, and ``bin_rst_n``, ``ring_rst_n`` and a mode switch keep it.
+STATUS still reads 0x0080 while the core is in reset. What software sees is
+specified in the interface specification, sections 5.4, 5.5, 6.4, 6.5 and 9.
+
+Nothing else changes. The ports, the rest of the register map, the timing
+of every other STATUS bit, the throughput of one bin per two core cycles and
+the table latency of section 6.3 are those of release 1.0. A release 1.0
+layout reads bit 9 as 0.
+
+The RTL change touches the four modules below.
+
+.. table:: RTL change of release 1.1
+
+   ======================  ==============================================================
+   Module                  Change
+   ======================  ==============================================================
+   ``blc_backward_pass``   new output ``table_clipped``, a table write with a full-scale
+                           I or Q component
+   ``blc_settings``        ``status_clear`` widened to four bits, the new bit from data
+                           bit 9 of a STATUS_CLEAR write
+   ``blc_core_control``    new sticky register ``clipped_seen``, copied into status bit 9
+   ``blc_core``            wiring of ``table_clipped`` and the wider ``status_clear``
+   ======================  ==============================================================
+
+The status transfer and the ring client are unchanged in the RTL, since
+they already carry and read bit 9 of the status word (section 6.6).
+
+14.2 Build
+----------
+
+Release 1.0's RTL, scripts, testbench and run record stay as they are, so
+``make`` still rebuilds release 1.0's database and its own sign-off
+configuration still judges it. Every RTL, model, vector and testbench change
+of release 1.1 is a patch in ``eco/patches``. ``make eco1-source`` copies
+``rtl``, ``model``, ``tb`` and ``tests`` to ``build/eco1``, applies the
+patches in name order with ``patch -p1``, and writes the copy's design
+description with ``scripts/eco_design.py``. The release 1.0 synthesis script
+turns the patched RTL into the netlist against which equivalence judges the
+changed layout.
+
+Release 1.1 is a functional ECO on release 1.0's routed database. It keeps
+release 1.0's placement, clock trees, pins and outline, and no release 1.0
+cell is moved or removed. The ECO is a scripted stage on release 1.0's final
+database, and it writes a database after each of its steps. It finds every
+net that it taps by query from the register, macro pin or port that drives
+it. It adds the new cells, places them in free sites beside the cells that
+they connect to, with every release 1.0 cell fixed, and makes each new
+register a scan flip-flop stitched into a chain. Each new register is
+clocked from a leaf buffer that stays within the fanout limit of 8. Only the
+new and changed paths are repaired, and routing is incremental. The new
+registers carry the names that synthesis of the patched RTL gives them, so
+that equivalence pairs them. The taps, the new registers and the steps are
+given in the BLC block release 1.1 ECO plan.
+
+The sign-off configuration of release 1.1, ``blc-eco1``, includes the same
+locked limits as release 1.0. Its frozen table starts from release 1.0's
+final database and keeps the placement, the pins, the pin order and the
+outline. Its own goals, set from the ECO plan before the first ECO run, are
+listed below.
+
+.. table:: ECO goals
+
+   ==================  ===========
+   Figure              Limit
+   ==================  ===========
+   ``cells_added``     at most 80
+   ``nets_rerouted``   at most 300
+   ==================  ===========
+
+14.3 Verification
+-----------------
+
+The patched copy is judged by lock, design, bench, coverage and mutants at
+the usual bars under the configuration of release 1.1. The patched model
+predicts bit 9 for every full-scale entry that a backward pass writes, with
+the earliest and latest time of each, and a read whose bit 9 the timing
+cannot decide leaves it out of its mask. The twelve runs of release 1.0
+carry the new cases, each added after or before release 1.0's steps, which
+stay as they were. The table below gives the run that shows each case.
+
+.. table:: Release 1.1 cases and the runs that show them
+
+   ==================================================  ===============================================================
+   Case                                                Run and what it reads
+   ==================================================  ===============================================================
+   A gain profile that clips sets bit 9                reset_core: gains near 2.0 on bins 0 to 15 saturate both signs
+                                                       of I and Q, and STATUS goes from 0x0001 to 0x0201
+   An exact full-scale entry, without saturation,      reset_bin (I at +32767), reset_ring (I at -32768), mode_switch
+   sets it                                             (Q at -32768) and resets_together (Q at +32767): one non-zero
+                                                       gain and a searched low-pass coefficient reach the value
+                                                       exactly, bit 9 is clear before the table and set after it
+   A profile inside full scale leaves it clear         workload_a and workload_b: six STATUS reads each over 38 turns
+                                                       of 512 bins show bit 9 at 0
+   STATUS_CLEAR bit 9 clears it                        reset_core: a clear with the loop off gives 0x0001 twice
+   A clear while entries clip leaves it set            reset_core: a clear written while a backward pass still writes
+                                                       full-scale entries is followed by 0x0201
+   An event wins over a clear in its cycle             unit test tests/eco1_status of the patched status logic,
+                                                       driven cycle by cycle, since the ports cannot place a clear in
+                                                       a given core cycle
+   ``rst_n`` clears it                                 reset_core: 0x0080 during a 2 us ``rst_n`` with bit 9 set
+                                                       before, 0x0004 after. resets_together: bit 9 at 0 after all
+                                                       three resets
+   ``bin_rst_n`` keeps it                              reset_bin: 0x0221 after each of two resets
+   An A/B switch keeps it                              mode_switch: 0x0203 in mode B and 0x0201 back in mode A
+   ``ring_rst_n`` keeps it, shown from the first       reset_ring: five resets, three in mode A and two in mode B, each
+   refresh, and a first-cycle read returns 0x0000      followed by six STATUS reads from the client's first cycle
+   ==================================================  ===============================================================
+
+A copy of the patched RTL in which a clear wins over an event in its cycle
+passes all twelve runs, which is why that rule is shown by the unit test,
+which fails on that copy. The clock-switch run, the four-state simulation
+and the scan shift simulation through every chain, with the chain lengths
+that the ECO stage writes, run on the changed design as well. Release 1.0's
+configuration must still pass on release 1.0's database.
