@@ -196,3 +196,20 @@ eco1-rtl-checks: $(ECO_DIR)/design.json
 	python3 $(ECO_DIR)/tests/run_checks.py
 
 eco1-ci: eco1-function eco1-unit eco1-rtl-checks
+
+# ----------------------------------------------------------------------------
+# Path excerpts of the ECO'd layout
+# ----------------------------------------------------------------------------
+# Worst paths through the ECO cells on the parasitics of a signoff run
+# (SIGNOFF_OUT, its --out folder), func_a at slow and shift at both corners.
+SIGNOFF_OUT ?= build/signoff/blc-eco1
+
+.PHONY: eco1-paths
+
+eco1-paths: $(ECO_FLOW_DIR)/final.odb
+	for view in func_a:slow shift:slow shift:fast; do \
+	    mode=$${view%:*}; corner=$${view#*:}; \
+	    $(ECO_ENV) MODE=$$mode CORNER=$$corner SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	        $(ECO_RUN) flow/eco1_paths.tcl > $(ECO_REPORTS)/eco1_paths_$${mode}_$$corner.txt 2>&1 || exit 1; \
+	done
+	grep -h "^===\|slack (" $(ECO_REPORTS)/eco1_paths_*.txt

@@ -169,35 +169,74 @@ proc split_for_load {net here} {
 }
 
 # A clock pin joins a leaf of its sibling's tree: a net below the same root
-# whose loads are all registers or other non-buffer sinks, so that no gated
-# leaf is taken.
+# whose loads are all registers, so that no gated leaf and no net that
+# feeds clock gates is taken. The nearest such leaf with a free load within
+# reach is used. Where none is, a new leaf buffer of the sibling leaf's
+# master hangs on that leaf's own driver net beside the register. Run e4
+# hung ring_status[41] on a ring_clock net that feeds the settings queue's
+# clock gates, 285 um away, which delayed their rows by 37 ps.
+set leaf_reach_um 250.0
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GATE] eq "NULL"
+                  && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]}]
+}
+
 proc attach_clock {sibling_net iterm} {
     set root  [tree_root $sibling_net]
     set here  [[$iterm getInst] getLocation]
+    set reach [ord::microns_to_dbu $::leaf_reach_um]
     set best  NULL
     foreach branch [tree_nets $root] {
         if {$branch eq $root} continue
         set leaf 1
         foreach load [$branch getITerms] {
-            if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
+            if {[$load isInputSignal] && ![is_register [$load getInst]]} {
                 set leaf 0
             }
         }
         if {!$leaf || [load_count $branch] >= $::fanout_limit} continue
-        set reach [distance $here [net_driver_location $branch]]
-        if {$best eq "NULL" || $reach < $best_reach} {
+        set distance [distance $here [net_driver_location $branch]]
+        if {$distance > $reach} continue
+        if {$best eq "NULL" || $distance < $best_reach} {
             set best $branch
-            set best_reach $reach
+            set best_reach $distance
         }
     }
     if {$best eq "NULL"} {
-        error "eco1: no leaf of [$root getName] has a free load"
+        set best [new_leaf $sibling_net $here]
     }
     $iterm connect $best
     lappend ::eco_touched_nets $best
     puts "eco1: [[$iterm getInst] getName] clocked from [$best getName],\
         [load_count $best] loads, root [$root getName]"
     return $best
+}
+
+proc new_leaf {sibling_net here} {
+    set block  [ord::get_db_block]
+    set driver [net_driver $sibling_net]
+    set leaf_buffer [$driver getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {[load_count $parent] >= $::fanout_limit} {
+        error "eco1: [$parent getName] has no free load for a new leaf"
+    }
+    set index  [llength $::eco_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco1_clock_leaf_$index]
+    set output [odb::dbNet_create $block eco1_clock_leaf_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $output
+    lassign $here x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_buffers $buffer
+    lappend ::eco_new_names [$buffer getName]
+    lappend ::eco_touched_nets $parent $output
+    puts "eco1: no register leaf of [[net_driver $sibling_net] getInst] with a free load within reach,\
+        [$buffer getName] on [$parent getName]"
+    return $output
 }
 
 proc check_fanout {block} {

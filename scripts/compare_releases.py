@@ -50,8 +50,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("before", help="report.json of the earlier release")
     parser.add_argument("after", help="report.json of the ECO'd release")
+    parser.add_argument("--labels", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="column titles, the configurations' names by default")
     args = parser.parse_args()
     before, after = load(args.before), load(args.after)
+    first, second = args.labels or (before["name"], after["name"])
 
     rows = []
     for mode in MODES:
@@ -60,14 +63,14 @@ def main():
                 name = f"{kind}_slack_{mode}_{corner}_ns"
                 old, new = figure(before, name), figure(after, name)
                 rows.append([mode, label, kind, f"{old:+.3f}", f"{new:+.3f}", f"{new - old:+.3f}"])
-    print(table("Worst slack in ns by mode and corner", ["Mode", "Corner", "Check", before["name"],
-                after["name"], "Change"], rows))
+    print(table("Worst slack in ns by mode and corner", ["Mode", "Corner", "Check", first, second, "Change"],
+                rows))
 
     rows = []
     for name, label, style in LAYOUT:
         old, new = figure(before, name), figure(after, name)
         rows.append([label, style.format(old), style.format(new)])
-    print(table("Layout figures", ["Figure", before["name"], after["name"]], rows))
+    print(table("Layout figures", ["Figure", first, second], rows))
 
     frozen = after["checks"].get("frozen")
     if frozen is None:
