@@ -356,8 +356,8 @@ marked open has nothing planned that covers it.
 ----------------------------------
 
 Each finding of the plan review was answered as listed below, before or
-while the ECO stage was written. Runs e4 and s14 are the trial sign-off and
-the record run of the ECO'd layout in the run table.
+while the ECO stage was written. Runs e4, s14 and s15 are sign-offs of the
+ECO'd layout in the run table, s15 the record run of release 1.1.
 
 .. list-table:: Disposition of the release 1.1 plan review
    :header-rows: 1
@@ -370,21 +370,24 @@ the record run of the ECO'd layout in the run table.
      - Each new register takes the reset net of a named 1.0 sibling that
        the same reset clears, ``ring_side_reset_n`` for ``ring_status[41]``.
        The plan's sibling table gives them.
-     - signoff equiv (resets item) and rtl, runs e4 and s14; bench run
+     - signoff equiv (resets item) and rtl, runs e4, s14 and s15; bench run
        reset_core reads 0x0080 in core reset with bit 9 set before, in
        signoff's gate simulation of the final netlist
    * - E2
      - The clock step traces the sibling's leaf back through buffers to the
-       first other cell and takes only leaves of that root whose loads are
-       all sinks. All four roots are the ungated ``core_clk`` and
-       ``ring_clock`` nets.
+       first other cell, the ungated ``core_clk`` and ``ring_clock`` nets,
+       and takes only leaves of that root whose loads are all registers.
+       Where none has a free load within reach, a new leaf buffer hangs on
+       the sibling leaf's driver net. Run s14 had taken any non-buffer sink
+       as a leaf load and hung ``ring_status[41]`` on a net that feeds the
+       settings queue's clock gates.
      - ECO stage log lines naming each leaf and its root; signoff equiv
-       (clocks item), runs e4 and s14
+       (clocks item) and the clock script, run s15
    * - E3
      - Only the fillers under each new cell are removed, and signoff's
        frozen check counts no filler as a start cell.
      - signoff frozen, 0 changes of placement, pins, pin order and
-       outline, runs e4 and s14
+       outline, runs e4, s14 and s15
    * - E4
      - The test plan is in the specification's release 1.1 verification
        section, with the run that shows each case, inside the twelve runs.
@@ -400,10 +403,10 @@ the record run of the ECO'd layout in the run table.
      - bench run reset_ring
    * - E7
      - Kept as a note. The two-cycle bound holds by construction.
-     - signoff equiv and rtl, runs e4 and s14
+     - signoff equiv and rtl, runs e4, s14 and s15
    * - E8
      - The OR term was kept as planned, rebuilt from registers and the port.
-     - signoff equiv, runs e4 and s14
+     - signoff equiv, runs e4, s14 and s15
    * - E9
      - The stage stops unless A1 of the sibling's multiplexer carries the
        sibling's own Q.
@@ -411,23 +414,24 @@ the record run of the ECO'd layout in the run table.
    * - E10
      - Every net that gains a load, reset and scan enable included, is held
        to 8 loads. Three nets at the limit got a fanout buffer.
-     - ECO stage fanout check; signoff electrical (fanout), runs e4 and s14
+     - ECO stage fanout check; signoff electrical (fanout), runs e4, s14 and s15
    * - E11
      - Only flop-to-flop hops are used, and only between two flops of the
        new register's own clock tree, after trial e2 missed shift hold by
        0.330 ns across trees.
-     - signoff slack in shift, runs e4 and s14; scan shift simulation with
+     - signoff slack in shift, runs e4, s14 and s15; scan shift simulation with
        the new chain lengths
    * - E12
      - No change. The held copy is already under its qualified crossing.
-     - signoff crossings, runs e4 and s14
+     - signoff crossings, runs e4, s14 and s15
    * - E13
      - The changed 1.0 nets are routed again and timed by signoff.
-     - signoff slack, every mode and corner, runs e4 and s14
+     - signoff slack, every mode and corner, runs e4, s14 and s15
    * - E14
      - New names are ``eco1_cell_N``, ``eco1_net_N`` and
        ``eco1_fanout_buffer_N``. Trial e1 had a cell and a net of one name.
-     - signoff structure, equiv and rtl read the netlist, runs e4 and s14
+     - signoff structure, equiv and rtl read the netlist, runs e4, s14 and s15
    * - E15
-     - The limits stayed as set. The layout used 59 cells and 206 nets.
-     - signoff goals, runs e4 and s14
+     - The limits stayed as set. Run s15's layout used 62 cells and 212
+       nets.
+     - signoff goals, runs e4, s14 and s15

@@ -223,6 +223,13 @@ them come from the one routed database ``final.odb``.
    ``final_MODE.sdc``           Stand-alone constraints of one mode, three files in all.
    ===========================  ==============================================================
 
+Release 1.1 is handed over with the same files in ``build/eco1/flow``,
+written by the same rules from the ECO'd database. Its outline, pins, pin
+order and obstructions are release 1.0's, so its abstract can replace
+release 1.0's in place. Its netlist holds the 62 cells of the ECO, and its
+timing models and constraints are written and checked as release 1.0's
+are. A chip floorplanned with release 1.0's abstract needs no change.
+
 6.2 Timing models
 -----------------
 

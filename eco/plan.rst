@@ -228,6 +228,12 @@ it in the points below, each found in a trial on a copy of the database.
    Scan                        A new register is stitched only between two flops of its own
                                clock tree. The first trial put ``ring_status[41]`` ahead of a
                                core flop, and hold in shift missed by 0.330 ns at the slow corner.
+   Clock                       A new register joins only a leaf whose loads are all registers,
+                               with a free load within 250 um, else a new leaf buffer of its
+                               sibling leaf's master on that leaf's driver net. Run s14 hung
+                               ``ring_status[41]`` on a ``ring_clock`` net that feeds the
+                               settings queue's clock gates, and their rows' clock came 37 ps
+                               later.
    Picture                     The picture is drawn from an instance table by
                                scripts/eco_picture.py, since the GUI's highlight does not run in
                                a batch session.

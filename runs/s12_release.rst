@@ -198,7 +198,10 @@ setup and hold of 0.383 and 0.702 ns and an insertion of 1.983 ns at slow.
 Every input arc and every insertion equals flat timing without derates.
 The clock-to-output arcs read 77 to 84 ps over it at slow and 33 to 35 ps
 at fast, with the offset already at the smallest load of the table. Its
-cause was not found, and the arcs are pessimistic by that amount.
+cause was not found, and the arcs are pessimistic by that amount. Later
+note: the cause was found for release 1.1. The model counted the 20 fF
+output load twice, and read at 20 fF plus the pin capacitance the offset
+is 91 to 101 ps (integration notes, section 6.2).
 
 4.2 SDC views
 -------------
@@ -303,7 +306,8 @@ The items below are known and not closed.
   platform's files. The flow was not moved to them, since that changes
   every repair.
 * The clock-to-output arcs of the timing models read 77 to 84 ps over flat
-  timing at slow. Their cause was not found.
+  timing at slow. Their cause was not found here; see the later note in
+  section 4.1.
 * At single corners the shift SDC view's setup differs from sign-off's by
   4.7 ps (typical) and 25.3 ps (fast), as section 4.2 explains.
 * The cause of RSZ-0074 on a kept SRAM-pin wire is not known, and the flow
