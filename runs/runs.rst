@@ -45,6 +45,13 @@ figure.
    s12    5356139   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
    s13    c71abac   sign-off         +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
    rel1   b46af5a   release          +0.248 ns    0          +0.074 ns   0         0       663,744 um2   s12_release.rst
+   e1     7b55c96   ECO sign-off     -            -          -           -         -       -             s14_release_1v1.rst
+   e2     7b55c96   ECO sign-off     +0.248 ns    0          -0.330 ns   -         0       664,588 um2   s14_release_1v1.rst
+   e3     1bd1160   ECO sign-off     +0.248 ns    0          +0.073 ns   -         1       664,588 um2   s14_release_1v1.rst
+   e4     e119ff9   ECO sign-off     +0.245 ns    0          +0.075 ns   -         0       664,588 um2   s14_release_1v1.rst
+   s14    9484dc9   sign-off, both   +0.245 ns    0          +0.075 ns   0         0       664,588 um2   s14_release_1v1.rst
+   s15    95fdf7f   sign-off, both   +0.245 ns    0          +0.075 ns   0         0       664,724 um2   s14_release_1v1.rst
+   rel2   9aa62a0   release, both    +0.245 ns    0          +0.075 ns   0         0       664,724 um2   s14_release_1v1.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -157,3 +164,17 @@ Run rel1 is ``make release`` in a fresh clone of commit b46af5a, release
 1.0. It built every stage and view from an empty build folder and ended
 SIGNOFF PASS under ``--release``, with its figures equal to the record. It
 is the run of record.
+
+Runs e1 to e4 are sign-offs of the release 1.1 ECO'd layout under
+``signoff/blc_eco1.toml`` in one build, each after a change to the ECO stage
+or the patched bench, and each from a database that the ECO stage built on
+the same release 1.0 database. Run e1 stopped in signoff's netlist reader,
+e2 missed hold in shift, e3 had one DRC marker and e2 and e3 failed gate
+simulation of one bench run; runs/s14_release_1v1.rst gives each cause. The
+e1 and e2 sources were those of commit 7b55c96 with the ECO stage as it
+stood before commit 1bd1160. Runs s14 and s15 are ``make signoff`` with
+both configurations. Run s14 passed with one new register on a clock net
+that feeds clock gates, which the clock step of commit 95fdf7f avoids, and
+run s15's figures are release 1.1's. Release 1.0's runs in the same build
+gave rel1's figures. Run rel2 is ``make release`` in a clone with an empty
+build folder (section 5 of its record says how it followed the commits).
