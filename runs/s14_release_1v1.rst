@@ -84,7 +84,7 @@ status transfer and the ring client in the south-west.
 3. Results
 ==========
 
-Run e4 is ``signoff run signoff/blc_eco1.toml`` on this session's build
+Run e4 is ``signoff run signoff/blc_eco1.toml`` in run s15's build folder
 at commit e119ff9, without ``--record``. It passed every check but the
 record, which needs a first ``--record``. Run s14 is ``make signoff`` at
 commit 9484dc9 in the same build, and passed both configurations. Run s15
