@@ -7,9 +7,8 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 
 include flow/flow.mk
-include eco/eco1.mk
 
-.PHONY: help ci model-test function gate early checks signoff release
+.PHONY: help ci model-test status-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -23,6 +22,17 @@ help:
 # ----------------------------------------------------------------------------
 model-test:
 	python3 -m unittest -v model.test_blc_model
+
+# ----------------------------------------------------------------------------
+# Unit test of the sticky STATUS bits
+# ----------------------------------------------------------------------------
+# The broken copy, in which a clear wins over an event, must fail.
+status-test:
+	mkdir -p build
+	python3 tests/status/run.py
+	! python3 tests/status/run.py --broken > build/status_broken.log 2>&1 || \
+	    { cat build/status_broken.log; echo "status-test: the broken copy passed"; exit 1; }
+	tail -1 build/status_broken.log
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
@@ -46,7 +56,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test function gate early check_floorplan checks eco1-ci
+ci: model-test status-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
@@ -61,15 +71,14 @@ checks: $(SCAN_DATABASE)
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0 to GDS and its views, the release 1.1 ECO on its final
-# database and the ECO'd layout's views; then, for each release in turn, the
-# whole signoff run, the clock measurement, the own checks and the SDC views
-# against the run's slacks. It takes about two hours and runs outside CI.
-# The runs' figures go to runs/signoff.csv, a set of rows for each release.
-# A SIGNOFF OPEN or FAIL still runs the rest, and make then fails.
+# Every stage to GDS and the views; then the whole signoff run, the clock
+# measurement, the own checks and the SDC views against the run's slacks. It
+# takes about two hours and runs outside CI. The run's figures go to
+# runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the rest, and make then
+# fails.
 BUILT := final views congestion crossings size
 
-define judge_release_1v0
+define judge_release
 $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
     status=$$?; tail -40 $(LOGS)/$(2).log; \
     $(MAKE) clocks CLOCK_STAGE=final; clocks=$$?; \
@@ -79,20 +88,8 @@ $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
         && [ $$views -eq 0 ]
 endef
 
-define judge_release_1v1
-$(SIGNOFF_ECO) $(1) --out build/signoff/$(2) > $(ECO_LOGS)/$(2).log 2>&1; \
-    status=$$?; tail -40 $(ECO_LOGS)/$(2).log; \
-    $(MAKE) eco1-clocks; clocks=$$?; \
-    $(MAKE) eco1-checks; checks=$$?; \
-    $(MAKE) eco1-views-against-signoff SIGNOFF_REPORT=build/signoff/$(2)/report.json; views=$$?; \
-    grep -q "^SIGNOFF PASS" $(ECO_LOGS)/$(2).log && [ $$status -eq 0 ] && [ $$clocks -eq 0 ] && [ $$checks -eq 0 ] \
-        && [ $$views -eq 0 ]
-endef
-
-signoff: $(BUILT) $(ECO_BUILT)
-	$(call judge_release_1v0,--record,blc); first=$$?; \
-	    $(call judge_release_1v1,--record,blc-eco1); second=$$?; \
-	    [ $$first -eq 0 ] && [ $$second -eq 0 ]
+signoff: $(BUILT)
+	$(call judge_release,--record,blc)
 
 # ----------------------------------------------------------------------------
 # Release
@@ -101,7 +98,5 @@ signoff: $(BUILT) $(ECO_BUILT)
 # it compares its figures with runs/signoff.csv, which the record run of the
 # same sources wrote, so it runs in a clean clone after that file is
 # committed.
-release: $(BUILT) $(ECO_BUILT)
-	$(call judge_release_1v0,--release,release); first=$$?; \
-	    $(call judge_release_1v1,--release,release-eco1); second=$$?; \
-	    [ $$first -eq 0 ] && [ $$second -eq 0 ]
+release: $(BUILT)
+	$(call judge_release,--release,release)

@@ -5,10 +5,11 @@
 import random
 import unittest
 
-from model.blc_model import (CONTROL, GAIN_BASE, LIVE_COUNT, LOOP_ENABLE, MODE, MODE_B, MUTED,
-                             REALIGNED, STATUS, STATUS_CLEAR, SWITCH_BUSY, TABLE_COUNT,
-                             TABLE_VALID, WINDOW, WINDOW_ABANDONED, BlcModel, Settings, average,
-                             backward_pass, forward_pass, saturate, window_table)
+from model.blc_model import (CONTROL, GAIN_BASE, LIVE_COUNT, LOOP_ENABLE, LOWPASS, MODE, MODE_B,
+                             MUTED, NORMALIZE, REALIGNED, STATUS, STATUS_CLEAR, SWITCH_BUSY,
+                             TABLE_CLIPPED, TABLE_COUNT, TABLE_VALID, WINDOW, WINDOW_ABANDONED,
+                             BlcModel, Settings, average, backward_pass, forward_pass,
+                             full_scale_entries, saturate, window_table)
 
 UNITY = 0x4000
 HALF  = 0x8000
@@ -167,3 +168,137 @@ class Schedule(unittest.TestCase):
         self.assertEqual(model.read(0x008), UNITY)
         self.assertEqual(model.read(WINDOW), 16)
         self.assertEqual(model.read(GAIN_BASE), 0)
+
+
+# ============================================================================
+# Table clipped, STATUS bit 9
+# ============================================================================
+
+
+def full_scale_turn(count, generator):
+    return [(generator.randint(-30000, 30000), generator.randint(-30000, 30000))
+            for _ in range(count)]
+
+
+def clipping_model(count):
+    model = BlcModel()
+    model.write(WINDOW, 2)
+    model.write(NORMALIZE, 0)
+    model.write(LOWPASS, 0xFFFF)
+    for b in range(count):
+        model.write(GAIN_BASE + b, 0x7FFF)
+    model.write(CONTROL, LOOP_ENABLE)
+    return model
+
+
+def clipped(model):
+    """STATUS bit 9 as the model predicts it, None where it leaves the bit open."""
+    if not model.read_mask(STATUS) & TABLE_CLIPPED:
+        return None
+    return bool(model.read(STATUS) & TABLE_CLIPPED)
+
+
+class TableClipped(unittest.TestCase):
+
+    def test_exact_sum_at_full_scale(self):
+        settings = Settings(lowpass=0xFFFF)
+        table = backward_pass([(400, -400)], settings, [(32667, -32668)], 1)
+        self.assertEqual(table, [(32767, -32768)])
+        self.assertEqual(full_scale_entries(table), [0])
+        table = backward_pass([(400, -400)], settings, [(32666, -32667)], 1)
+        self.assertEqual(table, [(32766, -32767)])
+        self.assertEqual(full_scale_entries(table), [])
+
+    def test_saturated_and_single_components(self):
+        settings = Settings(lowpass=0xFFFF)
+        table = backward_pass([(4 * 131071, -4 * 131072)], settings, [(0x7FF0, -0x7FF0)], 1)
+        self.assertEqual(full_scale_entries(table), [0])
+        table = [(0, 0), (32767, 5), (-3, -32768), (-32767, 32766), (-32768, 0), (1, 32767)]
+        self.assertEqual(full_scale_entries(table), [1, 2, 4, 5])
+
+    def test_profile_inside_full_scale_stays_clear(self):
+        generator = random.Random(12)
+        model = loaded_model(64, 2)
+        for _ in range(40):
+            model.turn(random_turn(64, generator))
+            self.assertIs(clipped(model), False)
+        self.assertGreater(model.read(TABLE_COUNT), 15)
+        self.assertEqual(full_scale_entries(model.live_table), [])
+
+    def test_clipping_profile_sets_bit(self):
+        generator = random.Random(11)
+        model = clipping_model(64)
+        for _ in range(3):
+            model.turn(full_scale_turn(64, generator))
+            self.assertIs(clipped(model), False)
+        for _ in range(2):
+            model.turn(full_scale_turn(64, generator))
+        self.assertIs(clipped(model), True)
+        self.assertNotEqual(full_scale_entries(model.live_table), [])
+        for _ in range(6):
+            model.turn(full_scale_turn(64, generator))
+            self.assertIs(clipped(model), True)
+
+    def test_clears_during_and_after_clipping_passes(self):
+        generator = random.Random(13)
+        model = clipping_model(64)
+        for _ in range(6):
+            model.turn(full_scale_turn(64, generator))
+
+        # Each clear meets a pass that goes on writing full-scale entries
+        for _ in range(3):
+            model.write(STATUS_CLEAR, TABLE_CLIPPED)
+            model.turn(full_scale_turn(64, generator))
+            self.assertIsNone(clipped(model))
+            model.turn(full_scale_turn(64, generator))
+            model.turn(full_scale_turn(64, generator))
+            self.assertIs(clipped(model), True)
+
+        # Clears of the other sticky bits leave it
+        model.write(STATUS_CLEAR, 0x0170)
+        model.turn(full_scale_turn(64, generator))
+        model.turn(full_scale_turn(64, generator))
+        self.assertIs(clipped(model), True)
+
+        # With the loop off it stays until its own clear
+        model.write(CONTROL, 0)
+        for _ in range(6):
+            model.turn(full_scale_turn(64, generator))
+        self.assertEqual(model.jobs, [])
+        self.assertIs(clipped(model), True)
+        model.write(STATUS_CLEAR, TABLE_CLIPPED)
+        model.turn(full_scale_turn(64, generator))
+        self.assertIsNone(clipped(model))
+        for _ in range(4):
+            model.turn(full_scale_turn(64, generator))
+            self.assertIs(clipped(model), False)
+
+    def test_event_in_the_cycle_of_a_clear_wins(self):
+        model = BlcModel()
+        model.clip_events = [(100, 100)]
+        model.clip_clears = [(100, 100)]
+        self.assertIs(model._clipped_at(200), True)
+        model.clip_clears = [(101, 101)]
+        self.assertIs(model._clipped_at(200), False)
+        self.assertIs(model._clipped_at(100), True)
+        model.clip_clears = [(90, 130)]
+        self.assertIsNone(model._clipped_at(200))
+        model.clip_events = [(100, 120), (140, 150)]
+        self.assertIs(model._clipped_at(200), True)
+        self.assertIsNone(model._clipped_at(145))
+
+    def test_mode_switch_keeps_bit(self):
+        generator = random.Random(14)
+        model = clipping_model(64)
+        for _ in range(6):
+            model.turn(full_scale_turn(64, generator))
+        model.write(CONTROL, MODE_B)
+        for _ in range(10):
+            model.turn(full_scale_turn(64, generator))
+            self.assertIs(clipped(model), True)
+        self.assertEqual(model.read(STATUS) & (MODE | SWITCH_BUSY), MODE)
+
+    def test_new_model_starts_clear(self):
+        model = BlcModel()
+        self.assertIs(clipped(model), False)
+        self.assertEqual(model.read(STATUS) & TABLE_CLIPPED, 0)

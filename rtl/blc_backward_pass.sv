@@ -31,7 +31,8 @@ module blc_backward_pass (
 
   output logic        table_write,
   output logic [8:0]  table_address,
-  output logic [31:0] table_data
+  output logic [31:0] table_data,
+  output logic        table_clipped
 );
 
   localparam int LIVE_STAGE  = 4;
@@ -183,5 +184,12 @@ module blc_backward_pass (
   assign table_write   = track[WRITE_STAGE];
   assign table_address = write_address[WRITE_STAGE];
   assign table_data    = {result_held_re, result};
+
+  // Full-scale entry, saturated or exact
+  function automatic logic full_scale(input logic [15:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
+
+  assign table_clipped = table_write & (full_scale(result_held_re) | full_scale(result));
 
 endmodule

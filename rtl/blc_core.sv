@@ -46,7 +46,7 @@ module blc_core #(
   logic               pass_hold;
   logic               mode_b;
   logic [8:0]         window_length;
-  logic [2:0]         status_clear;
+  logic [3:0]         status_clear;
   logic               gain_write;
   logic [8:0]         gain_write_address;
   logic [15:0]        gain_write_data;
@@ -204,6 +204,7 @@ module blc_core #(
   logic        table_write;
   logic [8:0]  table_write_address;
   logic [31:0] table_write_data;
+  logic        table_clipped;
   logic [31:0] table0_read_data;
   logic [31:0] table1_read_data;
   logic        table_valid;
@@ -237,7 +238,8 @@ module blc_core #(
     .live_data         (live_read_data),
     .table_write       (table_write),
     .table_address     (table_write_address),
-    .table_data        (table_write_data)
+    .table_data        (table_write_data),
+    .table_clipped     (table_clipped)
   );
 
   // ==========================================================================
@@ -287,6 +289,7 @@ module blc_core #(
     .mode_b                     (mode_b),
     .window_lowpass             (window_lowpass),
     .status_clear               (status_clear),
+    .table_clipped              (table_clipped),
     .marker                     (marker),
     .window_close               (window_close),
     .closed_bank                (closed_bank),

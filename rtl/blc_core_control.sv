@@ -13,7 +13,8 @@ module blc_core_control (
   input  logic        pass_hold,
   input  logic        mode_b,
   input  logic [15:0] window_lowpass,
-  input  logic [2:0]  status_clear,
+  input  logic [3:0]  status_clear,
+  input  logic        table_clipped,
 
   input  logic        marker,
   input  logic        window_close,
@@ -295,6 +296,7 @@ module blc_core_control (
   logic overflow_seen;
   logic abandoned_seen;
   logic realigned_seen;
+  logic clipped_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,6 +305,7 @@ module blc_core_control (
       overflow_seen  <= 1'b0;
       abandoned_seen <= 1'b0;
       realigned_seen <= 1'b0;
+      clipped_seen   <= 1'b0;
       status         <= 16'd0;
     end else begin
       mute <= ~table_valid | switch_mute;
@@ -317,8 +320,9 @@ module blc_core_control (
       overflow_seen  <= ingress_overflow | (overflow_seen  & ~status_clear[0]);
       abandoned_seen <= window_abandoned | (abandoned_seen & ~status_clear[1]);
       realigned_seen <= egress_restart   | (realigned_seen & ~status_clear[2]);
+      clipped_seen   <= table_clipped    | (clipped_seen   & ~status_clear[3]);
 
-      status <= {7'd0, realigned_seen, 2'b00, abandoned_seen, overflow_seen,
+      status <= {6'd0, clipped_seen, realigned_seen, 2'b00, abandoned_seen, overflow_seen,
                  ~switch_idle, mute, mode, table_valid};
     end
   end

@@ -19,7 +19,7 @@ module blc_settings #(
   output logic               pass_hold,
   output logic               mode_b,
   output logic [8:0]         window_length,
-  output logic [2:0]         status_clear,
+  output logic [3:0]         status_clear,
 
   output logic               gain_write,
   output logic [8:0]         gain_address,
@@ -76,8 +76,8 @@ module blc_settings #(
   assign gain_data    = command_data;
 
   assign status_clear = (command_valid && command_address == STATUS_CLEAR)
-                        ? {command_data[8], command_data[5], command_data[4]}
-                        : 3'b000;
+                        ? {command_data[9], command_data[8], command_data[5], command_data[4]}
+                        : 4'b0000;
 
   // ==========================================================================
   // Applied settings

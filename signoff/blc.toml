@@ -132,6 +132,24 @@ from   = ["rst_n", "bin_rst_n", "ring_rst_n"]
 reason = "asynchronous resets, released through a synchronizer in each domain that they clear"
 
 # ----------------------------------------------------------------------------
+# Power workload and release 1.2 targets
+# ----------------------------------------------------------------------------
+# The workload_a run gives the activity, at ref_a's 8.695 ns period (the
+# bench's first clock) over the whole run, as for release 1.1. The targets
+# are release 1.2's (specification, section 15): 15% under release 1.1's
+# 32.18 mW, with no setup slack given away against its +0.245 ns.
+[power]
+workload = "test=workload_a +seed=1"
+
+[[goal]]
+figure = "power_mw"
+max    = 27.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.245
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # Over 10,000 cells a release leaves IHP's extra rules out; they run on one

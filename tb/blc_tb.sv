@@ -84,7 +84,7 @@ module blc_tb;
     ref_a_ps     = int'(period_ns * 1000.0);
     random_state = 32'(seed);
     errors       = 0;
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
+    $readmemh({CASES_DIR, test_name, "_script.hex"}, script);
     step_count = 0;
     while (step_count < STEPS_MAX && !script[step_count][STEP_LAST])
       step_count++;
@@ -220,8 +220,10 @@ module blc_tb;
   // ==========================================================================
   // Ring node upstream and downstream of the block
   // ==========================================================================
-  logic [16:0] ring_words [$];
+  logic [17:0] ring_words [$];      // request header flag, frame, data
   op_t         ring_expected [$];
+  int          header_cycles [$];   // ring cycle in which each request header is sampled
+  int          ring_cycle;
   int          ops_issued;
   int          ops_done;
   logic [15:0] last_read;
@@ -236,13 +238,17 @@ module blc_tb;
     last_read     = '0;
     last_answered = 1'b0;
     foreign       = 1'b0;
+    ring_cycle    = 0;
   end
+
+  always @(posedge ring_clk)
+    ring_cycle++;
 
   task automatic push_request(input op_t op, input bit write, input logic [9:0] address,
                               input logic [15:0] data);
     for (int i = 0; i < int'(op[OP_DELAY +: 16]); i++)
       ring_words.push_back({1'b0, 16'(next_random(65536))});
-    ring_words.push_back({1'b1, header(RING_NODE, write, 1'b0, 1'b0, address)});
+    ring_words.push_back({1'b1, 1'b1, header(RING_NODE, write, 1'b0, 1'b0, address)});
     ring_words.push_back({1'b0, data});
     ring_expected.push_back(op);
     ops_issued++;
@@ -297,21 +303,80 @@ module blc_tb;
   endtask
 
   always @(negedge ring_clk) begin
-    logic [16:0] word;
+    logic [17:0] word;
     if (ring_words.size() == 0 && foreign && next_random(2) == 0)
       push_foreign();
     if (ring_words.size() > 0)
       word = ring_words.pop_front();
     else
-      word = {1'b0, 16'(next_random(65536))};
-    {ring_in_frame, ring_in_data} = word;
+      word = {2'b00, 16'(next_random(65536))};
+    {ring_in_frame, ring_in_data} = word[16:0];
+    if (word[17])
+      header_cycles.push_back(ring_cycle + 1);
   end
+
+  // ==========================================================================
+  // Reads straight after ring_rst_n
+  // ==========================================================================
+  // The ring copy of the status is cleared by ring_rst_n and refreshed from
+  // the core one cycle after the client leaves reset. A read taken in the
+  // client's first cycle returns the cleared copy, 0x0000, and every read
+  // after it the refreshed status with the bits that the core kept. Ages
+  // count rising edges of ring_clk from the release, the first being 1.
+  step_t release_step;
+  int    ring_release_cycle;
+  bit    ring_client_answered;
+  int    refresh_reads;
+  int    first_cycle_reads;
+  int    refreshed_reads;
+
+  initial begin
+    release_step         = '0;
+    refresh_reads        = 0;
+    ring_release_cycle   = 0;
+    ring_client_answered = 1'b0;
+    first_cycle_reads    = 0;
+    refreshed_reads      = 0;
+  end
+
+  task automatic check_refresh_read(input op_t op, input int age);
+    bit first;
+    refresh_reads++;
+    if (trace)
+      $display("%0.3f ns  read of %03h with its header %0d ring cycles after ring_rst_n: answered %0b data %04h",
+               $realtime, op[OP_ADDRESS +: 10], age, response_answered, response_data);
+    if (!response_answered) begin
+      if (age > RING_FIRST_TAKEN + 1)
+        fail($sformatf("ring: read of %03h with its header %0d ring cycles after ring_rst_n not answered",
+                       op[OP_ADDRESS +: 10], age));
+      return;
+    end
+    if (age < RING_FIRST_TAKEN)
+      fail($sformatf("ring: read of %03h answered with its header %0d ring cycles after ring_rst_n",
+                     op[OP_ADDRESS +: 10], age));
+    first = !ring_client_answered;
+    ring_client_answered = 1'b1;
+    if (age == RING_FIRST_TAKEN || first && age == RING_FIRST_TAKEN + 1 && response_data == '0) begin
+      if (response_data != '0)
+        fail($sformatf("ring: read of %03h in the client's first cycle gave %04h, expected 0000",
+                       op[OP_ADDRESS +: 10], response_data));
+      else
+        first_cycle_reads++;
+    end else if (((response_data ^ op[OP_DATA +: 16]) & op[OP_MASK +: 16]) != '0) begin
+      fail($sformatf("ring: read of %03h %0d ring cycles after ring_rst_n gave %04h, expected %04h under mask %04h",
+                     op[OP_ADDRESS +: 10], age, response_data, op[OP_DATA +: 16], op[OP_MASK +: 16]));
+    end else begin
+      refreshed_reads++;
+    end
+  endtask
 
   // Responses in request order
   always @(negedge ring_clk) begin
     op_t op;
     int  expected_error;
+    int  age;
     if (response_valid) begin
+      age = header_cycles.size() > 0 ? header_cycles.pop_front() - ring_release_cycle : 0;
       if (ring_expected.size() == 0) begin
         fail("ring: a response with no request outstanding");
       end else begin
@@ -321,7 +386,11 @@ module blc_tb;
         if (trace)
           $display("%0.3f ns  ring response %0d to %016h: answered %0b error %0b data %04h",
                    $realtime, ops_done, op, response_answered, response_error, response_data);
-        if (!response_answered) begin
+        if (expected_error == ERROR_REFRESH) begin
+          check_refresh_read(op, age);
+          if (response_answered)
+            last_read = response_data;
+        end else if (!response_answered) begin
           if (expected_error != ERROR_EITHER)
             fail($sformatf("ring: request to %03h not answered", op[OP_ADDRESS +: 10]));
         end else begin
@@ -375,7 +444,7 @@ module blc_tb;
     case (which)
       ACTION_RESET_CORE: rst_n = 1'b0;
       ACTION_RESET_BIN:  bin_rst_n = 1'b0;
-      ACTION_RESET_RING: ring_rst_n = 1'b0;
+      ACTION_RESET_RING, ACTION_RESET_RING_READS: ring_rst_n = 1'b0;
       default: begin
         rst_n      = 1'b0;
         bin_rst_n  = 1'b0;
@@ -392,7 +461,12 @@ module blc_tb;
     rst_n      = 1'b1;
     bin_rst_n  = 1'b1;
     ring_rst_n = 1'b1;
-    if (which != ACTION_RESET_BIN && ring_words.size() == 0) begin
+    ring_release_cycle   = ring_cycle;
+    ring_client_answered = 1'b0;
+    if (which == ACTION_RESET_RING_READS) begin
+      @(posedge ring_clk);
+      issue_ops(release_step);
+    end else if (which != ACTION_RESET_BIN && ring_words.size() == 0) begin
       probe = '0;
       probe[OP_KIND +: 2]     = 2'(KIND_READ);
       probe[OP_ERROR +: 2]    = 2'(ERROR_EITHER);
@@ -415,7 +489,8 @@ module blc_tb;
 
   task automatic act(input int action, input int parameter_value);
     case (action)
-      ACTION_RESET_CORE, ACTION_RESET_BIN, ACTION_RESET_RING, ACTION_RESET_ALL:
+      ACTION_RESET_CORE, ACTION_RESET_BIN, ACTION_RESET_RING, ACTION_RESET_ALL,
+      ACTION_RESET_RING_READS:
         pulse(action, parameter_value);
       ACTION_HOLD_CORE: begin
         if (rate_b)
@@ -515,10 +590,12 @@ module blc_tb;
       if (b == field(step, STEP_OP_AT, 10))
         issue_ops(step);
       if (b == field(step, STEP_ACTION_AT, 10) && action != ACTION_RATE_A && action != ACTION_RATE_B
-          && action != ACTION_PAUSE)
+          && action != ACTION_PAUSE) begin
+        release_step = step;
         fork
           act(action, field(step, STEP_PARAMETER, 12));
         join_none
+      end
       if (b == bin_count - 1 && ops_done < ops_issued && field(step, STEP_OP_COUNT, 12) > 0)
         fail($sformatf("turn %0d: its ring operations did not finish within the turn", s));
       err_valid      = 1'b1;
@@ -623,7 +700,7 @@ module blc_tb;
     err_q      = '0;
     #1;
     if (step_count == 0 || step_count >= STEPS_MAX)
-      fail($sformatf("no script for test %s in tests/cases/", test_name));
+      fail($sformatf("no script for test %s in %s", test_name, CASES_DIR));
 
     // Power-up reset of all three domains
     #(300 + next_random(50));
@@ -693,8 +770,13 @@ module blc_tb;
     int total;
     report = 1'b1;
     #1;
+    if (refresh_reads > 0 && first_cycle_reads == 0)
+      fail("ring: no read after ring_rst_n was taken in the client's first cycle");
     total = errors + corr_errors + ring_errors;
     $display("%0d turns checked, %0d ring requests answered", turns_done, ops_done);
+    if (refresh_reads > 0)
+      $display("%0d reads after ring_rst_n, %0d in the client's first cycle, %0d refreshed",
+               refresh_reads, first_cycle_reads, refreshed_reads);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

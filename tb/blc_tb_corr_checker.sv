@@ -39,8 +39,8 @@ module blc_tb_corr_checker
       tables[i] = '0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, "_tables.hex"}, tables);
+    $readmemh({CASES_DIR, test_name, "_script.hex"}, script);
+    $readmemh({CASES_DIR, test_name, "_tables.hex"}, tables);
   end
 
   // ==========================================================================

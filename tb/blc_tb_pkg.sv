@@ -22,6 +22,16 @@ package blc_tb_pkg;
 
   localparam int          STATUS_CORE_RESET = 7;
 
+  // The ring client takes its first word on the third rising edge of
+  // ring_clk after ring_rst_n rises, or the fourth when its synchronizer
+  // resolves late (interface specification, section 6.1).
+  localparam int          RING_FIRST_TAKEN = 3;
+
+  // ==========================================================================
+  // Vectors of the patched copy, read from the project root
+  // ==========================================================================
+  localparam string       CASES_DIR        = "build/eco1/tests/cases/";
+
   // ==========================================================================
   // Sizes and clocks
   // ==========================================================================
@@ -78,6 +88,7 @@ package blc_tb_pkg;
   localparam int          ACTION_FOREIGN   = 8;
   localparam int          ACTION_WAIT_READY = 9;
   localparam int          ACTION_PAUSE     = 10;
+  localparam int          ACTION_RESET_RING_READS = 11; // ring_rst_n alone, ring operations at its release
 
   // ==========================================================================
   // Ring operation word (64 bits)
@@ -99,6 +110,7 @@ package blc_tb_pkg;
   localparam int          ERROR_NEVER      = 0;
   localparam int          ERROR_ALWAYS     = 1;
   localparam int          ERROR_EITHER     = 2;      // may also be dropped by a ring reset
+  localparam int          ERROR_REFRESH    = 3;      // a read straight after ring_rst_n
 
   // ==========================================================================
   // Patterns shared with the vector generator

@@ -134,16 +134,18 @@ module blc_tb_ring_monitor
         end
       end
 
-      // Request data becomes the response data
+      // Request data becomes the response data. A taken header means that
+      // the data word is taken too, so a zero word is then the response and
+      // not a word that the reset dropped.
       else if (is_data) begin
-        if (!dropped && seen[16]) begin
+        if ((header_answered || !dropped) && seen[16]) begin
           fail($sformatf("ring: response data word %05h carries a frame", seen));
         end
-        if (!dropped && word[2][HEADER_WRITE] && seen[15:0] != word[1][15:0]) begin
+        if ((header_answered || !dropped) && word[2][HEADER_WRITE] && seen[15:0] != word[1][15:0]) begin
           fail($sformatf("ring: write response data %04h, written %04h", seen[15:0], word[1][15:0]));
         end
         response_valid    <= 1'b1;
-        response_answered <= header_answered && !dropped;
+        response_answered <= header_answered;
         response_error    <= header_error;
         response_data     <= seen[15:0];
       end

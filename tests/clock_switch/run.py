@@ -125,16 +125,18 @@ def broken_switch(folder: Path) -> Path:
 def build(folder: Path, broken: str) -> Path:
     folder.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "design.json").read_text())
+    late_sync = ROOT / "tb/models/blc_sync_late.sv"
     files = []
     for name in design["files"]:
-        if name == "rtl/blc_sync.sv":
-            files.append(ROOT / "tb/models/blc_sync_late.sv")
-        elif name == "rtl/blc_clock_switch.sv" and broken == "switch":
+        path = ROOT / name
+        if path == ROOT / "rtl/blc_sync.sv":
+            files.append(late_sync)
+        elif path == ROOT / "rtl/blc_clock_switch.sv" and broken == "switch":
             files.append(broken_switch(folder))
         else:
-            files.append(ROOT / name)
-    if ROOT / "tb/models/blc_sync_late.sv" not in files:
-        raise SystemExit("design.json lists no rtl/blc_sync.sv to replace")
+            files.append(path)
+    if late_sync not in files:
+        raise SystemExit(f"{ROOT / 'design.json'} lists no {ROOT / 'rtl/blc_sync.sv'} to replace")
     files += [SRAM_DIR / name for name in SRAM_FILES]
     files += [ROOT / "tb/models/sg13g2_cells.v", ROOT / "tests/clock_switch/blc_switch_tb.sv"]
 

@@ -47,10 +47,13 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     files = []
     for name in design["files"]:
-        if name == "rtl/blc_ring_client.sv" and options.broken:
+        path = ROOT / name
+        if path == ROOT / "rtl/blc_ring_client.sv" and options.broken:
             files.append(broken_ring_client(folder))
         else:
-            files.append(ROOT / name)
+            files.append(path)
+    if options.broken and folder / "blc_ring_client.sv" not in files:
+        raise SystemExit(f"{ROOT / 'design.json'} lists no {ROOT / 'rtl/blc_ring_client.sv'} to break")
     files += [SRAM_DIR / name for name in SRAM_FILES]
     files += [ROOT / "tb/models/sg13g2_cells.v", ROOT / "tests/four_state/blc_four_state_tb.sv"]
 

@@ -27,6 +27,11 @@
 # reset ports high. --broken swap swaps the scan inputs of flops 100 and 101
 # of chain 0, which cuts flop 100 out of the chain, and the chain check
 # failed with 3576 of 3577 scan flops on chains.
+#
+# --lengths names the expected length of each chain, as rows of "chain
+# flops" after that header, the format of the flow's chain reports. The run
+# fails if a traced chain is longer or shorter, and names the chain. Without
+# the option the lengths are not compared, and the run lists that as skipped.
 
 import argparse
 import os
@@ -267,6 +272,28 @@ def trace_chains(netlist):
     return chains, on_chain
 
 
+# Expected length of each chain from a chain report. Lines starting with #
+# are comments.
+def expected_lengths(path):
+    if not path.is_file():
+        raise RunError(f"chain lengths: {path} does not exist")
+    rows = [line.split() for line in path.read_text(errors="replace").splitlines()
+            if line.strip() and not line.lstrip().startswith("#")]
+    if not rows or rows[0] != ["chain", "flops"]:
+        raise RunError(f"chain lengths: {path} has no header 'chain flops'")
+    lengths = {}
+    for row in rows[1:]:
+        if len(row) != 2 or not all(field.isdigit() for field in row):
+            raise RunError(f"chain lengths: '{' '.join(row)}' in {path} is not a row of chain and flops")
+        chain, flops = int(row[0]), int(row[1])
+        if chain >= CHAINS or chain in lengths:
+            raise RunError(f"chain lengths: chain {chain} in {path} is out of range or repeated")
+        lengths[chain] = flops
+    if len(lengths) != CHAINS:
+        raise RunError(f"chain lengths: {path} gives {len(lengths)} of {CHAINS} chains")
+    return lengths
+
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
@@ -387,11 +414,14 @@ def main():
     parser.add_argument("--broken", choices=["bypass", "swap"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=Path, default=BUILD, help="folder for the run's files")
+    parser.add_argument("--lengths", type=Path,
+                        help="expected chain lengths, rows of 'chain flops' as in the flow's chain report")
     options = parser.parse_args()
 
     folder = ROOT / options.build / (f"broken_{options.broken}" if options.broken else "design")
     folder.mkdir(parents=True, exist_ok=True)
     results = []
+    skipped = []
 
     def verdict(name, passed, text):
         results.append(passed)
@@ -401,6 +431,8 @@ def main():
         for tool in ("yosys", "iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise RunError(f"{tool} is not installed")
+
+        lengths = expected_lengths(Path(os.path.abspath(options.lengths))) if options.lengths else None
 
         # Netlist, models and chains
         netlist_file = netlist_from(options.database.resolve(), folder)
@@ -485,6 +517,23 @@ def main():
         text = f"{length:4d} flops, {checked} bits out after {length} cycles, " + ", ".join(parts)
         verdict(label, not mismatches, text + (f"; first: {first}" if first else ""))
 
+    # Chain lengths against the chain report
+    if lengths is None:
+        skipped.append("lengths")
+        print(f"{'lengths':<12} SKIP  no --lengths file given, chain lengths not compared")
+    else:
+        wrong = []
+        for chain in chains:
+            expected = lengths[chain.index]
+            if chain.error is not None:
+                wrong.append(f"chain {chain.index} could not be traced, {expected} expected")
+            elif len(chain.flops) != expected:
+                wrong.append(f"chain {chain.index} has {len(chain.flops)} flops, {expected} expected")
+        report = Path(os.path.abspath(options.lengths))
+        report = report.relative_to(ROOT) if report.is_relative_to(ROOT) else report
+        text = "; ".join(wrong) if wrong else f"{CHAINS} chains of {sum(lengths.values())} flops as in {report}"
+        verdict("lengths", not wrong, text)
+
     # Whole-netlist checks
     scan_flops = len(netlist.scan_flops())
     verdict("chains", len(on_chain) == scan_flops,
@@ -506,7 +555,7 @@ def main():
             f"functional outputs off zero in {len(driven)} cycles" + (f"; {driven[0]}" if driven else ""))
 
     passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
+    print(f"{passed} passed, {len(results) - passed} failed" + (f", {len(skipped)} skipped" if skipped else ""))
     sys.exit(0 if passed == len(results) else 1)
 
 

@@ -1,6 +1,8 @@
 # ============================================================================
-# eco1_common.tcl  Netlist queries and edits of the release 1.1 ECO
+# eco_library.tcl  Netlist queries and edits for routed-database ECOs
 # ============================================================================
+# Kept from the release 1.1 ECO for later ones. No flow stage sources it.
+# The caller sources flow/config.tcl first and sets build_dir.
 set fanout_limit   8
 set fill_window_um 12.0
 set buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate\w+)$}
@@ -20,7 +22,7 @@ proc find_instance {name} {
             return $inst
         }
     }
-    error "eco1: no instance $name"
+    error "eco: no instance $name"
 }
 
 proc net_of_register {name pin} {
@@ -45,7 +47,7 @@ proc net_driver_location {net} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         return [list [$box xMin] [$box yMin]]
     }
-    error "eco1: net [$net getName] has no driver"
+    error "eco: net [$net getName] has no driver"
 }
 
 proc load_count {net} {
@@ -148,11 +150,11 @@ proc split_for_load {net here} {
         }
     }
     if {$moved eq "NULL"} {
-        error "eco1: [$net getName] has no load that a buffer can take"
+        error "eco: [$net getName] has no load that a buffer can take"
     }
     set index  [llength $::eco_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_fanout_buffer] eco1_fanout_buffer_$index]
-    set output [odb::dbNet_create $block eco1_fanout_net_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_fanout_buffer] eco_fanout_buffer_$index]
+    set output [odb::dbNet_create $block eco_fanout_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     $moved disconnect
@@ -163,7 +165,7 @@ proc split_for_load {net here} {
     lappend ::eco_buffers $buffer
     lappend ::eco_new_names [$buffer getName]
     lappend ::eco_touched_nets $net $output
-    puts "eco1: [$net getName] at the fanout limit, [$buffer getName] takes\
+    puts "eco: [$net getName] at the fanout limit, [$buffer getName] takes\
         [[$moved getInst] getName]/[[$moved getMTerm] getName]"
     return $output
 }
@@ -209,7 +211,7 @@ proc attach_clock {sibling_net iterm} {
     }
     $iterm connect $best
     lappend ::eco_touched_nets $best
-    puts "eco1: [[$iterm getInst] getName] clocked from [$best getName],\
+    puts "eco: [[$iterm getInst] getName] clocked from [$best getName],\
         [load_count $best] loads, root [$root getName]"
     return $best
 }
@@ -220,11 +222,11 @@ proc new_leaf {sibling_net here} {
     set leaf_buffer [$driver getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
     if {[load_count $parent] >= $::fanout_limit} {
-        error "eco1: [$parent getName] has no free load for a new leaf"
+        error "eco: [$parent getName] has no free load for a new leaf"
     }
     set index  [llength $::eco_buffers]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco1_clock_leaf_$index]
-    set output [odb::dbNet_create $block eco1_clock_leaf_net_$index]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf_$index]
+    set output [odb::dbNet_create $block eco_clock_leaf_net_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $output
@@ -234,7 +236,7 @@ proc new_leaf {sibling_net here} {
     lappend ::eco_buffers $buffer
     lappend ::eco_new_names [$buffer getName]
     lappend ::eco_touched_nets $parent $output
-    puts "eco1: no register leaf of [[net_driver $sibling_net] getInst] with a free load within reach,\
+    puts "eco: no register leaf of [[net_driver $sibling_net] getInst] with a free load within reach,\
         [$buffer getName] on [$parent getName]"
     return $output
 }
@@ -247,9 +249,9 @@ proc check_fanout {block} {
         }
     }
     if {[llength $over]} {
-        error "eco1: nets over the fanout limit: [join $over {, }]"
+        error "eco: nets over the fanout limit: [join $over {, }]"
     }
-    puts "eco1: [llength [lsort -unique $::eco_touched_nets]] nets with new loads, none over $::fanout_limit"
+    puts "eco: [llength [lsort -unique $::eco_touched_nets]] nets with new loads, none over $::fanout_limit"
 }
 
 # ----------------------------------------------------------------------------
@@ -261,7 +263,7 @@ proc read_mapped_netlist {path} {
     set text [read $handle]
     close $handle
     if {[regexp {\n\s*assign\s} $text]} {
-        error "eco1: $path has an assign statement, which the ECO stage cannot insert"
+        error "eco: $path has an assign statement, which the ECO stage cannot insert"
     }
     set cells {}
     foreach {match master cell body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
@@ -289,7 +291,7 @@ proc write_release_cells {path} {
 
 proc eco_cells {} {
     if {![info exists ::release_names]} {
-        set handle [open $::build_dir/eco1_release_cells.txt]
+        set handle [open $::build_dir/eco_release_cells.txt]
         set ::release_names [dict create]
         foreach name [split [string trim [read $handle]] "\n"] {
             dict set ::release_names $name 1
@@ -329,7 +331,7 @@ proc report_eco_paths {label cells} {
         }
     }
     set through [get_pins [lsort -unique $pins]]
-    puts "eco1: $label"
+    puts "eco: $label"
     report_checks -through $through -path_delay max -format end -group_path_count 10
     report_checks -through $through -path_delay min -format end -group_path_count 10
     report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -408,7 +410,7 @@ proc place_in_gaps {cells} {
             }
         }
         if {![llength $best]} {
-            error "eco1: no fill of [ord::dbu_to_microns $width] um near [$inst getName]"
+            error "eco: no fill of [ord::dbu_to_microns $width] um near [$inst getName]"
         }
         lassign $best cost y index x orient
         lassign [lindex [dict get $gaps $y] $index] x0 x1
@@ -459,7 +461,7 @@ proc overlapping_cells {cells} {
 
 proc report_displacement {cells} {
     foreach inst $cells {
-        puts [format "eco1: placed %-40s %-20s at %8.2f %8.2f um" [$inst getName] \
+        puts [format "eco: placed %-40s %-20s at %8.2f %8.2f um" [$inst getName] \
             [[$inst getMaster] getName] \
             [ord::dbu_to_microns [lindex [$inst getLocation] 0]] \
             [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
@@ -491,7 +493,7 @@ proc trace_chain {chain} {
         set loads [scan_loads $net]
         if {[llength $loads] == 0} break
         if {[llength $loads] > 1} {
-            error "eco1: chain $chain branches at [$net getName]"
+            error "eco: chain $chain branches at [$net getName]"
         }
         set inst [[lindex $loads 0] getInst]
         lappend flops $inst
@@ -534,7 +536,7 @@ proc stitch_scan {registers} {
             }
         }
         if {$best eq "NULL"} {
-            error "eco1: no scan hop between two flops of [$inst getName]'s clock tree"
+            error "eco: no scan hop between two flops of [$inst getName]'s clock tree"
         }
         lassign $best chain first second
         set data [[$second findITerm SCD] getNet]
@@ -544,7 +546,7 @@ proc stitch_scan {registers} {
         set sibling [dict get $::eco_siblings [$inst getName]]
         attach_load [[$sibling findITerm SCE] getNet] [$inst findITerm SCE] tree
         lappend ::eco_touched_nets $data
-        puts "eco1: [$inst getName] stitched into chain $chain between [$first getName] and [$second getName]"
+        puts "eco: [$inst getName] stitched into chain $chain between [$first getName] and [$second getName]"
     }
 }
 
@@ -558,6 +560,6 @@ proc report_scan_chains {path} {
         lappend lengths $length
     }
     close $report
-    puts "eco1: chains of [join $lengths {, }] flops"
+    puts "eco: chains of [join $lengths {, }] flops"
 }
 
