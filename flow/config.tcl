@@ -5,11 +5,17 @@
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
+# Timing and repair read the platform's cell Liberty (0.1.3), the files
+# that sign-off times with; the kit's own cell Liberty (0.1.4) is not read.
+# The SRAMs keep the kit's views: the platform's 512x64 view differs only in
+# one max_capacitance written in farads, which sign-off reads as the kit's.
 set kit_root           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lib       $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tech_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef           $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_slow      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast      $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_slow      $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast      $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_typ       $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -19,10 +25,12 @@ set sram_masters {
 set sram_lefs          {}
 set sram_libs_slow     {}
 set sram_libs_fast     {}
+set sram_libs_typ      {}
 foreach master $sram_masters {
     lappend sram_lefs      $kit_root/sg13g2_sram/lef/$master.lef
     lappend sram_libs_slow $kit_root/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     lappend sram_libs_fast $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    lappend sram_libs_typ  $kit_root/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -138,6 +146,9 @@ set clock_wire_layers      {Metal4 Metal5}
 set clock_buffer           sg13g2_buf_8
 set clock_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
+set clock_leaf_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_sizes     {sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_target      0.16
 set trunk_step             450
 set clock_fanout_limit     8
 set clock_cluster_size     8

@@ -239,7 +239,7 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
     -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable \
+    -sink_clustering_enable -dont_use_dummy_load \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
@@ -358,6 +358,73 @@ foreach {name old_net} $sram_clock_pins {
     insert_buffer -buffer_cell $clock_buffer -net [$tap getName] -load_pins [list $name/A_CLK] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${sram_name}_clock_buffer -net_name ${sram_name}_clock
+}
+
+# ----------------------------------------------------------------------------
+# Clock buffer sizes
+# ----------------------------------------------------------------------------
+# The builder sizes every buffer of the tree for its largest branch, which
+# left 820 buf_16 in release 1.1, most of them driving five to eight flops.
+# Each buffer that the builder or the SRAM taps placed takes the smallest
+# size whose loads see a slew within the target on placement wires at the
+# slow corner. Leaves go first, so that each level is sized for the inputs
+# of the level below. Branches keep buf_8 at least: buf_2 branches met the
+# slew target but took insertion to 3.49 ns over their long wires.
+estimate_parasitics -placement
+
+proc clock_buffer_height {inst heights} {
+    set height 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $heights [$load getName]]} {
+            set height [expr {max($height, [dict get $heights [$load getName]] + 1)}]
+        }
+    }
+    return $height
+}
+
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set sized_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    if {[$inst findITerm X] eq "NULL" || [[$inst findITerm X] getNet] eq "NULL"} continue
+    dict set sized_buffers [$inst getName] 0
+}
+for {set pass 0} {$pass < 16} {incr pass} {
+    set changed 0
+    dict for {name height} $sized_buffers {
+        set new [clock_buffer_height [$block findInst $name] $sized_buffers]
+        if {$new != $height} {
+            dict set sized_buffers $name $new
+            set changed 1
+        }
+    }
+    if {!$changed} break
+}
+
+set size_count [dict create]
+foreach {name height} [lsort -integer -index 1 -stride 2 $sized_buffers] {
+    set inst  [$block findInst $name]
+    set sizes [expr {$height == 0 ? $clock_leaf_sizes : $clock_branch_sizes}]
+    foreach size $sizes {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+        if {[load_slew $inst] <= $clock_slew_target} break
+    }
+    dict incr size_count "[[$inst getMaster] getName] level $height"
+}
+dict for {key count} $size_count {
+    puts [format "clock buffers: %-28s %5d" $key $count]
 }
 
 detailed_placement
