@@ -149,6 +149,7 @@ set clock_root_buffer      sg13g2_buf_16
 set clock_leaf_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_sizes     {sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_target      0.16
+set clock_sized_height     1
 set trunk_step             450
 set clock_fanout_limit     8
 set clock_cluster_size     8

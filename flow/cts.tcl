@@ -369,7 +369,9 @@ foreach {name old_net} $sram_clock_pins {
 # size whose loads see a slew within the target on placement wires at the
 # slow corner. Leaves go first, so that each level is sized for the inputs
 # of the level below. Branches keep buf_8 at least: buf_2 branches met the
-# slew target but took insertion to 3.49 ns over their long wires.
+# slew target but took insertion to 3.49 ns over their long wires. Levels
+# above the first keep the builder's sizes, which took 0.09 ns off the
+# insertion of a tree with every branch sized.
 estimate_parasitics -placement
 
 proc clock_buffer_height {inst heights} {
@@ -417,6 +419,9 @@ set size_count [dict create]
 foreach {name height} [lsort -integer -index 1 -stride 2 $sized_buffers] {
     set inst  [$block findInst $name]
     set sizes [expr {$height == 0 ? $clock_leaf_sizes : $clock_branch_sizes}]
+    if {$height > $clock_sized_height} {
+        set sizes {}
+    }
     foreach size $sizes {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
         if {[load_slew $inst] <= $clock_slew_target} break

@@ -21,7 +21,7 @@ POWER_SEED     ?= 1
 
 POWER_DIR      := build/power/$(POWER_LABEL)
 POWER_DIGESTS  := $(POWER_DIR)/digests
-POWER_BENCH    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_BENCH     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_WORKLOAD := +test=$(POWER_TEST) +seed=$(POWER_SEED)
 POWER_VECTORS  := $(wildcard tests/cases/$(POWER_TEST)_*.hex)
 POWER_STAMP    := python3 scripts/stamp.py

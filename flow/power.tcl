@@ -16,15 +16,14 @@ file mkdir $power_dir
 # ----------------------------------------------------------------------------
 # Libraries at the typical corner, 1.2 V and 25 C
 # ----------------------------------------------------------------------------
-# The platform's copies are the ones signoff reads; an SRAM that the platform
-# lacks comes from the kit.
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Each SRAM's view comes from the platform where it has one, else from the
+# kit.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
-read_liberty $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $cell_lib_typ
 foreach master $sram_masters {
     set lib_name ${master}_typ_1p20V_25C.lib
     if {[file exists $platform_lib/$lib_name]} {
