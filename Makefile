@@ -7,8 +7,9 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 
 include flow/flow.mk
+include flow/power.mk
 
-.PHONY: help ci model-test status-test function gate early checks signoff release
+.PHONY: help ci model-test status-test function gate early checks signoff release cases
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -35,9 +36,23 @@ status-test:
 	tail -1 build/status_broken.log
 
 # ----------------------------------------------------------------------------
+# Vectors where the locked bench reads them
+# ----------------------------------------------------------------------------
+# The locked bench package reads its cases from build/eco1/tests/cases, the
+# folder where release 1.1 was built, so every bench run needs a copy of
+# tests/cases there (listed in signoff/pending).
+CASES_COPY := build/eco1/tests/cases
+
+cases:
+	mkdir -p $(CASES_COPY)
+	rsync -r --delete --checksum tests/cases/ $(CASES_COPY)/
+
+power-report: cases
+
+# ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
-function:
+function: cases
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ----------------------------------------------------------------------------
@@ -65,7 +80,7 @@ ci: model-test status-test function gate early check_floorplan checks
 # built, the placed one in CI.
 SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
 
-checks: $(SCAN_DATABASE)
+checks: $(SCAN_DATABASE) cases
 	python3 tests/run_checks.py --scan-netlist $(SCAN_DATABASE)
 
 # ----------------------------------------------------------------------------
@@ -88,7 +103,7 @@ $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
         && [ $$views -eq 0 ]
 endef
 
-signoff: $(BUILT)
+signoff: $(BUILT) cases
 	$(call judge_release,--record,blc)
 
 # ----------------------------------------------------------------------------
@@ -98,5 +113,5 @@ signoff: $(BUILT)
 # it compares its figures with runs/signoff.csv, which the record run of the
 # same sources wrote, so it runs in a clean clone after that file is
 # committed.
-release: $(BUILT)
+release: $(BUILT) cases
 	$(call judge_release,--release,release)
