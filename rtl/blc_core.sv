@@ -345,6 +345,7 @@ module blc_core #(
   blc_sram_512x64 u_avg0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (average_enable[0] | sum_bank_read[0]),
     .write      (average_write[0]),
     .address    (sum_bank_read[0] ? sum_address : average_address),
@@ -355,6 +356,7 @@ module blc_core #(
   blc_sram_512x64 u_avg1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (average_enable[1] | sum_bank_read[1]),
     .write      (average_write[1]),
     .address    (sum_bank_read[1] ? sum_address : average_address),
@@ -377,6 +379,7 @@ module blc_core #(
   blc_sram_512x64 u_scr0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (scratch_bank_write[0] | scratch_bank_read[0]),
     .write      (scratch_bank_write[0]),
     .address    (scratch_bank_write[0] ? scratch_write_address : scratch_read_address),
@@ -387,6 +390,7 @@ module blc_core #(
   blc_sram_512x64 u_scr1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (scratch_bank_write[1] | scratch_bank_read[1]),
     .write      (scratch_bank_write[1]),
     .address    (scratch_bank_write[1] ? scratch_write_address : scratch_read_address),
@@ -407,6 +411,7 @@ module blc_core #(
   blc_sram_512x32 u_tbl0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (live_bank ? table_write : live_access),
     .write      (live_bank & table_write),
     .address    (live_bank ? table_write_address : live_access_address),
@@ -417,6 +422,7 @@ module blc_core #(
   blc_sram_512x32 u_tbl1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (live_bank ? live_access : table_write),
     .write      (~live_bank & table_write),
     .address    (live_bank ? live_access_address : table_write_address),
@@ -431,6 +437,7 @@ module blc_core #(
   blc_sram_512x16 u_gain (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (gain_read | gain_write),
     .write      (gain_write),
     .address    (gain_write ? gain_write_address : gain_read_address),

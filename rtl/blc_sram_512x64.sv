@@ -5,6 +5,7 @@
 module blc_sram_512x64 (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -13,6 +14,9 @@ module blc_sram_512x64 (
 );
 
   logic [63:0] macro_data;
+  logic        macro_read;
+  logic        read_done;
+  logic        read_clock;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -34,8 +38,23 @@ module blc_sram_512x64 (
     .A_BIST_BM   ({64{1'b0}})
   );
 
-  // The macro's clock-to-output leaves no room for logic before this register.
+  // A_DOUT holds through writes and idle cycles, so the register loads only
+  // in the cycle after a read.
+  assign macro_read = enable & ~write & ~test_mode;
+
   always_ff @(posedge clk) begin
+    read_done <= macro_read;
+  end
+
+  blc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  // The macro's clock-to-output leaves no room for logic before this register.
+  always_ff @(posedge read_clock) begin
     read_data <= macro_data;
   end
 
