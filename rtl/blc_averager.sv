@@ -5,6 +5,7 @@
 module blc_averager (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  frame,
   input  logic        bin_reset,
   input  logic [8:0]  window_length,
@@ -130,11 +131,11 @@ module blc_averager (
   // Slots: read, read, write, write over four cycles
   // ==========================================================================
 
-  logic [1:0]  slot_valid;
-  logic [1:0]  slot_first;
-  logic [1:0]  slot_bank;
-  logic [8:0]  slot_address [2];
-  logic [31:0] slot_error   [2];
+  logic [1:0]       slot_valid;
+  logic [1:0]       slot_first;
+  logic [1:0]       slot_bank;
+  logic [1:0][8:0]  slot_address;
+  logic [1:0][31:0] slot_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,10 +149,20 @@ module blc_averager (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!frame[1]) begin
-      slot_address[pop_slot] <= bin_address;
-      slot_error[pop_slot]   <= ingress_data[31:0];
+  // Each slot's address and error load only when a bin is popped into it
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic slot_clock;
+
+    blc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (~frame[1] & (pop_slot == 1'(slot)) & ingress_pop),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_address[slot] <= bin_address;
+      slot_error[slot]   <= ingress_data[31:0];
     end
   end
 

@@ -102,6 +102,7 @@ module blc_core #(
   blc_averager u_averager (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .frame            (frame),
     .bin_reset        (bin_reset),
     .window_length    (window_length),
