@@ -105,7 +105,8 @@ module blc_backward_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Addresses matter only while a read is in flight, so they stop with the pass
+  always_ff @(posedge datapath_clock) begin
     address_track[1] <= scratch_address;
     for (int k = 2; k <= LIVE_STAGE; k++) begin
       address_track[k] <= address_track[k-1];
