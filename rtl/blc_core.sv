@@ -282,6 +282,7 @@ module blc_core #(
   blc_core_control u_control (
     .clk                        (clk),
     .rst_n                      (rst_n),
+    .scan_en                    (scan_en),
     .frame                      (frame),
     .phase                      (phase),
     .bin_reset                  (bin_reset),

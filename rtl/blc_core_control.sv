@@ -5,6 +5,7 @@
 module blc_core_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [1:0]  frame,
   output logic        phase,
   input  logic        bin_reset,
@@ -202,10 +203,6 @@ module blc_core_control (
       backward_bank      <= 1'b0;
       scratch_state[0]   <= SCRATCH_FREE;
       scratch_state[1]   <= SCRATCH_FREE;
-      scratch_count[0]   <= 10'd0;
-      scratch_count[1]   <= 10'd0;
-      scratch_lowpass[0] <= 16'd0;
-      scratch_lowpass[1] <= 16'd0;
     end else begin
       // Closed averager bank
       if (window_close) begin
@@ -220,10 +217,8 @@ module blc_core_control (
 
       // Scratch banks
       if (forward_start) begin
-        scratch_state[forward_bank]   <= SCRATCH_WRITING;
-        scratch_count[forward_bank]   <= closed_count;
-        scratch_lowpass[forward_bank] <= window_lowpass;
-        forward_bank                  <= ~forward_bank;
+        scratch_state[forward_bank] <= SCRATCH_WRITING;
+        forward_bank                <= ~forward_bank;
       end
       if (forward_done) begin
         scratch_state[forward_pass_scratch_bank] <= SCRATCH_WRITTEN;
@@ -238,15 +233,47 @@ module blc_core_control (
     end
   end
 
+  // Scratch bank copies, clocked at forward starts only. The gate stays open
+  // during reset, since simulation starts the clear on an edge.
+  logic pass_copy_clock;
+
+  blc_clock_gate u_pass_copy_gate (
+    .clk         (clk),
+    .enable      (forward_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (pass_copy_clock)
+  );
+
+  always_ff @(posedge pass_copy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch_count[0]   <= 10'd0;
+      scratch_count[1]   <= 10'd0;
+      scratch_lowpass[0] <= 16'd0;
+      scratch_lowpass[1] <= 16'd0;
+    end else if (forward_start) begin
+      scratch_count[forward_bank]   <= closed_count;
+      scratch_lowpass[forward_bank] <= window_lowpass;
+    end
+  end
+
   // ==========================================================================
   // Tables
   // ==========================================================================
 
   logic [9:0] pending_table_count;
+  logic       table_clock;
 
   assign swap = table_pending & wrap_point;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every table register changes only at a backward pass's end or a swap
+  blc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (backward_done | swap | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge rst_n) begin
     if (!rst_n) begin
       table_pending       <= 1'b0;
       pending_table_count <= 10'd0;
