@@ -51,6 +51,7 @@ module blc_settings #(
   // One entry per slot: popped in cycle 1, applied in cycle 0, when the
   // GAIN bank is free of forward-pass reads.
   logic        command_valid;
+  logic        command_clock;
   logic [9:0]  command_address;
   logic [15:0] command_data;
 
@@ -64,11 +65,16 @@ module blc_settings #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (settings_pop) begin
-      command_address <= settings_data[25:16];
-      command_data    <= settings_data[15:0];
-    end
+  blc_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (settings_pop),
+    .test_enable (scan_en),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    command_address <= settings_data[25:16];
+    command_data    <= settings_data[15:0];
   end
 
   assign gain_write   = command_valid & command_address[9];
