@@ -356,6 +356,7 @@ module blc #(
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
     .core_clear   (ring_reset),
+    .scan_en      (scan_en),
     .core_status  ({status, live_count, table_count}),
     .ring_clk     (ring_clock),
     .ring_reset_n (ring_side_reset_n),

@@ -9,6 +9,7 @@ module blc_status_sync #(
   input  logic             core_clk,
   input  logic             core_reset_n,
   input  logic             core_clear,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] core_status,
 
   input  logic             ring_clk,
@@ -20,6 +21,8 @@ module blc_status_sync #(
   logic             request_seen;
   logic             acknowledge;
   logic             acknowledge_seen;
+  logic             transfer;
+  logic             held_clock;
   logic [WIDTH-1:0] held;
 
   // --------------------------------------------------------------------------
@@ -37,15 +40,32 @@ module blc_status_sync #(
   );
 
   // Next transfer once the last one is acknowledged
+  assign transfer = ~core_clear & (acknowledge_seen == request);
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       request <= 1'b0;
-      held    <= '0;
     end else if (core_clear) begin
       request <= 1'b0;
-    end else if (acknowledge_seen == request) begin
+    end else if (transfer) begin
       request <= ~request;
-      held    <= core_status;
+    end
+  end
+
+  // Held status, clocked at transfers only. The gate stays open during
+  // reset, since simulation starts the clear on an edge.
+  blc_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (transfer | ~core_reset_n),
+    .test_enable (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      held <= '0;
+    end else begin
+      held <= core_status;
     end
   end
 
