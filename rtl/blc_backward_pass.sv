@@ -159,7 +159,8 @@ module blc_backward_pass (
     correction <= (rounded[20:15] == {6{rounded[20]}}) ? rounded[15:0] : {rounded[20], {15{~rounded[20]}}};
   end
 
-  assign live_read    = track[LIVE_STAGE];
+  // A bin that adds no live entry reads none
+  assign live_read    = track[LIVE_STAGE] & adds_live[LIVE_STAGE];
   assign live_address = address_track[LIVE_STAGE];
 
   // Live entry: I straight from the read register, Q held past the reader's read
