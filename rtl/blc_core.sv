@@ -257,6 +257,7 @@ module blc_core #(
   blc_table_reader u_table_reader (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .phase         (phase),
     .table_valid   (table_valid),
     .live_bank     (live_bank),

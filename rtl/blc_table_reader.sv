@@ -5,6 +5,7 @@
 module blc_table_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        phase,
 
   input  logic        table_valid,
@@ -76,9 +77,10 @@ module blc_table_reader (
   // Output buffer
   // ==========================================================================
 
-  logic [34:0] entry [2];
-  logic [34:0] incoming;
-  logic [31:0] table_data;
+  logic [1:0][34:0] entry;
+  logic [34:0]      incoming;
+  logic [31:0]      table_data;
+  logic             back_clock;
 
   assign table_data  = bank_track[2] ? table1_data : table0_data;
   assign incoming    = {first_track[2], epoch, table_data};
@@ -99,12 +101,23 @@ module blc_table_reader (
   assign landing = (buffered - 2'(egress_push)) != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (egress_push) begin
+    if (arriving && !landing) begin
+      entry[0] <= incoming;
+    end else if (egress_push) begin
       entry[0] <= entry[1];
     end
-    if (arriving) begin
-      entry[landing] <= incoming;
-    end
+  end
+
+  // The back entry loads only for an arrival behind a waiting one
+  blc_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (arriving & landing),
+    .test_enable (scan_en),
+    .gated_clock (back_clock)
+  );
+
+  always_ff @(posedge back_clock) begin
+    entry[1] <= incoming;
   end
 
 endmodule
