@@ -83,6 +83,29 @@ module blc_core #(
   );
 
   // ==========================================================================
+  // Slot phase copies
+  // ==========================================================================
+
+  // The averager and the two passes hold most of the phase's loads, so each
+  // takes its own copy. A copy leaves reset with the control's frame count
+  // and steps on every edge as it does, so it equals it in every cycle.
+  logic [1:0] averager_frame;
+  logic       forward_phase;
+  logic       backward_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      averager_frame <= 2'd0;
+      forward_phase  <= 1'b0;
+      backward_phase <= 1'b0;
+    end else begin
+      averager_frame <= averager_frame + 2'd1;
+      forward_phase  <= ~forward_phase;
+      backward_phase <= ~backward_phase;
+    end
+  end
+
+  // ==========================================================================
   // Averager
   // ==========================================================================
 
@@ -103,7 +126,7 @@ module blc_core #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .frame            (frame),
+    .frame            (averager_frame),
     .bin_reset        (bin_reset),
     .window_length    (window_length),
     .drain_request    (drain_request),
@@ -156,7 +179,7 @@ module blc_core #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .phase             (phase),
+    .phase             (forward_phase),
     .start             (forward_start),
     .source_bank       (forward_source_bank),
     .scratch_bank      (forward_scratch_bank),
@@ -219,7 +242,7 @@ module blc_core #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .phase             (phase),
+    .phase             (backward_phase),
     .start             (backward_start),
     .scratch_bank      (backward_scratch_bank),
     .window_count      (backward_count),
