@@ -105,7 +105,8 @@ module blc_backward_pass (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Addresses matter only while a read is in flight, so they stop with the pass
+  always_ff @(posedge datapath_clock) begin
     address_track[1] <= scratch_address;
     for (int k = 2; k <= LIVE_STAGE; k++) begin
       address_track[k] <= address_track[k-1];
@@ -158,7 +159,8 @@ module blc_backward_pass (
     correction <= (rounded[20:15] == {6{rounded[20]}}) ? rounded[15:0] : {rounded[20], {15{~rounded[20]}}};
   end
 
-  assign live_read    = track[LIVE_STAGE];
+  // A bin that adds no live entry reads none
+  assign live_read    = track[LIVE_STAGE] & adds_live[LIVE_STAGE];
   assign live_address = address_track[LIVE_STAGE];
 
   // Live entry: I straight from the read register, Q held past the reader's read

@@ -83,6 +83,29 @@ module blc_core #(
   );
 
   // ==========================================================================
+  // Slot phase copies
+  // ==========================================================================
+
+  // The averager and the two passes hold most of the phase's loads, so each
+  // takes its own copy. A copy leaves reset with the control's frame count
+  // and steps on every edge as it does, so it equals it in every cycle.
+  logic [1:0] averager_frame;
+  logic       forward_phase;
+  logic       backward_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      averager_frame <= 2'd0;
+      forward_phase  <= 1'b0;
+      backward_phase <= 1'b0;
+    end else begin
+      averager_frame <= averager_frame + 2'd1;
+      forward_phase  <= ~forward_phase;
+      backward_phase <= ~backward_phase;
+    end
+  end
+
+  // ==========================================================================
   // Averager
   // ==========================================================================
 
@@ -102,7 +125,8 @@ module blc_core #(
   blc_averager u_averager (
     .clk              (clk),
     .rst_n            (rst_n),
-    .frame            (frame),
+    .scan_en          (scan_en),
+    .frame            (averager_frame),
     .bin_reset        (bin_reset),
     .window_length    (window_length),
     .drain_request    (drain_request),
@@ -155,7 +179,7 @@ module blc_core #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .phase             (phase),
+    .phase             (forward_phase),
     .start             (forward_start),
     .source_bank       (forward_source_bank),
     .scratch_bank      (forward_scratch_bank),
@@ -218,7 +242,7 @@ module blc_core #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .phase             (phase),
+    .phase             (backward_phase),
     .start             (backward_start),
     .scratch_bank      (backward_scratch_bank),
     .window_count      (backward_count),
@@ -256,6 +280,7 @@ module blc_core #(
   blc_table_reader u_table_reader (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .phase         (phase),
     .table_valid   (table_valid),
     .live_bank     (live_bank),
@@ -281,6 +306,7 @@ module blc_core #(
   blc_core_control u_control (
     .clk                        (clk),
     .rst_n                      (rst_n),
+    .scan_en                    (scan_en),
     .frame                      (frame),
     .phase                      (phase),
     .bin_reset                  (bin_reset),
@@ -345,6 +371,7 @@ module blc_core #(
   blc_sram_512x64 u_avg0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (average_enable[0] | sum_bank_read[0]),
     .write      (average_write[0]),
     .address    (sum_bank_read[0] ? sum_address : average_address),
@@ -355,6 +382,7 @@ module blc_core #(
   blc_sram_512x64 u_avg1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (average_enable[1] | sum_bank_read[1]),
     .write      (average_write[1]),
     .address    (sum_bank_read[1] ? sum_address : average_address),
@@ -377,6 +405,7 @@ module blc_core #(
   blc_sram_512x64 u_scr0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (scratch_bank_write[0] | scratch_bank_read[0]),
     .write      (scratch_bank_write[0]),
     .address    (scratch_bank_write[0] ? scratch_write_address : scratch_read_address),
@@ -387,6 +416,7 @@ module blc_core #(
   blc_sram_512x64 u_scr1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (scratch_bank_write[1] | scratch_bank_read[1]),
     .write      (scratch_bank_write[1]),
     .address    (scratch_bank_write[1] ? scratch_write_address : scratch_read_address),
@@ -407,6 +437,7 @@ module blc_core #(
   blc_sram_512x32 u_tbl0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (live_bank ? table_write : live_access),
     .write      (live_bank & table_write),
     .address    (live_bank ? table_write_address : live_access_address),
@@ -417,6 +448,7 @@ module blc_core #(
   blc_sram_512x32 u_tbl1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (live_bank ? live_access : table_write),
     .write      (~live_bank & table_write),
     .address    (live_bank ? live_access_address : table_write_address),
@@ -431,6 +463,7 @@ module blc_core #(
   blc_sram_512x16 u_gain (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (gain_read | gain_write),
     .write      (gain_write),
     .address    (gain_write ? gain_write_address : gain_read_address),
