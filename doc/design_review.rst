@@ -435,3 +435,68 @@ ECO'd layout in the run table, s15 the record run of release 1.1.
      - The limits stayed as set. Run s15's layout used 62 cells and 212
        nets.
      - signoff goals, runs e4, s14 and s15
+
+5. Release 1.2 power plan review
+================================
+
+This section lists the findings of a review of the release 1.2 power plan
+(specification, section 15) against the requirements and the
+specification. The review took about ten minutes and was done on the plan
+and the clock-tree script before the first release 1.2 run to GDS. The
+reviewer worked the clock tree in both modes, hold at the fast corner, gate
+enables around mode switches and resets, and scan shift through the new
+gates. Each row gives the failing case, its severity, the fix and the run
+or check that covers it.
+
+.. list-table:: Release 1.2 power plan review
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The clock step that moved early registers to leaves near the median
+       checked only the clock's name. On the tree of run c9, 80 of the 82
+       leaves within its reach sat behind clock gates, and it would have
+       moved ``u_core.phase_reg`` onto a leaf of the forward pass's gated
+       clock, which runs in 29.1% of the cycles, and synchronizer stages
+       onto gated leaves too.
+     - error
+     - The step was removed before any run used it. Clock gates now hang
+       on a tree of their own from the trunk, and a gate's clock pin moves
+       only up buffers, never across a gate.
+     - signoff equiv and gatesim, run s16
+   * - P2
+     - The plan's costs and its 23.94 mW estimate came from the tree of run
+       c9, which failed the clock limits (insertion 3.075 ns, skew 1.042 ns
+       in func_a). The saving of the listed measures, 5.53 mW, did not
+       account for the estimate's fall of 8.18 mW.
+     - error
+     - The estimate and the insertion and skew of both modes are stated
+       for the tree that meets the limits, and the run record gives the
+       routed figures.
+     - clock measurement at the tree and at the final database; signoff
+       power, run s16
+   * - P3
+     - Release 1.1's own setup slack was +0.2447 ns, so the goal of at
+       least +0.245 ns is 0.3 ps above the release that it is taken from.
+     - note
+     - The goal stays at +0.245 ns, the figure that the release 1.2
+       statement gives.
+     - signoff goals, run s16
+   * - P4
+     - The plan gave asynchronous resets as the reason for leaving the pass
+       track and index registers ungated, but an asynchronous clear needs no
+       clock edge.
+     - note
+     - The reason is corrected: the saving of 0.11 mW was left for a later
+       release.
+     - none
+   * - P5
+     - The plan cited clock-tree runs that no run record listed.
+     - note
+     - The release 1.2 run record lists every run with its settings.
+     - run record of release 1.2

@@ -1140,3 +1140,218 @@ which fails on that copy. The clock-switch run, the four-state simulation
 and the scan shift simulation through every chain, with the chain lengths
 that the ECO stage writes, run on the changed design as well. Release 1.0's
 configuration must still pass on release 1.0's database.
+
+15. Release 1.2
+===============
+
+Release 1.2 is a new implementation of release 1.1's function at lower
+power. The ports, the register map, the function at every port cycle, the
+outline, the pins, the modes and every sign-off limit are those of release
+1.1. The RTL changes of this section only stop clocks and memory reads
+whose results nothing uses, and the physical flow is rebuilt from
+synthesis.
+
+15.1 Power of release 1.1
+-------------------------
+
+Power is judged on the locked testbench run ``+test=workload_a +seed=1`` at
+the ``ref_a`` period of 8.695 ns over its whole length of 442.8 us, at the
+typical corner (1.2 V, 25 C), with extracted parasitics. Sign-off read
+32.18 mW on release 1.1's routed database in run s15. The flow's own
+estimate (``make power-report``, section 15.6) read 32.12 mW on the same
+database in run p1, and its split by group is listed below.
+
+.. table:: Release 1.1 power by group, run p1
+
+   ==================  ======  ========  =========  ========  =======
+   Group               Cells   Internal  Switching  Total     Share
+   ==================  ======  ========  =========  ========  =======
+   Clock tree          1,183   5.61 mW   2.87 mW    8.48 mW   26.4%
+   Flops               3,625   7.57 mW   0.28 mW    7.84 mW   24.4%
+   SRAMs               7       10.15 mW  0          10.15 mW  31.6%
+   Other logic         43,047  2.06 mW   3.57 mW    5.64 mW   17.6%
+   Leakage, all cells                               0.01 mW   0.04%
+   ==================  ======  ========  =========  ========  =======
+
+The clock tree held 867 ``sg13g2_buf_16``, which drew 8.23 mW of its
+8.48 mW. Of them 638 were leaves, most driving four to eight flops, and 47
+were the tree builder's dummy loads, which drive nothing. A buf_16 presents
+17.0 fF at its input and a flop's clock pin 2.9 fF, so the buffers' inputs
+loaded the tree more than the flops did. The clock nets held 48.0 pF, 27.2
+pF of it in pins. In workload_a ``core_clk`` runs on ``ref_b`` for 31.8% of
+the time, so its mean rate over the run is 105.9 MHz.
+
+The units that draw most are listed below. Clock cells count with the unit
+whose flops they drive, and the trunk from the clock switch to the tree
+roots is shown apart.
+
+.. table:: Release 1.1 power by unit, run p1
+
+   ======================  =====  =====  =====  ===========  =======
+   Unit                    Flops  SRAMs  Logic  Clock tree   Total
+   ======================  =====  =====  =====  ===========  =======
+   u_core.u_forward_pass   1.96   0      3.09   1.31         6.37 mW
+   u_core.u_avg0           0.25   2.77   0.12   0.30         3.44 mW
+   u_core.u_avg1           0.26   2.58   0.07   0.31         3.22 mW
+   Clock trunk             0      0      0      2.55         2.55 mW
+   u_core.u_backward_pass  0.87   0      0.68   0.59         2.15 mW
+   u_core.u_averager       0.56   0      0.81   0.61         1.98 mW
+   u_core.u_tbl1           0.14   1.24   0      0.13         1.51 mW
+   u_core.u_scr0           0.15   1.06   0.01   0.14         1.37 mW
+   u_core.u_tbl0           0.14   1.12   0.02   0.10         1.37 mW
+   u_core.u_scr1           0.16   1.04   0.01   0.12         1.33 mW
+   u_ingress_fifo          0.75   0      0.13   0.33         1.21 mW
+   u_core.u_control        0.59   0      0.04   0.38         1.01 mW
+   ======================  =====  =====  =====  ===========  =======
+
+Every existing clock gate already runs close to its registers' change
+rate. The forward and backward pass gates pass 29.1% and 26.6% of the core
+cycles, the ingress, egress and settings queue rows 5.7%, 4.5% and 1.5%,
+and the settings and window gates 0.2%. The ungated register groups that
+load on a condition are listed below with the share of their clock's cycles
+in which they load, from the register-level count of the same run.
+
+.. table:: Ungated register groups of release 1.1 that load on a condition
+
+   ===========================================  ====  ======  ========
+   Registers                                    Bits  Loads   Power
+   ===========================================  ====  ======  ========
+   ``u_avg0.read_data``, ``u_avg1.read_data``   128   16.4%,  0.50 mW
+                                                      14.2%
+   ``u_tbl0.read_data``, ``u_tbl1.read_data``   64    23.0%,  0.28 mW
+                                                      25.1%
+   ``u_scr0.read_data``, ``u_scr1.read_data``   80    6.6%    0.31 mW
+   ``u_gain.read_data``                         16    14.2%   0.07 mW
+   averager slot registers                      82    25.0%   0.34 mW
+   backward pass address pipeline               72    26.6%   0.23 mW
+   core control scratch copies and table count  88    0.1%    0.24 mW
+   ``u_status_sync.held``                       34    6.1%    0.15 mW
+   settings command register                    26    1.1%    0.06 mW
+   table reader waiting entry                   35    1.4%    0.07 mW
+   ===========================================  ====  ======  ========
+
+The SRAMs draw their power per access, 68.9 pJ for a read and 80.0 pJ for a
+write of a 512x64 bank at the typical corner, and the access counts of the
+run reproduce each bank's figure within 5%. The averager already skips the
+read of a window's first turn. The backward pass read 512 live entries
+that no bin used, before the first table was valid.
+
+15.2 Target
+-----------
+
+The power goal is at most 27.3 mW in sign-off's power check on workload_a,
+15% under release 1.1's 32.18 mW of run s15. Setup slack at the slow corner
+must stay at least +0.245 ns, release 1.1's func_a figure, so that no power
+measure spends timing margin. Both are goals of the sign-off configuration,
+set before the first release 1.2 run. Every other limit stands, among them
+core_clk insertion of at most 2.7 ns and skew of at most 0.6 ns in both
+modes, a clock-pin slew of at most 150 ps at the typical corner, the fanout
+limit of 8 on clock nets and bin_clk skew of at most 0.5 ns at the west
+registers.
+
+15.3 Measures
+-------------
+
+Each measure was weighed on the clock-tree database, before routing, with
+the flow's power estimate on workload_a activity. The table gives each
+measure's estimated saving against release 1.1, its cost and whether it is
+taken.
+
+.. table:: Power measures of release 1.2
+
+   ==============================================  ========  ==================================  =====
+   Measure                                         Saving    Cost and risk                       Taken
+   ==============================================  ========  ==================================  =====
+   Clock buffers sized to their level's load       4.3 mW    Leaves slower by about 0.1 ns,      yes
+                                                             insertion up about 0.1 ns
+   No dummy loads in the tree                      included  Builder's balance slightly coarser  yes
+                                                   above
+   SRAM read registers load only after a read      0.52 mW   Seven gates and seven flops; gated  yes
+                                                             registers late unless the gate
+                                                             moves up the tree
+   Averager slot registers gated per slot          0.14 mW   Two gates                           yes
+   Backward address pipeline on the pass gate      0.12 mW   None                                yes
+   Control scratch copies and table registers      0.20 mW   Two gates, opened during reset      yes
+   Settings command register gated on its pops     0.06 mW   One gate                            yes
+   Status held word gated on its transfers         0.07 mW   One gate on a crossing source       yes
+   Table reader waiting entry gated                0.08 mW   One gate                            yes
+   No live-table read for a bin that adds none     0.04 mW   One term in the read enable         yes
+   Slot phase copies for the averager and passes   none      Four flops, phase fanout split      yes
+   Implementation on sign-off's Liberty            none      Repair sees sign-off's tables       yes
+   ==============================================  ========  ==================================  =====
+
+The clock buffer sizes follow the loads. After the tree builder, every
+buffer that it placed takes the smallest of buf_4, buf_8 and buf_16 (buf_8
+and buf_16 for the first level of branches) whose loads see a slew of at
+most 0.16 ns on placement wires at the slow corner, leaves first. Higher
+levels keep the builder's sizes. Sizing every branch down to buf_2 met the
+slew target but took insertion to 3.49 ns (run c2), and sizing the first
+branch level alone instead of two levels cut the insertion by 0.09 ns (runs
+c6 and c7). The cluster size stays at 8 and the diameter at 100 um, since
+the fanout limit of 8 binds the leaves, and the trunk from the switch to
+the middle of the sinks stays, since it holds the insertion down.
+
+A clock gate hung on a leaf puts its registers a gate and a gated tree
+behind the rest of the clock. After sizing, each gate's clock pin moves up
+its tree while its registers arrive more than 0.10 ns after the median
+register of their clock, one level a pass and two where the level above
+has no free load. Registers that the builder clustered with gates a level
+or two above the leaves, more than 0.30 ns ahead of the median, move to
+the nearest register leaf within 150 um that has a free load and arrives
+near the median.
+
+The RTL measures gate only groups of 16 bits or more whose load condition
+is true in well under half of the cycles. Each new gate is a
+``blc_clock_gate`` whose test enable is ``scan_en``, so shift clocks every
+flop. An SRAM read register can stop after writes and idle cycles because
+the macro's output changes only on a read. The phase copies load the same
+next state as ``frame[0]``, so each is exact, and they split its 394 loads
+between the units.
+
+15.4 Measures not taken
+-----------------------
+
+The measures below were weighed and left out.
+
+.. table:: Measures not taken
+
+   =============================================  ===========  ===================================================
+   Measure                                        Saving       Reason
+   =============================================  ===========  ===================================================
+   Table reader front entry gated                 0.05 mW      Loads in 38.5% of cycles
+   Averager window state gated                    0.05 mW      Loads in 42.7% of cycles
+   Pass track and index registers gated           0.11 mW      Each needs an enable of its own; left for a later
+                                                               release
+   AVG write data held between writes             0 in         Sign-off's power counts no SRAM input-pin energy,
+                                                  sign-off     and the hold logic would sit on the worst func_a
+                                                               path
+   Backward pass live adder inputs held           0.03 mW      Combinational power only
+   SRAM clock stopped while idle                  0.04 mW      An idle cycle costs 0.35 pJ a macro
+                                                  a macro
+   Leaves of buf_2                                0.3 mW       Leaf delay spread added 0.12 ns of skew (run c4)
+   Larger clusters                                none         The fanout limit of 8 binds every leaf
+   =============================================  ===========  ===================================================
+
+15.5 Estimate and sign-off
+--------------------------
+
+The flow's estimate reads the same libraries, constraints and parasitics as
+sign-off and the activity of the same run. On release 1.1's routed
+database it read 32.12 mW against sign-off's 32.18 mW (run p1), and with
+placement wires instead of extracted ones 32.41 mW. On the clock-tree
+database with the RTL measures and buffer sizing (run c9) it read 23.94 mW,
+of which the clock tree took 3.09 mW and the flops 5.86 mW. The figures of
+the routed release 1.2 database are given in the run record.
+
+15.6 Files and commands
+-----------------------
+
+Every stage of the flow reads the platform's cell Liberty, release 0.1.3 in
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off times with, and the
+kit's SRAM Liberty. The platform's 512x64 view differs from the kit's only
+in one ``max_capacitance`` written in farads. The kit's own cell Liberty,
+release 0.1.4, is read only to make the simulation models of the own
+checks. ``make power-report POWER_DB=... [POWER_SPEF=...]`` runs the
+workload on the database's netlist in Verilator, writes a SAIF and reads it
+into OpenROAD at the typical corner. It fails when fewer than 90% of the
+pins are annotated.

@@ -147,14 +147,17 @@ set clock_buffer           sg13g2_buf_8
 set clock_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
 set clock_leaf_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffer_sizes     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_sizes     {sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_target      0.16
 set clock_sized_height     1
+set clock_leaf_early       0.20
 set trunk_step             450
 set clock_fanout_limit     8
 set clock_cluster_size     8
 set clock_cluster_diameter 100
 set clock_buffer_distance  500
+set early_gate_stage       2
 set early_gates {
     u_core.u_forward_pass.u_datapath_gate.u_cell
     u_core.u_backward_pass.u_datapath_gate.u_cell

@@ -167,11 +167,11 @@ foreach name $trunk_cells {
 
 # The forward and backward pass gates clock four fifths of the core's
 # registers behind a gate delay and a deep tree of their own. They take
-# their clock from the last trunk stage but one, ahead of every other sink.
-# On routed wires the backward pass registers still arrived 0.35 ns before
-# the common registers, so the gates hang on one more buffer, placed between
-# them.
-set early_net [[[$block findInst [lindex $trunk_cells end-1]] findITerm X] getNet]
+# their clock early_gate_stage trunk stages before the last, ahead of every
+# other sink, through one more buffer placed between them. With the smaller
+# leaves the forward pass registers arrived 0.2 ns after the median from
+# the last stage but one (run c12), and release 1.2 takes the stage before.
+set early_net [[[$block findInst [lindex $trunk_cells end-$early_gate_stage]] findITerm X] getNet]
 set gate_pins {}
 set sum_x 0.0
 set sum_y 0.0
@@ -190,6 +190,40 @@ insert_buffer -buffer_cell $clock_root_buffer -net [$early_net getName] -load_pi
                     [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
     -buffer_name early_gate_clock_buffer -net_name early_gate_clock
 detailed_placement
+
+# Every other gate of the core clock hangs on a tree of its own from the
+# same trunk stage. Hung on the leaves of the common tree, the gates put
+# their registers a gate and a gated tree behind the rest: AVG1's read
+# registers arrived 0.5 ns after the median register in run c9.
+set gate_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set iterm [$inst findITerm CLK]
+    if {[[$iterm getNet] getName] ne $trunk_net} continue
+    $iterm disconnect
+    $iterm connect $early_net
+    lappend gate_pins [$inst getName]/CLK
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $gate_pins]
+insert_buffer -buffer_cell $clock_root_buffer -net [$early_net getName] -load_pins $gate_pins \
+    -location [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] \
+                    [ord::dbu_to_microns [expr {round($sum_y / $count)}]]] \
+    -buffer_name gate_clock_buffer -net_name gate_clock
+foreach candidate [$block getInsts] {
+    if {[string match gate_clock_buffer* [$candidate getName]]} {
+        set gate_clock_buffer $candidate
+    }
+}
+detailed_placement
+$gate_clock_buffer setPlacementStatus FIRM
+$gate_clock_buffer setSourceType NETLIST
+set gate_clock_net [[$gate_clock_buffer findITerm X] getNet]
+puts "gate clock: $count gates on [$gate_clock_net getName]"
 
 # ----------------------------------------------------------------------------
 # AVG channel
@@ -230,7 +264,7 @@ puts [format "channel: %d sinks on %s from (%.0f, %.0f)" [llength $channel_pins]
 # One tree for each clock root below the muxes, and one for each clock gate
 # output. The reference nets stay unbuffered, since a tree there would
 # lengthen the core clock's insertion.
-set clock_nets [list $trunk_net [$channel_net getName] bin_clock ring_clock]
+set clock_nets [list $trunk_net [$channel_net getName] [$gate_clock_net getName] bin_clock ring_clock]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     if {[string match u_clock_switch.* [$inst getName]]} continue
@@ -295,10 +329,11 @@ puts "tree roots split: $split_count"
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin joins the tree one buffer above the leaf that clocks its
-# read registers, which brings the macro's edge about one buffer delay ahead
-# of its read path. A net already at the fanout limit passes the tap down to
-# the leaf net.
+# Each SRAM clock pin joins the leaf of a common register beside it, or the
+# net above where the leaf is full, which brings the macro's edge with the
+# common registers and ahead of its gated read registers. Taps one level
+# above the leaf put GAIN's clock pin 0.4 ns ahead of the median register
+# in run c14, and its address and data paths lost that time.
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -313,25 +348,50 @@ proc load_count {net} {
 # tap buffer sits between the two. Taps taken at read_data[0] ran 400 um of
 # parent wire to a buffer at the channel's end, which put AVG1's clock pin
 # 0.47 ns after the common registers on routed wires.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# The read registers sit behind the wrappers' read gates, so the tap takes
+# the leaf of the nearest register whose clock passes no gate; a gated net
+# would stop the macro's clock.
+set core_mux [$block findInst u_clock_switch.u_core_mux.u_cell]
 set tap_report {}
 foreach {name old_net} $sram_clock_pins {
     set wrapper [string range $name 0 end-[string length .u_macro]]
     lassign [[[$block findInst $name] findITerm A_CLK] getAvgXY] found pin_x pin_y
-    set register NULL
-    set best_distance 0
+    set nearby {}
     foreach inst [$block getInsts] {
-        if {![string match "${wrapper}.read_data*_reg" [$inst getName]]} continue
+        if {![string match *dfrb* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$register eq "NULL" || $distance < $best_distance} {
-            set register $inst
-            set best_distance $distance
+        lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    set register NULL
+    foreach entry [lsort -integer -index 0 $nearby] {
+        set candidate [lindex $entry 1]
+        if {[clock_source [$candidate findITerm CLK]] eq $core_mux} {
+            set register $candidate
+            break
         }
     }
     if {$register eq "NULL"} {
-        error "cts: no read register of $wrapper"
+        error "cts: no ungated core register near $name"
     }
-    set leaf_net [[$register findITerm CLK] getNet]
+    set clock_sink $register
+    set leaf_net [[$clock_sink findITerm CLK] getNet]
     set leaf_driver [lindex [$leaf_net getITerms] 0]
     foreach iterm [$leaf_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -341,9 +401,12 @@ foreach {name old_net} $sram_clock_pins {
     set parent_net [[[$leaf_driver getInst] findITerm A] getNet]
     set tap $leaf_net
     set level leaf
-    if {$parent_net ne "NULL" && [load_count $parent_net] < $clock_fanout_limit} {
+    if {[load_count $leaf_net] >= $clock_fanout_limit} {
         set tap $parent_net
         set level parent
+    }
+    if {$tap eq "NULL" || [load_count $tap] >= $clock_fanout_limit} {
+        error "cts: no tap with a free load for $name"
     }
     [[$block findInst $name] findITerm A_CLK] connect $tap
     lappend tap_report [format "%-26s %-7s %s" $name $level [$tap getName]]
@@ -431,6 +494,86 @@ foreach {name height} [lsort -integer -index 1 -stride 2 $sized_buffers] {
 dict for {key count} $size_count {
     puts [format "clock buffers: %-28s %5d" $key $count]
 }
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# Where the builder's tree is shallow it ends a level or two above the
+# other leaves, or hangs a register on a branch, and those registers arrive
+# up to 0.5 ns ahead of the median (the phase copies in run c11). The
+# registers of a clock net that arrive more than the limit ahead of their
+# clock's median get a delay buffer on that net, which keeps each register
+# on its own clock.
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc pin_clock {iterm} {
+    set clocks [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] clocks]
+    return [get_property [lindex $clocks 0] full_name]
+}
+
+# Arrivals count from the ports through the built tree, as the clock
+# measurement and repair read them.
+set ::clock_tree_built 1
+read_sdc [dict get $sdc_files func_a]
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+    if {![string match *dfrb* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} continue
+    dict lappend arrivals [pin_clock $iterm] [pin_arrival $iterm]
+}
+set median [dict create]
+dict for {clock values} $arrivals {
+    set sorted [lsort -real $values]
+    dict set median $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set early_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match *dfrb* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $clock_buffer_sizes} continue
+    set early {}
+    foreach iterm $registers {
+        if {[pin_arrival $iterm] < [dict get $median [pin_clock $iterm]] - $clock_leaf_early} {
+            lappend early $iterm
+        }
+    }
+    if {[llength $early]} {
+        lappend early_leaves [list $net $driver $early]
+    }
+}
+
+set delay_master [[ord::get_db] findMaster [lindex $clock_leaf_sizes 0]]
+set index 0
+foreach leaf $early_leaves {
+    lassign $leaf net driver loads
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$index]
+    set output [odb::dbNet_create $block clock_delay_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "early leaves: $index delay buffers"
+
 
 detailed_placement
 check_placement -verbose
