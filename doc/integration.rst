@@ -223,7 +223,10 @@ them come from the one routed database ``final.odb``.
    ``final_MODE.sdc``           Stand-alone constraints of one mode, three files in all.
    ===========================  ==============================================================
 
-Release 1.1 is handed over with the same files in ``build/eco1/flow``,
+Release 1.2 is handed over in ``build/flow`` as above. Its outline, pins
+and pin order are release 1.1's, so its abstract can replace release 1.1's
+in place, while its cells, clock tree and routing are new. Release 1.1 was
+handed over with the same files in ``build/eco1/flow`` of its own commit,
 written by the same rules from the ECO'd database. Its outline, pins, pin
 order and obstructions are release 1.0's, so its abstract can replace
 release 1.0's in place. Its netlist holds the 62 cells of the ECO, and its

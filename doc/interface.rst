@@ -21,9 +21,11 @@ This document states everything that can be seen at the ports and in the
 registers. The arithmetic of the correction is given in the specification,
 section 5, and the reference model implements both documents.
 
-This edition specifies release 1.1 of the block. Release 1.1 adds the sticky
-STATUS bit 9, TABLE_CLIPPED, and changes nothing else at the ports or in the
-registers. Section 9 lists what differs from release 1.0.
+This edition specifies releases 1.1 and 1.2 of the block. Release 1.1 adds
+the sticky STATUS bit 9, TABLE_CLIPPED, and changes nothing else at the ports
+or in the registers. Section 9 lists what differs from release 1.0. Release
+1.2 is a new implementation of release 1.1 at lower power, and section 10
+states that nothing differs at the ports or in the registers.
 
 2. Ports
 ========
@@ -572,3 +574,18 @@ timing of every other STATUS bit, the throughput and the table latency are
 those of release 1.0. Sections 6.4, 6.5 and 8 state behaviour that release
 1.0 already has, except for bit 9, and that its edition of this document
 left out.
+
+10. Release 1.2
+===============
+
+Release 1.2 implements release 1.1's function again at lower power. Its
+ports, register map, reset behaviour, throughput and table latency are
+those of release 1.1, and every statement of sections 2 to 9 holds for it.
+It stops the clock of register groups in the cycles in which they would
+load an unchanged value, and it reads no live-table entry for a bin that
+adds none. None of this can be seen at the ports.
+
+With ``test_mode`` high the SRAMs are disabled, and in release 1.2 their
+read registers keep their last value, where release 1.1 loaded whatever the
+disabled macro presented. Section 8.2 leaves the data read in test mode
+undefined in both releases.

@@ -21,9 +21,11 @@ control ring. The block is implemented flat in IHP SG13G2 with the top module
 ``blc`` and seven single-port SRAMs, and it processes one bin per two core
 cycles in both rate modes.
 
-This edition describes release 1.1. Release 1.1 adds the sticky STATUS bit
+This edition describes release 1.2. Release 1.1 added the sticky STATUS bit
 9, TABLE_CLIPPED, as a functional ECO on the routed database of release 1.0,
-and section 14 states the change and how it is built.
+and section 14 states that change. Release 1.2 implements release 1.1's
+function again from synthesis at lower power, and section 15 gives its
+power plan.
 
 The data flow is shown below. Everything between the two queues runs on
 ``core_clk``.
@@ -1056,9 +1058,15 @@ they already carry and read bit 9 of the status word (section 6.6).
 14.2 Build
 ----------
 
-Release 1.0's RTL, scripts, testbench and run record stay as they are, so
-``make`` still rebuilds release 1.0's database and its own sign-off
-configuration still judges it. Every RTL, model, vector and testbench change
+This section describes the build of release 1.1 at its own commit. From
+release 1.2 on, release 1.1's RTL, model, vectors and checks are the main
+sources, and the ECO patches, stage scripts and configuration have left the
+tree. Releases 1.0 and 1.1 are rebuilt with ``make release`` from their own
+commits.
+
+At release 1.1, release 1.0's RTL, scripts, testbench and run record stayed
+as they were, so ``make`` still rebuilt release 1.0's database and its own
+sign-off configuration still judged it. Every RTL, model, vector and testbench change
 of release 1.1 is a patch in ``eco/patches``. ``make eco1-source`` copies
 ``rtl``, ``model``, ``tb`` and ``tests`` to ``build/eco1``, applies the
 patches in name order with ``patch -p1``, and writes the copy's design
@@ -1122,7 +1130,7 @@ stay as they were. The table below gives the run that shows each case.
    STATUS_CLEAR bit 9 clears it                        reset_core: a clear with the loop off gives 0x0001 twice
    A clear while entries clip leaves it set            reset_core: a clear written while a backward pass still writes
                                                        full-scale entries is followed by 0x0201
-   An event wins over a clear in its cycle             unit test tests/eco1_status of the patched status logic,
+   An event wins over a clear in its cycle             unit test of the status logic (tests/status),
                                                        driven cycle by cycle, since the ports cannot place a clear in
                                                        a given core cycle
    ``rst_n`` clears it                                 reset_core: 0x0080 during a 2 us ``rst_n`` with bit 9 set

@@ -16,6 +16,8 @@ from pathlib import Path
 
 ROOT      = Path(__file__).resolve().parents[2]
 CONTROL   = ROOT / "rtl" / "blc_core_control.sv"
+GATE      = ROOT / "rtl" / "blc_clock_gate.sv"
+CELLS     = ROOT / "tb" / "models" / "sg13g2_cells.v"
 BENCH     = Path(__file__).resolve().parent / "blc_status_unit_tb.sv"
 TIMEOUT_S = 120
 
@@ -45,7 +47,7 @@ def main():
         # Compile
         binary = folder / "blc_status_unit_tb.vvp"
         command = ["iverilog", "-g2012", "-s", "blc_status_unit_tb", "-o", str(binary),
-                   str(control), str(BENCH)]
+                   str(control), str(GATE), str(CELLS), str(BENCH)]
         result = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT_S)
         if result.returncode != 0:
             print(result.stdout + result.stderr)
