@@ -119,6 +119,7 @@ set repair_max_wire_length 500
 set scan_chain_count   8
 set scan_band          60.0
 set scan_exclude       {*stage_first*}
+set scan_end_exclude   u_clock_switch.*
 set scan_swap {
     sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
@@ -195,9 +196,10 @@ set antenna_route_rounds   3
 # ----------------------------------------------------------------------------
 # Repair on routed wires
 # ----------------------------------------------------------------------------
-# Extracted wires are read with their corner scale, so the margins are small.
+# Extracted wires are read with their corner scale, so the margins are small,
+# except for setup, whose release 1.2 goal is +0.245 ns at sign-off.
 set eco_slew_margin        20
-set eco_setup_margin       0.03
+set eco_setup_margin       0.30
 set eco_hold_margin        0.05
 
 # ----------------------------------------------------------------------------

@@ -564,11 +564,18 @@ foreach leaf $early_leaves {
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
     }
-    $buffer setLocation {*}[$driver getLocation]
+    # Placed at its loads: a delay buffer left at a branch buffer drove a
+    # long wire and gave 165 ps of clock-pin slew at typical in run s16.
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $buffer setPlacementStatus PLACED
     incr index
 }

@@ -69,6 +69,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [concat \
         [radial_order [lrange $flops $first $middle] $band 1] \
         [radial_order [lrange $flops [expr {$middle + 1}] $last] $band 0]]
+    # A register clocked straight from a reference pin arrives 1.3 ns before
+    # the rest of ref_a's port registers in shift (run s16), so none ends
+    # a chain; it swaps places with its neighbour inside the chain.
+    foreach {end inner} {0 1 end end-1} {
+        if {[string match $scan_end_exclude [[lindex $members $end] getName]]} {
+            set outer [lindex $members $end]
+            lset members $end [lindex $members $inner]
+            lset members $inner $outer
+        }
+    }
     lappend lengths [llength $members]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -139,7 +139,7 @@ reason = "asynchronous resets, released through a synchronizer in each domain th
 # are release 1.2's (specification, section 15): 15% under release 1.1's
 # 32.18 mW, with no setup slack given away against its +0.245 ns.
 [power]
-workload = "test=workload_a +seed=1"
+workload = "test=workload_a,seed=1"
 
 [[goal]]
 figure = "power_mw"
