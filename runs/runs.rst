@@ -52,6 +52,8 @@ figure.
    s14    9484dc9   sign-off, both   +0.245 ns    0          +0.075 ns   0         0       664,588 um2   s14_release_1v1.rst
    s15    95fdf7f   sign-off, both   +0.245 ns    0          +0.075 ns   0         0       664,724 um2   s14_release_1v1.rst
    rel2   9aa62a0   release, both    +0.245 ns    0          +0.075 ns   0         0       664,724 um2   s14_release_1v1.rst
+   c15    d73693d   clock tree       +0.052 ns    0          +0.050 ns   -         -       -             s16_release_1v2.rst
+   s16    02f0b79   sign-off         +0.143 ns    0          +0.037 ns   0         0       628,100 um2   s16_release_1v2.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
