@@ -109,8 +109,12 @@ set macro_m5_pitch     20.0
 # Placement
 # ----------------------------------------------------------------------------
 set place_density      0.60
-set setup_margin       0.05
+set setup_margin       0.20
 set slew_margin        10
+# SRAM read registers stood 270 to 350 um from their A_DOUT pins in run
+# s16, and one such net read 69.9 fF against the pin's 64 fF once routed.
+# Placement and global-route repair hold macro outputs to 80% of the limit.
+set repair_cap_margin  20
 set repair_tns_percent 100
 # Data nets are repaired to a transition well inside the kit's 2.5 ns table
 # limit; detoured nets at that limit cost 2 ns a stage on the AVG0 path.
@@ -169,6 +173,9 @@ set early_gates {
 # ----------------------------------------------------------------------------
 # Setup in shift has 26 ns to spare and is not repaired.
 set repair_setup           {shift 0 func_b 1 func_a 1}
+# Global-route wires read about 0.16 ns slower than extracted ones (run
+# s16: -0.121 ns repaired, +0.038 ns routed).
+set route_setup_margin     0.10
 set hold_margin            0.05
 set hold_buffer_percent    20
 set repair_max_utilization 75

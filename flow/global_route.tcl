@@ -79,14 +79,15 @@ report_slack "global route"
 # end at its pins in the AVG channel run round the 785 um macro, which only
 # the routed wires show.
 set route_slew_margin 30
-repair_design -slew_margin $route_slew_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_slack "after repair_design"
 
-repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent \
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent \
     -max_utilization $repair_max_utilization
 
 # Hold repair on routed wires reroutes each touched net and ran for over
@@ -103,7 +104,8 @@ report_slack "after repair_timing"
 
 # Setup and hold buffers lengthen other nets; their slews are repaired again.
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_length
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair_slew.rpt
 estimate_parasitics -global_routing

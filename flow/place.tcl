@@ -32,7 +32,8 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 report_design_area
-repair_design -slew_margin $slew_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_length
 report_design_area
 
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
@@ -50,7 +51,8 @@ report_design_area
 
 # repair_timing removes buffers, which can leave long SRAM input nets over
 # the macros' 0.6 ns transition limit.
-repair_design -slew_margin $slew_margin -max_wire_length $repair_max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_length
 report_design_area
 
 detailed_placement
