@@ -91,7 +91,7 @@ checks: $(SCAN_DATABASE) cases
 # takes about two hours and runs outside CI. The run's figures go to
 # runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the rest, and make then
 # fails.
-BUILT := final views congestion crossings size
+BUILT := final views congestion clock-picture crossings size
 
 define judge_release
 $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \

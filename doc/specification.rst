@@ -1300,13 +1300,18 @@ the fanout limit of 8 binds the leaves, and the trunk from the switch to
 the middle of the sinks stays, since it holds the insertion down.
 
 A clock gate hung on a leaf puts its registers a gate and a gated tree
-behind the rest of the clock. After sizing, each gate's clock pin moves up
-its tree while its registers arrive more than 0.10 ns after the median
-register of their clock, one level a pass and two where the level above
-has no free load. Registers that the builder clustered with gates a level
-or two above the leaves, more than 0.30 ns ahead of the median, move to
-the nearest register leaf within 150 um that has a free load and arrives
-near the median.
+behind the rest of its clock, and AVG1's read registers arrived 0.5 ns
+after the median register that way (run c9). Every core_clk gate except
+the clock switch's therefore takes its clock two trunk stages before the
+last. The forward and backward pass gates, which clock four fifths of the
+core's registers, hang there through one buffer, and the other gates
+through a tree of their own. Each SRAM clock pin joins the leaf of the
+nearest register whose clock passes no gate, or that leaf's parent when
+the leaf has no free load, so that the macro clocks with the common
+registers and ahead of its gated read registers. Registers that still
+arrive more than 0.20 ns before their clock's median, where the builder's
+tree ends a level or two early, get a buf_4 delay buffer on their net,
+placed at the centre of its registers.
 
 The RTL measures gate only groups of 16 bits or more whose load condition
 is true in well under half of the cycles. Each new gate is a

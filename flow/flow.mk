@@ -32,7 +32,7 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
-.PHONY: cts global_route route eco final views views_against_signoff congestion clocks crossings size
+.PHONY: cts global_route route eco final views views_against_signoff congestion clock-picture clocks crossings size
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -227,6 +227,13 @@ congestion: $(REPORTS)/final_congestion.png
 $(REPORTS)/final_congestion.png: $(FLOW_DIR)/final.odb flow/image_congestion.tcl
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image_congestion.tcl > $(LOGS)/8_congestion.log 2>&1
 	grep "^congestion:" $(LOGS)/8_congestion.log
+
+# Clock cells by size, with a line from each to the centre of its sinks
+clock-picture: $(REPORTS)/final_clock.png
+
+$(REPORTS)/final_clock.png: $(FLOW_DIR)/final.odb flow/clock_cells.tcl scripts/clock_picture.py
+	$(FLOW_ENV) STAGE=final $(OPENROAD) flow/clock_cells.tcl > $(LOGS)/8_clock_cells.log 2>&1
+	python3 scripts/clock_picture.py $(REPORTS)/final_clock_cells.tsv $@
 
 # ----------------------------------------------------------------------------
 # 8.1 Hand-off views

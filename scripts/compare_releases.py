@@ -3,7 +3,8 @@
 # compare_releases.py  Sign-off figures of two releases side by side
 # ============================================================================
 """Print reStructuredText tables of two signoff report.json files: slack of
-every mode and corner, the layout figures and the ECO's frozen figures."""
+every mode and corner, the layout figures and, for an ECO, its frozen
+figures."""
 
 import argparse
 import json
@@ -13,6 +14,7 @@ MODES   = ("func_a", "func_b", "shift")
 CORNERS = (("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
 LAYOUT  = (("placed_cells", "Placed cells", "{:,.0f}"),
            ("cell_area_um2", "Cell area (um2)", "{:,.0f}"),
+           ("utilisation_pct", "Utilization (%)", "{:.1f}"),
            ("wire_length_um", "Wire length (um)", "{:,.0f}"),
            ("vias", "Vias", "{:,.0f}"),
            ("power_mw", "Power, workload_a (mW)", "{:.2f}"),
@@ -49,7 +51,8 @@ def table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("before", help="report.json of the earlier release")
-    parser.add_argument("after", help="report.json of the ECO'd release")
+    parser.add_argument("after", help="report.json of the later release")
+    parser.add_argument("--frozen", action="store_true", help="add the later release's frozen check")
     parser.add_argument("--labels", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="column titles, the configurations' names by default")
     args = parser.parse_args()
@@ -72,6 +75,8 @@ def main():
         rows.append([label, style.format(old), style.format(new)])
     print(table("Layout figures", ["Figure", first, second], rows))
 
+    if not args.frozen:
+        return
     frozen = after["checks"].get("frozen")
     if frozen is None:
         sys.exit(f"compare_releases: {after['name']} has no frozen check")
