@@ -208,6 +208,10 @@ set antenna_route_rounds   3
 set eco_slew_margin        20
 set eco_setup_margin       0.30
 set eco_hold_margin        0.05
+set eco_cap_margin         20
+# A_DOUT limit of the SRAM Liberty views
+set macro_output_load_limit 0.064
+set macro_output_buffer    sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Extraction

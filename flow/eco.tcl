@@ -58,9 +58,57 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Macro output loads
+# ----------------------------------------------------------------------------
+# Repair cannot see the routed load of a net on a macro pin, since such nets
+# lose their wires below. Run s17 routed SCR0 A_DOUT[36] at 79.9 fF against
+# the pin's 64 fF, where placement had estimated 50.6 fF. A macro output
+# whose extracted load at the slow corner passes the repair bound hands
+# its loads to a buffer beside its pin, which repair then leaves in place.
+proc net_load {name} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+        error "eco: no load read for net $name"
+    }
+    return [expr {$high eq "" ? $low : $high}]
+}
+
+remove_fillers
+set block [ord::get_db_block]
+set output_bound [expr {$macro_output_load_limit * (1.0 - $eco_cap_margin / 100.0)}]
+set output_master [[ord::get_db] findMaster $macro_output_buffer]
+set output_index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_output_buffer_*]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set load [net_load [$net getName]]
+        if {$load <= $output_bound} continue
+        set buffer [odb::dbInst_create $block $output_master macro_output_buffer_$output_index]
+        set output [odb::dbNet_create $block macro_output_net_$output_index]
+        foreach sink [$net getITerms] {
+            if {$sink eq $iterm} continue
+            $sink disconnect
+            $sink connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set pin [$iterm getBBox]
+        $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] [format %.1f [expr {$load * 1000}]] fF,\
+            buffered by macro_output_buffer_$output_index"
+        incr output_index
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-remove_fillers
 
 # The router cannot read back its own off-grid access to the SRAM pins and
 # the block pins (DRT-1010, non-orthogonal wire), and the resizer cannot
@@ -109,8 +157,6 @@ proc refresh_routes {before} {
 }
 refresh_routes $before
 
-# The SRAM outputs' 64 fF limit was missed by up to 20 fF after routing.
-set eco_cap_margin 20
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
     -max_wire_length $repair_max_wire_length -max_utilization $repair_max_utilization
 report_slack "after repair_design"
