@@ -88,14 +88,14 @@ foreach inst [$block getInsts] {
         set load [net_load [$net getName]]
         if {$load <= $output_bound} continue
         set buffer [odb::dbInst_create $block $output_master macro_output_buffer_$output_index]
-        set output [odb::dbNet_create $block macro_output_net_$output_index]
+        set buffered [odb::dbNet_create $block macro_output_net_$output_index]
         foreach sink [$net getITerms] {
             if {$sink eq $iterm} continue
             $sink disconnect
-            $sink connect $output
+            $sink connect $buffered
         }
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
+        [$buffer findITerm X] connect $buffered
         set pin [$iterm getBBox]
         $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
         $buffer setPlacementStatus PLACED

@@ -183,10 +183,12 @@ $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
 	input=7_route; round=1; \
 	for mode in $(ECO_ORDER); do \
 	    output=7_eco_$${round}_$$mode; \
+	    rm -f $(FLOW_DIR)/$$output.odb; \
 	    $(FLOW_ENV) INPUT=$$input $(OPENROAD) flow/extract.tcl \
 	        > $(LOGS)/$${output}_extract.log 2>&1 || exit 1; \
 	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
 	        > $(LOGS)/$$output.log 2>&1 || exit 1; \
+	    [ -f $(FLOW_DIR)/$$output.odb ] || { echo "eco: round $$round wrote no $$output.odb"; exit 1; }; \
 	    echo "eco $$round $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/$$output.log | paste -sd ' ')"; \
 	    input=$$output; round=$$((round + 1)); \
 	done; \
