@@ -80,6 +80,7 @@ set block [ord::get_db_block]
 set output_bound [expr {$macro_output_load_limit * (1.0 - $eco_cap_margin / 100.0)}]
 set output_master [[ord::get_db] findMaster $macro_output_buffer]
 set output_index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_output_buffer_*]]
+set output_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -100,9 +101,27 @@ foreach inst [$block getInsts] {
         $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
+        lappend output_buffers $buffer
         puts "eco: [$inst getName]/[[$iterm getMTerm] getName] [format %.1f [expr {$load * 1000}]] fF,\
             buffered by macro_output_buffer_$output_index"
         incr output_index
+    }
+}
+
+# The buffers are legalized at once, every other cell held. Left over the
+# macro's edge, they made the refresh route below congest and drop the
+# extracted wires of many nets, which read 0.9 ns of false setup slack and
+# 0.4 ns of false hold misses (run s19).
+if {[llength $output_buffers]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $output_buffers $inst] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
 }
 
