@@ -15,6 +15,14 @@ foreach lib $sram_libs_slow {
 }
 read_db $build_dir/7_eco.odb
 
+# Supplies of every cell. The ECO holds its macro output buffers from
+# repair with dont_touch, and global_connect skips such cells (ODB-0383),
+# which left their VDD and VSS pins on no net in run s20. The hold ends here.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
