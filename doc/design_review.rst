@@ -468,7 +468,7 @@ or check that covers it.
      - The step was removed before any run used it. Clock gates now hang
        on a tree of their own from the trunk, and a gate's clock pin moves
        only up buffers, never across a gate.
-     - signoff equiv and gatesim, run s16
+     - signoff equiv and gatesim, runs s16 and s20
    * - P2
      - The plan's costs and its 23.94 mW estimate came from the tree of run
        c9, which failed the clock limits (insertion 3.075 ns, skew 1.042 ns
@@ -479,7 +479,7 @@ or check that covers it.
        for the tree that meets the limits, and the run record gives the
        routed figures.
      - clock measurement at the tree and at the final database; signoff
-       power, run s16
+       power, runs s16 and s20
    * - P3
      - Release 1.1's own setup slack was +0.2447 ns, so the goal of at
        least +0.245 ns is 0.3 ps above the release that it is taken from.

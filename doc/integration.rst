@@ -43,25 +43,29 @@ The chip supplies four clocks. Their requirements are listed below.
 
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
-functional modes, with 0.6 ns of skew. The figures reached in the release
-run rel1 are listed below. The chip's clock tree balances against the
+functional modes, with 0.6 ns of skew. The figures of release 1.2 (run
+s21) are listed below. The chip's clock tree balances against the
 insertion of the timing model of its mode and corner, which excludes the
 on-chip derates as every model arc does.
 
-.. table:: Clock insertion of the block, release run rel1
+.. table:: Clock insertion of the block, release 1.2, run s21
 
    ==========  ==========  =====================  =====================  ==========
    Mode        Reference   Model, slow / fast     Derated, slow          Skew
    ==========  ==========  =====================  =====================  ==========
-   func_a      ``ref_a``   2.290 / 1.033 ns       2.376 ns               0.477 ns
-   func_b      ``ref_b``   2.282 / 1.029 ns       2.368 ns               0.477 ns
-   shift       ``ref_a``   1.983 / 0.903 ns       not measured           not measured
+   func_a      ``ref_a``   2.375 / 1.066 ns       2.446 ns               0.456 ns
+   func_b      ``ref_b``   2.367 / 1.060 ns       2.413 ns               0.456 ns
+   shift       ``ref_a``   2.086 / 0.938 ns       not measured           not measured
    ==========  ==========  =====================  =====================  ==========
 
 The derated figures and the skew are the project's clock measurement on the
 extracted wires of the final database, with the 5% derates of sign-off,
 over every ``core_clk`` register and SRAM clock pin. The ``bin_clk`` skew
-over the west port registers is 0.091 ns.
+over the west port registers is 0.176 ns. Release 1.2's insertion is about
+0.07 ns above that of releases 1.0 and 1.1 (2.376 and 2.368 ns derated,
+models 2.290 and 2.282 ns at the slow corner in release run rel1), so a
+chip tree balanced to the earlier releases is balanced again to the new
+models.
 
 2.2 Resets
 ----------
@@ -186,9 +190,9 @@ The block takes one supply, VDD at 1.2 V nominal and 1.08 V at the slow
 corner, and VSS. The chip connects to the block's TopMetal1 grid from
 TopMetal2. The block's supply pins are 34 ``VDD`` and 34 ``VSS`` shapes on
 TopMetal1. The block holds its static IR drop to 3% of the supply on each
-rail, measured from its own grid pins. In the release run rel1 the drop was
-0.046% of the supply (0.55 mV) at 31.69 mW of the ``workload_a`` run, fed
-over all its TopMetal1 pins. The chip's grid above the block adds its own
+rail, measured from its own grid pins. In run s21 of release 1.2 the drop
+was 0.030% of the supply (0.36 mV) at 24.48 mW of the ``workload_a`` run,
+fed over all its TopMetal1 pins. The chip's grid above the block adds its own
 drop, so the chip has the rest of its IR budget for its own levels.
 
 6. Hand-off views

@@ -1353,8 +1353,10 @@ sign-off and the activity of the same run. On release 1.1's routed
 database it read 32.12 mW against sign-off's 32.18 mW (run p1), and with
 placement wires instead of extracted ones 32.41 mW. On the clock-tree
 database with the RTL measures and buffer sizing (run c9) it read 23.94 mW,
-of which the clock tree took 3.09 mW and the flops 5.86 mW. The figures of
-the routed release 1.2 database are given in the run record.
+of which the clock tree took 3.09 mW and the flops 5.86 mW. On the routed
+release 1.2 database of run s20 it read 24.375 mW against sign-off's
+24.48 mW (run s21, same layout), with the clock tree at 3.31 mW and the
+flops at 5.82 mW.
 
 15.6 Files and commands
 -----------------------

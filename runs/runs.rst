@@ -54,6 +54,13 @@ figure.
    rel2   9aa62a0   release, both    +0.245 ns    0          +0.075 ns   0         0       664,724 um2   s14_release_1v1.rst
    c15    d73693d   clock tree       +0.052 ns    0          +0.050 ns   -         -       -             s16_release_1v2.rst
    s16    02f0b79   sign-off         +0.143 ns    0          +0.037 ns   0         0       628,100 um2   s16_release_1v2.rst
+   s17    d030951   sign-off         +0.310 ns    0          +0.045 ns   0         0       628,664 um2   s17_release_1v2.rst
+   t17b   2d5e385   route            -0.205 ns    -0.205 ns  -0.037 ns   -         -       -             s17_release_1v2.rst
+   t17c   8358e2f   route, ECO       -0.286 ns    -0.365 ns  -0.048 ns   -         -       -             s17_release_1v2.rst
+   s18    b95a3d2   ECO (stopped)    -            -          -           -         -       -             s17_release_1v2.rst
+   s19    f368aef   ECO (stopped)    -1.640 ns    -          -0.109 ns   -         -       -             s17_release_1v2.rst
+   s20    6749cd9   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
+   s21    a5e567e   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -180,3 +187,15 @@ that feeds clock gates, which the clock step of commit 95fdf7f avoids, and
 run s15's figures are release 1.1's. Release 1.0's runs in the same build
 gave rel1's figures. Run rel2 is ``make release`` in a clone with an empty
 build folder (section 5 of its record says how it followed the commits).
+
+Run c15 measured the clock tree on placement wires, and run s16 is the
+first sign-off of release 1.2 (runs/s16_release_1v2.rst). Runs s17 to s21
+closed it (runs/s17_release_1v2.rst), and their figures are at the slow
+corner except the sign-off runs' hold, which is the worst of every corner.
+Runs t17b and t17c ran beside run s17 in a second worktree and build
+folder and were stopped, t17b once s17 routed better and t17c once s17's
+sign-off had failed on two SRAM output loads alone. Run s18 stopped in its
+ECO on a wrong database name, and run s19's figures are its third ECO
+round's routed input. Run s20 failed sign-off on the supplies of its new
+buffers, and run s21, which rebuilt the stages from the final database on,
+ended SIGNOFF PASS with 29 checks passed. Its figures are release 1.2's.
