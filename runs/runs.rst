@@ -61,6 +61,7 @@ figure.
    s19    f368aef   ECO (stopped)    -1.640 ns    -          -0.109 ns   -         -       -             s17_release_1v2.rst
    s20    6749cd9   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
    s21    a5e567e   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
+   rel3   556ff3c   release          +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -199,3 +200,6 @@ ECO on a wrong database name, and run s19's figures are its third ECO
 round's routed input. Run s20 failed sign-off on the supplies of its new
 buffers, and run s21, which rebuilt the stages from the final database on,
 ended SIGNOFF PASS with 29 checks passed. Its figures are release 1.2's.
+Run rel3 is ``make release`` in a clean clone of commit 556ff3c, which
+holds s21's record. It ended SIGNOFF PASS under ``--release`` with the
+record check's 18 figures equal, and its own checks passed.

@@ -33,7 +33,7 @@ beside run s17 in a second worktree and build folder.
    s20    6749cd9   s19 with the new buffers legalized at once  sign-off         +0.304 ns    FAIL, grid
                                                                                               and ir
    s21    a5e567e   s20 with the buffers' supplies joined       sign-off         +0.304 ns    PASS
-   rel3   see 5     ``make release`` in a clean clone           release          see 5        see 5
+   rel3   556ff3c   ``make release`` in a clean clone           release          +0.304 ns    PASS
    =====  ========  ==========================================  ===============  ===========  ===========
 
 2. Causes and fixes
@@ -467,11 +467,21 @@ scripts/path_excerpts.py.
 5. Release run
 ==============
 
-Run rel3 is ``make release THREADS=8`` in a clean clone of the commit that
-adds this record and run s21's rows of runs/signoff.csv, with an empty
-build folder, and the clone is not moved during the run. Its result is
-recorded by the commit after that one, in this section and in the run
-table.
+Run rel3 is ``make release THREADS=8`` in a clean clone of commit
+556ff3c, which adds this record and run s21's rows of runs/signoff.csv,
+with an empty build folder. The clone stayed at 556ff3c for the whole run.
+It built every stage and view from synthesis. Its global-route and ECO
+lines that were compared equal run s20's, and its sign-off figures equal
+run s21's. It ended as below, with the clock measurement
+(insertion 2.446 and 2.413 ns), the own checks (clock switch, four-state,
+scan shift of all eight chains) and the model and SDC view checks passed,
+and make ended with status 0. It took 91 minutes on eight threads.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=24.48 period_ns=8.695 setup_slack_ns=0.30377 hold_slack_ns=0.03834 ...
+   SIGNOFF PASS blc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 6. Not checked, and open
 ========================
