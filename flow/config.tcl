@@ -44,6 +44,7 @@ set sdc_files {
     func_a  constraints/blc_func_a.sdc
     func_b  constraints/blc_func_b.sdc
     shift   constraints/blc_shift.sdc
+    capture constraints/blc_capture.sdc
 }
 
 # ----------------------------------------------------------------------------
@@ -171,8 +172,8 @@ set early_gates {
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-# Setup in shift has 26 ns to spare and is not repaired.
-set repair_setup           {shift 0 func_b 1 func_a 1}
+# Setup in shift and capture has over 20 ns to spare and is not repaired.
+set repair_setup           {shift 0 capture 0 func_b 1 func_a 1}
 # Global-route wires read about 0.16 ns slower than extracted ones (run
 # s16: -0.121 ns repaired, +0.038 ns routed).
 set route_setup_margin     0.10

@@ -16,7 +16,7 @@ FLOW_DIR   ?= build/flow
 THREADS    ?= 8
 TAPS       ?= 2
 RTL_FILES  ?= $(shell python3 scripts/design_files.py)
-MODES      := func_a func_b shift
+MODES      := func_a func_b shift capture
 
 DIGESTS    := $(FLOW_DIR)/digests
 LOGS       := $(FLOW_DIR)/logs
@@ -111,8 +111,9 @@ check_floorplan: $(FLOW_DIR)/5_place.odb
 # 6 Clock trees, then setup and hold repair of every mode
 # ----------------------------------------------------------------------------
 # Each mode is repaired on the database of the one before; func_a, the
-# tightest, goes last.
-REPAIR_ORDER := shift func_b func_a
+# tightest, goes last. Capture follows shift, since both clock every
+# register from ref_a through the test clock muxes.
+REPAIR_ORDER := shift capture func_b func_a
 
 cts: $(FLOW_DIR)/6_cts.odb
 
@@ -171,7 +172,7 @@ $(FLOW_DIR)/7_route.odb: $(DIGESTS)/7_route
 # repair, blind to func_a setup, put 0.87 ns of delay on a func_a path.
 # func_a gets a second round, since nets changed in the first are timed on
 # wire-load models until they are routed.
-ECO_ORDER := shift func_a func_a
+ECO_ORDER := shift capture func_a func_a
 
 eco: $(FLOW_DIR)/7_eco.odb
 

@@ -121,6 +121,14 @@ set figures(shift) {
     scan_out_output     output     scan_out*              max
     core_insertion      insertion  core_clk               max
 }
+set figures(capture) {
+    err_setup           input      err_*                  max
+    err_hold            input      err_*                  min
+    ring_in_setup       input      ring_in_*              max
+    ring_in_hold        input      ring_in_*              min
+    scan_out_output     output     scan_out*              max
+    core_insertion      insertion  core_clk               max
+}
 
 proc write_figures {file} {
     set handle [open $file w]

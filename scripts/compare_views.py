@@ -19,7 +19,7 @@ import pathlib
 import re
 import sys
 
-MODES = ("func_a", "func_b", "shift")
+MODES = ("func_a", "func_b", "shift", "capture")
 MODEL_CORNERS = ("slow", "fast")
 SDC_CORNERS = ("slow", "typ", "fast")
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -44,6 +44,14 @@ FIGURES = {
     "shift": (
         ("scan_in_setup",   "scan_in",   "ref_a",    "setup_rising"),
         ("scan_in_hold",    "scan_in",   "ref_a",    "hold_rising"),
+        ("scan_out_output", "scan_out",  "ref_a",    "rising_edge"),
+        ("core_insertion",  "ref_a",     None,       "max_clock_tree_path"),
+    ),
+    "capture": (
+        ("err_setup",       "err_",      "ref_a",    "setup_rising"),
+        ("err_hold",        "err_",      "ref_a",    "hold_rising"),
+        ("ring_in_setup",   "ring_in_",  "ref_a",    "setup_rising"),
+        ("ring_in_hold",    "ring_in_",  "ref_a",    "hold_rising"),
         ("scan_out_output", "scan_out",  "ref_a",    "rising_edge"),
         ("core_insertion",  "ref_a",     None,       "max_clock_tree_path"),
     ),

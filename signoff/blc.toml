@@ -34,6 +34,24 @@ sdc  = ["constraints/blc_func_b.sdc"]
 name = "shift"
 sdc  = ["constraints/blc_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/blc_capture.sdc"]
+
+# Capture runs on the tester's ref_a at the 25 MHz of shift, with the same
+# uncertainty (specification, section 10).
+[[timing.clock]]
+name           = "ref_a"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
@@ -54,13 +72,24 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # period for the chain's first and last hops.
 [[timing.port]]
 name      = "scan_in*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 
 [[timing.port]]
 name      = "scan_out*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 output_ns = [0.0, 10.0]
+
+# In capture the tester also drives the functional inputs on ref_a.
+[[timing.port]]
+name      = "err_*"
+modes     = ["capture"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["capture"]
+input_ns  = [0.0, 10.0]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -125,6 +154,14 @@ reason = "queue words, read only below the synchronized write pointer"
 scheme = "qualified"
 from   = ["u_status_sync.held[*]_reg"]
 reason = "status held by the core until the ring side acknowledges the synchronized request"
+
+# In test mode the reset ports bypass their synchronizers (specification,
+# section 4.1), so capture takes them on this entry, which comes first there.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n", "bin_rst_n", "ring_rst_n"]
+reason = "test mode takes each reset from its port past the synchronizer; the tester changes a reset only with ref_a stopped"
 
 [[crossing]]
 scheme = "reset"
