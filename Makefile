@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 include flow/flow.mk
 include flow/power.mk
 
-.PHONY: help ci model-test status-test function gate early checks signoff release cases
+.PHONY: help ci model-test status-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -36,23 +36,9 @@ status-test:
 	tail -1 build/status_broken.log
 
 # ----------------------------------------------------------------------------
-# Vectors where the locked bench reads them
-# ----------------------------------------------------------------------------
-# The locked bench package reads its cases from build/eco1/tests/cases, the
-# folder where release 1.1 was built, so every bench run needs a copy of
-# tests/cases there (listed in signoff/pending).
-CASES_COPY := build/eco1/tests/cases
-
-cases:
-	mkdir -p $(CASES_COPY)
-	rsync -r --delete --checksum tests/cases/ $(CASES_COPY)/
-
-power-report: cases
-
-# ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
-function: cases
+function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ----------------------------------------------------------------------------
@@ -80,7 +66,7 @@ ci: model-test status-test function gate early check_floorplan checks
 # built, the placed one in CI.
 SCAN_DATABASE ?= $(FLOW_DIR)/5_place.odb
 
-checks: $(SCAN_DATABASE) cases
+checks: $(SCAN_DATABASE)
 	python3 tests/run_checks.py --scan-netlist $(SCAN_DATABASE)
 
 # ----------------------------------------------------------------------------
@@ -91,7 +77,7 @@ checks: $(SCAN_DATABASE) cases
 # takes about two hours and runs outside CI. The run's figures go to
 # runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the rest, and make then
 # fails.
-BUILT := final views congestion clock-picture crossings size
+BUILT := final views congestion clock-picture crossings size capture-trees
 
 define judge_release
 $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
@@ -103,7 +89,7 @@ $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
         && [ $$views -eq 0 ]
 endef
 
-signoff: $(BUILT) cases
+signoff: $(BUILT)
 	$(call judge_release,--record,blc)
 
 # ----------------------------------------------------------------------------
@@ -113,5 +99,5 @@ signoff: $(BUILT) cases
 # it compares its figures with runs/signoff.csv, which the record run of the
 # same sources wrote, so it runs in a clean clone after that file is
 # committed.
-release: $(BUILT) cases
+release: $(BUILT)
 	$(call judge_release,--release,release)

@@ -31,8 +31,8 @@ The chip supplies four clocks. Their requirements are listed below.
    ============  ===========================  ===========================================================
    Port          Frequency                    Requirement
    ============  ===========================  ===========================================================
-   ``ref_a``     115 MHz, 25 MHz in shift     Reference of mode A and the scan clock. Enters at the
-                                              southwest corner.
+   ``ref_a``     115 MHz, 25 MHz in shift     Reference of mode A and the scan clock, also of
+                 and capture                  capture. Enters at the southwest corner.
    ``ref_b``     88 MHz                       Reference of mode B, asynchronous to ``ref_a``. Enters
                                               at the southwest corner.
    ``bin_clk``   57.5 MHz (A), 44 MHz (B)     Forwarded by the field-feedback block with the error
@@ -142,6 +142,33 @@ of the 40 ns period are left to the block. The budgets are listed below.
 
 The functional outputs are held at zero in shift mode and carry no budget.
 
+3.3 Capture mode
+----------------
+
+Capture mode, timed from release 1.3, is the cycle between the load and the
+unload of the chains, with ``test_mode`` high and ``scan_en`` low. The
+tester clocks ``ref_a`` at the 25 MHz of shift and keeps shift's budgets,
+which are listed below. ``ref_b`` is held low. ``bin_clk`` and
+``ring_clk`` may run or stand, since the block's test clock multiplexers
+take ``ref_a`` in their place.
+
+.. table:: Port budgets in capture
+
+   =========================================  ==========  ============  ============
+   Ports                                      Clock       Max           Min
+   =========================================  ==========  ============  ============
+   ``scan_in``, ``err_*``, ``ring_in_*`` in   ref_a       10.0 ns       0.0 ns
+   ``scan_out`` out                           ref_a       10.0 ns       0.0 ns
+   =========================================  ==========  ============  ============
+
+The resets reach their registers' clears directly in test mode. The tester
+changes a reset only while ``ref_a`` stands, so capture bounds the delay of
+each reset port by the 40 ns period and has no removal check on it. The
+functional outputs are held at zero and carry no budget. The same
+constraints time the block when it goes on operating in test mode
+(interface specification, section 8.2), so that operation is timed with
+``ref_a`` at 25 MHz or less.
+
 4. Neighbour obligations
 ========================
 
@@ -218,13 +245,14 @@ them come from the one routed database ``final.odb``.
                                 outline, every signal pin on its planned side, the ``VDD``
                                 and ``VSS`` pins on TopMetal1, and obstructions on Metal1 to
                                 Metal5 and TopMetal1 over the whole block.
-   ``final_MODE_CORNER.lib``    Timing model of one mode (``func_a``, ``func_b``, ``shift``)
-                                at one corner (``slow``, ``fast``), six files in all.
+   ``final_MODE_CORNER.lib``    Timing model of one mode (``func_a``, ``func_b``, ``shift``,
+                                ``capture``) at one corner (``slow``, ``fast``), eight files
+                                in all.
    ``final.v``                  Verilog netlist of the routed block, scan chains included,
                                 without filler cells.
    ``final_CORNER.spef``        Extracted parasitics of the routed block at the ``slow``,
                                 ``typ`` and ``fast`` corners.
-   ``final_MODE.sdc``           Stand-alone constraints of one mode, three files in all.
+   ``final_MODE.sdc``           Stand-alone constraints of one mode, four files in all.
    ===========================  ==============================================================
 
 Release 1.2 is handed over in ``build/flow`` as above. Its outline, pins

@@ -543,14 +543,26 @@ switch in operation.
 8.4 Timing in test mode
 -----------------------
 
-No sign-off mode times the block with ``test_mode`` high and ``scan_en`` low.
-Shift mode times only the scan paths, at 25 MHz. func_a times the core at
-the ``ref_a`` period, but the bin and ring domains only at their own periods
-of 17.391 ns and 50 ns, and the paths between domains only by the crossing
-bounds of the specification, section 8.1. Whether every register path meets
-timing on ``ref_a`` at 115 MHz in this state is therefore not known. The
-testbench run mode_switch makes a mode switch in test mode, in simulation
-without delays only (specification, section 11.2).
+From release 1.3 the sign-off mode capture times the block with
+``test_mode`` high and ``scan_en`` low, with ``ref_a`` at 25 MHz, the rate
+of shift (specification, section 16). Every register path is then timed
+for setup and hold at the slow and fast corners, the paths between the
+core, bin and ring domains included, since all of them run on ``ref_a`` in
+test mode. The inputs are timed as the tester drives them, up to 10 ns
+after the ``ref_a`` edge, and ``scan_out`` as the tester strobes it, 10 ns
+before the next edge.
+
+Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
+capture cycles of scan patterns and for the operation of section 8.2. At a
+higher rate it is not signed off. On the layout of release 1.3 the slowest
+register path in test mode needs 10.81 ns at the slow corner, in the bin
+domain at ``u_egress.answer_i``, so at the ``ref_a`` rate of 115 MHz it
+misses by 2.38 ns, and the shortest period at which every register path
+would meet with 3% uncertainty is 11.15 ns (run s22). The testbench run
+mode_switch makes a mode switch in test mode, in simulation without delays
+only (specification, section 11.2).
+
+Releases 1.0 to 1.2 were not timed in this state.
 
 9. Release 1.1
 ==============
@@ -589,3 +601,15 @@ With ``test_mode`` high the SRAMs are disabled, and in release 1.2 their
 read registers keep their last value, where release 1.1 loaded whatever the
 disabled macro presented. Section 8.2 leaves the data read in test mode
 undefined in both releases.
+
+11. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with its timing in test mode signed off. Its
+ports, register map, reset behaviour, throughput, table latency and every
+statement of sections 2 to 10 are those of release 1.2. Its layout is built
+again by the same flow, which now also repairs the capture mode, so its
+cells and wires differ from release 1.2's while its outline and pins do
+not. The only change that a user can rely on is section 8.4. Test mode,
+whether for the capture cycles of scan patterns or for the operation of
+section 8.2, is timed with ``ref_a`` at up to 25 MHz.

@@ -65,35 +65,37 @@ The units and their instances in ``blc`` are listed below.
 2.1 Clocks
 ----------
 
-The block has three modes on one layout. In func_a the core runs on
+The block has four modes on one layout. In func_a the core runs on
 ``ref_a``, in func_b on ``ref_b``, and in shift every register shifts on
-``ref_a`` at 25 MHz. The clocks of each mode are given below with their
-setup uncertainty, which is 3% of the clock's own period. The hold
-uncertainty is 50 ps on every clock.
+``ref_a`` at 25 MHz. In capture, from release 1.3, ``test_mode`` is high
+and ``scan_en`` low, and every register loads its functional data on
+``ref_a`` at 25 MHz (section 16). The clocks of each mode are given below
+with their setup uncertainty, which is 3% of the clock's own period. The
+hold uncertainty is 50 ps on every clock.
 
 .. table:: Clocks per mode
 
-   ==========  ================================  ==============  ==============  ==============
-   Clock       Source                            func_a          func_b          shift
-   ==========  ================================  ==============  ==============  ==============
-   ref_a       port ``ref_a``                    8.695 ns        8.695 ns        40.0 ns
-   ref_b       port ``ref_b``                    11.363 ns       11.363 ns       not defined
-   core_clk    output of u_core_mux              from ref_a      from ref_b      from ref_a
-   bin_clk     port ``bin_clk``                  17.391 ns       22.727 ns       not defined
-   ring_clk    port ``ring_clk``                 50.0 ns         50.0 ns         not defined
-   ==========  ================================  ==============  ==============  ==============
+   ==========  ================================  ==============  ==============  ==============  ==============
+   Clock       Source                            func_a          func_b          shift           capture
+   ==========  ================================  ==============  ==============  ==============  ==============
+   ref_a       port ``ref_a``                    8.695 ns        8.695 ns        40.0 ns         40.0 ns
+   ref_b       port ``ref_b``                    11.363 ns       11.363 ns       not defined     not defined
+   core_clk    output of u_core_mux              from ref_a      from ref_b      from ref_a      from ref_a
+   bin_clk     port ``bin_clk``                  17.391 ns       22.727 ns       not defined     not defined
+   ring_clk    port ``ring_clk``                 50.0 ns         50.0 ns         not defined     not defined
+   ==========  ================================  ==============  ==============  ==============  ==============
 
 .. table:: Setup uncertainty
 
-   ==========  ==========  ==========  ==========
-   Clock       func_a      func_b      shift
-   ==========  ==========  ==========  ==========
-   ref_a       0.261 ns    0.261 ns    1.2 ns
+   ==========  ==========  ==========  ==========  ==========
+   Clock       func_a      func_b      shift       capture
+   ==========  ==========  ==========  ==========  ==========
+   ref_a       0.261 ns    0.261 ns    1.2 ns      1.2 ns
    ref_b       0.341 ns    0.341 ns
-   core_clk    0.261 ns    0.341 ns    1.2 ns
+   core_clk    0.261 ns    0.341 ns    1.2 ns      1.2 ns
    bin_clk     0.522 ns    0.682 ns
    ring_clk    1.5 ns      1.5 ns
-   ==========  ==========  ==========  ==========
+   ==========  ==========  ==========  ==========  ==========
 
 The four clock ports are mutually asynchronous. The neighbour derives
 ``bin_clk`` from the same reference as ``core_clk``, so the long-run bin rate
@@ -830,6 +832,14 @@ comes from its reset port, past the synchronizer, so shifting never clears a
 register. The clock gates are latch-based cells whose test enable is
 ``scan_en``, so they are open while shifting. Every SRAM is disabled, and the
 functional outputs are held at zero.
+
+In capture mode ``test_mode`` stays high and ``scan_en`` is low. The clocks
+and resets are those of shift mode, but every scan flip-flop loads its
+functional data input, and each clock gate passes the clock only when its
+functional enable is high. The tester applies one or more capture edges of
+``ref_a`` at the 25 MHz of shift between the load and the unload of the
+chains. Capture is timed as the fourth sign-off mode from release 1.3
+(section 16).
 
 What the block keeps when ``test_mode`` rises and falls without a reset, and
 the conditions for it, are stated in the interface specification, section 8.

@@ -33,6 +33,7 @@ TOOLS      := --tool "$(YOSYS) -V" --tool "openroad -version"
 
 .PHONY: synth floorplan pdn place_global place check_floorplan FORCE
 .PHONY: cts global_route route eco final views views_against_signoff congestion clock-picture clocks crossings size
+.PHONY: capture-trees
 FORCE:
 
 $(DIGESTS) $(LOGS) $(REPORTS):
@@ -359,6 +360,21 @@ $(REPORTS)/final_crossings.txt: $(FLOW_DIR)/final_slow.spef flow/report_crossing
 	sed -n '/^crossing /,$$p' $(LOGS)/8_crossings_func_a.log > $@
 	sed -n '/^crossing /,$$p' $(LOGS)/8_crossings_func_b.log | tail -n +2 >> $@
 	cat $@
+
+# Clock trees of capture and the worst register path between each pair
+CAPTURE_TREES := $(REPORTS)/final_capture_trees_slow.txt $(REPORTS)/final_capture_trees_fast.txt
+
+capture-trees: $(CAPTURE_TREES)
+
+$(DIGESTS)/8_capture_trees: $(FINAL_TARGET) $(VIEW_SPEFS) FORCE
+	$(STAMP) $@ flow/capture_trees.tcl $(CONFIG) $(SDC_FILES) $(FLOW_DIR)/final.odb $(VIEW_SPEFS)
+
+$(CAPTURE_TREES) &: $(DIGESTS)/8_capture_trees | $(LOGS) $(REPORTS)
+	for corner in slow fast; do \
+	    $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/capture_trees.tcl > $(LOGS)/8_capture_trees_$$corner.log 2>&1 \
+	        || { tail -3 $(LOGS)/8_capture_trees_$$corner.log; rm -f $(CAPTURE_TREES); exit 1; }; \
+	    grep "^TREE\|^SPEED" $(REPORTS)/final_capture_trees_$$corner.txt; \
+	done
 
 # Logic cells of each unit, from a hierarchical synthesis of the same RTL
 size: $(REPORTS)/synth_units.txt

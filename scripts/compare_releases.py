@@ -4,13 +4,15 @@
 # ============================================================================
 """Print reStructuredText tables of two signoff report.json files: slack of
 every mode and corner, the layout figures and, for an ECO, its frozen
-figures."""
+figures. A mode that only the later release signs off, such as capture
+from release 1.3, shows a dash for the earlier one."""
 
 import argparse
 import json
 import sys
 
-MODES   = ("func_a", "func_b", "shift")
+MODES   = ("func_a", "func_b", "shift", "capture")
+NEW     = ("capture",)
 CORNERS = (("slow", "slow_1p08V_125C"), ("typ", "typ_1p20V_25C"), ("fast", "fast_1p32V_m40C"))
 LAYOUT  = (("placed_cells", "Placed cells", "{:,.0f}"),
            ("cell_area_um2", "Cell area (um2)", "{:,.0f}"),
@@ -64,7 +66,11 @@ def main():
         for label, corner in CORNERS:
             for kind in ("setup", "hold"):
                 name = f"{kind}_slack_{mode}_{corner}_ns"
-                old, new = figure(before, name), figure(after, name)
+                new = figure(after, name)
+                if mode in NEW and name not in before["figures"]:
+                    rows.append([mode, label, kind, "-", f"{new:+.3f}", "-"])
+                    continue
+                old = figure(before, name)
                 rows.append([mode, label, kind, f"{old:+.3f}", f"{new:+.3f}", f"{new - old:+.3f}"])
     print(table("Worst slack in ns by mode and corner", ["Mode", "Corner", "Check", first, second, "Change"],
                 rows))

@@ -28,9 +28,9 @@ package blc_tb_pkg;
   localparam int          RING_FIRST_TAKEN = 3;
 
   // ==========================================================================
-  // Vectors of the patched copy, read from the project root
+  // Vectors, read from the project root
   // ==========================================================================
-  localparam string       CASES_DIR        = "build/eco1/tests/cases/";
+  localparam string       CASES_DIR        = "tests/cases/";
 
   // ==========================================================================
   // Sizes and clocks
