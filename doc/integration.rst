@@ -43,29 +43,31 @@ The chip supplies four clocks. Their requirements are listed below.
 
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
-functional modes, with 0.6 ns of skew. The figures of release 1.2 (run
-s21) are listed below. The chip's clock tree balances against the
+functional modes, with 0.6 ns of skew. The figures of release 1.3 (run
+s23) are listed below. The chip's clock tree balances against the
 insertion of the timing model of its mode and corner, which excludes the
 on-chip derates as every model arc does.
 
-.. table:: Clock insertion of the block, release 1.2, run s21
+.. table:: Clock insertion of the block, release 1.3, run s23
 
    ==========  ==========  =====================  =====================  ==========
    Mode        Reference   Model, slow / fast     Derated, slow          Skew
    ==========  ==========  =====================  =====================  ==========
-   func_a      ``ref_a``   2.375 / 1.066 ns       2.446 ns               0.456 ns
-   func_b      ``ref_b``   2.367 / 1.060 ns       2.413 ns               0.456 ns
-   shift       ``ref_a``   2.086 / 0.938 ns       not measured           not measured
+   func_a      ``ref_a``   2.347 / 1.055 ns       2.416 ns               0.428 ns
+   func_b      ``ref_b``   2.339 / 1.049 ns       2.384 ns               0.428 ns
+   shift       ``ref_a``   2.054 / 0.926 ns       not measured           not measured
+   capture     ``ref_a``   2.054 / 0.926 ns       not measured           not measured
    ==========  ==========  =====================  =====================  ==========
 
 The derated figures and the skew are the project's clock measurement on the
 extracted wires of the final database, with the 5% derates of sign-off,
 over every ``core_clk`` register and SRAM clock pin. The ``bin_clk`` skew
-over the west port registers is 0.176 ns. Release 1.2's insertion is about
-0.07 ns above that of releases 1.0 and 1.1 (2.376 and 2.368 ns derated,
-models 2.290 and 2.282 ns at the slow corner in release run rel1), so a
-chip tree balanced to the earlier releases is balanced again to the new
-models.
+over the west port registers is 0.166 ns. Release 1.3's insertion lies
+about 0.03 ns below release 1.2's (2.446 and 2.413 ns derated, models 2.375
+and 2.367 ns at the slow corner in run s21), so a chip tree balanced to
+release 1.2 is balanced again to the new models. In shift and capture the
+insertion is the latest of the core, bin and ring trees, which all run on
+``ref_a`` (specification, section 16.3).
 
 2.2 Resets
 ----------
@@ -298,7 +300,10 @@ the slow corner.
 The figures below set chosen arcs of the func_a model against flat timing
 of the block at the slow corner on release 1.0's final database, without
 the derates, as the model is written. Output arcs are read at 20 fF plus
-the pin's own capacitance. The func_b model has the same port arcs. Each
+the pin's own capacitance. The func_b model has the same port arcs. The
+capture model has setup and hold arcs of ``err_*``, ``ring_in_*`` and
+``scan_in`` to ``ref_a`` and clock-to-output arcs of ``scan_out``, and its
+insertion is the latest of the core, bin and ring trees on ``ref_a``. Each
 compared arc of every mode and corner equals flat timing without derates
 within 1 ps.
 
@@ -346,7 +351,7 @@ Each SDC view is written from the committed constraints of its mode on the
 final database. It sources no file and uses no Tcl variable. Each
 exception, case analysis and disabled arc keeps its reason as a comment,
 and the file states that it is generated. The ring budgets of the
-functional modes and the tester budgets of shift mode count from the mean
+functional modes and the tester budgets of shift and capture count from the mean
 clock arrival at the port registers. The view names the register nearest
 that mean at every corner as the ``-reference_pin`` of those delays, and
 lists the mean arrival at each corner in a comment. Sign-off times one
@@ -355,33 +360,37 @@ the corner. The comment names that register too, and the worst slack of a
 view differs from sign-off's by the distance between the two registers
 where a budgeted port path is the worst path of its mode and corner.
 
-.. table:: Reference registers of the SDC views
+.. table:: Reference registers of the SDC views, release 1.3, run s22
 
    =========  ============  ===========================================  ===============
    Mode       Clock         Reference pin                                Mean, slow
    =========  ============  ===========================================  ===============
-   func_a     ``ring_clk``  u_ring_client.lookahead[3]_reg/CLK           1.095 ns
-   func_b     ``ring_clk``  u_ring_client.lookahead[3]_reg/CLK           1.095 ns
-   shift      ``ref_a``     u_settings_fifo.g_row[0].word[11]_reg/CLK    1.520 ns
+   func_a     ``ring_clk``  u_ring_client.coefficient_im[31]_reg/CLK     1.372 ns
+   func_b     ``ring_clk``  u_ring_client.coefficient_im[31]_reg/CLK     1.372 ns
+   shift      ``ref_a``     u_egress.output_q[8]_reg/CLK                 1.492 ns
+   capture    ``ref_a``     u_egress.output_q[8]_reg/CLK                 1.492 ns
    =========  ============  ===========================================  ===============
 
 Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
 setup and hold slack of the committed constraints at that corner, within
 2 ps apart from the case above. ``make views`` checks this at every mode
-and corner and writes the result to ``reports/8_view_sdc.txt``. The worst
-slacks of the release run rel1 are listed below.
+and corner and writes the result to ``reports/8_view_sdc.txt``. The views
+of release 1.3 were also set against the slacks of its record run s23, and
+every figure below equals sign-off's.
 
-.. table:: Worst slack under the SDC views, release run rel1
+.. table:: Worst slack under the SDC views, release 1.3, run s23
 
    =========  ============  ==============  ==============
    Mode       Corner        Setup           Hold
    =========  ============  ==============  ==============
-   func_a     slow          +0.2483 ns      +0.1405 ns
-   func_a     fast          +4.9827 ns      +0.0742 ns
-   func_b     slow          +2.8363 ns      +0.1405 ns
-   func_b     fast          +7.5707 ns      +0.0742 ns
-   shift      slow          +26.7296 ns     +0.2796 ns
-   shift      fast          +27.9962 ns     +0.0801 ns
+   func_a     slow          +0.3182 ns      +0.0814 ns
+   func_a     fast          +5.2343 ns      +0.0359 ns
+   func_b     slow          +2.9062 ns      +0.0814 ns
+   func_b     fast          +7.8223 ns      +0.0359 ns
+   shift      slow          +26.7681 ns     +0.1737 ns
+   shift      fast          +28.0303 ns     +0.0511 ns
+   capture    slow          +23.9496 ns     +0.1737 ns
+   capture    fast          +27.0163 ns     +0.0511 ns
    =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current

@@ -1380,3 +1380,201 @@ checks. ``make power-report POWER_DB=... [POWER_SPEF=...]`` runs the
 workload on the database's netlist in Verilator, writes a SAIF and reads it
 into OpenROAD at the typical corner. It fails when fewer than 90% of the
 pins are annotated.
+
+16. Release 1.3
+===============
+
+Release 1.3 adds capture, the cycle of a scan pattern in which ``test_mode``
+is high and ``scan_en`` low, as a fourth sign-off mode on one layout with
+the other three. Its RTL, ports, register map, function, outline, pins and
+every sign-off limit are those of release 1.2. The flow is release 1.2's,
+with capture joined to its hold repair, and rebuilds the layout from
+synthesis.
+
+16.1 State that capture times
+-----------------------------
+
+Up to release 1.2 no mode timed the block with ``test_mode`` high and
+``scan_en`` low. In func_a and func_b ``test_mode`` is low, and shift holds
+``scan_en`` high, so the functional data input of every scan flip-flop was
+timed on ``ref_a`` in no mode. In test mode ``core_clk``, the bin domain and
+the ring domain all run on ``ref_a``, each through its own multiplexer and
+tree (section 2.2). The queue words, Gray pointers, status handshake and
+toggles that cross between them are asynchronous in the functional modes,
+where only the bounds of section 8.1 hold them. In test mode they are paths
+of one clock, and their hold depends on how far apart the trees' insertion
+delays lie. The same state serves the operation of the interface
+specification, section 8.2, in which the block keeps its state and goes on
+operating in test mode.
+
+16.2 Constraints
+----------------
+
+Capture is timed on ``ref_a`` at 40 ns, the 25 MHz of shift, at which the
+tester applies each capture edge between the load and the unload of the
+chains. Its constraints are listed below. They follow shift's, except that
+``scan_en`` is low and the tester also drives the functional inputs.
+
+.. table:: Capture constraints
+
+   ==========================  ====================================================
+   Item                        Setting
+   ==========================  ====================================================
+   ``ref_a``                   40.0 ns, setup uncertainty 1.2 ns, hold 50 ps
+   ``core_clk``                generated at u_core_mux from ``ref_a``, divided by 1
+   ``test_mode``, ``scan_en``  held at 1 and 0 by case analysis
+   ``ref_b``                   held at 0, since it reaches only the deselected input
+                               of u_core_mux
+   ``bin_clk``, ``ring_clk``   no clock, since their multiplexers select ``ref_a``
+   ``scan_in``, ``err_*``,     input delay 10.0 ns max and 0.0 ns min from the mean
+   ``ring_in_*``               ``ref_a`` arrival at the registers
+   ``scan_out``                output delay 10.0 ns max and 0.0 ns min, as above
+   ``corr_*``, ``ring_out_*``  no budget, held at zero by ``test_mode``
+   Reset ports                 bounded by 40 ns, with no removal check
+   ==========================  ====================================================
+
+In test mode each reset port drives its domain's clears past the
+synchronizer (section 4.1), so the reset crossing scheme of the functional
+modes does not apply. The sign-off configuration gives the reset ports a
+crossing entry of their own in capture, taken on its reason. The tester
+changes a reset only while ``ref_a`` stands, and the block in the operation
+of interface section 8.2 holds every reset high.
+
+16.3 Clock trees in capture
+---------------------------
+
+In capture a register takes ``ref_a`` through one of four roots, or from the
+port directly. ``make capture-trees`` sorts every register and SRAM clock
+pin by its root and gives the late rising arrival from the ``ref_a`` pin,
+and the worst register path between each pair of trees. The trees of run
+s22 are listed below.
+
+.. table:: Capture clock trees, run s22 database, late arrival from the ``ref_a`` pin
+
+   ==========================  =====  ==================  ==================
+   Root                        Sinks  Slow                Fast
+   ==========================  =====  ==================  ==================
+   u_core_mux (core)           2,500  1.771 to 2.231 ns   0.789 to 1.000 ns
+   u_bin_clock_mux (bin)       677    1.484 to 1.822 ns   0.653 to 0.768 ns
+   u_ring_clock_mux (ring)     462    1.179 to 1.530 ns   0.509 to 0.642 ns
+   u_sync_b_clock_mux          5      0.440 ns            0.176 to 0.177 ns
+   ``ref_a`` pin, no mux       5      0.200 to 0.204 ns   0.084 to 0.087 ns
+   ==========================  =====  ==================  ==================
+
+The core tree's sinks are the ``core_clk`` registers and the seven SRAM clock
+pins. Its latest sink arrives 0.41 ns after the bin tree's latest at the
+slow corner and 0.23 ns after it at the fast corner, and the ring tree is
+earlier again. A path from the bin or ring tree into the core tree is
+therefore launched early and captured late, which is the case that hold
+must cover.
+
+The paths between trees that were crossings in the functional modes are
+listed below with their worst slack. Setup is at the 40 ns period.
+
+.. table:: Worst register paths between trees in capture, run s22 database
+
+   ==========  ==========  ============  ==========  ==========  =====================================================
+   Launch      Capture     Setup, slow   Hold, slow  Hold, fast  Worst hold endpoint at the fast corner
+   ==========  ==========  ============  ==========  ==========  =====================================================
+   bin         core        +36.278 ns    +0.698 ns   +0.201 ns   u_core.u_averager.slot_error[51]_reg/D
+   core        bin         +36.536 ns    +0.526 ns   +0.221 ns   u_egress_fifo.u_write_pointer_sync.stage_first[2]_reg/D
+   ring        core        +36.645 ns    +0.848 ns   +0.257 ns   u_core.u_settings.command_data[8]_reg/D
+   core        ring        +36.422 ns    +0.847 ns   +0.361 ns   u_settings_fifo.g_row[3].word[17]_reg/SCD
+   ``ref_a``   core        +36.343 ns    +1.525 ns   +0.488 ns   u_running_sync.stage_first[1]_reg/D
+   switch_b    core        +35.954 ns    +2.060 ns   +0.679 ns   u_running_sync.stage_first[0]_reg/D
+   ==========  ==========  ============  ==========  ==========  =====================================================
+
+Paths inside one tree are those of the functional and shift modes. Their
+worst hold at the fast corner is +0.051 ns in the core tree, at a scan data
+pin of u_tbl0's read register, and +0.056 ns in the ring tree. No register
+path joins the bin and ring trees directly.
+
+16.4 Flow
+---------
+
+The flow repairs hold in capture after shift, on placement wires after the
+tree and on extracted wires in an ECO round. The repair order is shift,
+capture, func_b and func_a after the tree, and shift, capture, func_a and
+func_a on routed wires. Capture's setup has over 20 ns to spare and is not
+repaired. The flow writes a timing model of capture at the slow and fast
+corners and an SDC view, and checks them as it does the other modes'. The
+repair lines of run s22 are below.
+
+.. code-block:: text
+
+   repair shift: before: setup 27.085 hold -1.002 after: setup 26.643 hold 0.043
+   repair capture: before: setup 24.095 hold -0.087 after: setup 24.095 hold 0.051
+   repair func_b: before: setup 2.504 hold -0.635 after: setup 2.504 hold 0.051
+   repair func_a: before: setup -0.084 hold -0.116 after: setup 0.213 hold 0.051
+   eco 2 capture: routed: setup 24.003 hold 0.039  after hold repair: setup 24.003 hold 0.051
+
+After shift's repair, capture still missed hold by 0.087 ns on placement
+wires, and on routed wires by nothing, with 0.039 ns left against the
+repair margin of 0.05 ns. Each figure is the worst over the slow and fast
+corners.
+
+16.5 Results
+------------
+
+Run s23 (``make signoff``) ended SIGNOFF PASS with 29 checks passed, four
+modes timed at three corners each. Capture's worst slacks are listed below.
+
+.. table:: Capture slack, run s23
+
+   ===========  ==========  ==========  ==========  ==================================================
+   Check        Slow        Typical     Fast        Worst path
+   ===========  ==========  ==========  ==========  ==================================================
+   Setup        +23.950 ns  +25.922 ns  +27.016 ns  ``ring_in_frame`` to u_ring_client.output_data[7]
+   Hold         +0.174 ns   +0.104 ns   +0.051 ns   u_backward_pass.live_held_im[14] to u_tbl0.read_data
+                                                    [30] at its scan data pin (typical and fast)
+   Recovery     +34.834 ns  +36.899 ns  +38.090 ns  ``rst_n`` to u_control.live_count[3]
+   Output hold  +0.508 ns   +0.284 ns   +0.161 ns   u_ring_client.input_data[7] to ``scan_out[2]``
+   ===========  ==========  ==========  ==========  ==================================================
+
+The ``ref_a`` registers on port paths in capture lie within 1.073 ns of
+their mean arrival at the slow corner, against sign-off's 1.2 ns (3% of the
+period with macros). The nearest to the bound is the ref_b-side reset
+synchronizer of the clock switch, which its own multiplexer clocks at
+0.419 ns, against a mean of 1.492 ns.
+
+The layout was rebuilt, so the other three modes moved a little. Their
+setup slack changed by at most 14 ps and their hold slack by at most 43 ps
+against release 1.2's run s21. func_a's setup slack is +0.318 ns (release
+1.2 +0.304 ns), and the worst hold of all modes is +0.036 ns, in func_a and
+func_b at the fast corner (release 1.2 +0.038 ns at the slow corner).
+
+16.6 Test mode at the operating rate
+------------------------------------
+
+Capture's constraints also time the block when it goes on operating in
+test mode (interface specification, section 8.2), but only with ``ref_a`` at
+25 MHz. ``make capture-trees`` also gives the slack of every register path
+of capture at the ``ref_a`` operating period of 8.695 ns with its 3%
+uncertainty. Between registers of one clock the setup slack moves only with
+the period and the uncertainty, so it follows from the slack at 40 ns
+exactly. On run s22's database the slowest register path needs 10.810 ns
+at the slow corner, into ``u_egress.answer_i[2]`` in the bin domain, which
+runs at 17.391 ns in func_a. At 8.695 ns it misses by 2.376 ns, and the
+shortest period at which every register path meets is 11.145 ns. At the
+fast corner the same path needs 3.987 ns. Test mode is therefore signed off
+at 25 MHz alone, and operation in test mode at the ``ref_a`` rate of 115 MHz
+is not timed.
+
+16.7 Not covered
+----------------
+
+The following is not covered by capture mode or by any other mode.
+
+* ``scan_en`` is held by case analysis in every mode, at 0 in func_a,
+  func_b and capture and at 1 in shift, so its own net, from the port to
+  the scan enable pin of every flip-flop and clock gate, is timed in no
+  mode. The tester changes it between the last shift edge and the first
+  capture edge, and the 40 ns period leaves it most of a cycle.
+* The reset ports have no removal check in capture, and their crossing
+  entry there is taken on its reason without a structural check.
+* Capture is timed and not simulated. The final netlist is proved equal to
+  the synthesized one only with ``scan_en`` and ``test_mode`` low, and the
+  scan shift simulation only shifts. No run loads a pattern, applies a
+  capture edge and compares the unloaded response.
+* Launch-on-capture and launch-on-shift transition patterns at the
+  operating rate are not supported (section 16.6).

@@ -85,6 +85,36 @@ foreach pin $clock_pins {
     if {$arrival ne ""} { dict lappend trees $tree $arrival }
 }
 
+# ----------------------------------------------------------------------------
+# Sink table for the picture
+# ----------------------------------------------------------------------------
+# Die, macros, roots and every clock pin with its tree and arrival, in um
+# and ns, for scripts/capture_picture.py.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDefUnits])}]
+proc box_fields {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.2f [expr {$value / $::micron}] }
+}
+set table [open $report_dir/final_capture_sinks_$corner.tsv w]
+puts $table [join [list die - - {*}[box_fields [$block getDieArea]] -] \t]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts $table [join [list macro [$inst getName] - {*}[box_fields [$inst getBBox]] -] \t]
+    }
+}
+foreach {name tree} $roots {
+    set inst [$block findInst $name]
+    puts $table [join [list root $name $tree {*}[box_fields [$inst getBBox]] -] \t]
+}
+foreach pin $clock_pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    puts $table [join [list sink [$inst getName] $register([get_full_name [$pin instance]]) \
+        {*}[box_fields [$inst getBBox]] [format %.4f $arrival]] \t]
+}
+close $table
+
 set handle [open $output w]
 proc report {line} {
     puts $line

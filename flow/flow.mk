@@ -362,12 +362,14 @@ $(REPORTS)/final_crossings.txt: $(FLOW_DIR)/final_slow.spef flow/report_crossing
 	cat $@
 
 # Clock trees of capture and the worst register path between each pair
-CAPTURE_TREES := $(REPORTS)/final_capture_trees_slow.txt $(REPORTS)/final_capture_trees_fast.txt
+CAPTURE_TREES := $(REPORTS)/final_capture_trees_slow.txt $(REPORTS)/final_capture_trees_fast.txt \
+                 $(REPORTS)/final_capture_trees.png
 
 capture-trees: $(CAPTURE_TREES)
 
 $(DIGESTS)/8_capture_trees: $(FINAL_TARGET) $(VIEW_SPEFS) FORCE
-	$(STAMP) $@ flow/capture_trees.tcl $(CONFIG) $(SDC_FILES) $(FLOW_DIR)/final.odb $(VIEW_SPEFS)
+	$(STAMP) $@ flow/capture_trees.tcl scripts/capture_picture.py scripts/clock_picture.py $(CONFIG) $(SDC_FILES) \
+	    $(FLOW_DIR)/final.odb $(VIEW_SPEFS)
 
 $(CAPTURE_TREES) &: $(DIGESTS)/8_capture_trees | $(LOGS) $(REPORTS)
 	for corner in slow fast; do \
@@ -375,6 +377,7 @@ $(CAPTURE_TREES) &: $(DIGESTS)/8_capture_trees | $(LOGS) $(REPORTS)
 	        || { tail -3 $(LOGS)/8_capture_trees_$$corner.log; rm -f $(CAPTURE_TREES); exit 1; }; \
 	    grep "^TREE\|^SPEED" $(REPORTS)/final_capture_trees_$$corner.txt; \
 	done
+	python3 scripts/capture_picture.py $(REPORTS)/final_capture_sinks_slow.tsv $(REPORTS)/final_capture_trees.png
 
 # Logic cells of each unit, from a hierarchical synthesis of the same RTL
 size: $(REPORTS)/synth_units.txt

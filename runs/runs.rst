@@ -62,6 +62,9 @@ figure.
    s20    6749cd9   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
    s21    a5e567e   sign-off         +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
    rel3   556ff3c   release          +0.304 ns    0          +0.038 ns   0         0       628,817 um2   s17_release_1v2.rst
+   t22a   41c37fe   timing, capture  +0.304 ns    0          +0.038 ns   -         -       628,817 um2   s22_release_1v3.rst
+   s22    41c37fe   sign-off         +0.318 ns    0          +0.036 ns   0         0       629,125 um2   s22_release_1v3.rst
+   s23    cdb7af4   sign-off         +0.318 ns    0          +0.036 ns   0         0       629,125 um2   s22_release_1v3.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -203,3 +206,12 @@ ended SIGNOFF PASS with 29 checks passed. Its figures are release 1.2's.
 Run rel3 is ``make release`` in a clean clone of commit 556ff3c, which
 holds s21's record. It ended SIGNOFF PASS under ``--release`` with the
 record check's 18 figures equal, and its own checks passed.
+
+Run t22a judged the capture mode on release 1.2's final database with
+``signoff run --only timing,crossings``, and run t22b, which has no row
+since it reached no stage, sorted that database's clock pins of capture by
+tree. Run s22 is the first build of release 1.3, with capture joined to the
+flow's hold repair. Its sign-off failed the lock check alone, on a bench
+package that the lock had replaced. Run s23 reused its build with the new
+package and ended SIGNOFF PASS with 29 checks passed, and its figures are
+release 1.3's (runs/s22_release_1v3.rst).

@@ -2,16 +2,16 @@ name,figure,value
 blc,bench_core_cycles_per_bin_a,2
 blc,bench_core_cycles_per_bin_b,2
 blc,bench_table_live_turns,3
-blc,cell_area_um2,628817
+blc,cell_area_um2,629125
 blc,core_area_um2,2.62589e+06
 blc,die_area_um2,2.69803e+06
-blc,excepted_endpoints,2526
-blc,exceptions,15
-blc,hold_slack_ns,0.03834
-blc,max_delays_ns,110.176
+blc,excepted_endpoints,4876
+blc,exceptions,20
+blc,hold_slack_ns,0.035874
+blc,max_delays_ns,150.176
 blc,period_ns,8.695
-blc,power_mw,24.4799
-blc,setup_slack_ns,0.303773
+blc,power_mw,24.4902
+blc,setup_slack_ns,0.318207
 blc,synth_cells,36654
-blc,timed_endpoints,24498
-blc,wire_length_um,1.8555e+06
+blc,timed_endpoints,32726
+blc,wire_length_um,1.85646e+06
