@@ -1437,8 +1437,8 @@ In test mode each reset port drives its domain's clears past the
 synchronizer (section 4.1), so the reset crossing scheme of the functional
 modes does not apply. The sign-off configuration gives the reset ports a
 crossing entry of their own in capture, taken on its reason. The tester
-changes a reset only while ``ref_a`` stands, and the block in the operation
-of interface section 8.2 holds every reset high.
+changes a reset only while ``ref_a`` stands, and in the operation of
+interface section 8.2 every reset stays high.
 
 16.3 Clock trees in capture
 ---------------------------
