@@ -6,12 +6,15 @@
 # straight from the port. Paths between two trees were crossings in func_a
 # and func_b and have a hold check only here. Prints one "TREE" line for
 # each tree and one "PAIR" line for each pair of trees that a register path
-# joins, with the worst setup and hold slack, at one corner a session.
+# joins, with its endpoint count and worst setup and hold slack, and one
+# "CLASS" line for each class of path between functional domains, at one
+# corner a session.
 source flow/config.tcl
 set_thread_count $thread_count
 
 set corner $::env(CORNER)
-set output $report_dir/final_capture_trees_$corner.txt
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set output $report_dir/${stage}_capture_trees_$corner.txt
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -25,10 +28,17 @@ if {$corner eq "slow"} {
     read_liberty $cell_lib_fast
     foreach lib $sram_libs_fast { read_liberty $lib }
 }
-read_db $build_dir/final.odb
-read_spef $build_dir/final_$corner.spef
+read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files capture]
+
+# Routed wires at the final database, placement estimates before routing
+if {$stage eq "final"} {
+    read_spef $build_dir/final_$corner.spef
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
@@ -95,7 +105,7 @@ set micron [expr {double([$block getDefUnits])}]
 proc box_fields {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.2f [expr {$value / $::micron}] }
 }
-set table [open $report_dir/final_capture_sinks_$corner.tsv w]
+set table [open $report_dir/${stage}_capture_sinks_$corner.tsv w]
 puts $table [join [list die - - {*}[box_fields [$block getDieArea]] -] \t]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -120,7 +130,7 @@ proc report {line} {
     puts $line
     puts $::handle $line
 }
-report "# Capture clock trees at the $corner corner, late rising arrival from the ref_a pin (ns)"
+report "# Capture clock trees of $stage at the $corner corner, late rising arrival from the ref_a pin (ns)"
 report [format "#     %-9s %6s %8s %8s %8s" tree sinks earliest latest mean]
 foreach tree [lsort [dict keys $trees]] {
     set arrivals [lsort -real [dict get $trees $tree]]
@@ -161,7 +171,7 @@ foreach side {max min} {
 
 report ""
 report "# Worst register path between trees at the $corner corner (ns); setup at the capture period"
-report [format "#     %-9s %-9s %9s %9s  %s" launch capture setup hold "worst hold endpoint"]
+report [format "#     %-9s %-9s %9s %9s %9s  %s" launch capture endpoints setup hold "worst hold endpoint"]
 foreach key [lsort [array names worst min,*]] {
     set pair [lindex [split $key ,] 1]
     lassign $worst($key) hold endpoint
@@ -169,7 +179,82 @@ foreach key [lsort [array names worst min,*]] {
     if {[info exists worst(max,$pair)]} {
         set setup [format %9.3f [expr {[lindex $worst(max,$pair) 0] * 1e9}]]
     }
-    report [format "PAIR  %-9s %-9s %s %9.3f  %s" {*}$pair $setup [expr {$hold * 1e9}] $endpoint]
+    report [format "PAIR  %-9s %-9s %9d %s %9.3f  %s" {*}$pair $count(min,$pair) $setup [expr {$hold * 1e9}] $endpoint]
+}
+
+# ----------------------------------------------------------------------------
+# Paths between functional domains by class
+# ----------------------------------------------------------------------------
+# The core, bin and ring trees are the three functional domains. A path
+# from one to another ends on a synchronizer's first stage (Gray pointers,
+# toggles and handshakes), on a scan data pin (a chain hop across domains,
+# held off by scan_en low but still checked), or on any other data pin
+# (queue words and held settings, read under a synchronized pointer or
+# toggle).
+set domains {core bin ring}
+foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+                      -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set pair [tree_pair $path_end]
+    if {$pair eq ""} continue
+    lassign $pair launch capture
+    if {$launch eq $capture || $launch ni $domains || $capture ni $domains} continue
+    set pin  [$path_end pin]
+    set name [get_full_name $pin]
+    if {[string match *stage_first* $name]} {
+        set class first_stage
+    } elseif {[get_property $pin lib_pin_name] eq "SCD"} {
+        set class scan_hop
+    } else {
+        set class data
+    }
+    set slack [$path_end slack]
+    incr class_count($class)
+    if {![info exists class_worst($class)] || $slack < [lindex $class_worst($class) 0]} {
+        set class_worst($class) [list $slack $name]
+    }
+}
+report ""
+report "# Paths between functional domains at the $corner corner by class of endpoint (ns)"
+report [format "#      %-12s %9s %9s  %s" class endpoints hold "worst hold endpoint"]
+foreach class {first_stage data scan_hop} {
+    if {![info exists class_count($class)]} {
+        report [format "CLASS  %-12s %9d %9s  %s" $class 0 - -]
+        continue
+    }
+    lassign $class_worst($class) slack endpoint
+    report [format "CLASS  %-12s %9d %9.3f  %s" $class $class_count($class) [expr {$slack * 1e9}] $endpoint]
+}
+
+# ----------------------------------------------------------------------------
+# Functional data pins and clock gate enables
+# ----------------------------------------------------------------------------
+# Scan data pins bind capture's hold, but scan_en is low in capture, so the
+# worst hold of the functional data pins is given apart, with the enable
+# checks of the clock gates.
+proc worst_check {path_ends} {
+    set worst ""
+    foreach path_end $path_ends {
+        set slack [$path_end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [$path_end pin]]]
+        }
+    }
+    if {$worst eq ""} { return [list 0 - -] }
+    return [list [llength $path_ends] [format %.3f [expr {[lindex $worst 0] * 1e9}]] [lindex $worst 1]]
+}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SCD"} { lappend data_pins $pin }
+}
+set gate_pins [get_pins -hierarchical */GATE -filter "direction == input"]
+report ""
+report "# Functional data pins and clock gate enables at the $corner corner (ns)"
+report [format "#      %-12s %-5s %9s %9s  %s" pins check endpoints slack "worst endpoint"]
+foreach {label pins} [list data $data_pins gate_enable $gate_pins] {
+    foreach side {min max} check {hold setup} {
+        set path_ends [find_timing_paths -to $pins -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+        report [format "CHECK  %-12s %-5s %9s %9s  %s" $label $check {*}[worst_check $path_ends]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -193,4 +278,64 @@ report ""
 report [format "SPEED register paths need %.3f ns plus uncertainty, worst endpoint %s" $needed $endpoint]
 report [format "SPEED slack at 8.695 ns with 0.261 ns uncertainty: %.3f" [expr {8.695 - 0.261 - $needed}]]
 report [format "SPEED shortest period with 3%% uncertainty: %.3f ns" [expr {$needed / 0.97}]]
+
+# ----------------------------------------------------------------------------
+# Test mode select window
+# ----------------------------------------------------------------------------
+# test_mode switches the clock multiplexers and the reset bypasses, and is
+# held by case analysis in every mode. Freed here, with every clock port
+# given a probe clock, it shows how long after a test_mode edge at the port
+# each select moves, and how long after a clock edge at the port each
+# multiplexer input moves: the window that the protocol must keep clear.
+unset_case_analysis [get_ports {test_mode scan_en ref_b}]
+create_clock -name ref_b_probe    -period 40.0 [get_ports ref_b]
+create_clock -name bin_clk_probe  -period 40.0 [get_ports bin_clk]
+create_clock -name ring_clk_probe -period 40.0 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_input_delay 0.0 -clock ref_a [get_ports {test_mode scan_en}]
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
+# Every probe clock falls at 20 ns, so a falling arrival on a clock input
+# is taken from that edge.
+proc pin_delay {pin side {clock_input 0}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set worst ""
+    foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$path eq "NULL"} continue
+        set delay [expr {[$path arrival] * 1e9}]
+        if {$clock_input && $edge eq "fall"} { set delay [expr {$delay - 20.0}] }
+        if {$worst eq "" || ($side eq "max" ? $delay > $worst : $delay < $worst)} { set worst $delay }
+    }
+    if {$worst eq ""} { return - }
+    return [format %.3f $worst]
+}
+
+report ""
+report "# Delay from the ports to each test_mode multiplexer at the $corner corner (ns)"
+report [format "#       %-42s %8s %8s %8s %8s" multiplexer select_min select_max input0_max input1_max]
+set multiplexers [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
+foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $multiplexers] {
+    set name [get_full_name $cell]
+    if {![string match *.u_cell $name] && ![string match *.u_bypass $name]} continue
+    report [format "SELECT  %-42s %8s %8s %8s %8s" $name \
+        [pin_delay $name/S min] [pin_delay $name/S max] [pin_delay $name/A0 max 1] [pin_delay $name/A1 max 1]]
+}
+
+# scan_en is held in every mode too; its spread to the scan enable pins of
+# the flip-flops and clock gates bounds the time between the last shift
+# edge and the first capture edge.
+set enable_pins [get_pins -hierarchical */SCE -filter "direction == input"]
+set earliest ""
+set latest   ""
+foreach pin $enable_pins {
+    set early [pin_delay [get_full_name $pin] min]
+    set late  [pin_delay [get_full_name $pin] max]
+    if {$early ne "-" && ($earliest eq "" || $early < $earliest)} { set earliest $early }
+    if {$late  ne "-" && ($latest eq ""   || $late > $latest)}    { set latest $late }
+}
+report ""
+report "# Delay from the scan_en port to the scan enable pins at the $corner corner (ns)"
+report [format "ENABLE  scan_en  pins %d  earliest %s  latest %s" [llength $enable_pins] $earliest $latest]
 close $handle

@@ -373,11 +373,33 @@ $(DIGESTS)/8_capture_trees: $(FINAL_TARGET) $(VIEW_SPEFS) FORCE
 
 $(CAPTURE_TREES) &: $(DIGESTS)/8_capture_trees | $(LOGS) $(REPORTS)
 	for corner in slow fast; do \
-	    $(FLOW_ENV) CORNER=$$corner $(OPENROAD) flow/capture_trees.tcl > $(LOGS)/8_capture_trees_$$corner.log 2>&1 \
+	    $(FLOW_ENV) STAGE=final CORNER=$$corner $(OPENROAD) flow/capture_trees.tcl > $(LOGS)/8_capture_trees_$$corner.log 2>&1 \
 	        || { tail -3 $(LOGS)/8_capture_trees_$$corner.log; rm -f $(CAPTURE_TREES); exit 1; }; \
 	    grep "^TREE\|^SPEED" $(REPORTS)/final_capture_trees_$$corner.txt; \
 	done
 	python3 scripts/capture_picture.py $(REPORTS)/final_capture_sinks_slow.tsv $(REPORTS)/final_capture_trees.png
+
+# The same report on an earlier database, on placement estimates, such as
+# 6_2_shift before capture's hold repair: make capture-trees-stage STAGE=6_2_shift
+capture-trees-stage: $(FLOW_DIR)/$(STAGE).odb | $(LOGS) $(REPORTS)
+	for corner in slow fast; do \
+	    $(FLOW_ENV) STAGE=$(STAGE) CORNER=$$corner $(OPENROAD) flow/capture_trees.tcl \
+	        > $(LOGS)/$(STAGE)_capture_trees_$$corner.log 2>&1 \
+	        || { tail -3 $(LOGS)/$(STAGE)_capture_trees_$$corner.log; exit 1; }; \
+	    grep "^TREE\|^CLASS" $(REPORTS)/$(STAGE)_capture_trees_$$corner.txt; \
+	done
+
+# SRAM read registers against their macro pins
+read-registers: $(REPORTS)/final_read_registers.txt
+
+$(DIGESTS)/8_read_registers: $(FINAL_TARGET) FORCE
+	$(STAMP) $@ flow/read_registers.tcl $(CONFIG) $(FLOW_DIR)/final.odb
+
+$(REPORTS)/final_read_registers.txt: $(DIGESTS)/8_read_registers | $(LOGS) $(REPORTS)
+	$(FLOW_ENV) STAGE=final $(OPENROAD) flow/read_registers.tcl > $(LOGS)/8_read_registers.log 2>&1 \
+	    || { tail -3 $(LOGS)/8_read_registers.log; rm -f $@; exit 1; }
+	grep "^MACRO\|^TOTAL\|^ERROR" $@
+	if grep -q "^ERROR" $@; then rm -f $@; exit 1; fi
 
 # Logic cells of each unit, from a hierarchical synthesis of the same RTL
 size: $(REPORTS)/synth_units.txt

@@ -13,6 +13,78 @@ read_db $build_dir/3_pdn.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+# Left to the placer, each read register sat 270 to 350 um from its A_DOUT
+# pin, pulled towards its loads, and the macro output needed buffers to keep
+# its load limit. Each register is found through its pin's net and placed in
+# the first rows outside the macro's halo, in front of its pin, alternating
+# between two rows so that neighbours do not overlap. The registers stay
+# fixed through global placement and are legalized with the rest.
+set rows {}
+foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    set row_orient($row_y) [$row getOrient]
+    lappend rows $row_y
+}
+set rows [lsort -integer -unique $rows]
+set row_pitch  [ord::microns_to_dbu $row_height]
+set site_pitch [ord::microns_to_dbu $site_width]
+set halo       [ord::microns_to_dbu $halo_hard]
+
+set flop_masters [dict values $scan_swap]
+proc read_register {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $::flop_masters} {
+            return [$load getInst]
+        }
+    }
+    return ""
+}
+
+set read_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    # Pins face the core: the south edge when unmirrored, the north when MX.
+    set faces {}
+    if {[$inst getOrient] eq "MX"} {
+        foreach y $rows {
+            if {$y >= [$box yMax] + $halo} { lappend faces $y }
+        }
+        set faces [lrange $faces 0 1]
+    } else {
+        foreach y $rows {
+            if {$y + $row_pitch <= [$box yMin] - $halo} { lappend faces $y }
+        }
+        set faces [lreverse [lrange $faces end-1 end]]
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set register [read_register $iterm]
+        if {$register eq ""} continue
+        set pin_box [$iterm getBBox]
+        lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $register]
+    }
+    set index 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin pin_x register
+        set width [[$register getMaster] getWidth]
+        set x [expr {(($pin_x - $width / 2) / $site_pitch) * $site_pitch}]
+        set y [lindex $faces [expr {$index % 2}]]
+        $register setOrient $row_orient($y)
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend read_registers $register
+        incr index
+    }
+}
+puts "read registers: [llength $read_registers] placed at their macro pins"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # Timing-driven placement stays off: before stitching, the scan flops have
@@ -20,6 +92,9 @@ set block [ord::get_db_block]
 global_placement -skip_io -density $place_density
 source flow/pins.tcl
 global_placement -density $place_density
+foreach register $read_registers {
+    $register setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

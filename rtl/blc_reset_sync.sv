@@ -22,7 +22,15 @@ module blc_reset_sync (
     .q       (released)
   );
 
-  // In test mode the port drives the clears, so shifting never clears a register.
-  assign domain_reset_n = test_mode ? reset_n : released;
+  // In test mode the port drives the clears, so shifting never clears a
+  // register. The select is a kit multiplexer, not inferred logic: an
+  // AND-OR form glitches low when test_mode changes with both inputs high,
+  // and that pulse would clear the domain.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (released),
+    .A1 (reset_n),
+    .S  (test_mode),
+    .X  (domain_reset_n)
+  );
 
 endmodule
