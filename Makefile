@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 include flow/flow.mk
 include flow/power.mk
 
-.PHONY: help ci model-test status-test function gate early checks signoff release
+.PHONY: help ci model-test status-test sram-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -17,6 +17,7 @@ help:
 	@echo "make signoff     every stage to GDS and the views, the whole sign-off and the own checks"
 	@echo "make release     the same build and checks, with the sign-off at the release bars"
 	@echo "make checks      the clock-switch, four-state and scan shift checks"
+	@echo "make sram-test   the unit test of the SRAM wrappers, with its three planted faults"
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -34,6 +35,24 @@ status-test:
 	! python3 tests/status/run.py --broken > build/status_broken.log 2>&1 || \
 	    { cat build/status_broken.log; echo "status-test: the broken copy passed"; exit 1; }
 	tail -1 build/status_broken.log
+
+# ----------------------------------------------------------------------------
+# Unit test of the SRAM wrappers
+# ----------------------------------------------------------------------------
+# Each planted fault must fail a check (status 1): a read gate held open, a
+# macro enabled in every cycle, and a read gate that opens after writes.
+SRAM_FAULTS := read-gate-open enable-high gate-after-write
+
+sram-test:
+	mkdir -p build
+	python3 tests/sram/run.py
+	for fault in $(SRAM_FAULTS); do \
+	    python3 tests/sram/run.py --fault $$fault > build/sram_$$fault.log 2>&1; \
+	    status=$$?; \
+	    [ $$status -eq 1 ] || \
+	        { cat build/sram_$$fault.log; echo "sram-test: fault $$fault was not found by a check"; exit 1; }; \
+	    tail -1 build/sram_$$fault.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
@@ -57,7 +76,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test status-test function gate early check_floorplan checks
+ci: model-test status-test sram-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
@@ -77,7 +96,7 @@ checks: $(SCAN_DATABASE)
 # takes about two hours and runs outside CI. The run's figures go to
 # runs/signoff.csv. A SIGNOFF OPEN or FAIL still runs the rest, and make then
 # fails.
-BUILT := final views congestion clock-picture crossings size capture-trees
+BUILT := final views congestion clock-picture crossings size capture-trees read-registers
 
 define judge_release
 $(SIGNOFF) $(1) --out build/signoff/$(2) > $(LOGS)/$(2).log 2>&1; \
