@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 include flow/flow.mk
 include flow/power.mk
 
-.PHONY: help ci model-test status-test sram-test function gate early checks signoff release
+.PHONY: help ci model-test status-test sram-test reset-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -18,6 +18,7 @@ help:
 	@echo "make release     the same build and checks, with the sign-off at the release bars"
 	@echo "make checks      the clock-switch, four-state and scan shift checks"
 	@echo "make sram-test   the unit test of the SRAM wrappers, with its three planted faults"
+	@echo "make reset-test  the unit test of the reset synchronizer, with its two planted faults"
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -55,6 +56,25 @@ sram-test:
 	done
 
 # ----------------------------------------------------------------------------
+# Unit test of the reset synchronizer
+# ----------------------------------------------------------------------------
+# Each planted fault must fail a check (status 1): the bypass select held at
+# 0, so that test mode takes the domain reset from the synchronizer, and held
+# at 1, so that operation takes it from the port.
+RESET_FAULTS := select-low no-bypass
+
+reset-test:
+	mkdir -p build
+	python3 tests/reset_sync/run.py
+	for fault in $(RESET_FAULTS); do \
+	    python3 tests/reset_sync/run.py --fault $$fault > build/reset_sync_$$fault.log 2>&1; \
+	    status=$$?; \
+	    [ $$status -eq 1 ] || \
+	        { cat build/reset_sync_$$fault.log; echo "reset-test: fault $$fault was not found by a check"; exit 1; }; \
+	    tail -1 build/reset_sync_$$fault.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
 function:
@@ -76,7 +96,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test status-test sram-test function gate early check_floorplan checks
+ci: model-test status-test sram-test reset-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
