@@ -37,6 +37,7 @@ if {$stage eq "final"} {
     read_spef $build_dir/final_$corner.spef
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_wire_rc -clock -layers $clock_wire_layers
     estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
@@ -314,13 +315,18 @@ proc pin_delay {pin side {clock_input 0}} {
 
 report ""
 report "# Delay from the ports to each test_mode multiplexer at the $corner corner (ns)"
-report [format "#       %-42s %8s %8s %8s %8s" multiplexer select_min select_max input0_max input1_max]
+report [format "#       %-42s %8s %8s %8s %8s" multiplexer select_min select_max clock0_max clock1_max]
 set multiplexers [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 foreach cell [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $multiplexers] {
     set name [get_full_name $cell]
     if {![string match *.u_cell $name] && ![string match *.u_bypass $name]} continue
+    # A bypass's inputs are a reset port and a synchronizer, not clocks.
+    set inputs [list - -]
+    if {[string match *.u_cell $name]} {
+        set inputs [list [pin_delay $name/A0 max 1] [pin_delay $name/A1 max 1]]
+    }
     report [format "SELECT  %-42s %8s %8s %8s %8s" $name \
-        [pin_delay $name/S min] [pin_delay $name/S max] [pin_delay $name/A0 max 1] [pin_delay $name/A1 max 1]]
+        [pin_delay $name/S min] [pin_delay $name/S max] {*}$inputs]
 }
 
 # scan_en is held in every mode too; its spread to the scan enable pins of

@@ -13,7 +13,7 @@ read_liberty $cell_lib_slow
 foreach lib $sram_libs_slow {
     read_liberty $lib
 }
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_close.odb
 
 # Supplies of every cell. The ECO holds its macro output buffers from
 # repair with dont_touch, and global_connect skips such cells (ODB-0383),

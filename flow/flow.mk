@@ -198,6 +198,37 @@ $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
 	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_eco PARASITICS=extracted timing
 
 # ----------------------------------------------------------------------------
+# 7.3 Closing round on the ECO's database
+# ----------------------------------------------------------------------------
+# A further func_a round in a stage of its own, so that the rounds above
+# are not redone. In run s24 the last round above left func_a at +0.214 ns
+# once its nets were routed, 31 ps under the setup goal, on one multiplier
+# endpoint.
+CLOSE_ORDER := func_a
+
+close: $(FLOW_DIR)/7_close.odb
+
+$(DIGESTS)/7_close: $(FLOW_DIR)/7_eco.odb FORCE
+	$(STAMP) $@ --value CLOSE_ORDER="$(CLOSE_ORDER)" flow/eco.tcl flow/nets.tcl flow/extract.tcl \
+	    flow/parasitics.tcl flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
+
+$(FLOW_DIR)/7_close.odb: $(DIGESTS)/7_close
+	input=7_eco; round=1; \
+	for mode in $(CLOSE_ORDER); do \
+	    output=7_close_$${round}_$$mode; \
+	    rm -f $(FLOW_DIR)/$$output.odb; \
+	    $(FLOW_ENV) INPUT=$$input $(OPENROAD) flow/extract.tcl \
+	        > $(LOGS)/$${output}_extract.log 2>&1 || exit 1; \
+	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
+	        > $(LOGS)/$$output.log 2>&1 || exit 1; \
+	    [ -f $(FLOW_DIR)/$$output.odb ] || { echo "close: round $$round wrote no $$output.odb"; exit 1; }; \
+	    echo "close $$round $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/$$output.log | paste -sd ' ')"; \
+	    input=$$output; round=$$((round + 1)); \
+	done; \
+	cp $(FLOW_DIR)/$$input.odb $@
+	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_close PARASITICS=extracted timing
+
+# ----------------------------------------------------------------------------
 # 8 Final database, netlist, GDS and views
 # ----------------------------------------------------------------------------
 GDS_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -212,7 +243,7 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 final: $(FLOW_DIR)/final.gds
 
-$(DIGESTS)/8_final: $(FLOW_DIR)/7_eco.odb FORCE
+$(DIGESTS)/8_final: $(FLOW_DIR)/7_close.odb FORCE
 	$(STAMP) $@ flow/final.tcl flow/image_route.tcl scripts/gds.py $(CONFIG) $<
 
 $(FLOW_DIR)/final.odb: $(DIGESTS)/8_final

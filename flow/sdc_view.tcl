@@ -33,8 +33,11 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # With every corner loaded, at_mean_arrival picks the register nearest the
 # mean arrival at all corners together. Sign-off times one corner a
-# session, and there the nearest register can differ with the corner; the
-# view lists both for the reader.
+# session, and there the nearest register can differ with the corner. The
+# view takes the register nearest the mean at the slow corner alone, where
+# the tester's budgets bind setup, so that it gives sign-off's worst setup
+# exactly; on run s24 the register of all corners together lay 16 ps from
+# it. The view lists the nearest register of each corner for the reader.
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files $mode]
 
@@ -60,9 +63,14 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
         }
         lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off nearest nearest_time
         lappend rows [list $corner [expr {[dict get $means $corner] * 1e9}] \
-                          [expr {[dict get [rising_times $chosen $clock] $corner] * 1e9}] \
                           $nearest [expr {$nearest_time * 1e9}]]
     }
+    set label [lindex [lsearch -inline -index 0 $rows slow] 2]
+    set chosen [get_pins $label]
+    set rows [lmap row $rows {
+        lassign $row corner mean nearest nearest_time
+        list $corner $mean [expr {[dict get [rising_times $chosen $clock] $corner] * 1e9}] $nearest $nearest_time
+    }]
     dict set references $clock [list $label $rows]
     puts "reference $clock $label $rows"
 }
@@ -190,8 +198,8 @@ $replay eval {
         lappend pending \
             "# These budgets count from the mean $clock arrival at its registers, and" \
             "# the delays from $pin, the register nearest" \
-            "# that mean at every corner. In a session with one corner alone the nearest" \
-            "# register is the one in the last column." \
+            "# that mean at the slow corner. In a session with one corner alone the" \
+            "# nearest register is the one in the last column." \
             "#   corner    mean (ns)   reference (ns)   nearest at this corner alone (ns)"
         foreach row $rows {
             lassign $row corner mean arrival nearest nearest_time
