@@ -198,34 +198,25 @@ $(FLOW_DIR)/7_eco.odb: $(DIGESTS)/7_eco
 	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_eco PARASITICS=extracted timing
 
 # ----------------------------------------------------------------------------
-# 7.3 Closing round on the ECO's database
+# 7.3 Useful skew on the ECO's database
 # ----------------------------------------------------------------------------
-# A further func_a round in a stage of its own, so that the rounds above
-# are not redone. In run s24 the last round above left func_a at +0.214 ns
-# once its nets were routed, 31 ps under the setup goal, on one multiplier
-# endpoint.
-CLOSE_ORDER := func_a
-
+# In run s24 the last ECO round left func_a at +0.214 ns once its nets were
+# routed, 31 ps under the setup goal, on one multiplier endpoint, and a
+# further repair round (run s25) lost its gain on routing. The registers
+# that end such paths take a later clock through leaf buffers instead.
 close: $(FLOW_DIR)/7_close.odb
 
 $(DIGESTS)/7_close: $(FLOW_DIR)/7_eco.odb FORCE
-	$(STAMP) $@ --value CLOSE_ORDER="$(CLOSE_ORDER)" flow/eco.tcl flow/nets.tcl flow/extract.tcl \
-	    flow/parasitics.tcl flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
+	$(STAMP) $@ flow/close.tcl flow/nets.tcl flow/extract.tcl flow/parasitics.tcl \
+	    flow/report_timing.tcl $(CONFIG) $(SDC_FILES) $<
 
 $(FLOW_DIR)/7_close.odb: $(DIGESTS)/7_close
-	input=7_eco; round=1; \
-	for mode in $(CLOSE_ORDER); do \
-	    output=7_close_$${round}_$$mode; \
-	    rm -f $(FLOW_DIR)/$$output.odb; \
-	    $(FLOW_ENV) INPUT=$$input $(OPENROAD) flow/extract.tcl \
-	        > $(LOGS)/$${output}_extract.log 2>&1 || exit 1; \
-	    $(FLOW_ENV) MODE=$$mode INPUT=$$input OUTPUT=$$output $(OPENROAD) flow/eco.tcl \
-	        > $(LOGS)/$$output.log 2>&1 || exit 1; \
-	    [ -f $(FLOW_DIR)/$$output.odb ] || { echo "close: round $$round wrote no $$output.odb"; exit 1; }; \
-	    echo "close $$round $$mode: $$(grep '^routed\|^after\|^eco:\|^antenna round' $(LOGS)/$$output.log | paste -sd ' ')"; \
-	    input=$$output; round=$$((round + 1)); \
-	done; \
-	cp $(FLOW_DIR)/$$input.odb $@
+	rm -f $(FLOW_DIR)/7_close_skew.odb
+	$(FLOW_ENV) INPUT=7_eco $(OPENROAD) flow/extract.tcl > $(LOGS)/7_close_extract.log 2>&1
+	$(FLOW_ENV) INPUT=7_eco OUTPUT=7_close_skew $(OPENROAD) flow/close.tcl > $(LOGS)/7_close.log 2>&1
+	[ -f $(FLOW_DIR)/7_close_skew.odb ] || { tail -5 $(LOGS)/7_close.log; exit 1; }
+	grep "^routed\|^close:\|^antenna round" $(LOGS)/7_close.log
+	cp $(FLOW_DIR)/7_close_skew.odb $@
 	$(MAKE) -f flow/flow.mk --no-print-directory STAGE=7_close PARASITICS=extracted timing
 
 # ----------------------------------------------------------------------------
