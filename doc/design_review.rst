@@ -500,3 +500,124 @@ or check that covers it.
      - note
      - The release 1.2 run record lists every run with its settings.
      - run record of release 1.2
+
+6. Release 1.3 capture plan review
+==================================
+
+This section lists the findings of a review of the release 1.3 capture
+plan (specification, section 16, and interface specification, section 8)
+against the requirements, the specification, the capture constraints and
+the capture tree report of run s22. The review took about ten minutes. It
+came after runs s22 and s23 had built and signed off the first 1.3 layout,
+and before run s24, which carries its fixes. The reviewer worked a queue
+word's hold between trees, a Gray pointer with a hold buffer against its
+functional bound, the reset bypass, the clock gate enables with
+``scan_en`` low, and ``test_mode`` rising and falling. Each row gives the
+failing case, its severity, the fix and the run or check that covers it.
+
+.. list-table:: Release 1.3 capture plan review
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Interface section 8.2 kept every register's state across a
+       ``test_mode`` change when all clocks were low at that moment. The
+       first ``ref_a`` edge may then follow the last ``bin_clk`` edge by
+       the clock's high time alone, 8.70 ns, while the slowest bin path
+       needs 10.81 ns at the slow corner (run s22). In mode B the first
+       ``ref_a`` edge may follow the last ``ref_b`` edge by 5.68 ns against
+       about 8.5 ns needed.
+     - error
+     - Section 8.2 requires each functional clock to stand for at least
+       one of its periods before the first ``ref_a`` edge in test mode, and
+       ``ref_a`` to stand for 40 ns before the first functional edge after
+       it.
+     - interface specification, section 8.2; not simulated
+   * - C2
+     - ``test_mode`` is held by case analysis in every mode, so its delay
+       to the selects of the four clock multiplexers and the reset bypasses
+       is timed nowhere, and "all clocks low" at the ports says nothing of
+       the multiplexer inputs. ``bin_clk`` and ``ring_clk`` run free, and
+       their common low time can be as short as the neighbours make it.
+     - warning
+     - The capture tree report gives the delay from each port to each
+       select and multiplexer input. Section 8.2 keeps every clock low for
+       5 ns on both sides of a ``test_mode`` edge, and the neighbours must
+       stop ``bin_clk`` and ``ring_clk`` for it.
+     - ``make capture-trees`` SELECT lines, run s24
+   * - C3
+     - The reset bypass ``test_mode ? reset_n : released`` was inferred
+       logic. The release 1.2 netlist builds it from an AND-OR cell and an
+       inverted select, which can pulse low when ``test_mode`` changes with
+       both inputs high, and so clear a domain in the operation of section
+       8.2.
+     - warning
+     - The bypass is the kit multiplexer ``sg13g2_mux2_2`` (u_bypass). Its
+       two clocked inverters share one output node, which holds its level
+       while the select changes with both inputs equal.
+     - synthesized netlist, signoff equiv and bench, run s24
+   * - C4
+     - In the operation of section 8.2 the neighbour launches ``err_*`` on
+       ``bin_clk``, asynchronous to ``ref_a``, which samples them in test
+       mode. A metastable ``err_valid`` can leave the ingress write pointer
+       and its Gray copy apart, which corrupts the queue for good.
+     - warning
+     - Section 8.2 requires the neighbour to hold ``err_valid`` low while
+       ``test_mode`` is high, or to drive the west inputs within capture's
+       budget against ``ref_a``.
+     - interface specification, section 8.2; not simulated
+   * - C5
+     - Integration notes section 2 said that ``test_mode`` must be low and
+       static in operation, against interface section 8.2.
+     - warning
+     - The integration notes refer to section 8.2.
+     - integration notes
+   * - C6
+     - The capture report's worst hold endpoints were scan data pins, which
+       ``scan_en`` low keeps out of capture's data path, so the worst hold
+       of the functional data pins was not shown, nor the enable checks of
+       the clock gates.
+     - note
+     - The capture tree report gives the paths between domains by class of
+       endpoint, and the worst hold and setup of the functional data pins
+       and of the clock gate enables.
+     - ``make capture-trees`` CLASS and CHECK lines, run s24
+   * - C7
+     - The capture constraints do not cut input A0 of u_core_mux, which
+       carries ``ref_a`` through the clock switch's gate and OR, so
+       ``core_clk`` might take two source paths.
+     - note
+     - None. On run d24a's database after shift's repair the capture clock
+       of the worst bin to core hold path runs through input A1 (0.045 ns
+       at the port, 0.273 ns at the multiplexer output, slow corner on
+       placement wires), and the slack (+0.751 ns) did not change with
+       A0 cut.
+     - check t24a
+   * - C8
+     - Section 16.3 gave 0.41 ns between the latest sinks of the core and
+       bin trees. For hold the figure is the latest capture less the
+       earliest launch, 0.747 ns at the slow corner and 0.347 ns at the
+       fast corner on run s22's database, and 1.052 ns from the ring tree.
+     - note
+     - Section 16.3 gives both spreads.
+     - specification, section 16.3
+   * - C9
+     - The crossing arrivals of specification section 8.1 came from run
+       s13, and were not measured again after capture's hold repair added
+       buffers on crossings.
+     - note
+     - The release 1.3 run record gives the least slack of each crossing
+       bound from the final crossing report.
+     - ``make crossings``, run s24
+   * - C10
+     - "The tester changes a reset only while ``ref_a`` stands" had no
+       figures, and ``scan_en``'s own delay backed no claim.
+     - note
+     - Section 16.2 gives the reset window, and the capture tree report the
+       delay from ``scan_en`` to every scan enable pin.
+     - ``make capture-trees`` ENABLE line, run s24

@@ -90,8 +90,9 @@ section 4.2.
    ==============  =========  ====================================================
 
 Each reset port is bounded in the constraints by the period of the fastest
-clock that it clears and has no hold check. ``test_mode`` must be low and
-static in operation.
+clock that it clears and has no hold check. ``test_mode`` is low in normal
+operation. It may rise and fall without a reset only under the conditions
+of the interface specification, section 8.2.
 
 3. Port timing budgets
 ======================
@@ -152,7 +153,10 @@ unload of the chains, with ``test_mode`` high and ``scan_en`` low. The
 tester clocks ``ref_a`` at the 25 MHz of shift and keeps shift's budgets,
 which are listed below. ``ref_b`` is held low. ``bin_clk`` and
 ``ring_clk`` may run or stand, since the block's test clock multiplexers
-take ``ref_a`` in their place.
+take ``ref_a`` in their place. When the block goes on operating in test
+mode instead (interface specification, section 8.2), ``bin_clk`` and
+``ring_clk`` must stand while ``test_mode`` changes, and the west inputs
+must keep capture's budget or ``err_valid`` must stay low.
 
 .. table:: Port budgets in capture
 
@@ -164,8 +168,12 @@ take ``ref_a`` in their place.
    =========================================  ==========  ============  ============
 
 The resets reach their registers' clears directly in test mode. The tester
-changes a reset only while ``ref_a`` stands, so capture bounds the delay of
-each reset port by the 40 ns period and has no removal check on it. The
+changes a reset only after a falling edge of ``ref_a`` and at least 40 ns
+before the next rising edge, so capture bounds the delay of each reset port
+by the 40 ns period and has no removal check on it. ``scan_en`` changes in
+the same way, between the last shift edge and the capture edge. The latest
+of its scan enable pins follows the port by a few nanoseconds (capture tree
+report of the run record). The
 functional outputs are held at zero and carry no budget. The same
 constraints time the block when it goes on operating in test mode
 (interface specification, section 8.2), so that operation is timed with
@@ -211,6 +219,22 @@ memory is never cleared. It sets CONTROL.PASS_HOLD while it loads a new gain
 profile during operation. After a core reset the block sends its held
 settings to the core again, and writes are refused until STATUS.CORE_RESET
 is clear.
+
+4.4 Test mode without a reset
+-----------------------------
+
+The block may go on operating in test mode without a reset (interface
+specification, section 8.2). The field-feedback block and the ring client
+then keep the rules below.
+
+* They stop ``bin_clk`` and ``ring_clk`` low for at least 5 ns on each side
+  of a ``test_mode`` edge, and for at least one of their periods before the
+  first ``ref_a`` edge after ``test_mode`` rises.
+* They start them again no sooner than 40 ns after the last ``ref_a`` edge
+  before ``test_mode`` falls.
+* The field-feedback block holds ``err_valid`` low while ``test_mode`` is
+  high, or drives the west inputs from ``ref_a`` within capture's budget.
+* The ring carries no message while ``test_mode`` is high.
 
 5. Power
 ========

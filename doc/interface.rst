@@ -478,6 +478,12 @@ clock switch, are single kit cells (``sg13g2_mux2_2``) and are not
 glitch-free. A change of ``test_mode`` while one of their inputs is high can
 give a register a short pulse or take an edge from it.
 
+From release 1.3 the reset bypass of each domain is the same kit cell. Its
+output holds its level while ``test_mode`` changes with both of its inputs
+high, so a ``test_mode`` change with every reset released does not clear a
+domain. In releases 1.0 to 1.2 the bypass was built from gates that could
+pulse low at that moment.
+
 8.2 Test mode without a reset
 -----------------------------
 
@@ -491,7 +497,24 @@ of the following hold:
 * ``rst_n``, ``bin_rst_n`` and ``ring_rst_n`` have been released in every
   domain before ``test_mode`` rises, and stay high until it has fallen.
 * ``test_mode`` changes only while ``ref_a``, ``ref_b``, ``bin_clk`` and
-  ``ring_clk`` are all low.
+  ``ring_clk`` are all low, and all four stay low for at least 5 ns before
+  and 5 ns after the change at the ports. The neighbours stop ``bin_clk``
+  and ``ring_clk`` for it. At the slow corner the selects move up to
+  2.4 ns after a ``test_mode`` edge at the port, and the multiplexer inputs
+  up to 0.5 ns after a clock edge (capture tree report, section 8.4).
+* The last edge of each functional clock comes at least one of that
+  clock's periods before the first ``ref_a`` edge after ``test_mode``
+  rises, and the last ``ref_a`` edge comes at least 40 ns before the first
+  functional edge after ``test_mode`` falls. A path launched on the last
+  edge of one clock then settles before the first edge of the other
+  captures it. Without this gap a bin path, which needs up to 10.81 ns at
+  the slow corner, would be captured by ``ref_a`` after the 8.70 ns high
+  time of ``bin_clk`` alone.
+* The neighbour holds ``err_valid`` low while ``test_mode`` is high, or
+  drives the west inputs from ``ref_a`` within capture's budget, at most
+  10 ns after the ``ref_a`` edge (section 8.4). Inputs launched on
+  ``bin_clk`` reach registers that ``ref_a`` clocks with no synchronizer,
+  and a metastable ``err_valid`` can corrupt the ingress queue for good.
 
 The SRAMs keep their contents while ``test_mode`` is high, because nothing
 writes them, but the reads made in that time return data that the block

@@ -65,6 +65,13 @@ figure.
    t22a   41c37fe   timing, capture  +0.304 ns    0          +0.038 ns   -         -       628,817 um2   s22_release_1v3.rst
    s22    41c37fe   sign-off         +0.318 ns    0          +0.036 ns   0         0       629,125 um2   s22_release_1v3.rst
    s23    cdb7af4   sign-off         +0.318 ns    0          +0.036 ns   0         0       629,125 um2   s22_release_1v3.rst
+   rel4   760d6c2   release          +0.318 ns    0          +0.036 ns   0         0       629,125 um2   s22_release_1v3.rst
+   d24a   760d6c2   global route     -0.360 ns    -          +0.003 ns   0         -       -             s24_release_1v3.rst
+   d24b   b48c155   global route     -0.266 ns    -          +0.007 ns   0         -       -             s24_release_1v3.rst
+   s24    15715df   view check       +0.214 ns    0          +0.019 ns   0         -       -             s24_release_1v3.rst
+   s25    71774d1   closing round    +0.200 ns    0          +0.059 ns   0         -       -             s24_release_1v3.rst
+   c25    80159fd   closing stage    +0.292 ns    0          +0.019 ns   0         -       -             s24_release_1v3.rst
+   s26    80159fd   sign-off         +0.292 ns    0          +0.019 ns   0         0       630,192 um2   s24_release_1v3.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -215,3 +222,18 @@ flow's hold repair. Its sign-off failed the lock check alone, on a bench
 package that the lock had replaced. Run s23 reused its build with the new
 package and ended SIGNOFF PASS with 29 checks passed, and its figures are
 release 1.3's (runs/s22_release_1v3.rst).
+
+Run rel4 is ``make release`` in a clean clone of commit 760d6c2, which holds
+run s23's record. It ended SIGNOFF PASS under ``--release`` with the record
+check's 18 figures equal, and its own checks passed. It took 100 minutes on
+eight threads beside other runs. Runs d24a and d24b built the read
+register placement and the reset bypass to global route in build folders
+of their own, and run t24a, which has no row, checked the capture clock
+path through u_core_mux on d24a's database. Run s24 is the second build of
+release 1.3 from synthesis, which stopped at the SDC view check with
+func_a 31 ps under the setup goal. Run s25 tried a further repair round and
+was stopped by hand, and run c25 (``make close``) replaced it with useful
+skew. Run s26 reused their build and ended SIGNOFF PASS with 29 checks
+passed. Its figures are release 1.3's (runs/s24_release_1v3.rst). The hold
+figures of runs d24a to c25 are the flow's own, over the slow and fast
+corners.
