@@ -44,26 +44,26 @@ The chip supplies four clocks. Their requirements are listed below.
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
 functional modes, with 0.6 ns of skew. The figures of release 1.3 (run
-s23) are listed below. The chip's clock tree balances against the
+s26) are listed below. The chip's clock tree balances against the
 insertion of the timing model of its mode and corner, which excludes the
 on-chip derates as every model arc does.
 
-.. table:: Clock insertion of the block, release 1.3, run s23
+.. table:: Clock insertion of the block, release 1.3, run s26
 
    ==========  ==========  =====================  =====================  ==========
    Mode        Reference   Model, slow / fast     Derated, slow          Skew
    ==========  ==========  =====================  =====================  ==========
-   func_a      ``ref_a``   2.347 / 1.055 ns       2.416 ns               0.428 ns
-   func_b      ``ref_b``   2.339 / 1.049 ns       2.384 ns               0.428 ns
-   shift       ``ref_a``   2.054 / 0.926 ns       not measured           not measured
-   capture     ``ref_a``   2.054 / 0.926 ns       not measured           not measured
+   func_a      ``ref_a``   2.326 / 1.062 ns       2.398 ns               0.406 ns
+   func_b      ``ref_b``   2.318 / 1.056 ns       2.365 ns               0.406 ns
+   shift       ``ref_a``   2.028 / 0.932 ns       not measured           not measured
+   capture     ``ref_a``   2.028 / 0.932 ns       not measured           not measured
    ==========  ==========  =====================  =====================  ==========
 
 The derated figures and the skew are the project's clock measurement on the
 extracted wires of the final database, with the 5% derates of sign-off,
 over every ``core_clk`` register and SRAM clock pin. The ``bin_clk`` skew
-over the west port registers is 0.166 ns. Release 1.3's insertion lies
-about 0.03 ns below release 1.2's (2.446 and 2.413 ns derated, models 2.375
+over the west port registers is 0.136 ns. Release 1.3's insertion lies
+about 0.05 ns below release 1.2's (2.446 and 2.413 ns derated, models 2.375
 and 2.367 ns at the slow corner in run s21), so a chip tree balanced to
 release 1.2 is balanced again to the new models. In shift and capture the
 insertion is the latest of the core, bin and ring trees, which all run on
@@ -377,44 +377,48 @@ exception, case analysis and disabled arc keeps its reason as a comment,
 and the file states that it is generated. The ring budgets of the
 functional modes and the tester budgets of shift and capture count from the mean
 clock arrival at the port registers. The view names the register nearest
-that mean at every corner as the ``-reference_pin`` of those delays, and
+that mean at the slow corner as the ``-reference_pin`` of those delays, and
 lists the mean arrival at each corner in a comment. Sign-off times one
 corner a session, and there the register nearest the mean can differ with
-the corner. The comment names that register too, and the worst slack of a
-view differs from sign-off's by the distance between the two registers
-where a budgeted port path is the worst path of its mode and corner.
+the corner. The comment names that register too, and at the typical and
+fast corners the worst slack of a view differs from sign-off's by the
+distance between the two registers where a budgeted port path is the worst
+path of its mode and corner. In run s26 the shift and capture views read
+setup 14.7 ps and 16.3 ps below sign-off at those corners, with over 26 ns
+of slack.
 
-.. table:: Reference registers of the SDC views, release 1.3, run s22
+.. table:: Reference registers of the SDC views, release 1.3, run s26
 
    =========  ============  ===========================================  ===============
    Mode       Clock         Reference pin                                Mean, slow
    =========  ============  ===========================================  ===============
-   func_a     ``ring_clk``  u_ring_client.coefficient_im[31]_reg/CLK     1.372 ns
-   func_b     ``ring_clk``  u_ring_client.coefficient_im[31]_reg/CLK     1.372 ns
-   shift      ``ref_a``     u_egress.output_q[8]_reg/CLK                 1.492 ns
-   capture    ``ref_a``     u_egress.output_q[8]_reg/CLK                 1.492 ns
+   func_a     ``ring_clk``  u_ring_client.coefficient_re[16]_reg/CLK     1.127 ns
+   func_b     ``ring_clk``  u_ring_client.coefficient_re[16]_reg/CLK     1.127 ns
+   shift      ``ref_a``     u_egress.answer_i[15]_reg/CLK                1.531 ns
+   capture    ``ref_a``     u_egress.answer_i[15]_reg/CLK                1.531 ns
    =========  ============  ===========================================  ===============
 
 Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
 setup and hold slack of the committed constraints at that corner, within
-2 ps apart from the case above. ``make views`` checks this at every mode
-and corner and writes the result to ``reports/8_view_sdc.txt``. The views
-of release 1.3 were also set against the slacks of its record run s23, and
-every figure below equals sign-off's.
+2 ps apart from the case above. ``make views`` checks the worst figure of
+each mode this way and writes every corner to ``reports/8_view_sdc.txt``.
+The views of release 1.3 were also set against the slacks of its record
+run s26. Every figure below equals sign-off's except the setup of shift
+and capture at the fast corner, which the views read 16.3 ps lower.
 
-.. table:: Worst slack under the SDC views, release 1.3, run s23
+.. table:: Worst slack under the SDC views, release 1.3, run s26
 
    =========  ============  ==============  ==============
    Mode       Corner        Setup           Hold
    =========  ============  ==============  ==============
-   func_a     slow          +0.3182 ns      +0.0814 ns
-   func_a     fast          +5.2343 ns      +0.0359 ns
-   func_b     slow          +2.9062 ns      +0.0814 ns
-   func_b     fast          +7.8223 ns      +0.0359 ns
-   shift      slow          +26.7681 ns     +0.1737 ns
-   shift      fast          +28.0303 ns     +0.0511 ns
-   capture    slow          +23.9496 ns     +0.1737 ns
-   capture    fast          +27.0163 ns     +0.0511 ns
+   func_a     slow          +0.2921 ns      +0.0186 ns
+   func_a     fast          +5.2431 ns      +0.0426 ns
+   func_b     slow          +2.8801 ns      +0.0186 ns
+   func_b     fast          +7.8277 ns      +0.0426 ns
+   shift      slow          +26.7413 ns     +0.1699 ns
+   shift      fast          +27.9677 ns     +0.0574 ns
+   capture    slow          +24.9670 ns     +0.1698 ns
+   capture    fast          +27.3512 ns     +0.0574 ns
    =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current

@@ -500,15 +500,15 @@ of the following hold:
   ``ring_clk`` are all low, and all four stay low for at least 5 ns before
   and 5 ns after the change at the ports. The neighbours stop ``bin_clk``
   and ``ring_clk`` for it. At the slow corner the selects move up to
-  2.4 ns after a ``test_mode`` edge at the port, and the multiplexer inputs
-  up to 0.5 ns after a clock edge (capture tree report, section 8.4).
+  2.8 ns after a ``test_mode`` edge at the port, and the multiplexer inputs
+  up to 0.5 ns after a clock edge (capture tree report of run s26).
 * The last edge of each functional clock comes at least one of that
   clock's periods before the first ``ref_a`` edge after ``test_mode``
   rises, and the last ``ref_a`` edge comes at least 40 ns before the first
   functional edge after ``test_mode`` falls. A path launched on the last
   edge of one clock then settles before the first edge of the other
-  captures it. Without this gap a bin path, which needs up to 10.81 ns at
-  the slow corner, would be captured by ``ref_a`` after the 8.70 ns high
+  captures it. Without this gap a bin path, which needs up to 10.66 ns at
+  the slow corner (run s26), would be captured by ``ref_a`` after the 8.70 ns high
   time of ``bin_clk`` alone.
 * The neighbour holds ``err_valid`` low while ``test_mode`` is high, or
   drives the west inputs from ``ref_a`` within capture's budget, at most
@@ -578,10 +578,10 @@ before the next edge.
 Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
 capture cycles of scan patterns and for the operation of section 8.2. At a
 higher rate it is not signed off. On the layout of release 1.3 the slowest
-register path in test mode needs 10.81 ns at the slow corner, in the bin
+register path in test mode needs 10.66 ns at the slow corner, in the bin
 domain at ``u_egress.answer_i``, so at the ``ref_a`` rate of 115 MHz it
-misses by 2.38 ns, and the shortest period at which every register path
-would meet with 3% uncertainty is 11.15 ns (run s22). The testbench run
+misses by 2.23 ns, and the shortest period at which every register path
+would meet with 3% uncertainty is 10.99 ns (run s26). The testbench run
 mode_switch makes a mode switch in test mode, in simulation without delays
 only (specification, section 11.2).
 

@@ -1386,10 +1386,12 @@ pins are annotated.
 
 Release 1.3 adds capture, the cycle of a scan pattern in which ``test_mode``
 is high and ``scan_en`` low, as a fourth sign-off mode on one layout with
-the other three. Its RTL, ports, register map, function, outline, pins and
-every sign-off limit are those of release 1.2. The flow is release 1.2's,
-with capture joined to its hold repair, and rebuilds the layout from
-synthesis.
+the other three. Its ports, register map, function, outline, pins and
+every sign-off limit are those of release 1.2. Two changes reach the
+netlist. The reset bypass of each domain is the kit multiplexer (section
+16.5), and the SRAM read registers stand at their macros' pins. The flow
+is release 1.2's, with capture joined to its hold repair and a useful-skew
+stage after the ECO, and rebuilds the layout from synthesis.
 
 16.1 State that capture times
 -----------------------------
@@ -1407,13 +1409,38 @@ delays lie. The same state serves the operation of the interface
 specification, section 8.2, in which the block keeps its state and goes on
 operating in test mode.
 
-16.2 Constraints
-----------------
+16.2 Test protocol and constraints
+----------------------------------
 
-Capture is timed on ``ref_a`` at 40 ns, the 25 MHz of shift, at which the
-tester applies each capture edge between the load and the unload of the
-chains. Its constraints are listed below. They follow shift's, except that
-``scan_en`` is low and the tester also drives the functional inputs.
+A scan pattern loads the chains in shift, applies one capture edge of
+``ref_a`` with ``scan_en`` low, and unloads the chains in shift. A pattern
+may apply up to two capture edges, since capture times every register path
+at the full period between any two edges. The tester keeps the items below
+through capture.
+
+.. table:: Tester in capture
+
+   ============================  ==========================================================
+   Item                          Tester
+   ============================  ==========================================================
+   ``ref_a``                     pulses at 40 ns, 25 MHz, the rate of shift
+   ``test_mode``                 high for the whole pattern
+   ``scan_en``                   low from at least 10 ns after the last shift edge to 10 ns
+                                 after the capture edge
+   ``ref_b``                     low
+   Resets                        high, or changed only after a falling edge of ``ref_a``
+                                 and at least 40 ns before the next rising edge
+   ``err_*``, ``ring_in_*``,     applied up to 10 ns after the ``ref_a`` edge
+   ``scan_in``
+   ``scan_out``                  strobed 10 ns before the next ``ref_a`` edge
+   ``bin_clk``, ``ring_clk``     free, since their multiplexers select ``ref_a``
+   ============================  ==========================================================
+
+The highest ``ref_a`` rate with ``test_mode`` high is 25 MHz, both for scan
+patterns and for the operation of interface section 8.2. Capture's
+constraints time exactly this protocol and are listed below. They follow
+shift's, except that ``scan_en`` is low and the tester also drives the
+functional inputs.
 
 .. table:: Capture constraints
 
@@ -1436,9 +1463,11 @@ chains. Its constraints are listed below. They follow shift's, except that
 In test mode each reset port drives its domain's clears past the
 synchronizer (section 4.1), so the reset crossing scheme of the functional
 modes does not apply. The sign-off configuration gives the reset ports a
-crossing entry of their own in capture, taken on its reason. The tester
-changes a reset only while ``ref_a`` stands, and in the operation of
-interface section 8.2 every reset stays high.
+crossing entry of their own in capture, taken on its reason. A reset that
+changes after a falling edge of ``ref_a`` and 40 ns before the next rising
+edge reaches every clear well inside that window, since the latest
+register clock arrives 2.2 ns after the port at the slow corner. In the
+operation of interface section 8.2 every reset stays high.
 
 16.3 Clock trees in capture
 ---------------------------
@@ -1446,130 +1475,138 @@ interface section 8.2 every reset stays high.
 In capture a register takes ``ref_a`` through one of four roots, or from the
 port directly. ``make capture-trees`` sorts every register and SRAM clock
 pin by its root and gives the late rising arrival from the ``ref_a`` pin,
-and the worst register path between each pair of trees. The trees of run
-s22 are listed below.
+and the worst register path between each pair of trees. The trees of the
+record run s26 are listed below.
 
-.. table:: Capture clock trees, run s22 database, late arrival from the ``ref_a`` pin
+.. table:: Capture clock trees, run s26, late arrival from the ``ref_a`` pin
 
    ==========================  =====  ==================  ==================
    Root                        Sinks  Slow                Fast
    ==========================  =====  ==================  ==================
-   u_core_mux (core)           2,500  1.771 to 2.231 ns   0.789 to 1.000 ns
-   u_bin_clock_mux (bin)       677    1.484 to 1.822 ns   0.653 to 0.768 ns
-   u_ring_clock_mux (ring)     462    1.179 to 1.530 ns   0.509 to 0.642 ns
-   u_sync_b_clock_mux          5      0.440 ns            0.176 to 0.177 ns
-   ``ref_a`` pin, no mux       5      0.200 to 0.204 ns   0.084 to 0.087 ns
+   u_core_mux (core)           2,500  1.777 to 2.204 ns   0.780 to 1.005 ns
+   u_bin_clock_mux (bin)       677    1.511 to 1.862 ns   0.687 to 0.810 ns
+   u_ring_clock_mux (ring)     462    1.269 to 1.564 ns   0.562 to 0.679 ns
+   u_sync_b_clock_mux          5      0.441 ns            0.180 to 0.181 ns
+   ``ref_a`` pin, no mux       5      0.205 to 0.213 ns   0.089 to 0.095 ns
    ==========================  =====  ==================  ==================
 
 The core tree's sinks are the ``core_clk`` registers and the seven SRAM clock
-pins. Its latest sink arrives 0.41 ns after the bin tree's latest at the
-slow corner and 0.23 ns after it at the fast corner, and the ring tree is
-earlier again. A path from the bin or ring tree into the core tree is
-therefore launched early and captured late, which is the case that hold
-must cover.
+pins. Its latest sink arrives 0.342 ns after the bin tree's latest and
+0.640 ns after the ring tree's at the slow corner. For hold the figure that
+counts is the latest capture less the earliest launch. From the bin tree
+into the core tree it is 0.693 ns at the slow corner and 0.318 ns at the
+fast corner, and from the ring tree 0.935 ns and 0.443 ns. A path from the
+bin or ring tree into the core tree is therefore launched early and
+captured late, which is the case that hold must cover.
 
-The paths between trees that were crossings in the functional modes are
-listed below with their worst slack. Setup is at the 40 ns period.
+16.4 Paths between domains by class
+-----------------------------------
 
-.. table:: Worst register paths between trees in capture, run s22 database
+``make capture-trees`` sorts the paths between the core, bin and ring
+domains by their endpoint. The table gives each class, its fix and its
+worst hold at the fast corner before capture's hold repair (database after
+shift's repair, placement wires, ``make capture-trees-stage``) and on the
+final database of run s26.
 
-   ==========  ==========  ============  ==========  ==========  =====================================================
-   Launch      Capture     Setup, slow   Hold, slow  Hold, fast  Worst hold endpoint at the fast corner
-   ==========  ==========  ============  ==========  ==========  =====================================================
-   bin         core        +36.278 ns    +0.698 ns   +0.201 ns   u_core.u_averager.slot_error[51]_reg/D
-   core        bin         +36.536 ns    +0.526 ns   +0.221 ns   u_egress_fifo.u_write_pointer_sync.stage_first[2]_reg/D
-   ring        core        +36.645 ns    +0.848 ns   +0.257 ns   u_core.u_settings.command_data[8]_reg/D
-   core        ring        +36.422 ns    +0.847 ns   +0.361 ns   u_settings_fifo.g_row[3].word[17]_reg/SCD
-   ``ref_a``   core        +36.343 ns    +1.525 ns   +0.488 ns   u_running_sync.stage_first[1]_reg/D
-   switch_b    core        +35.954 ns    +2.060 ns   +0.679 ns   u_running_sync.stage_first[0]_reg/D
-   ==========  ==========  ============  ==========  ==========  =====================================================
+.. table:: Paths between domains in capture, fast corner
 
-Paths inside one tree are those of the functional and shift modes. Their
-worst hold at the fast corner is +0.051 ns in the core tree, at a scan data
-pin of u_tbl0's read register, and +0.056 ns in the ring tree. No register
-path joins the bin and ring trees directly.
+   ==========================  =========  ===========  =========  =========  ================================
+   Class of endpoint           Endpoints  Examples     Before     Final      Fix
+   ==========================  =========  ===========  =========  =========  ================================
+   Synchronizer first stage    32         Gray         +0.172 ns  +0.154 ns  none needed; the flow's hold
+                                          pointers,                          repair keeps the margin
+                                          toggles
+   Other functional data pin   118 to     queue words  +0.197 ns  +0.242 ns  none needed
+                               123        under a
+                                          pointer
+   Scan data pin               251        chain hops   +0.168 ns  +0.169 ns  none needed
+   ==========================  =========  ===========  =========  =========  ================================
 
-16.4 Flow
----------
+The count of the second class differs between corners, since an endpoint
+counts where its worst hold path crosses domains. No path between domains
+needed balancing of the trees or an exception. The only capture misses
+before its repair were inputs from the tester with its minimum of 0 ns, at
+-0.070 ns into ``u_ingress.sample_q[0]``. The flow's hold repair fixed
+them, and with it in the flow every crossing bound of section 8.1 keeps
+over 6.1 ns (run s26). Capture has no false or multicycle path. A
+synchronizer's first stage belongs to no chain.
+
+The same report gives the worst hold of all functional data pins, +0.062 ns
+at the fast corner, and of the clock gate enables, +0.193 ns, and the
+delays from ``test_mode`` and ``scan_en`` to their pins. A ``test_mode``
+edge reaches the multiplexer selects 0.36 to 2.80 ns after the port, and a
+``scan_en`` edge reaches the scan enable pins 0.45 to 4.66 ns after it,
+over both corners.
+
+16.5 Flow and netlist
+---------------------
 
 The flow repairs hold in capture after shift, on placement wires after the
 tree and on extracted wires in an ECO round. The repair order is shift,
 capture, func_b and func_a after the tree, and shift, capture, func_a and
 func_a on routed wires. Capture's setup has over 20 ns to spare and is not
 repaired. The flow writes a timing model of capture at the slow and fast
-corners and an SDC view, and checks them as it does the other modes'. The
-repair lines of run s22 are below.
+corners and an SDC view, and checks them as it does the other modes'.
 
-.. code-block:: text
+The SRAM read registers are fixed, before global placement, in the two
+rows in front of their ``A_DOUT`` pins, and released to legalization after
+it. On run s26's database they stand 13.1 to 25.2 um from their pins, and
+no macro output is buffered, where release 1.3's first build (run rel4)
+had them up to 874 um away with 58 outputs buffered.
 
-   repair shift: before: setup 27.085 hold -1.002 after: setup 26.643 hold 0.043
-   repair capture: before: setup 24.095 hold -0.087 after: setup 24.095 hold 0.051
-   repair func_b: before: setup 2.504 hold -0.635 after: setup 2.504 hold 0.051
-   repair func_a: before: setup -0.084 hold -0.116 after: setup 0.213 hold 0.051
-   eco 2 capture: routed: setup 24.003 hold 0.039  after hold repair: setup 24.003 hold 0.051
+The reset bypass of each domain was inferred logic up to release 1.2, which
+synthesis built from an AND-OR cell with an inverted select. It could pulse
+low when ``test_mode`` changed with both inputs high and so clear a domain.
+It is now the kit multiplexer ``sg13g2_mux2_2`` (u_bypass), whose output
+node holds its level while the select changes with both inputs equal.
 
-After shift's repair, capture still missed hold by 0.087 ns on placement
-wires, and on routed wires by nothing, with 0.039 ns left against the
-repair margin of 0.05 ns. Each figure is the worst over the slow and fast
-corners.
+After the ECO, a useful-skew stage gives each register that ends a func_a
+path under +0.30 ns at the slow corner, with room on its output and hold
+paths, a later clock through a leaf buffer. In run s26 it buffered 11
+clock pins and took func_a from +0.214 to +0.292 ns.
 
-16.5 Results
+16.6 Results
 ------------
 
-Run s23 (``make signoff``) ended SIGNOFF PASS with 29 checks passed, four
+Run s26 (``make signoff``) ended SIGNOFF PASS with 29 checks passed, four
 modes timed at three corners each. Capture's worst slacks are listed below.
 
-.. table:: Capture slack, run s23
+.. table:: Capture slack, run s26
 
-   ===========  ==========  ==========  ==========  ==================================================
-   Check        Slow        Typical     Fast        Worst path
-   ===========  ==========  ==========  ==========  ==================================================
-   Setup        +23.950 ns  +25.922 ns  +27.016 ns  ``ring_in_frame`` to u_ring_client.output_data[7]
-   Hold         +0.174 ns   +0.104 ns   +0.051 ns   u_backward_pass.live_held_im[14] to u_tbl0.read_data
-                                                    [30] at its scan data pin (typical and fast)
-   Recovery     +34.834 ns  +36.899 ns  +38.090 ns  ``rst_n`` to u_control.live_count[3]
-   Output hold  +0.508 ns   +0.284 ns   +0.161 ns   u_ring_client.input_data[7] to ``scan_out[2]``
-   ===========  ==========  ==========  ==========  ==================================================
+   ===========  ==========  ==========  ==========
+   Check        Slow        Typical     Fast
+   ===========  ==========  ==========  ==========
+   Setup        +24.967 ns  +26.517 ns  +27.368 ns
+   Hold         +0.170 ns   +0.103 ns   +0.057 ns
+   ===========  ==========  ==========  ==========
 
-The ``ref_a`` registers on port paths in capture lie within 1.073 ns of
-their mean arrival at the slow corner, against sign-off's 1.2 ns (3% of the
-period with macros). The nearest to the bound is the ref_b-side reset
-synchronizer of the clock switch, which its own multiplexer clocks at
-0.419 ns, against a mean of 1.492 ns.
+func_a's setup slack is +0.292 ns against the goal of +0.245 ns, and the
+worst hold of all modes is +0.019 ns, in func_a and func_b at the slow
+corner. The run record gives every mode and corner.
 
-The layout was rebuilt, so the other three modes moved a little. Their
-setup slack changed by at most 14 ps and their hold slack by at most 43 ps
-against release 1.2's run s21. func_a's setup slack is +0.318 ns (release
-1.2 +0.304 ns), and the worst hold of all modes is +0.036 ns, in func_a and
-func_b at the fast corner (release 1.2 +0.038 ns at the slow corner).
-
-16.6 Test mode at the operating rate
+16.7 Test mode at the operating rate
 ------------------------------------
 
-Capture's constraints also time the block when it goes on operating in
-test mode (interface specification, section 8.2), but only with ``ref_a`` at
-25 MHz. ``make capture-trees`` also gives the slack of every register path
-of capture at the ``ref_a`` operating period of 8.695 ns with its 3%
+``make capture-trees`` also gives the slack of every register path of
+capture at the ``ref_a`` operating period of 8.695 ns with its 3%
 uncertainty. Between registers of one clock the setup slack moves only with
 the period and the uncertainty, so it follows from the slack at 40 ns
-exactly. On run s22's database the slowest register path needs 10.810 ns
-at the slow corner, into ``u_egress.answer_i[2]`` in the bin domain, which
-runs at 17.391 ns in func_a. At 8.695 ns it misses by 2.376 ns, and the
-shortest period at which every register path meets is 11.145 ns. At the
-fast corner the same path needs 3.987 ns. Test mode is therefore signed off
-at 25 MHz alone, and operation in test mode at the ``ref_a`` rate of 115 MHz
-is not timed.
+exactly. On run s26's database the slowest register path needs 10.660 ns
+at the slow corner, into ``u_egress.answer_i[11]`` in the bin domain, which
+runs at 17.391 ns in func_a. At 8.695 ns it misses by 2.226 ns, and the
+shortest period at which every register path meets is 10.990 ns. Test mode
+is therefore signed off at 25 MHz alone, and operation in test mode at the
+``ref_a`` rate of 115 MHz is not timed.
 
-16.7 Not covered
+16.8 Not covered
 ----------------
 
 The following is not covered by capture mode or by any other mode.
 
-* ``scan_en`` is held by case analysis in every mode, at 0 in func_a,
-  func_b and capture and at 1 in shift, so its own net, from the port to
-  the scan enable pin of every flip-flop and clock gate, is timed in no
-  mode. The tester changes it between the last shift edge and the first
-  capture edge, and the 40 ns period leaves it most of a cycle.
+* ``scan_en`` and ``test_mode`` are held by case analysis in every mode, so
+  their nets are timed in none. ``make capture-trees`` measures their
+  delays to their pins (section 16.4), which the protocol's windows
+  exceed several times.
 * The reset ports have no removal check in capture, and their crossing
   entry there is taken on its reason without a structural check.
 * Capture is timed and not simulated. The final netlist is proved equal to
@@ -1577,4 +1614,4 @@ The following is not covered by capture mode or by any other mode.
   scan shift simulation only shifts. No run loads a pattern, applies a
   capture edge and compares the unloaded response.
 * Launch-on-capture and launch-on-shift transition patterns at the
-  operating rate are not supported (section 16.6).
+  operating rate are not supported (section 16.7).
