@@ -215,7 +215,12 @@ Sign-off's lines of run s26 are below.
    SIGNOFF PASS blc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    setup_slack_ns=0.2921 hold_slack_ns=0.018586 power_mw=24.418 synth_cells=36960
 
-The setup goal of +0.245 ns holds with 47 ps to spare. The slow-corner
+The mutant draw caught 90.0% of all mutants and 95.0% of the control
+mutants (93.3% and 95.0% on the first build), since the kit multiplexer
+brought survivor 16. The worst clock pin slew at the typical corner rose
+from 119.1 ps to 137.5 ps, against 150 ps, at ``u_egress.output_q[15]``, a
+bin register that no leaf buffer of stage 7.3 drives. The setup goal of
++0.245 ns holds with 47 ps to spare. The slow-corner
 hold of +0.019 ns stands below the ECO's hold margin of 0.05 ns, which the
 ECO meets on its own extraction.
 
