@@ -509,7 +509,8 @@ plan (specification, section 16, and interface specification, section 8)
 against the requirements, the specification, the capture constraints and
 the capture tree report of run s22. The review took about ten minutes. It
 came after runs s22 and s23 had built and signed off the first 1.3 layout,
-and before run s24, which carries its fixes. The reviewer worked a queue
+and before run s24, the build that carries its fixes, whose sign-off is
+run s26. The reviewer worked a queue
 word's hold between trees, a Gray pointer with a hold buffer against its
 functional bound, the reset bypass, the clock gate enables with
 ``scan_en`` low, and ``test_mode`` rising and falling. Each row gives the
@@ -549,7 +550,7 @@ failing case, its severity, the fix and the run or check that covers it.
        select and multiplexer input. Section 8.2 keeps every clock low for
        5 ns on both sides of a ``test_mode`` edge, and the neighbours must
        stop ``bin_clk`` and ``ring_clk`` for it.
-     - ``make capture-trees`` SELECT lines, run s24
+     - ``make capture-trees`` SELECT lines, run s26
    * - C3
      - The reset bypass ``test_mode ? reset_n : released`` was inferred
        logic. The release 1.2 netlist builds it from an AND-OR cell and an
@@ -560,7 +561,7 @@ failing case, its severity, the fix and the run or check that covers it.
      - The bypass is the kit multiplexer ``sg13g2_mux2_2`` (u_bypass). Its
        two clocked inverters share one output node, which holds its level
        while the select changes with both inputs equal.
-     - synthesized netlist, signoff equiv and bench, run s24
+     - synthesized netlist, signoff equiv and bench, run s26
    * - C4
      - In the operation of section 8.2 the neighbour launches ``err_*`` on
        ``bin_clk``, asynchronous to ``ref_a``, which samples them in test
@@ -586,7 +587,7 @@ failing case, its severity, the fix and the run or check that covers it.
      - The capture tree report gives the paths between domains by class of
        endpoint, and the worst hold and setup of the functional data pins
        and of the clock gate enables.
-     - ``make capture-trees`` CLASS and CHECK lines, run s24
+     - ``make capture-trees`` CLASS and CHECK lines, run s26
    * - C7
      - The capture constraints do not cut input A0 of u_core_mux, which
        carries ``ref_a`` through the clock switch's gate and OR, so
@@ -613,11 +614,11 @@ failing case, its severity, the fix and the run or check that covers it.
      - note
      - The release 1.3 run record gives the least slack of each crossing
        bound from the final crossing report.
-     - ``make crossings``, run s24
+     - ``make crossings``, run s26
    * - C10
      - "The tester changes a reset only while ``ref_a`` stands" had no
        figures, and ``scan_en``'s own delay backed no claim.
      - note
      - Section 16.2 gives the reset window, and the capture tree report the
        delay from ``scan_en`` to every scan enable pin.
-     - ``make capture-trees`` ENABLE line, run s24
+     - ``make capture-trees`` ENABLE line, run s26
