@@ -72,6 +72,7 @@ figure.
    s25    71774d1   closing round    +0.200 ns    0          +0.059 ns   0         -       -             s24_release_1v3.rst
    c25    80159fd   closing stage    +0.292 ns    0          +0.019 ns   0         -       -             s24_release_1v3.rst
    s26    80159fd   sign-off         +0.292 ns    0          +0.019 ns   0         0       630,192 um2   s24_release_1v3.rst
+   rel5   f314153   release          +0.292 ns    0          +0.019 ns   0         0       630,192 um2   s24_release_1v3.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -237,3 +238,8 @@ skew. Run s26 reused their build and ended SIGNOFF PASS with 29 checks
 passed. Its figures are release 1.3's (runs/s24_release_1v3.rst). The hold
 figures of runs d24a to c25 are the flow's own, over the slow and fast
 corners.
+Run rel5 is ``make release`` in a clean clone of commit f314153, which
+holds run s26's record. Every stage repeated runs s24 and c25 line for
+line, and it ended SIGNOFF PASS under ``--release`` with the record check's
+18 figures equal. Its clock measurement, own checks and view checks passed.
+It took 114 minutes on eight threads, beside CI runs.

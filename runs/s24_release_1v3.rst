@@ -32,7 +32,7 @@ and is the record of release 1.3.
    s25    71774d1   a further func_a repair round on s24's ECO          closing round   +0.200 ns     stopped by hand
    c25    80159fd   useful skew stage on s24's ECO (``make close``)     closing stage   +0.292 ns     -
    s26    80159fd   ``make signoff`` on the build of s24 and c25        sign-off        +0.292 ns     PASS, 29 passed
-   rel5   record    ``make release`` in a clean clone                   release         section 6     section 6
+   rel5   f314153   ``make release`` in a clean clone                   release         +0.292 ns     PASS, 29 passed
    =====  ========  ==================================================  ==============  ============  ==================
 
 Runs d24a and d24b used build folders of their own. Their figures are at
@@ -312,9 +312,18 @@ led, and no path from a read register was among the 14 worst groups.
 6. Release run
 ==============
 
-Run rel5 is ``make release THREADS=8`` in a clean clone of the commit that
-adds this record and run s26's rows of runs/signoff.csv, with an empty
-build folder. Its result is given in runs/runs.rst.
+Run rel5 is ``make release THREADS=8`` in a clean clone of commit
+f314153, which adds this record and run s26's rows of runs/signoff.csv,
+with an empty build folder. Its repair, ECO and useful-skew lines equal
+runs s24 and c25, and it ended as below in 114 minutes. Its clock
+measurement, own checks (clock switch, four-state, scan shift) and view
+checks passed.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   views sdc: PASS
 
 7. Not checked, and open
 ========================
