@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 include flow/flow.mk
 include flow/power.mk
 
-.PHONY: help ci model-test status-test sram-test reset-test function gate early checks signoff release
+.PHONY: help ci model-test status-test sram-test reset-test ring-reset-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -19,6 +19,7 @@ help:
 	@echo "make checks      the clock-switch, four-state and scan shift checks"
 	@echo "make sram-test   the unit test of the SRAM wrappers, with its three planted faults"
 	@echo "make reset-test  the unit test of the reset synchronizer, with its two planted faults"
+	@echo "make ring-reset-test  the check of rst_n in the ring_clk domain, with its two planted faults"
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -75,6 +76,26 @@ reset-test:
 	done
 
 # ----------------------------------------------------------------------------
+# Core reset in the ring_clk domain
+# ----------------------------------------------------------------------------
+# A ring_clk register that rst_n does not clear may see rst_n, and registers
+# that it clears, only through a synchronizer. Each planted fault must fail
+# the check (status 1): the settings queue's write pointer cleared by rst_n,
+# and rst_n on the test enable of a settings row's clock gate.
+RING_RESET_FAULTS := core-cleared-pointer reset-as-enable
+
+ring-reset-test:
+	mkdir -p build
+	python3 tests/ring_reset/run.py
+	for fault in $(RING_RESET_FAULTS); do \
+	    python3 tests/ring_reset/run.py --fault $$fault > build/ring_reset_$$fault.log 2>&1; \
+	    status=$$?; \
+	    [ $$status -eq 1 ] || \
+	        { cat build/ring_reset_$$fault.log; echo "ring-reset-test: fault $$fault was not found by the check"; exit 1; }; \
+	    tail -1 build/ring_reset_$$fault.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
 function:
@@ -96,7 +117,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test status-test sram-test reset-test function gate early check_floorplan checks
+ci: model-test status-test sram-test reset-test ring-reset-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
