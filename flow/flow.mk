@@ -431,8 +431,12 @@ $(REPORTS)/synth_units.txt: $(FLOW_DIR)/1_synth.v flow/synth_units.tcl
 	    $(YOSYS) -c flow/synth_units.tcl > $(LOGS)/1_synth_units.log 2>&1
 	grep -A2 "=== design hierarchy ===" $@ | tail -1
 
-# On the final database the clocks are timed on its extracted wires.
-CLOCK_STAGE ?= 6_cts
+# On the final database the clocks are timed on its extracted wires at the
+# slow corner (final_slow.spef of the views), before routing on placement
+# estimates.
+CLOCK_STAGE      ?= 6_cts
+CLOCK_PARASITICS ?= $(if $(filter final,$(CLOCK_STAGE)),extracted,placement)
 
 clocks: $(FLOW_DIR)/$(CLOCK_STAGE).odb
-	python3 scripts/measure_clocks.py --build $(FLOW_DIR) --stage $(CLOCK_STAGE) --threads $(THREADS)
+	python3 scripts/measure_clocks.py --build $(FLOW_DIR) --stage $(CLOCK_STAGE) \
+	    --parasitics $(CLOCK_PARASITICS) --threads $(THREADS)

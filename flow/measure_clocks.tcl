@@ -24,14 +24,26 @@ set_wire_rc -clock -layers $clock_wire_layers
 set ::clock_tree_built 1
 read_sdc [dict get $sdc_files $mode]
 
-# Extracted parasitics where the stage has them, else placement estimates
-set spef $build_dir/$stage.spef
-if {[file exists $spef]} {
-    read_spef $spef
-    puts "CLOCK parasitics_extracted 1"
-} else {
-    estimate_parasitics -placement
-    puts "CLOCK parasitics_extracted 0"
+# Slow-corner parasitics of a routed stage (nominal capacitance times the
+# slow scale), placement estimates before routing. The nominal extraction
+# understates the budget, so a missing slow-corner file stops the run.
+set parasitics $::env(PARASITICS)
+switch $parasitics {
+    extracted {
+        set spef $build_dir/${stage}_slow.spef
+        if {![file exists $spef]} {
+            error "measure_clocks: no slow-corner parasitics $spef"
+        }
+        read_spef $spef
+        puts "CLOCK parasitics_extracted 1 $spef"
+    }
+    placement {
+        estimate_parasitics -placement
+        puts "CLOCK parasitics_extracted 0"
+    }
+    default {
+        error "measure_clocks: PARASITICS is extracted or placement, not $parasitics"
+    }
 }
 sta::worst_slack_cmd max
 

@@ -5,7 +5,10 @@
 """Measure the clock trees of a built database and hold them to the plan.
 
 Runs flow/measure_clocks.tcl in openroad for func_a and func_b at the slow
-corner and fails on a figure over its limit, or when a figure is missing.
+corner and fails on a figure over its limit, or when a figure is missing. A
+routed stage is timed on its slow-corner parasitics, STAGE_slow.spef, and
+the run fails unless both modes report that file and it carries the slow
+corner's capacitance scale.
 """
 
 import argparse
@@ -26,11 +29,13 @@ START_UTILIZATION = 0.52
 START_TOLERANCE = 0.01
 
 MODES = ("func_a", "func_b")
+CONFIG = pathlib.Path("flow/config.tcl")
 
 
-def measure(build, stage, mode, threads):
+def measure(build, stage, mode, parasitics, threads):
     environment = dict(os.environ, FLOW_DIR=str(build), STAGE=stage, MODE=mode,
-                       THREADS=str(threads), OMP_NUM_THREADS=str(threads))
+                       PARASITICS=parasitics, THREADS=str(threads),
+                       OMP_NUM_THREADS=str(threads))
     command = ["openroad", "-no_init", "-threads", str(threads), "-exit",
                "flow/measure_clocks.tcl"]
     try:
@@ -49,6 +54,25 @@ def measure(build, stage, mode, threads):
     return figures
 
 
+def slow_scale():
+    match = re.search(r"^set extraction_scale\s+\{([^}]*)\}", CONFIG.read_text(), re.MULTILINE)
+    if not match:
+        sys.exit(f"measure_clocks: no extraction_scale in {CONFIG}")
+    words = match.group(1).split()
+    return float(dict(zip(words[0::2], words[1::2]))["slow"])
+
+
+def capacitance_unit(spef):
+    with spef.open() as handle:
+        for line in handle:
+            match = re.match(r"\*C_UNIT\s+(\S+)\s+PF", line)
+            if match:
+                return float(match.group(1))
+            if line.startswith("*D_NET"):
+                break
+    return None
+
+
 def start_utilization(build):
     report = build / "reports" / "2_floorplan.txt"
     if not report.is_file():
@@ -61,11 +85,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build/flow"))
     parser.add_argument("--stage", default="6_cts")
+    parser.add_argument("--parasitics", choices=("extracted", "placement"),
+                        help="default: extracted at the final stage, else placement")
     parser.add_argument("--threads", type=int, default=8)
     arguments = parser.parse_args()
+    parasitics = arguments.parasitics or ("extracted" if arguments.stage == "final" else "placement")
 
     if not (arguments.build / f"{arguments.stage}.odb").is_file():
         sys.exit(f"measure_clocks: no database {arguments.build}/{arguments.stage}.odb")
+
+    # Slow-corner parasitics of a routed stage
+    spef = arguments.build / f"{arguments.stage}_slow.spef"
+    if parasitics == "extracted":
+        if not spef.is_file():
+            sys.exit(f"measure_clocks: no slow-corner parasitics {spef}")
+        unit, scale = capacitance_unit(spef), slow_scale()
+        if unit is None or abs(unit - scale) > 1e-6:
+            sys.exit(f"measure_clocks: {spef} has a capacitance unit of {unit} PF, "
+                     f"not the slow corner's {scale} PF")
 
     rows = []
 
@@ -74,7 +111,17 @@ def main():
 
     figures = {}
     for mode in MODES:
-        figures[mode] = measure(arguments.build, arguments.stage, mode, arguments.threads)
+        figures[mode] = measure(arguments.build, arguments.stage, mode, parasitics, arguments.threads)
+
+    # Parasitics that each mode reports it read
+    for mode in MODES:
+        extracted, where = figures[mode].get("parasitics_extracted", (None, ""))
+        if parasitics == "extracted":
+            if extracted != 1 or not where or pathlib.Path(where).resolve() != spef.resolve():
+                sys.exit(f"measure_clocks: {mode} read {where or 'parasitics that it does not name'}, "
+                         f"not the slow-corner {spef}")
+        elif extracted != 0:
+            sys.exit(f"measure_clocks: {mode} read extracted parasitics, not placement estimates")
 
     # Core clock in both functional modes
     for mode in MODES:
@@ -109,7 +156,10 @@ def main():
     value, _ = figures["func_a"]["utilization"]
     check(f"{arguments.stage} utilization", value, "info", True)
 
-    source = "extracted" if figures["func_a"]["parasitics_extracted"][0] else "placement estimates"
+    if parasitics == "extracted":
+        source = f"{spef}, capacitance unit {capacitance_unit(spef)} PF, in both modes"
+    else:
+        source = "placement estimates"
     print(f"{arguments.stage}: parasitics from {source}")
     failed = 0
     print(f"{'figure':32s} {'value':>8s}  {'limit':14s} verdict")
