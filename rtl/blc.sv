@@ -41,8 +41,7 @@ module blc #(
   logic        core_reset_n;
   logic        bin_reset_n;
   logic        ring_reset_n;
-  logic        ring_core_reset_n;
-  logic        ring_side_reset_n;
+  logic        ring_core_reset;
   logic        bin_reset_seen_n;
   logic        ring_reset_seen_n;
   logic        bin_reset;
@@ -79,6 +78,7 @@ module blc #(
   logic        restart_toggle;
   logic        egress_restart;
   logic        mute;
+  logic [1:0]  reader_epoch;
 
   // Ring
   logic        settings_ready;
@@ -160,14 +160,19 @@ module blc #(
     .domain_reset_n (ring_reset_n)
   );
 
-  blc_reset_sync u_ring_core_reset (
-    .clk            (ring_clock),
-    .reset_n        (rst_n),
-    .test_mode      (test_mode),
-    .domain_reset_n (ring_core_reset_n)
+  // The ring client keeps its held settings through rst_n and refuses writes
+  // to the core from its own copy, which it takes as data. Everything that
+  // the copy clears on the ring side is cleared synchronously. The copy has
+  // no reset of its own, so that it follows rst_n through ring_rst_n too.
+  blc_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_ring_core_sync (
+    .clk     (ring_clock),
+    .reset_n (1'b1),
+    .d       (~rst_n),
+    .q       (ring_core_reset)
   );
-
-  assign ring_side_reset_n = ring_reset_n & ring_core_reset_n;
 
   // The core keeps running through the other resets, so it sees them asserted on its own clock.
   blc_sync #(
@@ -285,6 +290,7 @@ module blc #(
     .bin_valid      (bin_valid),
     .bin_turn       (bin_turn),
     .mute           (mute),
+    .reader_epoch   (reader_epoch),
     .queue_valid    (egress_valid),
     .queue_data     (egress_word),
     .queue_pop      (egress_pop),
@@ -313,7 +319,7 @@ module blc #(
   ) u_ring_client (
     .clk            (ring_clock),
     .reset_n        (ring_reset_n),
-    .core_reset_n   (ring_core_reset_n),
+    .core_reset     (ring_core_reset),
     .test_mode      (test_mode),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
@@ -335,8 +341,8 @@ module blc #(
     .READ_STAGES  (4)
   ) u_settings_fifo (
     .write_clk     (ring_clock),
-    .write_reset_n (ring_side_reset_n),
-    .write_clear   (1'b0),
+    .write_reset_n (ring_reset_n),
+    .write_clear   (ring_core_reset),
     .scan_en       (scan_en),
     .write_push    (settings_push),
     .write_data    (settings_word),
@@ -359,7 +365,8 @@ module blc #(
     .scan_en      (scan_en),
     .core_status  ({status, live_count, table_count}),
     .ring_clk     (ring_clock),
-    .ring_reset_n (ring_side_reset_n),
+    .ring_reset_n (ring_reset_n),
+    .ring_clear   (ring_core_reset),
     .ring_status  (ring_status)
   );
 
@@ -383,6 +390,7 @@ module blc #(
     .egress_ready     (egress_ready),
     .egress_push      (egress_push),
     .egress_data      (egress_data),
+    .reader_epoch     (reader_epoch),
     .egress_restart   (egress_restart),
     .mute             (mute),
     .settings_valid   (settings_valid),

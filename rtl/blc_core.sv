@@ -20,6 +20,7 @@ module blc_core #(
   input  logic        egress_ready,
   output logic        egress_push,
   output logic [34:0] egress_data,
+  output logic [1:0]  reader_epoch,
   input  logic        egress_restart,
   output logic        mute,
 
@@ -47,6 +48,7 @@ module blc_core #(
   logic               mode_b;
   logic [8:0]         window_length;
   logic [3:0]         status_clear;
+  logic               settings_current;
   logic               gain_write;
   logic [8:0]         gain_write_address;
   logic [15:0]        gain_write_data;
@@ -72,6 +74,7 @@ module blc_core #(
     .mode_b           (mode_b),
     .window_length    (window_length),
     .status_clear     (status_clear),
+    .settings_current (settings_current),
     .gain_write       (gain_write),
     .gain_address     (gain_write_address),
     .gain_data        (gain_write_data),
@@ -110,6 +113,7 @@ module blc_core #(
   // ==========================================================================
 
   logic        drain_request;
+  logic        window_hold;
   logic        close_accept;
   logic [1:0]  average_enable;
   logic [1:0]  average_write;
@@ -129,7 +133,7 @@ module blc_core #(
     .frame            (averager_frame),
     .bin_reset        (bin_reset),
     .window_length    (window_length),
-    .drain_request    (drain_request),
+    .drain_request    (window_hold),
     .close_accept     (close_accept),
     .ingress_valid    (ingress_valid),
     .ingress_data     (ingress_data),
@@ -296,7 +300,8 @@ module blc_core #(
     .table1_data   (table1_read_data),
     .egress_ready  (egress_ready),
     .egress_push   (egress_push),
-    .egress_data   (egress_data)
+    .egress_data   (egress_data),
+    .epoch         (reader_epoch)
   );
 
   // ==========================================================================
@@ -316,7 +321,9 @@ module blc_core #(
     .window_lowpass             (window_lowpass),
     .status_clear               (status_clear),
     .table_clipped              (table_clipped),
+    .settings_current           (settings_current),
     .marker                     (marker),
+    .bin_taken                  (ingress_pop),
     .window_close               (window_close),
     .closed_bank                (closed_bank),
     .window_count               (window_count),
@@ -324,6 +331,7 @@ module blc_core #(
     .ingress_overflow           (ingress_overflow),
     .close_accept               (close_accept),
     .drain_request              (drain_request),
+    .window_hold                (window_hold),
     .forward_start              (forward_start),
     .forward_source_bank        (forward_source_bank),
     .forward_scratch_bank       (forward_scratch_bank),

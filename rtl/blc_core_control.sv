@@ -17,7 +17,10 @@ module blc_core_control (
   input  logic [3:0]  status_clear,
   input  logic        table_clipped,
 
+  input  logic        settings_current,
+
   input  logic        marker,
+  input  logic        bin_taken,
   input  logic        window_close,
   input  logic        closed_bank,
   input  logic [9:0]  window_count,
@@ -25,6 +28,7 @@ module blc_core_control (
   input  logic        ingress_overflow,
   output logic        close_accept,
   output logic        drain_request,
+  output logic        window_hold,
 
   output logic        forward_start,
   output logic        forward_source_bank,
@@ -169,6 +173,69 @@ module blc_core_control (
   end
 
   // ==========================================================================
+  // Settling after a switch
+  // ==========================================================================
+
+  // The first window after a switch averages only turns played unmuted, from
+  // the second marker after the unmute on. The wait of 32 cycles covers the
+  // marker latency and the mute's way to the egress, and the 64 bins cover
+  // the largest lookahead, over which a turn still answers muted bins.
+  typedef enum logic [1:0] {
+    SETTLE_IDLE,
+    SETTLE_TIME,
+    SETTLE_MARKER,
+    SETTLE_BINS
+  } settle_state_t;
+
+  settle_state_t settle_state;
+  logic [4:0]    settle_cycles;
+  logic [6:0]    settle_bins;
+  logic          settle_done;
+  logic [3:0]    switch_tail;
+
+  assign settle_done = (settle_state == SETTLE_BINS) & settle_bins[6];
+  assign window_hold = drain_request | (switch_state == SWITCH_DRAIN) | ~settings_current
+                       | ((settle_state != SETTLE_IDLE) & ~settle_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_state  <= SETTLE_IDLE;
+      settle_cycles <= 5'd0;
+      settle_bins   <= 7'd0;
+      switch_tail   <= 4'd0;
+    end else begin
+      switch_tail <= {switch_tail[2:0], switch_end};
+      if (switch_end) begin
+        settle_state  <= SETTLE_TIME;
+        settle_cycles <= 5'd0;
+      end else if (!switch_idle) begin
+        settle_state <= SETTLE_IDLE;
+      end else begin
+        case (settle_state)
+          SETTLE_TIME: begin
+            settle_cycles <= settle_cycles + 5'd1;
+            if (settle_cycles == 5'd31)
+              settle_state <= SETTLE_MARKER;
+          end
+          SETTLE_MARKER: begin
+            if (marker) begin
+              settle_state <= SETTLE_BINS;
+              settle_bins  <= 7'd1;
+            end
+          end
+          SETTLE_BINS: begin
+            if (marker && settle_done)
+              settle_state <= SETTLE_IDLE;
+            else if (bin_taken && !settle_bins[6])
+              settle_bins <= settle_bins + 7'd1;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ==========================================================================
   // Pass chaining
   // ==========================================================================
 
@@ -262,8 +329,15 @@ module blc_core_control (
 
   logic [9:0] pending_table_count;
   logic       table_clock;
+  logic       count_change;
+  logic       count_swap;
 
-  assign swap = table_pending & wrap_point;
+  // A table of another bin count cannot follow the live one at a wrap, since
+  // the turns no longer match the live table. It is swapped in at once, and
+  // the reader restarts on it.
+  assign count_change = table_valid & (pending_table_count != live_count);
+  assign swap         = table_pending & (wrap_point | count_change);
+  assign count_swap   = swap & count_change;
 
   // Every table register changes only at a backward pass's end or a swap
   blc_clock_gate u_table_gate (
@@ -303,7 +377,9 @@ module blc_core_control (
 
   logic bin_reset_seen;
 
-  assign reader_hold = bin_reset;
+  // The hold lasts one cycle past the reset, so that nothing read before it
+  // is pushed into the cleared queue.
+  assign reader_hold = bin_reset | bin_reset_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,7 +387,8 @@ module blc_core_control (
       reader_restart <= 1'b0;
     end else begin
       bin_reset_seen <= bin_reset;
-      reader_restart <= egress_restart | ingress_overflow | (bin_reset_seen & ~bin_reset) | switch_end;
+      reader_restart <= egress_restart | ingress_overflow | (bin_reset_seen & ~bin_reset) | switch_end
+                        | count_swap;
     end
   end
 
@@ -335,7 +412,9 @@ module blc_core_control (
       clipped_seen   <= 1'b0;
       status         <= 16'd0;
     end else begin
-      mute <= ~table_valid | switch_mute;
+      // The unmute after a switch trails the reader restart by four cycles,
+      // so that the egress has the new epoch before the first unmuted marker.
+      mute <= ~table_valid | switch_mute | (|switch_tail);
 
       if (running_b && !running_a) begin
         mode <= 1'b1;
@@ -346,7 +425,7 @@ module blc_core_control (
       // Sticky bits: a new event wins over a clear in the same cycle
       overflow_seen  <= ingress_overflow | (overflow_seen  & ~status_clear[0]);
       abandoned_seen <= window_abandoned | (abandoned_seen & ~status_clear[1]);
-      realigned_seen <= egress_restart   | (realigned_seen & ~status_clear[2]);
+      realigned_seen <= egress_restart   | count_swap | (realigned_seen & ~status_clear[2]);
       clipped_seen   <= table_clipped    | (clipped_seen   & ~status_clear[3]);
 
       status <= {6'd0, clipped_seen, realigned_seen, 2'b00, abandoned_seen, overflow_seen,

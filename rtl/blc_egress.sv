@@ -10,6 +10,7 @@ module blc_egress (
   input  logic        bin_valid,
   input  logic        bin_turn,
   input  logic        mute,
+  input  logic [1:0]  reader_epoch,
 
   input  logic        queue_valid,
   input  logic [34:0] queue_data,
@@ -22,6 +23,10 @@ module blc_egress (
 );
 
   logic        mute_seen;
+  logic [1:0]  epoch_seen;
+  logic [1:0]  epoch_following;
+  logic        head_ended;
+  logic        epoch_ended;
   logic        head_first;
   logic [1:0]  head_epoch;
   logic [15:0] head_i;
@@ -58,6 +63,16 @@ module blc_egress (
     .q       (mute_seen)
   );
 
+  blc_sync #(
+    .STAGES (2),
+    .WIDTH  (2)
+  ) u_epoch_sync (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .d       (reader_epoch),
+    .q       (epoch_seen)
+  );
+
   assign head_first = queue_data[34];
   assign head_epoch = queue_data[33:32];
   assign head_i     = queue_data[31:16];
@@ -68,10 +83,18 @@ module blc_egress (
   // Alignment
   // --------------------------------------------------------------------------
 
+  // The reader's epoch arrives ahead of its first entry, so an entry is
+  // current, or one epoch ahead while the synchronizer catches up. Any other
+  // epoch was ended by a restart, and its entries never reach the port.
+  assign epoch_following = {epoch_seen[0], ~epoch_seen[1]};
+  assign head_ended      = (head_epoch != epoch_seen) & (head_epoch != epoch_following);
+  assign epoch_ended     = aligned & (epoch != epoch_seen) & (epoch != epoch_following);
+
   // A new epoch at the head means the reader restarted, so alignment is sought again at once.
-  assign epoch_changed = aligned & queue_valid & (head_epoch != epoch);
+  assign epoch_changed = aligned & ((queue_valid & (head_epoch != epoch)) | epoch_ended);
   assign seeking       = ~aligned | epoch_changed;
-  assign head_stale    = queue_valid & (aligned ? head_epoch == epoch : stale_known & head_epoch == stale_epoch);
+  assign head_stale    = queue_valid & (head_ended
+                                        | (aligned ? head_epoch == epoch : stale_known & head_epoch == stale_epoch));
 
   // Seeking: drop old entries, hold entry 0 for a marker
   assign discard = seeking & queue_valid & (head_stale | ~head_first);
@@ -103,6 +126,10 @@ module blc_egress (
       stale_known    <= 1'b1;
       stale_epoch    <= epoch;
       restart_toggle <= ~restart_toggle;
+    end else if (stale_known && stale_epoch != epoch_seen && stale_epoch != epoch_following) begin
+      // Once the synchronizer shows a later epoch, the ended one is known
+      // without this copy, which could otherwise match an epoch four restarts on.
+      stale_known    <= 1'b0;
     end
   end
 

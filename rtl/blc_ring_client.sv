@@ -7,7 +7,7 @@ module blc_ring_client #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        core_reset_n,
+  input  logic        core_reset,
   input  logic        test_mode,
 
   input  logic [15:0] ring_in_data,
@@ -67,6 +67,7 @@ module blc_ring_client #(
   logic [3:0]    resend_index;
   logic [9:0]    resend_address;
   logic          core_busy;
+  logic          resend_needed;
   logic          header_request;
   logic          header_write;
   logic [9:0]    header_address;
@@ -117,7 +118,7 @@ module blc_ring_client #(
   assign header_write   = input_data[12];
   assign header_address = input_data[9:0];
   assign header_bound   = header_write & is_core_bound(header_address);
-  assign core_busy      = ~core_reset_n | resend_state != RESEND_IDLE;
+  assign core_busy      = core_reset | resend_needed | resend_state != RESEND_IDLE;
   assign header_refused = header_bound & (core_busy | ~settings_ready);
   assign header_overrun = header_request & header_bound & ~core_busy & ~settings_ready;
 
@@ -203,7 +204,7 @@ module blc_ring_client #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
       overrun <= 1'b0;
-    else if (~core_reset_n)
+    else if (core_reset)
       overrun <= 1'b0;
     else if (header_overrun)
       overrun <= 1'b1;
@@ -230,11 +231,21 @@ module blc_ring_client #(
                           resend_index < 4'(RESEND_LAST)      ? 10'(resend_index) + (COEFFICIENT - 10'd4) :
                                                                 CONTROL;
 
+  // A core reset that ends within ring_rst_n is still answered by a resend,
+  // so this flag has no reset. The copy of rst_n sets it within two cycles
+  // of power-up.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      resend_needed <= 1'b1;
+    else if (resend_push && resend_index == 4'(RESEND_LAST))
+      resend_needed <= 1'b0;
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       resend_state <= RESEND_IDLE;
       resend_index <= '0;
-    end else if (~core_reset_n) begin
+    end else if (core_reset || (resend_state == RESEND_IDLE && resend_needed)) begin
       resend_state <= RESEND_WAIT;
       resend_index <= '0;
     end else if (resend_state == RESEND_WAIT) begin

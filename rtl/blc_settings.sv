@@ -20,6 +20,7 @@ module blc_settings #(
   output logic               mode_b,
   output logic [8:0]         window_length,
   output logic [3:0]         status_clear,
+  output logic               settings_current,
 
   output logic               gain_write,
   output logic [8:0]         gain_address,
@@ -152,6 +153,21 @@ module blc_settings #(
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Resend tracking
+  // ==========================================================================
+
+  // After a core reset the ring client resends every held setting, CONTROL
+  // last, and windows wait for it, so that the first one takes the held
+  // WINDOW and not the reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_current <= 1'b0;
+    end else if (settings_write && command_address == CONTROL) begin
+      settings_current <= 1'b1;
     end
   end
 

@@ -14,6 +14,7 @@ module blc_status_sync #(
 
   input  logic             ring_clk,
   input  logic             ring_reset_n,
+  input  logic             ring_clear,
   output logic [WIDTH-1:0] ring_status
 );
 
@@ -85,6 +86,9 @@ module blc_status_sync #(
 
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
+      acknowledge <= 1'b0;
+      ring_status <= '0;
+    end else if (ring_clear) begin
       acknowledge <= 1'b0;
       ring_status <= '0;
     end else if (request_seen != acknowledge) begin

@@ -24,7 +24,8 @@ module blc_table_reader (
 
   input  logic        egress_ready,
   output logic        egress_push,
-  output logic [34:0] egress_data
+  output logic [34:0] egress_data,
+  output logic [1:0]  epoch
 );
 
   // ==========================================================================
@@ -32,7 +33,6 @@ module blc_table_reader (
   // ==========================================================================
 
   logic [9:0]  next_entry;
-  logic [1:0]  epoch;
   logic [2:1]  issue_track;
   logic [2:1]  first_track;
   logic [2:1]  bank_track;
@@ -63,9 +63,16 @@ module blc_table_reader (
       issue_track <= {issue_track[1], table_read};
       first_track <= {first_track[1], wrap_point};
       bank_track  <= {bank_track[1], live_bank};
+      // Epochs count in Gray code, since the egress takes them through a
+      // synchronizer. A bin-side reset clears the egress, so the epoch starts
+      // again from zero.
+      if (hold) begin
+        epoch <= 2'd0;
+      end else if (restart) begin
+        epoch <= {epoch[0], ~epoch[1]};
+      end
       if (restart) begin
         next_entry  <= 10'd0;
-        epoch       <= epoch + 2'd1;
         issue_track <= 2'b00;
       end else if (table_read) begin
         next_entry <= (next_entry == live_count - 10'd1) ? 10'd0 : next_entry + 10'd1;
@@ -84,7 +91,7 @@ module blc_table_reader (
 
   assign table_data  = bank_track[2] ? table1_data : table0_data;
   assign incoming    = {first_track[2], epoch, table_data};
-  assign egress_push = (buffered != 2'd0) & egress_ready & ~hold;
+  assign egress_push = (buffered != 2'd0) & egress_ready & ~hold & ~restart;
   assign egress_data = entry[0];
 
   always_ff @(posedge clk or negedge rst_n) begin

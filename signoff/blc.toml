@@ -112,6 +112,11 @@ reason = "Gray-coded queue pointers, the top bit being the Gray code's own top b
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.u_table_reader.epoch[*]_reg"]
+reason = "table reader epoch in Gray code, one bit changing at each restart, announced ahead of its first entry"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_core.u_control.mute_reg", "u_egress.restart_toggle_reg", "u_ingress.overflow_toggle_reg",
           "u_status_sync.request_reg", "u_status_sync.acknowledge_reg", "core_started_reg"]
 reason = "level and toggle signals that change at most once in several cycles of the receiving clock"
