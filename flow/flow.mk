@@ -312,12 +312,17 @@ $(FLOW_DIR)/final_$(1)_$(2).lib: $(DIGESTS)/8_view_model_$(1)_$(2) | $(LOGS) $(R
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call timing_model_rule,$(mode),$(corner)))))
 
-# Stand-alone SDC of one mode
+# Stand-alone SDC of one mode. Its reference registers are timed one corner
+# a session, the slow corner first, since it chooses them.
 define sdc_view_rule
 $(DIGESTS)/8_view_sdc_$(1): $(FINAL_TARGET) $(VIEW_SPEFS) FORCE
 	$(STAMP) $$@ flow/sdc_view.tcl $(VIEW_SCRIPTS) $(SDC_FILES) $(FLOW_DIR)/final.odb $(VIEW_SPEFS)
 
-$(FLOW_DIR)/final_$(1).sdc: $(DIGESTS)/8_view_sdc_$(1) | $(LOGS)
+$(FLOW_DIR)/final_$(1).sdc: $(DIGESTS)/8_view_sdc_$(1) | $(LOGS) $(REPORTS)
+	for corner in $(SPEF_CORNERS); do \
+	    $(FLOW_ENV) MODE=$(1) CORNER=$$$$corner $(OPENROAD) flow/sdc_view.tcl \
+	        > $(LOGS)/8_view_sdc_$(1)_$$$$corner.log 2>&1 || { rm -f $$@; exit 1; }; \
+	done
 	$(FLOW_ENV) MODE=$(1) $(OPENROAD) flow/sdc_view.tcl > $(LOGS)/8_view_sdc_$(1).log 2>&1 || { rm -f $$@; exit 1; }
 	grep "^reference\|^sdc view" $(LOGS)/8_view_sdc_$(1).log
 endef

@@ -1,9 +1,11 @@
 # ============================================================================
 # sdc_view.tcl  Stand-alone SDC view of one mode
 # ============================================================================
-# The constraint files are replayed in a second interpreter, in which each
-# SDC command prints itself and each at_mean_arrival call gives the
-# register that the timer chose on the final database.
+# With CORNER set, a session with that corner alone times the reference
+# register of each budget and writes it to a table. Without it, the
+# constraint files are replayed in a second interpreter, in which each SDC
+# command prints itself and each at_mean_arrival call gives the register
+# that the slow corner's session chose.
 source flow/config.tcl
 source flow/view_libraries.tcl
 set_thread_count $thread_count
@@ -12,67 +14,96 @@ set mode      $::env(MODE)
 set corners   {slow typ fast}
 set view      $build_dir/final_$mode.sdc
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
+proc reference_table {corner} {
+    return $::report_dir/8_view_sdc_${::mode}_$corner.tsv
 }
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $view_libs($corner) {
-        read_liberty -corner $corner $lib
+
+# ----------------------------------------------------------------------------
+# Reference registers of the budgets, one corner a session
+# ----------------------------------------------------------------------------
+# at_mean_arrival picks the register nearest the mean arrival of the
+# corners loaded. Sign-off times one corner a session, so each corner is
+# timed alone here too: with several loaded, a generated clock's latency
+# mixes the corners. The view takes the register nearest the mean at the
+# slow corner, where the tester's budgets bind setup, so that it gives
+# sign-off's worst setup exactly. The typical and fast sessions time that
+# register and list their own nearest one for the reader.
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
     }
-}
-read_db $build_dir/final.odb
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final_$corner.spef
-}
+    foreach lib $view_libs($corner) {
+        read_liberty $lib
+    }
+    read_db $build_dir/final.odb
+    read_spef $build_dir/final_$corner.spef
 
-# ----------------------------------------------------------------------------
-# Reference registers of the budgets
-# ----------------------------------------------------------------------------
-# With every corner loaded, at_mean_arrival picks the register nearest the
-# mean arrival at all corners together. Sign-off times one corner a
-# session, and there the nearest register can differ with the corner. The
-# view takes the register nearest the mean at the slow corner alone, where
-# the tester's budgets bind setup, so that it gives sign-off's worst setup
-# exactly; on run s24 the register of all corners together lay 16 ps from
-# it. The view lists the nearest register of each corner for the reader.
-set ::clock_tree_built 1
-read_sdc [dict get $sdc_files $mode]
+    set ::clock_tree_built 1
+    read_sdc [dict get $sdc_files $mode]
 
-proc rising_times {pin clock} {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    expr {[dict exists $rising $clock] ? [dict get $rising $clock] : {}}
-}
+    # Latest of the rising arrivals of one clock at a pin, in seconds
+    proc rising_time {pin clock} {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            return {}
+        }
+        return [lindex [dict values [dict get $rising $clock]] 0]
+    }
 
-set references {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock label
-    set chosen $::clock_arrival::chosen($key)
-    lassign [::clock_arrival::measure $clock] name registers means
+    set slow_references {}
+    if {$corner ne "slow"} {
+        set handle [open [reference_table slow] r]
+        foreach line [split [string trim [read $handle]] \n] {
+            lassign [split $line \t] clock label
+            dict set slow_references $clock $label
+        }
+        close $handle
+    }
 
-    set rows {}
-    foreach corner $corners {
+    set clocks [lsort -unique [lmap key [array names ::clock_arrival::chosen] { lindex [split $key ,] 0 }]]
+    set handle [open [reference_table $corner] w]
+    foreach clock $clocks {
+        lassign [::clock_arrival::measure $clock] name registers means
+        set mean [lindex [dict values $means] 0]
         set ranked {}
         dict for {pin times} $registers {
-            set rising [rising_times $pin $clock]
-            if {![dict exists $rising $corner]} continue
-            set off [expr {abs([dict get $rising $corner] - [dict get $means $corner])}]
-            lappend ranked [list $off [sta::get_full_name $pin] [dict get $rising $corner]]
+            set time [rising_time $pin $clock]
+            if {$time eq ""} continue
+            lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $time]
         }
         lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off nearest nearest_time
-        lappend rows [list $corner [expr {[dict get $means $corner] * 1e9}] \
-                          $nearest [expr {$nearest_time * 1e9}]]
+        set label [expr {$corner eq "slow" ? $nearest : [dict get $slow_references $clock]}]
+        set arrival [rising_time [get_pins $label] $clock]
+        puts $handle [format "%s\t%s\t%s\t%.6f\t%.6f\t%s\t%.6f" $clock $label $corner \
+                          [expr {$mean * 1e9}] [expr {$arrival * 1e9}] $nearest [expr {$nearest_time * 1e9}]]
     }
-    set label [lindex [lsearch -inline -index 0 $rows slow] 2]
-    set chosen [get_pins $label]
-    set rows [lmap row $rows {
-        lassign $row corner mean nearest nearest_time
-        list $corner $mean [expr {[dict get [rising_times $chosen $clock] $corner] * 1e9}] $nearest $nearest_time
-    }]
-    dict set references $clock [list $label $rows]
-    puts "reference $clock $label $rows"
+    close $handle
+    puts "reference table [reference_table $corner], [llength $clocks] clocks"
+    exit
+}
+
+# Rows of every corner for each clock
+set references {}
+foreach corner $corners {
+    set handle [open [reference_table $corner] r]
+    foreach line [split [string trim [read $handle]] \n] {
+        if {$line eq ""} continue
+        lassign [split $line \t] clock label row_corner mean arrival nearest nearest_time
+        if {![dict exists $references $clock]} {
+            dict set references $clock [list $label {}]
+        }
+        lassign [dict get $references $clock] label rows
+        lappend rows [list $row_corner $mean $arrival $nearest $nearest_time]
+        dict set references $clock [list $label $rows]
+    }
+    close $handle
+}
+dict for {clock reference} $references {
+    puts "reference $clock [lindex $reference 0] [lindex $reference 1]"
 }
 
 # ----------------------------------------------------------------------------
