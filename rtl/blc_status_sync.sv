@@ -18,6 +18,7 @@ module blc_status_sync #(
   output logic [WIDTH-1:0] ring_status
 );
 
+  logic             started;
   logic             request;
   logic             request_seen;
   logic             acknowledge;
@@ -41,33 +42,34 @@ module blc_status_sync #(
   );
 
   // Next transfer once the last one is acknowledged
-  assign transfer = ~core_clear & (acknowledge_seen == request);
+  assign transfer = started & ~core_clear & (acknowledge_seen == request);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      started <= 1'b0;
       request <= 1'b0;
     end else if (core_clear) begin
+      started <= 1'b1;
       request <= 1'b0;
-    end else if (transfer) begin
-      request <= ~request;
+    end else begin
+      started <= 1'b1;
+      if (transfer)
+        request <= ~request;
     end
   end
 
-  // Held status, clocked at transfers only. The gate stays open during
-  // reset, since simulation starts the clear on an edge.
+  // Held status, clocked at transfers only. It has no reset, since the ring
+  // side may be taking it when rst_n falls. No transfer starts during a core
+  // reset, and the ring side takes the copy only after a request.
   blc_clock_gate u_held_gate (
     .clk         (core_clk),
-    .enable      (transfer | ~core_reset_n),
+    .enable      (transfer),
     .test_enable (scan_en),
     .gated_clock (held_clock)
   );
 
-  always_ff @(posedge held_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      held <= '0;
-    end else begin
-      held <= core_status;
-    end
+  always_ff @(posedge held_clock) begin
+    held <= core_status;
   end
 
   // --------------------------------------------------------------------------
