@@ -49,6 +49,12 @@ FULL_SCALE       = (32767, -32768)
 # Latency bounds in core cycles, (shortest, longest)
 # ============================================================================
 
+# The first window after a mode switch starts at the first marker once
+# SWITCH_SETTLE cycles have passed since the switch ended, a marker has
+# followed and SWITCH_SETTLE_BINS bins have been taken since that marker.
+SWITCH_SETTLE      = 32
+SWITCH_SETTLE_BINS = 64
+
 # The design fixes only the upper bounds. The model carries every event time
 # as an interval and marks a turn inexact when a decision falls inside one.
 INGRESS_LATENCY   = (4, 12)
@@ -324,6 +330,9 @@ class BlcModel:
         self.switch_state = "idle"
         self.switch_markers = 0
         self.switch_mute = False
+        self.settle_end = None
+        self.settle_marker = False
+        self.settle_bins = 0
 
         # Status
         self.sticky = 0
@@ -508,6 +517,7 @@ class BlcModel:
                 self.switch_state = "draining"
                 self.switch_markers = 0
                 self.window = None
+                self.settle_end = None
                 self._set_switch_mute(True, core_time)
                 self.mode_b = not self.mode_b
                 return
@@ -521,9 +531,25 @@ class BlcModel:
                 self.aligned = False
                 self.restart_wrap = core_time
                 self.ready = delayed(core_time, READER_START)
-            self.window = _Window(marker, self.settings.window_turns())
+            self.window = None
+            self.settle_end = core_time
+            self.settle_marker = False
+            self.settle_bins = 0
             if bool(self.control & MODE_B) != self.mode_b:
                 self._request_switch()
+            return
+
+        # First window after a switch
+        if self.settle_end is not None:
+            if not self.settle_marker:
+                settled = compare(delayed(self.settle_end, SWITCH_SETTLE), core_time)
+                self.settle_marker = self._decide(settled, True)
+                return
+            self.settle_bins += ended_count
+            if self.settle_bins < SWITCH_SETTLE_BINS:
+                return
+            self.settle_end = None
+            self.window = _Window(marker, self.settings.window_turns())
             return
 
         # Window bookkeeping

@@ -157,6 +157,31 @@ class Schedule(unittest.TestCase):
         start = muted.index(True)
         self.assertEqual(muted[start:start + 4], [True, True, True, False])
 
+    # The muted turn Tm + 2 and the turn after it are left out of the first
+    # window after a switch, which averages Tm + 4 and Tm + 5.
+    def test_first_window_after_switch(self):
+        generator = random.Random(11)
+        count = 96
+        model = loaded_model(count, 2)
+        for _ in range(10):
+            model.turn(random_turn(count, generator))
+        model.write(CONTROL, LOOP_ENABLE | MODE_B)
+        turns = []
+        answers = []
+        kept = None
+        for _ in range(16):
+            turns.append(random_turn(count, generator))
+            answers.append(model.turn(turns[-1]))
+            if kept is None and model.switch_state == "draining":
+                kept = model.live_table
+        muted = [answer == [None] * count for answer in answers]
+        first_muted = muted.index(True)
+        self.assertEqual(muted[first_muted:first_muted + 4], [True, True, True, False])
+        averaged = turns[first_muted + 4:first_muted + 6]
+        expected = window_table(averaged, model.settings, [UNITY] * count, kept, count)
+        played = [answer for answer in answers if None not in answer]
+        self.assertTrue(expected in played)
+
     def test_reads_return_held_words(self):
         model = BlcModel()
         model.write(0x002, 0x0141)

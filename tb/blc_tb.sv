@@ -475,6 +475,15 @@ module blc_tb;
     end
   endtask
 
+  // bin_rst_n falls at the negative edge of bin_clk that sends the step's
+  // bin, with no random start, so that it lies a set number of bins before
+  // a marker.
+  task automatic bin_reset_at(input int length_ns);
+    bin_rst_n = 1'b0;
+    #(length_ns);
+    bin_rst_n = 1'b1;
+  endtask
+
   task automatic wait_ready();
     logic [15:0] status;
     logic        answered;
@@ -507,6 +516,8 @@ module blc_tb;
         wait_ready();
       ACTION_PAUSE:
         #(parameter_value * 10);
+      ACTION_RESET_BIN_AT:
+        bin_reset_at(parameter_value);
       default: ;
     endcase
   endtask

@@ -90,6 +90,9 @@ package blc_tb_pkg;
   localparam int          ACTION_PAUSE     = 10;
   localparam int          ACTION_RESET_RING_READS = 11; // ring_rst_n alone, ring operations at its release
 
+  // Reader restarts
+  localparam int          ACTION_RESET_BIN_AT = 15;  // bin_rst_n falling exactly at the step's bin
+
   // ==========================================================================
   // Ring operation word (64 bits)
   // ==========================================================================

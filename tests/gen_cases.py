@@ -55,6 +55,8 @@ FREE, MUTED, EXACT, SEQUENCE, PLAYED = range(5)
 NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, FOREIGN, \
     WAIT_READY, PAUSE, RESET_RING_READS = range(12)
 
+RESET_BIN_AT     = 15         # bin_rst_n falling exactly at the step's bin
+
 KIND_WRITE, KIND_READ, KIND_RAW, KIND_GAINS = range(4)
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER, ERROR_REFRESH = range(4)
 
@@ -483,6 +485,7 @@ def min_n(seed):
             case.turn(small, pattern, 6, op_at=0, action=PAUSE if t == 0 else NONE,
                       parameter=300, expect=SEQUENCE if step < reset + 3 + latest else PLAYED,
                       table=chain[0], span=chain[-1] - chain[0], model=False)
+    switch_small_counts(case, settings, gains)
     case.save()
 
 
@@ -734,6 +737,7 @@ def reset_bin(seed):
         traffic(case, 3, count)
         case.read(STATUS, clipped=True)
         traffic(case, 1, count)
+    bin_resets_near_markers(case, seed)
     case.save()
 
 
@@ -906,6 +910,101 @@ def mode_switch(seed):
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=EXACT, table=kept,
                   model=False)
     case.save()
+
+
+# ============================================================================
+# Reader restarts
+# ============================================================================
+
+# bin_rst_n for 100 ns, falling 6, 5 or 4 bins before a marker so that the
+# marker falls in the reset, with N = 65 and W = 3, first with the loop off
+# and then with it on. The turn after the reset is muted whole, and the next
+# one is answered whole, with REALIGNED clear. The turns that change the
+# table to 65 entries are left free, since when a table of another count is
+# swapped in is not checked here.
+def bin_resets_near_markers(case, seed):
+    count = 65
+    first = len(case.steps)
+    case.write(CONTROL, 0)
+    traffic(case, 1, 128)
+    drain_passes(case, 128)
+    case.gains(0, 128, seed)
+    case.write(NORMALIZE, 3)
+    case.write(LOWPASS, 0x5800)
+    case.write(WINDOW, 3)
+    case.quiet()
+    traffic(case, 2, count)
+    case.write(CONTROL, LOOP_ENABLE)
+    traffic(case, 6, count)
+    case.write(CONTROL, 0)
+    traffic(case, 1, count)
+    drain_passes(case, count)
+    traffic(case, 1, count)
+    for fields in case.steps[first:]:
+        if fields["bins"]:
+            fields.update(expect=FREE)
+    case.write(STATUS_CLEAR, REALIGNED_BIT | WINDOW_ABANDONED)
+    traffic(case, 2, count)
+    case.read(STATUS)
+    traffic(case, 1, count)
+
+    # The reader restarts after the release, well before the next marker
+    for loop in (0, LOOP_ENABLE):
+        if loop:
+            case.write(CONTROL, loop)
+            traffic(case, 4, count)
+        for before in (6, 5, 4):
+            case.model.window = None
+            case.model.sticky |= WINDOW_ABANDONED
+            case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RESET_BIN_AT,
+                      action_at=count - before, parameter=100)
+            case.steps[-1].update(expect=FREE)
+            case.model.window = None
+            restart_reader(case.model, count - before + 6)
+            case.turn(count, case.random.randrange(1, 0xFFFF), 4)
+            traffic(case, 2, count)
+            case.read(STATUS)
+            traffic(case, 1, count)
+
+
+# A mode switch in each direction with N = 8 down to 5 and the loop off.
+# Each count gets one table, from the first window of 16 turns after a core
+# reset, and the loop is turned off before the second window closes. Every
+# turn around a switch is answered whole or muted whole, and REALIGNED stays
+# clear. The core mutes at the first marker after the write, and the first
+# muted turn at the west port is the next turn or the one after, so the
+# neighbour changes its rate at the marker of the turn after that.
+def switch_small_counts(case, settings, gains):
+    turns = 16
+    for small in (8, 7, 6, 5):
+        case.write(WINDOW, turns)
+        case.write(CONTROL, LOOP_ENABLE)
+        case.quiet()
+        pattern = case.random.randrange(1, 0xFFFF)
+        reset = case.turn(64, pattern, 4, action=RESET_CORE, action_at=8, parameter=200,
+                          expect=FREE, model=False)
+        bins = [error_bin(pattern, b, 6) for b in range(small)]
+        table = case.register(window_table([bins] * turns, settings, gains, None, small),
+                              close=reset + 1 + turns, small=True, must=True)
+        for t in range(2 * turns):
+            case.turn(small, pattern, 6, action=PAUSE if t == 0 else NONE, parameter=300,
+                      expect=SEQUENCE if t < 2 * turns - 2 else PLAYED, table=table, model=False)
+        case.write(CONTROL, 0)
+        case.quiet()
+        case.write(STATUS_CLEAR, REALIGNED_BIT)
+        case.quiet()
+        case.read(STATUS, 0x0001, 0x010F)
+        case.quiet()
+
+        for mode, rate in ((MODE_B, RATE_B), (0, RATE_A)):
+            case.write(CONTROL, mode)
+            case.quiet()
+            case.quiet(action=PAUSE, parameter=50)
+            for t in range(16):
+                case.turn(small, pattern, 6, action=rate if t == 2 else NONE,
+                          expect=SEQUENCE if t < 10 else PLAYED, table=table, model=False)
+            case.read(STATUS, 0x0001 | (0x0002 if mode else 0), 0x010F)
+            case.quiet()
 
 
 # ============================================================================
