@@ -611,10 +611,82 @@ module blc_tb;
         fail($sformatf("turn %0d: its ring operations did not finish within the turn", s));
       err_valid      = 1'b1;
       err_turn       = b == 0;
-      {err_i, err_q} = error_word(16'(field(step, STEP_PATTERN, 16)), b, field(step, STEP_SHIFT, 4));
+      if (field(step, STEP_CAVITY_LAG, 6) != 0)
+        cavity_error(step, b, err_i, err_q);
+      else
+        {err_i, err_q} = error_word(16'(field(step, STEP_PATTERN, 16)), b, field(step, STEP_SHIFT, 4));
       bin_step       = s;
       bin_index      = b;
     end
+    if (field(step, STEP_CAVITY_LAG, 6) != 0)
+      cavity_turn_end(s, step[STEP_CAVITY_CHECK]);
+  endtask
+
+  // ==========================================================================
+  // Cavity in front of the block
+  // ==========================================================================
+  // In a closed-loop turn the error of each bin is its beam loading plus the
+  // correction that the block answered L bin_clk cycles earlier, turned by a
+  // phase. The answer to the bin sent in cycle c is on the outputs at the
+  // falling edge of cycle c + 3, so L must be 4 or more.
+  logic [31:0] cavity_answer [0:63];
+  int          cavity_cycle;
+  int          cavity_peak;
+  int          cavity_worst;
+  int          cavity_turns;
+
+  initial begin
+    for (int i = 0; i < 64; i++)
+      cavity_answer[i] = '0;
+    cavity_cycle = 0;
+    cavity_peak  = 0;
+    cavity_worst = 0;
+    cavity_turns = 0;
+  end
+
+  always @(posedge bin_clk)
+    cavity_cycle++;
+
+  always @(negedge bin_clk)
+    cavity_answer[(cavity_cycle - 3) & 63] = {corr_i, corr_q};
+
+  function automatic logic [15:0] round_half(input real value);
+    int whole;
+    whole = $rtoi(value >= 0.0 ? value + 0.5 : value - 0.5);
+    return 16'(whole > 32767 ? 32767 : whole < -32768 ? -32768 : whole);
+  endfunction
+
+  task automatic cavity_error(input step_t step, input int bin, output logic [15:0] error_i,
+                              output logic [15:0] error_q);
+    logic [31:0] beam;
+    logic [31:0] answer;
+    real         angle;
+    real         drive_i;
+    real         drive_q;
+    beam    = beam_word(16'(field(step, STEP_PATTERN, 16)), bin);
+    answer  = cavity_answer[(cavity_cycle - field(step, STEP_CAVITY_LAG, 6)) & 63];
+    angle   = 2.0 * 3.14159265358979 * field(step, STEP_CAVITY_PHASE, 6) / 64.0;
+    drive_i = $signed(answer[31:16]) * $cos(angle) - $signed(answer[15:0]) * $sin(angle);
+    drive_q = $signed(answer[31:16]) * $sin(angle) + $signed(answer[15:0]) * $cos(angle);
+    error_i = round_half($signed(beam[31:16]) + drive_i);
+    error_q = round_half($signed(beam[15:0]) + drive_q);
+    if ($signed(error_i) > cavity_peak || -$signed(error_i) > cavity_peak)
+      cavity_peak = $signed(error_i) < 0 ? -$signed(error_i) : $signed(error_i);
+    if ($signed(error_q) > cavity_peak || -$signed(error_q) > cavity_peak)
+      cavity_peak = $signed(error_q) < 0 ? -$signed(error_q) : $signed(error_q);
+  endtask
+
+  task automatic cavity_turn_end(input int s, input bit check);
+    if (trace)
+      $display("%0.3f ns  turn %0d: cavity error at most %0d", $realtime, s, cavity_peak);
+    if (check) begin
+      cavity_turns++;
+      cavity_worst = cavity_peak > cavity_worst ? cavity_peak : cavity_worst;
+      if (cavity_peak > CAVITY_NOISE)
+        fail($sformatf("turn %0d: cavity error %0d, above the settled bound of %0d", s,
+                       cavity_peak, CAVITY_NOISE));
+    end
+    cavity_peak = 0;
   endtask
 
   // ==========================================================================
@@ -788,6 +860,9 @@ module blc_tb;
     if (refresh_reads > 0)
       $display("%0d reads after ring_rst_n, %0d in the client's first cycle, %0d refreshed",
                refresh_reads, first_cycle_reads, refreshed_reads);
+    if (cavity_turns > 0)
+      $display("%0d closed-loop turns checked, cavity error at most %0d", cavity_turns,
+               cavity_worst);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -67,6 +67,9 @@ package blc_tb_pkg;
   localparam int          STEP_ACTION_AT   = 106;    // [115:106]
   localparam int          STEP_PARAMETER   = 116;    // [127:116]
   localparam int          STEP_PATTERN     = 128;    // [143:128]
+  localparam int          STEP_CAVITY_LAG  = 144;    // [149:144], 0 for an open loop
+  localparam int          STEP_CAVITY_PHASE = 150;   // [155:150], in 64ths of a turn
+  localparam int          STEP_CAVITY_CHECK = 156;   // cavity error held to CAVITY_NOISE
   localparam int          STEP_LAST        = 159;    // end of the script
 
   // Expectations of a turn
@@ -92,6 +95,9 @@ package blc_tb_pkg;
 
   // Reader restarts
   localparam int          ACTION_RESET_BIN_AT = 15;  // bin_rst_n falling exactly at the step's bin
+
+  // Largest error of a settled closed loop, in LSB of each half
+  localparam int          CAVITY_NOISE     = 64;
 
   // ==========================================================================
   // Ring operation word (64 bits)
@@ -139,6 +145,17 @@ package blc_tb_pkg;
     i    = $signed(hash[15:0]) >>> shift;
     q    = $signed(hash[31:16]) >>> shift;
     return {i, q};
+  endfunction
+
+  // Beam loading of bin b in a closed loop, 4000 to 10000 in each half
+  function automatic logic [31:0] beam_word(input logic [15:0] pattern, input int bin);
+    logic [31:0] hash;
+    logic [15:0] i;
+    logic [15:0] q;
+    hash = mix32({6'd2, pattern, bin[9:0]});
+    i    = 16'(4000 + int'(hash[14:0]) % 6001);
+    q    = 16'(4000 + int'(hash[30:16]) % 6001);
+    return {hash[15] ? -i : i, hash[31] ? -q : q};
   endfunction
 
   // Gain word of bin b, Q2.14 in [-0.5, 1.5)

@@ -3,6 +3,7 @@
 # gen_cases.py  Bench vectors of every run from the reference model
 # ============================================================================
 
+import math
 import random
 import sys
 from pathlib import Path
@@ -47,6 +48,9 @@ STEP_FIELDS = {              # name: (low bit, width)
     "action_at": (106, 10),
     "parameter": (116, 12),
     "pattern":   (128, 16),
+    "cavity_lag":   (144, 6),
+    "cavity_phase": (150, 6),
+    "cavity_check": (156, 1),
 }
 STEP_LAST        = 159
 
@@ -909,6 +913,7 @@ def mode_switch(seed):
     for _ in range(3):
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=EXACT, table=kept,
                   model=False)
+    closed_loop_switch(case)
     case.save()
 
 
@@ -1005,6 +1010,76 @@ def switch_small_counts(case, settings, gains):
                           expect=SEQUENCE if t < 10 else PLAYED, table=table, model=False)
             case.read(STATUS, 0x0001 | (0x0002 if mode else 0), 0x010F)
             case.quiet()
+
+
+# ============================================================================
+# First window after a mode switch
+# ============================================================================
+
+# A closed loop through a cavity that adds the correction of bin b - L,
+# turned by a phase, to the beam loading of bin b. The block is set to the
+# inverse (COEF(0) = -exp(-j phase), LOOKAHEAD = L, gains 1.0, LOWPASS =
+# 0xFFFF, NORMALIZE = log2 W), so one window's table cancels the beam
+# loading. After a core reset the loop is turned off after the first close
+# and on again one window later, so that no window averages a turn played
+# before the first table. A switch to B with W = 16 follows, then a switch
+# back to A with W = 32. The cavity error must stay at the noise before
+# each switch and from Tm + 4 on, Tm being its first muted turn, through
+# the first table after it. The second switch is made when no pass runs,
+# whether the first window after the first switch started at Tm + 2 or at
+# Tm + 4.
+def closed_loop_switch(case):
+    count = 96
+    turns = 16
+    lag = 37
+    phase = 11
+    angle = 2 * math.pi * phase / 64
+    case.write(CONTROL, 0)
+    case.write(WINDOW, turns)
+    case.write(LOOKAHEAD, lag)
+    case.write(NORMALIZE, 4)
+    case.write(LOWPASS, 0xFFFF)
+    case.write(0x008, round(-math.cos(angle) * 0x4000) & 0xFFFF)
+    case.write(0x009, round(math.sin(angle) * 0x4000) & 0xFFFF)
+    case.write(0x00A, 0)
+    case.write(0x00B, 0)
+    for b in range(count):
+        case.write(GAIN_BASE + b, 0x4000)
+    case.write(CONTROL, LOOP_ENABLE)
+    case.quiet()
+    case.quiet(action=RESET_CORE, parameter=200)
+    case.quiet(action=WAIT_READY)
+
+    # Turns of the writes, and the first muted turn of each switch
+    loop_off = turns + 1
+    loop_on = 2 * turns + 1
+    first_switch = 4 * turns - 8
+    first_muted = first_switch + 2
+    second_window = first_muted + 25
+    second_switch = first_muted + 28
+    second_muted = second_switch + 2
+    end = second_muted + 4 + 2 * turns + 10
+
+    pattern = case.random.randrange(1, 0xFFFF)
+    for t in range(end):
+        if t == loop_off:
+            case.write(CONTROL, 0)
+        if t == loop_on:
+            case.write(CONTROL, LOOP_ENABLE)
+        if t == first_switch:
+            case.write(CONTROL, LOOP_ENABLE | MODE_B)
+        if t == second_window:
+            case.write(WINDOW, 2 * turns)
+            case.write(NORMALIZE, 5)
+        if t == second_switch:
+            case.write(CONTROL, LOOP_ENABLE)
+        action = {first_muted: RATE_B, second_muted: RATE_A}.get(t, NONE)
+        muted = any(m <= t < m + 3 for m in (first_muted, second_muted))
+        check = turns + 5 <= t < first_muted or first_muted + 4 <= t < second_muted \
+            or t >= second_muted + 4
+        case.turn(count, pattern, 0, action=action, expect=MUTED if muted else FREE,
+                  model=False)
+        case.steps[-1].update(cavity_lag=lag, cavity_phase=phase, cavity_check=int(check))
 
 
 # ============================================================================
