@@ -294,12 +294,15 @@ class Case:
 
     # A switch mutes at the west port from the marker after the core mutes.
     # The neighbour changes its rate at the first muted turn (early), at the
-    # latest allowed marker (late) or one turn too late (broken).
+    # latest allowed marker (late) or after the first averaged turn, Tm + 4,
+    # which it sends at the old rate (broken). The bins of Tm + 2 and Tm + 3
+    # are taken without averaging, as fast as during the drain, so a
+    # neighbour later by only one turn need not overflow the ingress queue.
     def follow_switch(self, step):
         state = self.model.switch_state
         if state == "draining" and self.last_state != "draining":
             first_muted = step + 2
-            delay = {"early": 0, "late": 2, "broken": 3}[self.switch_end]
+            delay = {"early": 0, "late": 2, "broken": 5}[self.switch_end]
             self.rate_actions[first_muted + delay] = RATE_B if self.model.mode_b else RATE_A
         self.last_state = state
 
