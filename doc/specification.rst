@@ -882,10 +882,15 @@ runs are listed below.
    workload_a           mode A, N = 512, W = 2, settings and gains loaded over the
                         ring, several table swaps, a switch to B and back
    workload_b           the same in mode B
-   min_n                N = 64 and a smaller N against the marker count of 6.5
+   min_n                N = 64 and a smaller N against the marker count of 6.5, and a
+                        switch to B and back with each N from 8 to 5, every turn
+                        answered whole or muted whole, REALIGNED clear
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
                         settings, an access in the first cycle after the reset
-   reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress
+   reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress,
+                        and with N = 65 and W = 3 a reset of 100 ns falling 6, 5 or
+                        4 bins before a marker, after which the first turn answered
+                        is answered whole, REALIGNED clear
    reset_ring           ``ring_rst_n`` alone, swept over the cycles of a ring
                         transfer, no replay of a queued setting
    resets_together      all resets at their minimum length from random start states
@@ -896,11 +901,13 @@ runs are listed below.
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
    mode_switch          switches while passes run with the neighbour early and late,
-                        a neighbour too late that overflows the ingress queue, then a
-                        switch from B to A carried out in six turns sent in test mode
+                        a neighbour too late that overflows the ingress queue, a
+                        switch from B to A carried out in six turns sent in test
+                        mode, then a closed loop through a cavity across a switch
+                        to B with W = 16 and back to A with W = 32
    ===================  ==============================================================
 
-The last step of mode_switch checks the clock switch in test mode. A switch
+The test-mode step of mode_switch checks the clock switch in test mode. A switch
 from B to A is requested over the ring, and the next six turns are sent on
 ``ref_a`` with ``test_mode`` high and ``scan_en`` low. Every register, the
 ``ref_b`` side of the switch included, then runs on ``ref_a`` (section 10),
@@ -913,8 +920,21 @@ The step relies on the block keeping its state when test mode is entered
 and left without a reset. The interface specification, section 8.2, states
 the conditions for it, and the step meets them. ``scan_en`` stays low, the
 resets stay high, the ring is idle, the loop has been disabled since well
-before test mode and stays disabled to the end of the run, and the turns in
-test mode carry one bin in every second ``ref_a`` cycle.
+before test mode and stays disabled until the closed-loop steps, which start
+with a core reset, and the turns in test mode carry one bin in every second
+``ref_a`` cycle.
+
+The closed-loop steps of mode_switch check the first window after a switch
+(interface specification, section 7). The bench's cavity adds to the beam
+loading of each bin, 4000 to 10000 in I and in Q, the correction that the
+block answered L = 37 bins earlier, turned by 11/64 of a turn. The block is
+set to the inverse, with COEF(0) = -exp(-j phase), LOOKAHEAD = L, gains of
+1.0, LOWPASS = 0xFFFF and NORMALIZE = log2 W, and N = 96, so that one
+window's table cancels the beam loading. The loop is held off for one window
+after the first close, so that no window averages a turn played before the
+first table. The largest cavity error of every turn must stay within 64 LSB
+before each switch and from Tm + 4 on, through the first table after the
+switch. The settled error is 2 LSB.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
