@@ -3,6 +3,7 @@
 # gen_cases.py  Bench vectors of every run from the reference model
 # ============================================================================
 
+import math
 import random
 import sys
 from pathlib import Path
@@ -47,6 +48,9 @@ STEP_FIELDS = {              # name: (low bit, width)
     "action_at": (106, 10),
     "parameter": (116, 12),
     "pattern":   (128, 16),
+    "cavity_lag":   (144, 6),
+    "cavity_phase": (150, 6),
+    "cavity_check": (156, 1),
 }
 STEP_LAST        = 159
 
@@ -54,6 +58,8 @@ FREE, MUTED, EXACT, SEQUENCE, PLAYED = range(5)
 
 NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, FOREIGN, \
     WAIT_READY, PAUSE, RESET_RING_READS = range(12)
+
+RESET_BIN_AT     = 15         # bin_rst_n falling exactly at the step's bin
 
 KIND_WRITE, KIND_READ, KIND_RAW, KIND_GAINS = range(4)
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER, ERROR_REFRESH = range(4)
@@ -288,12 +294,15 @@ class Case:
 
     # A switch mutes at the west port from the marker after the core mutes.
     # The neighbour changes its rate at the first muted turn (early), at the
-    # latest allowed marker (late) or one turn too late (broken).
+    # latest allowed marker (late) or after the first averaged turn, Tm + 4,
+    # which it sends at the old rate (broken). The bins of Tm + 2 and Tm + 3
+    # are taken without averaging, as fast as during the drain, so a
+    # neighbour later by only one turn need not overflow the ingress queue.
     def follow_switch(self, step):
         state = self.model.switch_state
         if state == "draining" and self.last_state != "draining":
             first_muted = step + 2
-            delay = {"early": 0, "late": 2, "broken": 3}[self.switch_end]
+            delay = {"early": 0, "late": 2, "broken": 5}[self.switch_end]
             self.rate_actions[first_muted + delay] = RATE_B if self.model.mode_b else RATE_A
         self.last_state = state
 
@@ -483,6 +492,7 @@ def min_n(seed):
             case.turn(small, pattern, 6, op_at=0, action=PAUSE if t == 0 else NONE,
                       parameter=300, expect=SEQUENCE if step < reset + 3 + latest else PLAYED,
                       table=chain[0], span=chain[-1] - chain[0], model=False)
+    switch_small_counts(case, settings, gains)
     case.save()
 
 
@@ -734,6 +744,7 @@ def reset_bin(seed):
         traffic(case, 3, count)
         case.read(STATUS, clipped=True)
         traffic(case, 1, count)
+    bin_resets_near_markers(case, seed)
     case.save()
 
 
@@ -905,7 +916,173 @@ def mode_switch(seed):
     for _ in range(3):
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=EXACT, table=kept,
                   model=False)
+    closed_loop_switch(case)
     case.save()
+
+
+# ============================================================================
+# Reader restarts
+# ============================================================================
+
+# bin_rst_n for 100 ns, falling 6, 5 or 4 bins before a marker so that the
+# marker falls in the reset, with N = 65 and W = 3, first with the loop off
+# and then with it on. The turn after the reset is muted whole, and the next
+# one is answered whole, with REALIGNED clear. The turns that change the
+# table to 65 entries are left free, since when a table of another count is
+# swapped in is not checked here.
+def bin_resets_near_markers(case, seed):
+    count = 65
+    first = len(case.steps)
+    case.write(CONTROL, 0)
+    traffic(case, 1, 128)
+    drain_passes(case, 128)
+    case.gains(0, 128, seed)
+    case.write(NORMALIZE, 3)
+    case.write(LOWPASS, 0x5800)
+    case.write(WINDOW, 3)
+    case.quiet()
+    traffic(case, 2, count)
+    case.write(CONTROL, LOOP_ENABLE)
+    traffic(case, 6, count)
+    case.write(CONTROL, 0)
+    traffic(case, 1, count)
+    drain_passes(case, count)
+    traffic(case, 1, count)
+    for fields in case.steps[first:]:
+        if fields["bins"]:
+            fields.update(expect=FREE)
+    case.write(STATUS_CLEAR, REALIGNED_BIT | WINDOW_ABANDONED)
+    traffic(case, 2, count)
+    case.read(STATUS)
+    traffic(case, 1, count)
+
+    # The reader restarts after the release, well before the next marker
+    for loop in (0, LOOP_ENABLE):
+        if loop:
+            case.write(CONTROL, loop)
+            traffic(case, 4, count)
+        for before in (6, 5, 4):
+            case.model.window = None
+            case.model.sticky |= WINDOW_ABANDONED
+            case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RESET_BIN_AT,
+                      action_at=count - before, parameter=100)
+            case.steps[-1].update(expect=FREE)
+            case.model.window = None
+            restart_reader(case.model, count - before + 6)
+            case.turn(count, case.random.randrange(1, 0xFFFF), 4)
+            traffic(case, 2, count)
+            case.read(STATUS)
+            traffic(case, 1, count)
+
+
+# A mode switch in each direction with N = 8 down to 5 and the loop off.
+# Each count gets one table, from the first window of 16 turns after a core
+# reset, and the loop is turned off before the second window closes. Every
+# turn around a switch is answered whole or muted whole, and REALIGNED stays
+# clear. The core mutes at the first marker after the write, and the first
+# muted turn at the west port is the next turn or the one after, so the
+# neighbour changes its rate at the marker of the turn after that.
+def switch_small_counts(case, settings, gains):
+    turns = 16
+    for small in (8, 7, 6, 5):
+        case.write(WINDOW, turns)
+        case.write(CONTROL, LOOP_ENABLE)
+        case.quiet()
+        pattern = case.random.randrange(1, 0xFFFF)
+        reset = case.turn(64, pattern, 4, action=RESET_CORE, action_at=8, parameter=200,
+                          expect=FREE, model=False)
+        bins = [error_bin(pattern, b, 6) for b in range(small)]
+        table = case.register(window_table([bins] * turns, settings, gains, None, small),
+                              close=reset + 1 + turns, small=True, must=True)
+        for t in range(2 * turns):
+            case.turn(small, pattern, 6, action=PAUSE if t == 0 else NONE, parameter=300,
+                      expect=SEQUENCE if t < 2 * turns - 2 else PLAYED, table=table, model=False)
+        case.write(CONTROL, 0)
+        case.quiet()
+        case.write(STATUS_CLEAR, REALIGNED_BIT)
+        case.quiet()
+        case.read(STATUS, 0x0001, 0x010F)
+        case.quiet()
+
+        for mode, rate in ((MODE_B, RATE_B), (0, RATE_A)):
+            case.write(CONTROL, mode)
+            case.quiet()
+            case.quiet(action=PAUSE, parameter=50)
+            for t in range(16):
+                case.turn(small, pattern, 6, action=rate if t == 2 else NONE,
+                          expect=SEQUENCE if t < 10 else PLAYED, table=table, model=False)
+            case.read(STATUS, 0x0001 | (0x0002 if mode else 0), 0x010F)
+            case.quiet()
+
+
+# ============================================================================
+# First window after a mode switch
+# ============================================================================
+
+# A closed loop through a cavity that adds the correction of bin b - L,
+# turned by a phase, to the beam loading of bin b. The block is set to the
+# inverse (COEF(0) = -exp(-j phase), LOOKAHEAD = L, gains 1.0, LOWPASS =
+# 0xFFFF, NORMALIZE = log2 W), so one window's table cancels the beam
+# loading. After a core reset the loop is turned off after the first close
+# and on again one window later, so that no window averages a turn played
+# before the first table. A switch to B with W = 16 follows, then a switch
+# back to A with W = 32. The cavity error must stay at the noise before
+# each switch and from Tm + 4 on, Tm being its first muted turn, through
+# the first table after it. The second switch is made when no pass runs,
+# whether the first window after the first switch started at Tm + 2 or at
+# Tm + 4.
+def closed_loop_switch(case):
+    count = 96
+    turns = 16
+    lag = 37
+    phase = 11
+    angle = 2 * math.pi * phase / 64
+    case.write(CONTROL, 0)
+    case.write(WINDOW, turns)
+    case.write(LOOKAHEAD, lag)
+    case.write(NORMALIZE, 4)
+    case.write(LOWPASS, 0xFFFF)
+    case.write(0x008, round(-math.cos(angle) * 0x4000) & 0xFFFF)
+    case.write(0x009, round(math.sin(angle) * 0x4000) & 0xFFFF)
+    case.write(0x00A, 0)
+    case.write(0x00B, 0)
+    for b in range(count):
+        case.write(GAIN_BASE + b, 0x4000)
+    case.write(CONTROL, LOOP_ENABLE)
+    case.quiet()
+    case.quiet(action=RESET_CORE, parameter=200)
+    case.quiet(action=WAIT_READY)
+
+    # Turns of the writes, and the first muted turn of each switch
+    loop_off = turns + 1
+    loop_on = 2 * turns + 1
+    first_switch = 4 * turns - 8
+    first_muted = first_switch + 2
+    second_window = first_muted + 25
+    second_switch = first_muted + 28
+    second_muted = second_switch + 2
+    end = second_muted + 4 + 2 * turns + 10
+
+    pattern = case.random.randrange(1, 0xFFFF)
+    for t in range(end):
+        if t == loop_off:
+            case.write(CONTROL, 0)
+        if t == loop_on:
+            case.write(CONTROL, LOOP_ENABLE)
+        if t == first_switch:
+            case.write(CONTROL, LOOP_ENABLE | MODE_B)
+        if t == second_window:
+            case.write(WINDOW, 2 * turns)
+            case.write(NORMALIZE, 5)
+        if t == second_switch:
+            case.write(CONTROL, LOOP_ENABLE)
+        action = {first_muted: RATE_B, second_muted: RATE_A}.get(t, NONE)
+        muted = any(m <= t < m + 3 for m in (first_muted, second_muted))
+        check = turns + 5 <= t < first_muted or first_muted + 4 <= t < second_muted \
+            or t >= second_muted + 4
+        case.turn(count, pattern, 0, action=action, expect=MUTED if muted else FREE,
+                  model=False)
+        case.steps[-1].update(cavity_lag=lag, cavity_phase=phase, cavity_check=int(check))
 
 
 # ============================================================================
