@@ -135,3 +135,8 @@ foreach {queue write_clock read_clock} $pointer_queues {
     set_max_delay -ignore_clock_latency $bound \
         -to [get_pins "$queue.u_write_pointer_sync.stage_first*_reg/D $queue.u_read_pointer_sync.stage_first*_reg/D"]
 }
+
+# The table reader's epoch is Gray-coded too, and two restarts can fall in
+# consecutive core cycles, so it takes the same bound into the egress.
+set_max_delay -ignore_clock_latency [expr {min($clock_period(core_clk), $clock_period(bin_clk))}] \
+    -to [get_pins "u_egress.u_epoch_sync.stage_first*_reg/D"]
