@@ -201,6 +201,16 @@ is asserted asynchronously and released through a two-stage reset
 synchronizer (``blc_reset_sync``) in every clock domain that it clears. The
 core keeps running through ``bin_rst_n`` and ``ring_rst_n`` alone, so the
 core's copies of those two resets are asserted synchronously on ``core_clk``.
+The ring client keeps its held settings through ``rst_n`` and decides from
+its copy of it whether to refuse a write to the core, so that copy is a
+two-stage data synchronizer on ``ring_clk``, ``u_ring_core_sync``, without a
+reset. It is asserted on the second or third ``ring_clk`` edge after
+``rst_n`` falls and released two edges after ``rst_n`` rises. It clears the
+write side of the settings queue and the ring side of the status transfer
+synchronously, and it sets a resend flag of the ring client that has no
+reset either, so that a core reset that ends inside ``ring_rst_n`` is still
+followed by a resend. No ring-side register reads anything that ``rst_n``
+clears asynchronously.
 Every queue pointer or toggle that enters ``core_clk`` from a domain with its
 own reset passes two synchronizer stages more than the core's copy of that
 reset. The core therefore stops popping before a cleared pointer arrives,
@@ -353,8 +363,12 @@ four cycles, so it keeps up with one bin per slot.
 6.2 Windows, passes and table swaps
 -----------------------------------
 
-The first window starts at the first marker after a core or bin-side reset.
-A window closes at the marker that ends its W-th turn, and the next window
+The first window after a bin-side reset starts at the first marker after
+it. After a core reset, the first window starts at the first marker that the
+core sees once the ring client's resend of the held settings has applied
+CONTROL, its last word (interface, section 6.3). Bins taken before that
+marker are discarded, so the first window averages the held WINDOW. The
+first window after a mode switch starts as section 6.7 gives. A window closes at the marker that ends its W-th turn, and the next window
 starts at the same marker. At every marker the count of the turn that ended
 is compared with the window's N. On a mismatch the window is abandoned,
 WINDOW_ABANDONED is set, and a new window starts at that marker.
@@ -374,7 +388,10 @@ has been swapped in. It reads the live table and writes the other bank.
 
 A finished table is swapped in when the table reader next wraps to entry 0.
 While no table is valid the reader is idle, and the first table is swapped in
-as soon as it is finished. The swap sets the table-valid flag, latches the
+as soon as it is finished. A finished table whose bin count differs from
+N_live is also swapped in as soon as it is finished, since the reader's wraps
+no longer meet the markers. The reader then restarts on it, the rest of the
+turn in progress is muted, and REALIGNED is set. The swap sets the table-valid flag, latches the
 table's bin count as N_live and increments TABLE_COUNT. The table reader
 reads N_live entries per turn, starting at entry 0, and marks entry 0 as the
 first entry of a turn.
@@ -398,8 +415,21 @@ the mute level at each marker, so the output is muted or unmuted for whole
 turns. When the egress loses alignment it asks the core to restart the table
 reader. The reader then restarts at entry 0 with a new epoch, and the egress
 discards the entries of the old epoch. The reader also restarts after a
-bin-side reset, after an ingress overflow and at the start of the first
-window after a mode switch.
+bin-side reset, after an ingress overflow, at the swap of a table of another
+bin count and at the end of a mode switch.
+
+The epoch is a two-bit Gray count that the reader sends to the egress
+through a two-stage synchronizer, and each entry carries the epoch in which
+it was read. The epoch changes in the cycle after a restart, at least two
+core cycles before the first entry of the new epoch is pushed, so the
+egress knows an epoch as current, or as the one that follows it, before any
+of its entries arrive. The egress discards every entry of any other epoch
+and drops an alignment on it, so no entry that a restart has ended reaches
+the port. The reader stops pushing in a restart cycle. Under ``bin_rst_n``
+it holds through the cycle after the core's copy of the reset falls and
+clears its epoch, since the cleared egress starts again from epoch 0. At the
+end of a mode switch the mute clears four core cycles after the restart, so
+the egress knows the new epoch before the first unmuted marker.
 
 6.5 Minimum bin count
 ---------------------
@@ -475,8 +505,14 @@ The marker counts that follow from the budgets are listed below.
    ==========  ==============  ==============
 
 The bound holds for the first window after the loop is enabled, and for every
-window when W >= k. When W < k, the backward pass of a window can wait for
-the previous table to be swapped in, windows queue behind each other, and the
+window when W >= k. For N of 64 or more, k is 3, and the bound holds for W =
+2 as well. The previous window then closed at T-2, its table went live by
+its own T3, which is T1, and it was therefore swapped in before this
+window's forward pass ended. The bound thus passes from each window to the
+next. The first window of a new bin count starts this chain again, since a
+table of another count than N_live is swapped in as soon as it is finished.
+For N below 64 and W < k, the backward pass of a window can wait for the
+previous table to be swapped in, windows queue behind each other, and the
 rules of section 6.2 discard some of them. A later table can then go live
 after Tk.
 
@@ -511,7 +547,8 @@ by the ring client.
    3    SWITCH_BUSY         mode switch sequence not idle                       live, follows its source
    4    INGRESS_OVERFLOW    overflow toggle of the ingress, four stages         STATUS_CLEAR bit 4, ``rst_n``
    5    WINDOW_ABANDONED    abandon pulse of the averager                       STATUS_CLEAR bit 5, ``rst_n``
-   8    REALIGNED           restart toggle of the egress, four stages           STATUS_CLEAR bit 8, ``rst_n``
+   8    REALIGNED           restart toggle of the egress, four stages, and      STATUS_CLEAR bit 8, ``rst_n``
+                            the swap of a table of another bin count
    9    TABLE_CLIPPED       full-scale table write of the backward pass,        STATUS_CLEAR bit 9, ``rst_n``
                             release 1.1
    ===  ==================  ==================================================  ==========================
@@ -533,8 +570,11 @@ the ring's copy, a few ring cycles apart. The ring client answers a STATUS
 read with bits 15:8 and 5:0 of the STATUS part of the copy, and with its own
 CORE_RESET (bit 7) and SETTINGS_OVERRUN (bit 6).
 
-``rst_n`` clears the core side, and its synchronized copy on the ring side
-clears the ring's copy, so STATUS reads 0x0080 while the core is in reset.
+``rst_n`` clears the core side's request and acknowledge copy, and the ring
+client's two-stage copy of ``rst_n`` clears the ring's copy synchronously, so
+STATUS reads 0x0080 while the core is in reset. The held word has no reset,
+since the ring side may be copying it when ``rst_n`` falls. It changes only
+at a transfer, and no transfer starts while the core is in reset.
 ``ring_rst_n`` clears the ring side, the acknowledge included. The core's
 synchronously asserted copy of it holds the request low and leaves the held
 word and the core's status as they are. When that copy is released, the
@@ -546,6 +586,29 @@ section 6.5). ``bin_rst_n`` does not reach the status transfer.
 In release 1.0, bit 9 of the core's status and bit 41 of the held word and
 of the ring's copy are constant zero, and synthesis removed their
 registers. Release 1.1 adds them (section 14).
+
+6.7 First window after a mode switch
+------------------------------------
+
+The switch ends at the second marker after the clock change, as the core
+sees it, with the reader restart and the mute clear of section 6.4. The
+first window after it averages only turns that were played unmuted, from
+their first bin and over the lookahead before it. It starts at the first
+marker that the core sees once all of the following have passed since the
+end of the switch:
+
+* 32 core cycles, which cover the marker latency t_in, the four cycles from
+  the restart to the mute clear and the mute latency t_mute, so that the
+  next marker starts a turn that the egress plays unmuted,
+* the next marker, and
+* 64 bins from that marker on, which cover the largest lookahead of 63 bins.
+
+Until then the core takes the bins and discards them. With back-to-back
+bins and N of 64 or more, the first unmuted turn is Tm + 3 and the first
+averaged turn Tm + 4, in the turn numbering of the interface
+specification, section 7. A smaller N gives a later first window, and
+idle cycles between bins can give a later one too. A new switch that starts
+in this interval ends the wait, and its own end starts it again.
 
 7. Memories
 ===========
@@ -658,11 +721,14 @@ crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
    Ingress overflow                bin_clk           core_clk          toggle, four stages, one-cycle pulse
    Egress restart request          bin_clk           core_clk          toggle, four stages, one-cycle pulse
    Mute                            core_clk          bin_clk           level, two stages, sampled at markers
+   Reader epoch                    core_clk          bin_clk           two-bit Gray count, two stages, bound of
+                                                                       the faster period (section 6.4)
    Switch enables                  ref_a, ref_b      each other        two-stage synchronizers in u_clock_switch
    Switch state                    ref_a, ref_b      core_clk          two stages (``running_a``, ``running_b``)
    Switch select                   core_clk          ref_a, ref_b      level, two stages in each reference domain
-   Resets                          each reset        each domain       reset synchronizers, and synchronously
-                                                                       asserted copies in the core
+   Resets                          each reset        each domain       reset synchronizers, synchronously
+                                                                       asserted copies in the core, and the ring
+                                                                       client's data copy of ``rst_n``
    ==============================  ================  ================  ==============================================
 
 8.1 Delay bounds
