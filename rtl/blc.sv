@@ -73,9 +73,11 @@ module blc #(
   logic        egress_push;
   logic [34:0] egress_data;
   logic        egress_valid;
+  logic        egress_more;
   logic [34:0] egress_word;
   logic        egress_pop;
   logic        restart_toggle;
+  logic [1:0]  lost_epoch;
   logic        egress_restart;
   logic        mute;
   logic [1:0]  reader_epoch;
@@ -245,6 +247,7 @@ module blc #(
     .read_clear    (bin_reset),
     .read_pop      (ingress_pop),
     .read_valid    (ingress_valid),
+    .read_more     (),
     .read_data     (ingress_data)
   );
 
@@ -280,6 +283,7 @@ module blc #(
     .read_clear    (1'b0),
     .read_pop      (egress_pop),
     .read_valid    (egress_valid),
+    .read_more     (egress_more),
     .read_data     (egress_word)
   );
 
@@ -292,9 +296,11 @@ module blc #(
     .mute           (mute),
     .reader_epoch   (reader_epoch),
     .queue_valid    (egress_valid),
+    .queue_more     (egress_more),
     .queue_data     (egress_word),
     .queue_pop      (egress_pop),
     .restart_toggle (restart_toggle),
+    .lost_epoch     (lost_epoch),
     .corr_i         (corr_i),
     .corr_q         (corr_q),
     .corr_valid     (corr_valid)
@@ -352,6 +358,7 @@ module blc #(
     .read_clear    (ring_reset),
     .read_pop      (settings_pop),
     .read_valid    (settings_valid),
+    .read_more     (),
     .read_data     (settings_data)
   );
 
@@ -392,6 +399,7 @@ module blc #(
     .egress_data      (egress_data),
     .reader_epoch     (reader_epoch),
     .egress_restart   (egress_restart),
+    .lost_epoch       (lost_epoch),
     .mute             (mute),
     .settings_valid   (settings_valid),
     .settings_data    (settings_data),

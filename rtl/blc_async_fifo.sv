@@ -21,6 +21,7 @@ module blc_async_fifo #(
   input  logic             read_clear,
   input  logic             read_pop,
   output logic             read_valid,
+  output logic             read_more,
   output logic [WIDTH-1:0] read_data
 );
 
@@ -31,6 +32,7 @@ module blc_async_fifo #(
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer_gray;
   logic [POINTER_BITS-1:0] write_pointer_seen;
+  logic [POINTER_BITS-1:0] write_pointer_seen_binary;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer_gray;
@@ -113,6 +115,15 @@ module blc_async_fifo #(
 
   // A row is read only after its pointer has crossed, so the word is stable.
   assign read_valid        = (read_pointer_gray != write_pointer_seen) & ~read_clear;
+
+  // At least one word behind the head
+  always_comb begin
+    write_pointer_seen_binary[POINTER_BITS-1] = write_pointer_seen[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--)
+      write_pointer_seen_binary[bit_index] = write_pointer_seen_binary[bit_index+1] ^ write_pointer_seen[bit_index];
+  end
+
+  assign read_more = ((write_pointer_seen_binary - read_pointer) > POINTER_BITS'(1)) & ~read_clear;
   assign read_data         = row_words[read_pointer[ADDRESS_BITS-1:0]];
   assign read_accept       = read_pop & read_valid;
   assign read_pointer_next = read_pointer + 1'b1;

@@ -22,6 +22,7 @@ module blc_core #(
   output logic [34:0] egress_data,
   output logic [1:0]  reader_epoch,
   input  logic        egress_restart,
+  input  logic [1:0]  lost_epoch,
   output logic        mute,
 
   input  logic        settings_valid,
@@ -357,6 +358,8 @@ module blc_core #(
     .reader_restart             (reader_restart),
     .reader_hold                (reader_hold),
     .egress_restart             (egress_restart),
+    .lost_epoch                 (lost_epoch),
+    .reader_epoch               (reader_epoch),
     .mute                       (mute),
     .select_b                   (select_b),
     .running_a                  (running_a),

@@ -57,6 +57,8 @@ module blc_core_control (
   output logic        reader_restart,
   output logic        reader_hold,
   input  logic        egress_restart,
+  input  logic [1:0]  lost_epoch,
+  input  logic [1:0]  reader_epoch,
 
   output logic        mute,
   output logic        select_b,
@@ -376,6 +378,14 @@ module blc_core_control (
   // ==========================================================================
 
   logic bin_reset_seen;
+  logic realign;
+
+  // The egress names the epoch on which it lost alignment. If the reader has
+  // restarted since, for a switch or a swap, the request is already served,
+  // and a second restart would end the epoch on which the egress aligns next.
+  // A loss in the muted turns of a switch, where the clock gap can drain the
+  // queue, waits for the restart at the end of the switch.
+  assign realign = egress_restart & (lost_epoch == reader_epoch) & ~switch_mute;
 
   // The hold lasts one cycle past the reset, so that nothing read before it
   // is pushed into the cleared queue.
@@ -387,7 +397,7 @@ module blc_core_control (
       reader_restart <= 1'b0;
     end else begin
       bin_reset_seen <= bin_reset;
-      reader_restart <= egress_restart | ingress_overflow | (bin_reset_seen & ~bin_reset) | switch_end
+      reader_restart <= realign | ingress_overflow | (bin_reset_seen & ~bin_reset) | switch_end
                         | count_swap;
     end
   end
@@ -425,7 +435,7 @@ module blc_core_control (
       // Sticky bits: a new event wins over a clear in the same cycle
       overflow_seen  <= ingress_overflow | (overflow_seen  & ~status_clear[0]);
       abandoned_seen <= window_abandoned | (abandoned_seen & ~status_clear[1]);
-      realigned_seen <= egress_restart   | count_swap | (realigned_seen & ~status_clear[2]);
+      realigned_seen <= realign          | count_swap | (realigned_seen & ~status_clear[2]);
       clipped_seen   <= table_clipped    | (clipped_seen   & ~status_clear[3]);
 
       status <= {6'd0, clipped_seen, realigned_seen, 2'b00, abandoned_seen, overflow_seen,

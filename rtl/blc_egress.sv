@@ -13,9 +13,11 @@ module blc_egress (
   input  logic [1:0]  reader_epoch,
 
   input  logic        queue_valid,
+  input  logic        queue_more,
   input  logic [34:0] queue_data,
   output logic        queue_pop,
   output logic        restart_toggle,
+  output logic [1:0]  lost_epoch,
 
   output logic [15:0] corr_i,
   output logic [15:0] corr_q,
@@ -96,9 +98,11 @@ module blc_egress (
   assign head_stale    = queue_valid & (head_ended
                                         | (aligned ? head_epoch == epoch : stale_known & head_epoch == stale_epoch));
 
-  // Seeking: drop old entries, hold entry 0 for a marker
+  // Seeking: drop old entries, hold entry 0 for a marker. A turn starts only
+  // with the next entry behind entry 0, so that a restarted reader that has
+  // just delivered entry 0 cannot leave the second bin without an entry.
   assign discard = seeking & queue_valid & (head_stale | ~head_first);
-  assign start   = seeking & marker & queue_valid & ~head_stale & head_first;
+  assign start   = seeking & marker & queue_valid & queue_more & ~head_stale & head_first;
 
   // Aligned: every bin meets its entry
   assign check  = ~seeking & bin_valid;
@@ -114,6 +118,7 @@ module blc_egress (
       stale_known    <= 1'b0;
       stale_epoch    <= '0;
       restart_toggle <= 1'b0;
+      lost_epoch     <= '0;
     end else if (start) begin
       aligned        <= 1'b1;
       epoch          <= head_epoch;
@@ -125,6 +130,7 @@ module blc_egress (
       aligned        <= 1'b0;
       stale_known    <= 1'b1;
       stale_epoch    <= epoch;
+      lost_epoch     <= epoch;
       restart_toggle <= ~restart_toggle;
     end else if (stale_known && stale_epoch != epoch_seen && stale_epoch != epoch_following) begin
       // Once the synchronizer shows a later epoch, the ended one is known

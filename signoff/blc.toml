@@ -157,6 +157,11 @@ reason = "queue words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_egress.lost_epoch[*]_reg"]
+reason = "epoch of an alignment loss, loaded with the restart toggle and held until the next loss, read by the core only at the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_status_sync.held[*]_reg"]
 reason = "status held by the core until the ring side acknowledges the synchronized request"
 
