@@ -884,7 +884,8 @@ runs are listed below.
    workload_b           the same in mode B
    min_n                N = 64 and a smaller N against the marker count of 6.5
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
-                        settings, an access in the first cycle after the reset
+                        settings, an access in the first cycle after the reset, a
+                        marker that reaches the core before the resent WINDOW
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress
    reset_ring           ``ring_rst_n`` alone, swept over the cycles of a ring
                         transfer, no replay of a queued setting
@@ -892,7 +893,8 @@ runs are listed below.
    ring_traffic         back-to-back writes in mode B, overrun, refusal, read-back,
                         forwarding of other nodes' words
    bin_count_change     N changed within a window and at a close, N growing after
-                        the first table
+                        the first table, every table of a new N live by the third
+                        marker after its close with W = 2 and W = 5
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
    mode_switch          switches while passes run with the neighbour early and late,

@@ -266,6 +266,17 @@ class BlcModel:
     table that has been played, the markers from its window's close to the
     first turn played from it.
 
+    A finished table of the live bin count is swapped in when the table
+    reader wraps to entry 0. One of another count is swapped in as soon as
+    it is finished: the reader restarts, the rest of that turn is muted from
+    a bin that the bounds leave open, and STATUS bit 8 is set.
+
+    The first window starts at the first marker. After rst_n the ring
+    client sends its held settings again, and a window starts only at a
+    marker that the core sees after CONTROL has been applied; with
+    resend_late the first marker comes before that, so its turn is taken
+    and discarded and the first window starts at the marker that ends it.
+
     The model covers bin counts of 64 and more and windows of two turns and
     more. It leaves out the resets (it starts just after all three have
     been released), the clock switch's own cycles and bin rates, idle
@@ -287,10 +298,11 @@ class BlcModel:
     read_mask() gives the bits that the model predicts.
     """
 
-    def __init__(self, taps: int = TAPS_DEFAULT):
+    def __init__(self, taps: int = TAPS_DEFAULT, resend_late: bool = False):
         if not 2 <= taps <= TAPS_MAX:
             raise ValueError("TAPS must lie between 2 and 4")
         self.taps = taps
+        self.resend_late = resend_late
 
         # Ring registers
         self.settings = Settings(taps=reset_taps(taps))
@@ -416,10 +428,11 @@ class BlcModel:
         self.turn_length = len(bins)
         self._prune(self.turn_start * CYCLES_PER_BIN)
 
-        # First marker
+        # First marker, which starts no window while the settings are resent
         if self.turn_number == 0:
             self._apply_writes(0)
-            self.window = _Window(0, self.settings.window_turns())
+            if not self.resend_late:
+                self.window = _Window(0, self.settings.window_turns())
         self.uncertain_turns = max(0, self.uncertain_turns - 1)
         uncertain_before = self.uncertain_turns
         self.uncertain = False
@@ -628,9 +641,25 @@ class BlcModel:
             self.restart_wrap = None
             self.aligned = False
 
+        # A table of another bin count, swapped as soon as it is finished. The
+        # reader restarts, so the rest of the turn is muted from a bin that
+        # the bounds leave open, and the egress realigns at the next marker.
+        job = self._finished_job()
+        if job is None or job.count == self.live_count or job.backward_finish[0] > now:
+            return
+        self.uncertain = True
+        if job.backward_finish[1] > now:
+            return
+        self._swap(job, job.backward_finish)
+        self.ready = delayed(job.backward_finish, READER_START)
+        self.restart_wrap = None
+        self.aligned = False
+        self.sticky |= REALIGNED
+        self._record(job.backward_finish[1])
+
     def _wrap(self, time):
         job = self._finished_job()
-        if job is None:
+        if job is None or job.count != self.live_count:
             return
         if self._decide(compare(job.backward_finish, time), False):
             self._swap(job, time)

@@ -105,6 +105,29 @@ class Schedule(unittest.TestCase):
         self.assertEqual(model.read(LIVE_COUNT), count)
         self.assertEqual(model.read(STATUS) & (TABLE_VALID | MUTED), TABLE_VALID)
 
+    def test_first_window_after_a_late_resend(self):
+        generator = random.Random(15)
+        count = 64
+        model = loaded_model(count, 2)
+        model.resend_late = True
+        turns = [random_turn(count, generator) for _ in range(8)]
+        answers = [model.turn(bins) for bins in turns]
+        self.assertTrue(all(answer == [None] * count for answer in answers[:6]))
+        expected = window_table(turns[1:3], Settings(window=2), [UNITY] * count, None, 0)
+        self.assertEqual(answers[6], expected)
+        self.assertEqual(model.live_turns, [3])
+
+    def test_table_of_another_count_is_live_by_third_marker(self):
+        generator = random.Random(16)
+        for window, first, second, change in ((5, 138, 108, 24), (2, 241, 83, 13)):
+            model = loaded_model(first, window)
+            for turn in range(change + 16):
+                count = first if turn < change else second
+                model.turn(random_turn(count, generator))
+            self.assertEqual(model.read(LIVE_COUNT), second)
+            self.assertEqual(model.read(STATUS) & REALIGNED, REALIGNED)
+            self.assertEqual(model.live_turns[-4:], [3, 3, 3, 3])
+
     def test_disabled_loop_discards_windows(self):
         generator = random.Random(6)
         model = loaded_model(64, 2)

@@ -348,11 +348,13 @@ module blc_tb_corr_checker
     for (int k = 0; k < TABLES_MAX; k++) begin
       close = int'(tables[CLOSES_BASE + k][15:0]);
       if (tables[CLOSES_BASE + k][15:0] != 16'hffff && first_turn[k] >= 0) begin
+        if (tables[CLOSES_BASE + k][27:20] != 0
+            && first_turn[k] - close > int'(tables[CLOSES_BASE + k][27:20]))
+          fail($sformatf("table %0d: closed at turn %0d, live %0d markers after its close (turn %0d), stated at most %0d",
+                         k, close, first_turn[k] - close, first_turn[k],
+                         tables[CLOSES_BASE + k][27:20]));
         if (tables[CLOSES_BASE + k][16]) begin
           small_turns = first_turn[k] - close;
-          if (tables[CLOSES_BASE + k][27:20] != 0 && small_turns > int'(tables[CLOSES_BASE + k][27:20]))
-            fail($sformatf("table %0d: live %0d markers after its close, stated at most %0d",
-                           k, small_turns, tables[CLOSES_BASE + k][27:20]));
           $display("table %0d of a short turn live %0d markers after its close", k, small_turns);
         end else if (first_turn[k] - close > live_turns) begin
           live_turns = first_turn[k] - close;

@@ -36,7 +36,7 @@ package blc_tb_pkg;
   // Sizes and clocks
   // ==========================================================================
   localparam int          BINS_MAX         = 512;
-  localparam int          TABLES_MAX       = 64;
+  localparam int          TABLES_MAX       = 128;
   localparam int          STEPS_MAX        = 1024;
   localparam int          OPS_MAX          = 1024;
   localparam int          OPS_BASE         = 1024;
