@@ -711,7 +711,7 @@ def reset_core(seed):
                    model=False)
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position,
                   action=RESET_CORE, action_at=position, parameter=200, expect=FREE, model=False)
-        restart_model(case)
+        restart_model(case, resend_late(count, position))
         traffic(case, 10, count)
         status_reads(case)
         traffic(case, 1, count)
@@ -724,7 +724,7 @@ def reset_core(seed):
     traffic(case, 10, count)
     case.turn(count, 7, 4, op_at=20, action=RESET_CORE, action_at=20, parameter=200,
               expect=FREE, model=False)
-    restart_model(case)
+    restart_model(case, resend_late(count, 20))
     lowest = len(case.tables)
     for t in range(16):
         case.turn(count, 7, 4)
@@ -757,7 +757,7 @@ def early_marker_reset(case, seed):
     traffic(case, 1, count)
     case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RESET_CORE,
               action_at=EARLY_MARKER_AT, parameter=200, expect=FREE, model=False)
-    restart_model(case, resend_late=True)
+    restart_model(case, resend_late(count, EARLY_MARKER_AT))
     first = len(case.steps)
     traffic(case, 12, count)
     status_reads(case)
@@ -766,13 +766,47 @@ def early_marker_reset(case, seed):
     case.random = run_random
 
 
+# ============================================================================
+# First marker after rst_n against the resend of the held settings
+# ============================================================================
+
+# A 200 ns reset that the bench starts at the falling edge of bin position,
+# after up to one ring cycle, ends this long before the next marker reaches
+# the west port. The core sees that marker up to twelve core cycles later,
+# and the resend has applied CONTROL 620 to 700 ns after the release in
+# every reset of the bench, given a margin of 20 and 50 ns here.
+BIN_NS           = 17.391
+RESET_NS         = 200
+RESET_START_NS   = 50.0
+MARKER_IN_NS     = (35.0, 105.0)
+RESEND_END_NS    = (600.0, 750.0)
+
+# rst_n positions in a 64-bin turn whose next marker surely comes after the
+# resend, and surely before it
+RESEND_DONE_AT   = (4, 9)
+RESEND_LATE_AT   = (26, 40)
+
+
+def resend_late(count, position):
+    west = (count - position + 0.5) * BIN_NS - RESET_NS
+    early = west - RESET_START_NS + MARKER_IN_NS[0]
+    late = west + MARKER_IN_NS[1]
+    if early > RESEND_END_NS[1]:
+        return False
+    if late < RESEND_END_NS[0]:
+        return True
+    raise RuntimeError(f"rst_n at bin {position} of a {count}-bin turn: the next marker reaches "
+                       f"the core {early:.0f} to {late:.0f} ns after the release, inside the "
+                       f"resend")
+
+
 # After rst_n the ring client sends its held settings again and the tables
 # are no longer valid. The first window starts at the first marker that the
-# core sees after the resend, the next marker or, with resend_late, the one
-# after it.
-def restart_model(case, resend_late=False):
+# core sees after the resend, the next marker or, when that marker comes
+# before the resend ends (late), the one after it.
+def restart_model(case, late=False):
     gains = case.model.gains
-    case.model = BlcModel(TAPS, resend_late)
+    case.model = BlcModel(TAPS, resend_late=late)
     case.model.gains = list(gains)
     for address in sorted(case.held):
         if address != CONTROL:
@@ -887,13 +921,15 @@ def resets_together(seed):
           taps=random_taps(case), gain_seed=seed)
     traffic(case, 8, count, op_at=4)
 
+    # The next marker comes after the resend in the first and third
+    # iterations, and before it in the second and the last reset
     for iteration in range(3):
-        position = case.random.randrange(4, count - 40)
+        position = case.random.randrange(*(RESEND_LATE_AT if iteration == 1 else RESEND_DONE_AT))
         case.write(LOWPASS, 0x4000, error=ERROR_EITHER, delay=iteration * 3, model=False)
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position, action=RESET_ALL,
                   action_at=position, parameter=200, expect=FREE, model=False)
         case.held = dict(HELD_RESET)
-        restart_model(case)
+        restart_model(case, resend_late(count, position))
         traffic(case, 2, count, op_at=4)
         case.read(STATUS, 0x0004, 0x00CF)
         case.read(WINDOW)
@@ -907,11 +943,11 @@ def resets_together(seed):
 
     # STATUS bit 9 from an exact full-scale entry, cleared by all resets together
     exact_table(case, count, 20, 1, 32767, op_at=4)
-    position = case.random.randrange(4, count - 40)
+    position = case.random.randrange(*RESEND_LATE_AT)
     case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position, action=RESET_ALL,
               action_at=position, parameter=200, expect=FREE, model=False)
     case.held = dict(HELD_RESET)
-    restart_model(case)
+    restart_model(case, resend_late(count, position))
     traffic(case, 2, count, op_at=4)
     case.read(STATUS, 0x0000, CLIPPED)
     traffic(case, 1, count, op_at=4)
