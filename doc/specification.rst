@@ -884,8 +884,7 @@ runs are listed below.
    workload_b           the same in mode B
    min_n                N = 64 and a smaller N against the marker count of 6.5
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
-                        settings, an access in the first cycle after the reset, a
-                        marker that reaches the core before the resent WINDOW
+                        settings, an access in the first cycle after the reset
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress
    reset_ring           ``ring_rst_n`` alone, swept over the cycles of a ring
                         transfer, no replay of a queued setting
