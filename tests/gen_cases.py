@@ -745,8 +745,8 @@ EARLY_MARKER_AT  = 47
 
 # With WINDOW = 2 held, the loop on and a live table, rst_n ends just before
 # a marker of a 66-bin turn, so that the marker reaches the core before the
-# resent WINDOW. That turn is taken and discarded, and the first window
-# averages the held two turns. The section draws its patterns from its own
+# resent WINDOW, and so before the resend ends. That turn is taken and
+# discarded, and the first window averages the held two turns. The section draws its patterns from its own
 # stream, so that the steps after it keep theirs.
 def early_marker_reset(case, seed):
     count = 66
@@ -772,9 +772,9 @@ def early_marker_reset(case, seed):
 
 # A 200 ns reset that the bench starts at the falling edge of bin position,
 # after up to one ring cycle, ends this long before the next marker reaches
-# the west port. The core sees that marker up to twelve core cycles later,
-# and the resend has applied CONTROL 620 to 700 ns after the release in
-# every reset of the bench, given a margin of 20 and 50 ns here.
+# the west port. The core sees that marker up to twelve core cycles later.
+# The resend has applied CONTROL 620 to 700 ns after the release in every
+# reset of the bench, and the bounds below widen that by 20 and 50 ns.
 BIN_NS           = 17.391
 RESET_NS         = 200
 RESET_START_NS   = 50.0
