@@ -963,7 +963,8 @@ runs are listed below.
    ring_traffic         back-to-back writes in mode B, overrun, refusal, read-back,
                         forwarding of other nodes' words
    bin_count_change     N changed within a window and at a close, N growing after
-                        the first table
+                        the first table, every table of a new N live by the third
+                        marker after its close with W = 2 and W = 5
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
    mode_switch          switches while passes run with the neighbour early and late,
