@@ -670,18 +670,30 @@ class BlcModel:
         # A table of another bin count, swapped as soon as it is finished. The
         # reader restarts, so the rest of the turn is muted from a bin that
         # the bounds leave open, and the egress realigns at the next marker.
+        # A table of the live count is swapped in the same way once the next
+        # window, of another count, has finished its forward pass and waits
+        # for it.
         job = self._finished_job()
-        if job is None or job.count == self.live_count or job.backward_finish[0] > now:
+        if job is None:
+            return
+        if job.count != self.live_count:
+            time = job.backward_finish
+        else:
+            waiting = next((other for other in self.jobs if other.previous is job), None)
+            if waiting is None or waiting.forward_finish is None or waiting.count == job.count:
+                return
+            time = later(job.backward_finish, waiting.forward_finish)
+        if time[0] > now:
             return
         self.uncertain = True
-        if job.backward_finish[1] > now:
+        if time[1] > now:
             return
-        self._swap(job, job.backward_finish)
-        self.ready = delayed(job.backward_finish, READER_START)
+        self._swap(job, time)
+        self.ready = delayed(time, READER_START)
         self.restart_wrap = None
         self.aligned = False
         self.sticky |= REALIGNED
-        self._record(job.backward_finish[1])
+        self._record(time[1])
 
     def _wrap(self, time):
         job = self._finished_job()

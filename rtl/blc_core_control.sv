@@ -336,8 +336,13 @@ module blc_core_control (
 
   // A table of another bin count cannot follow the live one at a wrap, since
   // the turns no longer match the live table. It is swapped in at once, and
-  // the reader restarts on it.
-  assign count_change = table_valid & (pending_table_count != live_count);
+  // the reader restarts on it. So is a table of the old count when the first
+  // window of a new count waits for it, since the turns have already changed.
+  logic backward_waiting;
+
+  assign backward_waiting = (scratch_state[backward_bank] == SCRATCH_WRITTEN) & ~backward_busy;
+  assign count_change     = table_valid & ((pending_table_count != live_count)
+                                           | (backward_waiting & (scratch_count[backward_bank] != pending_table_count)));
   assign swap         = table_pending & (wrap_point | count_change);
   assign count_swap   = swap & count_change;
 
