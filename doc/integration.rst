@@ -37,7 +37,8 @@ The chip supplies four clocks. Their requirements are listed below.
                                               at the southwest corner.
    ``bin_clk``   57.5 MHz (A), 44 MHz (B)     Forwarded by the field-feedback block with the error
                                               bus. Derived from the reference that the block's core
-                                              runs on, at exactly half its rate, with any fixed phase.
+                                              runs on, at exactly half its rate, with any fixed phase,
+                                              except as section 4.2 allows.
    ``ring_clk``  20 MHz                       Ring clock, asynchronous to the other clocks.
    ============  ===========================  ===========================================================
 
@@ -207,7 +208,8 @@ section 7. The field-feedback block must keep to the following rules.
 * It must not use the corrections of turns Tm to Tm + 2, which are muted.
 
 Turn Tm is the first turn in which the block's output is muted after the
-request. The tables are kept through the switch.
+request. The tables are kept through the switch. ``bin_clk`` may stay at
+the mode B rate across a core reset.
 
 4.3 Software
 ------------

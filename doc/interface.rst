@@ -80,6 +80,11 @@ The bin count N of a turn is the number of valid bins from its marker up to
 and excluding the next marker. N must lie between 2 and 512. Bins received
 before the first marker after a reset are discarded.
 
+Bins are taken from the 6th rising edge of ``bin_clk`` after ``bin_rst_n``
+rises and from the 9th after ``rst_n`` rises, or the 8th while ``bin_clk``
+runs at the mode B rate (specification, section 4.3). Bins on earlier
+edges can be discarded.
+
 3.2 Correction output
 ---------------------
 

@@ -242,6 +242,48 @@ the cleared pointer is seen more than 140 ns before the core resumes popping.
 The ingress queue's write pointer under ``bin_rst_n`` arrives after at most
 57 ns in the same way, against a minimum length of 100 ns.
 
+4.3 First bin after a reset
+---------------------------
+
+The ingress pushes a bin into its queue only while ``core_running``, a
+two-stage copy of the core's ``core_started`` flag on ``bin_clk``, is set.
+The bin sampled on a rising edge of ``bin_clk`` is taken when
+``core_running`` has risen by that edge. Below, each synchronizer may
+resolve one cycle late, as in the clock-switch run.
+
+After ``bin_rst_n`` alone ``core_started`` stays set. The bin-side reset
+synchronizer releases on the 2nd edge after ``bin_rst_n`` rises and
+``core_running`` rises two edges later. With both synchronizers late, bins
+are taken from the 6th edge, in either mode.
+
+After ``rst_n`` the core runs on ``ref_a`` (interface specification,
+section 6.1) and waits for the chain below, counted in ``ref_a`` edges
+after ``rst_n`` rises with each synchronizer late.
+
+.. table:: Core start after rst_n, latest case
+
+   ========================================================  ==============
+   Step                                                      ``ref_a`` edge
+   ========================================================  ==============
+   Clock switch reset synchronizer u_reset_a releases        3
+   Enable request synchronizer u_request_a_sync sets         6
+   ``enable_a`` sets                                         7
+   First ``core_clk`` edge through the clock gate            8
+   Core reset synchronizer u_core_reset releases             10
+   ``core_started`` sets                                     11
+   ========================================================  ==============
+
+The 11th ``ref_a`` edge comes at most 95.6 ns after ``rst_n`` rises. At
+most six ``bin_clk`` edges fit in that time at the mode A rate (17.391 ns)
+and five at the mode B rate (22.727 ns), which ``bin_clk`` may keep across
+a core reset. ``core_running`` rises on the second ``bin_clk`` edge after
+``core_started``, or the third when it resolves late, so bins are taken
+from the 9th edge after ``rst_n`` rises at the mode A rate and from the 8th
+at the mode B rate. With no late synchronizer and the most favourable
+phases, bins are taken from the 5th edge after ``rst_n`` (the 4th at the
+mode B rate) and from the 4th after ``bin_rst_n``, so bins on earlier edges
+are never taken.
+
 5. Processing
 =============
 
@@ -373,6 +415,7 @@ backward pass of the previous window has finished and that window's table
 has been swapped in. It reads the live table and writes the other bank.
 
 A finished table is swapped in when the table reader next wraps to entry 0.
+With a small N a table can be replaced before any turn plays it.
 While no table is valid the reader is idle, and the first table is swapped in
 as soon as it is finished. The swap sets the table-valid flag, latches the
 table's bin count as N_live and increments TABLE_COUNT. The table reader
