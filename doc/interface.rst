@@ -148,6 +148,7 @@ arrives on ``ring_in_*``. Words of other nodes, responses and idle words pass
 unchanged. A request to node 5, a header with RESPONSE low followed by a data
 word, is replaced in the same two cycles by its response. The response header
 is the request header with RESPONSE set and ERROR set for a refused write.
+ERROR in a request is ignored.
 The response data word is the register's value for a read, and the written
 data for a write.
 
@@ -180,8 +181,8 @@ operation.
 The registers are listed below. The ring client holds the last accepted value
 of every setting, and a read returns that held value. Status registers are
 read from a copy that the core refreshes every few ring cycles (section 6.5).
-Addresses not listed read zero, and writes to them are acknowledged and
-ignored.
+Addresses not listed read zero. Writes to read-only, unlisted and unbuilt
+addresses are acknowledged and ignored, also while the core is in reset.
 
 .. table:: Register map
 
@@ -203,12 +204,12 @@ ignored.
    ============  ===============  ======  =======  ===============================================
 
 Note 1: COEF_RE(0) resets to 0x4000 (1.0), and the other taps reset to zero.
-Taps t from ``TAPS`` up to 3 are not built. Their addresses read zero and
-ignore writes. Note 2: STATUS reads 0x0080 while the core is in reset, bit 9
-included. After ``ring_rst_n`` alone it reads 0x0000 until the first refresh
-of the ring's status copy (section 6.5).
+Taps t from ``TAPS`` up to 3 are not built, and their addresses read zero.
+Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included.
+After ``ring_rst_n`` alone it reads 0x0000 until the first refresh of the
+ring's status copy (section 6.5).
 
-GAIN words are write-only and read zero. The gain memory is not cleared by
+GAIN words and STATUS_CLEAR read zero. The gain memory is not cleared by
 any reset, so software must load every gain word that a turn uses before it
 sets the loop enable.
 
@@ -247,21 +248,24 @@ window's bin count N.
    2      MUTED              live    The core mutes the output (no valid table, or a mode switch)
    3      SWITCH_BUSY        live    A mode switch is in progress
    4      INGRESS_OVERFLOW   sticky  A bin was lost because the ingress queue was full
-   5      WINDOW_ABANDONED   sticky  A window was abandoned (bin count change, overflow, reset)
+   5      WINDOW_ABANDONED   sticky  A window was abandoned (bin count change, overflow, reset),
+                                     not set by a mode switch
    6      SETTINGS_OVERRUN   sticky  A write was refused because the settings queue was full
    7      CORE_RESET         live    The core is in reset or its settings are being sent again
    8      REALIGNED          sticky  The egress lost alignment and restarted the table reader
    9      TABLE_CLIPPED      sticky  An entry of a new table was written at full scale (section 5.5)
    =====  =================  ======  ===============================================================
 
-Bits 10 to 15 read zero. A sticky bit is set by its event and stays set
-until it is cleared by writing 1 to the same bit of STATUS_CLEAR. The core
-holds bits 4, 5, 8 and 9, and the ring client holds bit 6. The clear of a
-core-held bit reaches the core through the settings queue like any other
-write to the core, and a STATUS_CLEAR write that is refused (section 4.3)
-clears no bit, bit 6 included. When the event of a core-held bit falls in the
-core cycle in which its clear is applied, the event wins and the bit stays
-set.
+Bits 10 to 15 read zero. Between a switch and one requested during it, a
+read can show SWITCH_BUSY as 0, and STATUS.MODE then shows the mode reached.
+
+A sticky bit is set by its event and stays set until it is cleared by
+writing 1 to the same bit of STATUS_CLEAR. The core holds bits 4, 5, 8 and
+9, and the ring client holds bit 6. The clear of a core-held bit reaches
+the core through the settings queue like any other write to the core, and a
+STATUS_CLEAR write that is refused (section 4.3) clears no bit, bit 6
+included. When the event of a core-held bit falls in the core cycle in
+which its clear is applied, the event wins and the bit stays set.
 
 A STATUS read returns the ring's status copy as it stands when the response
 data word is formed, two ring cycles after the request header arrives. A
@@ -413,12 +417,13 @@ the core goes on with the settings that it applied before the reset.
 7. Mode switch
 ==============
 
-A write that changes CONTROL.MODE_B requests a switch of the core clock. The
-switch is made in the following steps, where markers are counted as the core
-sees them.
+A CONTROL write requests a switch of the core clock when its MODE_B differs
+from the mode that the core runs or is switching to. The switch is made in
+the following steps, where markers are counted as the core sees them.
 
 1. No new pass starts. The core waits until every running pass has finished
-   and its table has been swapped in.
+   and its table has been swapped in. A window that closes in these steps,
+   or waits for its forward pass, is discarded.
 2. At the next marker the core mutes the output, abandons the averaging
    window in progress and starts to drain the ingress queue, one bin per core
    cycle, without averaging.
@@ -440,8 +445,11 @@ marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2,
 and the first unmuted turn is Tm + 3, when N is at least 64. The tables are
 kept throughout.
 
-A request that arrives while a switch is in progress is served after it. A
-request for the mode that is already running has no effect.
+A request that restores the running mode before the clock has changed
+cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
+in step 2 the steps run to their end with the clock unchanged. Any other
+request that arrives while a switch is in progress is served after it, so
+the block always ends in the mode last requested.
 
 8. Test mode
 ============
