@@ -104,8 +104,8 @@ of the interface specification, section 8.2.
 The west interface is source-synchronous with the forwarded ``bin_clk``.
 Its budgets count from ``bin_clk`` at the block's pin, so the block's own
 ``bin_clk`` insertion is inside its budget. The ring budgets count from the
-mean arrival of ``ring_clk`` at the block's port registers. The budgets are
-listed below.
+mean arrival of ``ring_clk`` at the block's ``ring_clk`` registers. The
+budgets are listed below.
 
 .. table:: Port budgets in func_a and func_b
 
@@ -130,19 +130,37 @@ delay of -0.8 ns on ``corr_*`` is the neighbour's hold requirement of
 3.2 Shift mode
 --------------
 
-In shift mode the tester drives every input up to 10 ns after the ``ref_a``
-edge at the pin and strobes ``scan_out`` 10 ns before the next edge, so 20 ns
-of the 40 ns period are left to the block. The budgets are listed below.
+The tester budgets of shift and capture count from the mean arrival of
+``ref_a`` at the registers that it clocks directly in test mode, those of
+the bin and ring domains and the clock switch, and not from the edge at the
+pin. That arrival is listed below for each corner. The slow figure is the
+SDC view's mean of run s26, and the typical and fast figures are the
+arrival at sign-off's reference register in run s26 without the 5% derate.
+
+.. table:: Mean ``ref_a`` arrival after the pin, run s26
+
+   ==========  ============
+   Corner      Arrival
+   ==========  ============
+   slow        1.53 ns
+   typical     0.98 ns
+   fast        0.67 ns
+   ==========  ============
+
+In shift mode the tester drives ``scan_in`` 0 to 10 ns after that arrival
+and strobes ``scan_out`` 10 ns before the next one, so 20 ns of the 40 ns
+period are left to the block. It holds the resets high and ``ref_b``,
+``err_*`` and ``ring_in_*`` low while it shifts, so only the scan ports
+carry a budget. The budgets are listed below.
 
 .. table:: Port budgets in shift
 
-   =========================================  ==========  ============  ============
-   Ports                                      Clock       Max           Min
-   =========================================  ==========  ============  ============
-   ``scan_in``, resets, ``err_*``,            ref_a       10.0 ns       0.0 ns
-   ``ring_in_*`` in
-   ``scan_out`` out                           ref_a       10.0 ns       0.0 ns
-   =========================================  ==========  ============  ============
+   ====================  ==========  ============  ============  =====================
+   Ports                 Clock       Max           Min           Reference
+   ====================  ==========  ============  ============  =====================
+   ``scan_in`` in        ref_a       10.0 ns       0.0 ns        mean clock arrival
+   ``scan_out`` out      ref_a       10.0 ns       0.0 ns        mean clock arrival
+   ====================  ==========  ============  ============  =====================
 
 The functional outputs are held at zero in shift mode and carry no budget.
 
@@ -152,7 +170,9 @@ The functional outputs are held at zero in shift mode and carry no budget.
 Capture mode, timed from release 1.3, is the cycle between the load and the
 unload of the chains, with ``test_mode`` high and ``scan_en`` low. The
 tester clocks ``ref_a`` at the 25 MHz of shift and keeps shift's budgets,
-which are listed below. ``ref_b`` is held low. ``bin_clk`` and
+counted from the mean ``ref_a`` arrival of section 3.2, and applies them
+also to ``err_*`` and ``ring_in_*``. They are listed below. ``ref_b`` is
+held low. ``bin_clk`` and
 ``ring_clk`` may run or stand, since the block's test clock multiplexers
 take ``ref_a`` in their place. When the block goes on operating in test
 mode instead (interface specification, section 8.2), ``bin_clk`` and
@@ -161,12 +181,12 @@ must keep capture's budget or ``err_valid`` must stay low.
 
 .. table:: Port budgets in capture
 
-   =========================================  ==========  ============  ============
-   Ports                                      Clock       Max           Min
-   =========================================  ==========  ============  ============
-   ``scan_in``, ``err_*``, ``ring_in_*`` in   ref_a       10.0 ns       0.0 ns
-   ``scan_out`` out                           ref_a       10.0 ns       0.0 ns
-   =========================================  ==========  ============  ============
+   =========================================  ==========  ============  ============  =====================
+   Ports                                      Clock       Max           Min           Reference
+   =========================================  ==========  ============  ============  =====================
+   ``scan_in``, ``err_*``, ``ring_in_*`` in   ref_a       10.0 ns       0.0 ns        mean clock arrival
+   ``scan_out`` out                           ref_a       10.0 ns       0.0 ns        mean clock arrival
+   =========================================  ==========  ============  ============  =====================
 
 The resets reach their registers' clears directly in test mode. The tester
 changes a reset only after a falling edge of ``ref_a`` and at least 40 ns
@@ -377,8 +397,8 @@ Each SDC view is written from the committed constraints of its mode on the
 final database. It sources no file and uses no Tcl variable. Each
 exception, case analysis and disabled arc keeps its reason as a comment,
 and the file states that it is generated. The ring budgets of the
-functional modes and the tester budgets of shift and capture count from the mean
-clock arrival at the port registers. The view names the register nearest
+functional modes and the tester budgets of shift and capture count from the
+mean clock arrival at the registers of that clock (section 3). The view names the register nearest
 that mean at the slow corner as the ``-reference_pin`` of those delays, and
 lists the mean arrival at each corner in a comment. Sign-off times one
 corner a session, and there the register nearest the mean can differ with

@@ -524,8 +524,8 @@ of the following hold:
   the slow corner (run s26), would be captured by ``ref_a`` after the 8.70 ns high
   time of ``bin_clk`` alone.
 * The neighbour holds ``err_valid`` low while ``test_mode`` is high, or
-  drives the west inputs from ``ref_a`` within capture's budget, at most
-  10 ns after the ``ref_a`` edge (section 8.4). Inputs launched on
+  drives the west inputs from ``ref_a`` within capture's budget (section
+  8.4). Inputs launched on
   ``bin_clk`` reach registers that ``ref_a`` clocks with no synchronizer,
   and a metastable ``err_valid`` can corrupt the ingress queue for good.
 
@@ -584,9 +584,10 @@ From release 1.3 the sign-off mode capture times the block with
 of shift (specification, section 16). Every register path is then timed
 for setup and hold at the slow and fast corners, the paths between the
 core, bin and ring domains included, since all of them run on ``ref_a`` in
-test mode. The inputs are timed as the tester drives them, up to 10 ns
-after the ``ref_a`` edge, and ``scan_out`` as the tester strobes it, 10 ns
-before the next edge.
+test mode. The inputs are timed as the tester drives them, 0 to 10 ns
+after the mean ``ref_a`` arrival at the registers, and ``scan_out`` as the
+tester strobes it, 10 ns before the next one (integration notes, section
+3.2).
 
 Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
 capture cycles of scan patterns and for the operation of section 8.2. At a

@@ -1473,9 +1473,9 @@ through capture.
    ``ref_b``                     low
    Resets                        high, or changed only after a falling edge of ``ref_a``
                                  and at least 40 ns before the next rising edge
-   ``err_*``, ``ring_in_*``,     applied up to 10 ns after the ``ref_a`` edge
-   ``scan_in``
-   ``scan_out``                  strobed 10 ns before the next ``ref_a`` edge
+   ``err_*``, ``ring_in_*``,     applied 0 to 10 ns after the mean ``ref_a`` arrival at the
+   ``scan_in``                   registers (integration notes, section 3.2)
+   ``scan_out``                  strobed 10 ns before the next mean ``ref_a`` arrival
    ``bin_clk``, ``ring_clk``     free, since their multiplexers select ``ref_a``
    ============================  ==========================================================
 
