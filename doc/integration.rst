@@ -225,7 +225,9 @@ section 7. The field-feedback block must keep to the following rules.
 * It must send every bin from the marker of turn Tm + 2 on at the new rate.
 * It must change the rate without a ``bin_clk`` pulse shorter than half a
   period of the faster rate.
-* It must not use the corrections of turns Tm to Tm + 2, which are muted.
+* It must not use the corrections of turns Tm to Tm + 2, which are muted
+  for the bin counts and spacings that the interface specification, section
+  7, lists.
 
 Turn Tm is the first turn in which the block's output is muted after the
 request. The tables are kept through the switch. ``bin_clk`` may stay at

@@ -111,9 +111,10 @@ marker meets an entry other than entry 0, when entry 0 meets a bin other than
 a marker, or when no entry is ready for a bin, the egress loses alignment and
 the rest of that turn is muted. The table reader then restarts at entry 0,
 and the egress is aligned again at the first marker after the restarted entry
-0 has reached it. This is the next marker unless alignment was lost within a
-few bins of it. While no table is valid the reader is idle and the egress
-does not check alignment.
+0 has reached it. This is the next marker when alignment was lost 9 or more
+bins before it, in either mode and with or without idle cycles, and can be
+the marker after it otherwise. While no table is valid the reader is idle
+and the egress does not check alignment.
 
 4. Ring protocol
 ================
@@ -441,9 +442,22 @@ from the next marker, because the egress samples it only at markers.
 
 Seen at the west port, the first muted turn is Tm. The neighbour may send the
 bins of turns Tm and Tm + 1 at either rate, and must send every bin from the
-marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2,
-and the first unmuted turn is Tm + 3, when N is at least 64. The tables are
-kept throughout.
+marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2
+when N is at least 64. The tables are kept throughout.
+
+The muted turns depend on the bin count and on the spacing of the bins, as
+listed below. A short turn can end before a change of the mute reaches the
+egress, so the change then takes effect one marker later.
+
+.. table:: Muted turns of a switch
+
+   ==========  =====================================  ==============  ==============
+   N           Bins                                   Muted turns     First unmuted
+   ==========  =====================================  ==============  ==============
+   12 to 512   any spacing                            Tm to Tm + 2    Tm + 3
+   6 to 11     at least one idle cycle after each     Tm to Tm + 2    Tm + 3
+   2 to 11     any other spacing                      not specified   not specified
+   ==========  =====================================  ==============  ==============
 
 A request that restores the running mode before the clock has changed
 cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
