@@ -80,6 +80,11 @@ The bin count N of a turn is the number of valid bins from its marker up to
 and excluding the next marker. N must lie between 2 and 512. Bins received
 before the first marker after a reset are discarded.
 
+Bins are taken from the 6th rising edge of ``bin_clk`` after ``bin_rst_n``
+rises and from the 9th after ``rst_n`` rises, or the 8th while ``bin_clk``
+runs at the mode B rate (specification, section 4.3). Bins on earlier
+edges can be discarded.
+
 3.2 Correction output
 ---------------------
 
@@ -106,9 +111,10 @@ marker meets an entry other than entry 0, when entry 0 meets a bin other than
 a marker, or when no entry is ready for a bin, the egress loses alignment and
 the rest of that turn is muted. The table reader then restarts at entry 0,
 and the egress is aligned again at the first marker after the restarted entry
-0 has reached it. This is the next marker unless alignment was lost within a
-few bins of it. While no table is valid the reader is idle and the egress
-does not check alignment.
+0 has reached it. This is the next marker when alignment was lost 9 or more
+bins before it, in either mode and with or without idle cycles, and can be
+the marker after it otherwise. While no table is valid the reader is idle
+and the egress does not check alignment.
 
 4. Ring protocol
 ================
@@ -143,6 +149,7 @@ arrives on ``ring_in_*``. Words of other nodes, responses and idle words pass
 unchanged. A request to node 5, a header with RESPONSE low followed by a data
 word, is replaced in the same two cycles by its response. The response header
 is the request header with RESPONSE set and ERROR set for a refused write.
+ERROR in a request is ignored.
 The response data word is the register's value for a read, and the written
 data for a write.
 
@@ -175,8 +182,8 @@ operation.
 The registers are listed below. The ring client holds the last accepted value
 of every setting, and a read returns that held value. Status registers are
 read from a copy that the core refreshes every few ring cycles (section 6.5).
-Addresses not listed read zero, and writes to them are acknowledged and
-ignored.
+Addresses not listed read zero. Writes to read-only, unlisted and unbuilt
+addresses are acknowledged and ignored, also while the core is in reset.
 
 .. table:: Register map
 
@@ -198,12 +205,12 @@ ignored.
    ============  ===============  ======  =======  ===============================================
 
 Note 1: COEF_RE(0) resets to 0x4000 (1.0), and the other taps reset to zero.
-Taps t from ``TAPS`` up to 3 are not built. Their addresses read zero and
-ignore writes. Note 2: STATUS reads 0x0080 while the core is in reset, bit 9
-included. After ``ring_rst_n`` alone it reads 0x0000 until the first refresh
-of the ring's status copy (section 6.5).
+Taps t from ``TAPS`` up to 3 are not built, and their addresses read zero.
+Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included.
+After ``ring_rst_n`` alone it reads 0x0000 until the first refresh of the
+ring's status copy (section 6.5).
 
-GAIN words are write-only and read zero. The gain memory is not cleared by
+GAIN words and STATUS_CLEAR read zero. The gain memory is not cleared by
 any reset, so software must load every gain word that a turn uses before it
 sets the loop enable.
 
@@ -242,21 +249,24 @@ window's bin count N.
    2      MUTED              live    The core mutes the output (no valid table, or a mode switch)
    3      SWITCH_BUSY        live    A mode switch is in progress
    4      INGRESS_OVERFLOW   sticky  A bin was lost because the ingress queue was full
-   5      WINDOW_ABANDONED   sticky  A window was abandoned (bin count change, overflow, reset)
+   5      WINDOW_ABANDONED   sticky  A window was abandoned (bin count change, overflow, reset),
+                                     not set by a mode switch
    6      SETTINGS_OVERRUN   sticky  A write was refused because the settings queue was full
    7      CORE_RESET         live    The core is in reset or its settings are being sent again
    8      REALIGNED          sticky  The egress lost alignment and restarted the table reader
    9      TABLE_CLIPPED      sticky  An entry of a new table was written at full scale (section 5.5)
    =====  =================  ======  ===============================================================
 
-Bits 10 to 15 read zero. A sticky bit is set by its event and stays set
-until it is cleared by writing 1 to the same bit of STATUS_CLEAR. The core
-holds bits 4, 5, 8 and 9, and the ring client holds bit 6. The clear of a
-core-held bit reaches the core through the settings queue like any other
-write to the core, and a STATUS_CLEAR write that is refused (section 4.3)
-clears no bit, bit 6 included. When the event of a core-held bit falls in the
-core cycle in which its clear is applied, the event wins and the bit stays
-set.
+Bits 10 to 15 read zero. Between a switch and one requested during it, a
+read can show SWITCH_BUSY as 0, and STATUS.MODE then shows the mode reached.
+
+A sticky bit is set by its event and stays set until it is cleared by
+writing 1 to the same bit of STATUS_CLEAR. The core holds bits 4, 5, 8 and
+9, and the ring client holds bit 6. The clear of a core-held bit reaches
+the core through the settings queue like any other write to the core, and a
+STATUS_CLEAR write that is refused (section 4.3) clears no bit, bit 6
+included. When the event of a core-held bit falls in the core cycle in
+which its clear is applied, the event wins and the bit stays set.
 
 A STATUS read returns the ring's status copy as it stands when the response
 data word is formed, two ring cycles after the request header arrives. A
@@ -408,12 +418,13 @@ the core goes on with the settings that it applied before the reset.
 7. Mode switch
 ==============
 
-A write that changes CONTROL.MODE_B requests a switch of the core clock. The
-switch is made in the following steps, where markers are counted as the core
-sees them.
+A CONTROL write requests a switch of the core clock when its MODE_B differs
+from the mode that the core runs or is switching to. The switch is made in
+the following steps, where markers are counted as the core sees them.
 
 1. No new pass starts. The core waits until every running pass has finished
-   and its table has been swapped in.
+   and its table has been swapped in. A window that closes in these steps,
+   or waits for its forward pass, is discarded.
 2. At the next marker the core mutes the output, abandons the averaging
    window in progress and starts to drain the ingress queue, one bin per core
    cycle, without averaging.
@@ -431,12 +442,28 @@ from the next marker, because the egress samples it only at markers.
 
 Seen at the west port, the first muted turn is Tm. The neighbour may send the
 bins of turns Tm and Tm + 1 at either rate, and must send every bin from the
-marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2,
-and the first unmuted turn is Tm + 3, when N is at least 64. The tables are
-kept throughout.
+marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2
+when N is at least 64. The tables are kept throughout.
 
-A request that arrives while a switch is in progress is served after it. A
-request for the mode that is already running has no effect.
+The muted turns depend on the bin count and on the spacing of the bins, as
+listed below. A short turn can end before a change of the mute reaches the
+egress, so the change then takes effect one marker later.
+
+.. table:: Muted turns of a switch
+
+   ==========  =====================================  ==============  ==============
+   N           Bins                                   Muted turns     First unmuted
+   ==========  =====================================  ==============  ==============
+   12 to 512   any spacing                            Tm to Tm + 2    Tm + 3
+   6 to 11     at least one idle cycle after each     Tm to Tm + 2    Tm + 3
+   2 to 11     any other spacing                      not specified   not specified
+   ==========  =====================================  ==============  ==============
+
+A request that restores the running mode before the clock has changed
+cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
+in step 2 the steps run to their end with the clock unchanged. Any other
+request that arrives while a switch is in progress is served after it, so
+the block always ends in the mode last requested.
 
 8. Test mode
 ============
@@ -511,8 +538,8 @@ of the following hold:
   the slow corner (run s26), would be captured by ``ref_a`` after the 8.70 ns high
   time of ``bin_clk`` alone.
 * The neighbour holds ``err_valid`` low while ``test_mode`` is high, or
-  drives the west inputs from ``ref_a`` within capture's budget, at most
-  10 ns after the ``ref_a`` edge (section 8.4). Inputs launched on
+  drives the west inputs from ``ref_a`` within capture's budget (section
+  8.4). Inputs launched on
   ``bin_clk`` reach registers that ``ref_a`` clocks with no synchronizer,
   and a metastable ``err_valid`` can corrupt the ingress queue for good.
 
@@ -571,9 +598,10 @@ From release 1.3 the sign-off mode capture times the block with
 of shift (specification, section 16). Every register path is then timed
 for setup and hold at the slow and fast corners, the paths between the
 core, bin and ring domains included, since all of them run on ``ref_a`` in
-test mode. The inputs are timed as the tester drives them, up to 10 ns
-after the ``ref_a`` edge, and ``scan_out`` as the tester strobes it, 10 ns
-before the next edge.
+test mode. The inputs are timed as the tester drives them, 0 to 10 ns
+after the mean ``ref_a`` arrival at the registers, and ``scan_out`` as the
+tester strobes it, 10 ns before the next one (integration notes, section
+3.2).
 
 Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
 capture cycles of scan patterns and for the operation of section 8.2. At a
