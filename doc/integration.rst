@@ -230,7 +230,10 @@ section 7. The field-feedback block must keep to the following rules.
   7, lists.
 
 Turn Tm is the first turn in which the block's output is muted after the
-request. The tables are kept through the switch. ``bin_clk`` may stay at
+request. The tables are kept through the switch. The first window after the
+switch averages turns from Tm + 4 on when N is at least 64, so the errors of
+the muted turns, and of the first unmuted turn that still answers muted
+corrections over the lookahead, never enter a table. ``bin_clk`` may stay at
 the mode B rate across a core reset.
 
 4.3 Software

@@ -111,10 +111,19 @@ marker meets an entry other than entry 0, when entry 0 meets a bin other than
 a marker, or when no entry is ready for a bin, the egress loses alignment and
 the rest of that turn is muted. The table reader then restarts at entry 0,
 and the egress is aligned again at the first marker after the restarted entry
-0 has reached it. This is the next marker when alignment was lost 9 or more
-bins before it, in either mode and with or without idle cycles, and can be
+0 and the entry behind it have reached it. This is the next marker when
+alignment was lost 9 or more bins before it, in either mode and with or
+without idle cycles, and can be
 the marker after it otherwise. While no table is valid the reader is idle
 and the egress does not check alignment.
+
+A finished table whose bin count differs from the live table's is swapped in
+at once, and so is the last table of the old count when a window of a new
+count waits for it (specification, section 6.2). The table reader then
+restarts on the new table, the rest of the turn in progress is muted, and
+REALIGNED is set. No entry that the reader read before a restart reaches the
+output, so every turn is answered whole, muted whole, or answered up to an
+alignment loss or such a swap and muted from there.
 
 4. Ring protocol
 ================
@@ -163,11 +172,18 @@ Writes to settings and gain words are sent to the core through an eight-entry
 queue and take effect in the core in the order in which they were accepted.
 A write is refused, and has no effect, in the following cases:
 
-* the core is in reset (``rst_n`` low, or its synchronized copy on the ring
-  side not yet released),
+* the core is in reset, as the ring client's synchronized copy of ``rst_n``
+  shows it, from the second or third ``ring_clk`` edge after ``rst_n`` falls
+  to the second edge after it rises,
 * the ring client is sending its held settings again after a core reset
   (section 6.3), or
 * the queue is full. The SETTINGS_OVERRUN status bit is then set.
+
+The ring client decides the refusal once, at the edge that decodes the
+header, from signals of its own clock. The ERROR bit of the response and the
+held value therefore always agree. A write decoded before the copy of
+``rst_n`` is set is accepted and held, and the resend after the reset applies
+it.
 
 The queue drains one entry in about six core cycles, so a burst of writes on
 the ring, one message every two ``ring_clk`` cycles, never fills it in normal
@@ -253,7 +269,8 @@ window's bin count N.
                                      not set by a mode switch
    6      SETTINGS_OVERRUN   sticky  A write was refused because the settings queue was full
    7      CORE_RESET         live    The core is in reset or its settings are being sent again
-   8      REALIGNED          sticky  The egress lost alignment and restarted the table reader
+   8      REALIGNED          sticky  The table reader restarted after an alignment loss, or on a
+                                     table of another bin count (section 3.2)
    9      TABLE_CLIPPED      sticky  An entry of a new table was written at full scale (section 5.5)
    =====  =================  ======  ===============================================================
 
@@ -351,7 +368,13 @@ After ``rst_n`` is released, the ring client sends all its held settings to
 the core again, in address order from WINDOW to the last tap, and CONTROL
 last. Core-bound writes are refused until this is done, and STATUS bit 7
 stays set until then. A held mode request of B therefore starts a mode switch
-after every core reset.
+after every core reset. The resend also follows a core reset that ends while
+``ring_rst_n`` is still low, with the held values that the ring reset left.
+
+No window starts before CONTROL has been applied. The first window after a
+core reset starts at the first marker that the core sees after that, so it
+averages the held WINDOW, and its table is the update that the held
+settings call for. The bins up to that marker are taken and discarded.
 
 6.4 Sticky status bits
 ----------------------
@@ -434,16 +457,21 @@ the following steps, where markers are counted as the core sees them.
 4. The core keeps draining until the second marker after the switch has
    completed. The neighbour must change the rate of ``bin_clk`` within this
    interval.
-5. At the second marker after the switch has completed, a new window starts,
-   the table reader restarts at entry 0 and the core stops muting.
+5. At the second marker after the switch has completed, the table reader
+   restarts at entry 0, and four core cycles later the core stops muting.
+6. The first window starts at the first marker that the core sees once 32
+   core cycles, a further marker and 64 bins have passed since step 5. The
+   bins up to it are taken and discarded, so the window averages only turns
+   that were played unmuted, over the largest lookahead too.
 
 A mute that the core sets or clears at a marker takes effect at the west port
 from the next marker, because the egress samples it only at markers.
 
 Seen at the west port, the first muted turn is Tm. The neighbour may send the
 bins of turns Tm and Tm + 1 at either rate, and must send every bin from the
-marker of turn Tm + 2 on at the new rate. The first averaged turn is Tm + 2
-when N is at least 64. The tables are kept throughout.
+marker of turn Tm + 2 on at the new rate. When N is at least 64 and the bins
+come back to back, the first unmuted turn is Tm + 3 and the first averaged
+turn is Tm + 4. The tables are kept throughout.
 
 The muted turns depend on the bin count and on the spacing of the bins, as
 listed below. A short turn can end before a change of the mute reaches the
@@ -454,10 +482,14 @@ egress, so the change then takes effect one marker later.
    ==========  =====================================  ==============  ==============
    N           Bins                                   Muted turns     First unmuted
    ==========  =====================================  ==============  ==============
-   12 to 512   any spacing                            Tm to Tm + 2    Tm + 3
-   6 to 11     at least one idle cycle after each     Tm to Tm + 2    Tm + 3
-   2 to 11     any other spacing                      not specified   not specified
+   10 to 512   any spacing                            Tm to Tm + 2    Tm + 3
+   6 to 9      at least one idle cycle after each     Tm to Tm + 2    Tm + 3
+   2 to 9      any other spacing                      not specified   not specified
    ==========  =====================================  ==============  ==============
+
+Every turn of a switch is answered whole or muted whole, for every N. An
+alignment loss in the muted turns, which the clock gap can cause, waits for
+the restart of step 5, so a switch sets no REALIGNED for N of 10 or more.
 
 A request that restores the running mode before the clock has changed
 cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
@@ -664,3 +696,33 @@ cells and wires differ from release 1.2's while its outline and pins do
 not. The only change that a user can rely on is section 8.4. Test mode,
 whether for the capture cycles of scan patterns or for the operation of
 section 8.2, is timed with ``ref_a`` at up to 25 MHz.
+
+12. Release 1.4
+===============
+
+Release 1.4 mends the table latency, the first windows after a core reset
+and a mode switch, the restarts of the table reader and the ring client's
+copy of ``rst_n``, and it is laid out again from synthesis. Its ports,
+register map, outline and pins are those of release 1.3. The differences
+that a user can see are listed below.
+
+.. table:: Differences from release 1.3
+
+   ==============================  ==================================  ==================================
+   Item                            Release 1.3                         Release 1.4
+   ==============================  ==================================  ==================================
+   Table latency, N of 64 or more  T3 for W of 3 or more, later for    T3 for every W, after a change of
+                                   W = 2 once one table was late       bin count too (sections 3.2, 7)
+   Table of another bin count      swapped at a wrap of the reader     swapped at once, REALIGNED set
+                                                                       (section 3.2)
+   First window after ``rst_n``    from the first marker, which could  from the first marker after the
+                                   take WINDOW = 16                    resend (section 6.3)
+   First window after a switch     Tm + 2, a muted turn                Tm + 4 for N of 64 or more
+                                                                       (section 7)
+   Turns after a restart of the    the first could be answered in      answered whole or muted whole,
+   table reader                    part, REALIGNED clear               unless alignment is lost
+   Write decoded as ``rst_n``      ERROR and the held value could      one decision (section 4.3)
+   falls                           disagree
+   ==============================  ==================================  ==================================
+
+Everything else in sections 2 to 11 holds for release 1.4.
