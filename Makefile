@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/blc.toml -j $(THREADS)
 include flow/flow.mk
 include flow/power.mk
 
-.PHONY: help ci model-test status-test sram-test reset-test ring-reset-test function gate early checks signoff release
+.PHONY: help ci model-test status-test sram-test reset-test egress-test ring-reset-test function gate early checks signoff release
 
 help:
 	@echo "make ci          the checks that CI runs on every landing"
@@ -19,6 +19,7 @@ help:
 	@echo "make checks      the clock-switch, four-state and scan shift checks"
 	@echo "make sram-test   the unit test of the SRAM wrappers, with its three planted faults"
 	@echo "make reset-test  the unit test of the reset synchronizer, with its two planted faults"
+	@echo "make egress-test the unit test of the egress reader epochs, with its eight planted faults"
 	@echo "make ring-reset-test  the check of rst_n in the ring_clk domain, with its two planted faults"
 
 # ----------------------------------------------------------------------------
@@ -76,6 +77,29 @@ reset-test:
 	done
 
 # ----------------------------------------------------------------------------
+# Unit test of the egress reader epochs
+# ----------------------------------------------------------------------------
+# Each planted fault must fail a check (status 1). The first three are epoch
+# faults that the top-level bench cannot reach, since there the epoch
+# synchronizer always resolves in time: bit 0 of the following epoch held at
+# 0, an entry of the following epoch taken as ended, and the copy of a lost
+# epoch never dropped. The other five show that each remaining check fails.
+EGRESS_FAULTS := following-bit-low following-epoch-ended stale-epoch-kept \
+                 ended-epoch-kept stale-epoch-ignored restart-not-requested \
+                 start-without-marker answer-from-q
+
+egress-test:
+	mkdir -p build
+	python3 tests/egress/run.py
+	for fault in $(EGRESS_FAULTS); do \
+	    python3 tests/egress/run.py --fault $$fault > build/egress_$$fault.log 2>&1; \
+	    status=$$?; \
+	    [ $$status -eq 1 ] || \
+	        { cat build/egress_$$fault.log; echo "egress-test: fault $$fault was not found by a check"; exit 1; }; \
+	    tail -1 build/egress_$$fault.log; \
+	done
+
+# ----------------------------------------------------------------------------
 # Core reset in the ring_clk domain
 # ----------------------------------------------------------------------------
 # A ring_clk register that rst_n does not clear may see rst_n, and registers
@@ -117,7 +141,7 @@ early: $(FLOW_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test status-test sram-test reset-test ring-reset-test function gate early check_floorplan checks
+ci: model-test status-test sram-test reset-test egress-test ring-reset-test function gate early check_floorplan checks
 
 # ----------------------------------------------------------------------------
 # Project's own simulation checks
