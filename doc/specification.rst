@@ -1083,6 +1083,17 @@ reset, the insertion measurement of section 2.3 in func_a and func_b, and a
 check of the placed database against section 9 (utilization, halos, pin
 sides, macro orientation, chains and routing layers).
 
+Release 1.4 adds two checks, each seen to fail on planted faults. The unit
+test of the egress (``make egress-test``) drives ``blc_egress`` alone with a
+modelled queue. It checks that a new epoch's entries that arrive before the
+synchronizer shows the epoch start a whole turn, that the egress aligns
+after four restarts without an alignment between them, and that no entry of
+an ended epoch reaches the port. The structural check of the ``ring_clk``
+domain (``make ring-reset-test``) elaborates the RTL and fails if a ring
+register that ``rst_n`` does not clear reads ``rst_n``, or a register that
+it clears asynchronously, other than through the first stage of a
+synchronizer.
+
 12. Sizing
 ==========
 
