@@ -42,6 +42,8 @@ set crossings {
     status_handshake           from    {u_status_sync.request_reg/CLK u_status_sync.acknowledge_reg/CLK}
     ingress_overflow           from    {u_ingress.overflow_toggle_reg/CLK}
     egress_restart             from    {u_egress.restart_toggle_reg/CLK}
+    lost_epoch                 from    {u_egress.lost_epoch*_reg/CLK}
+    reader_epoch               to      {u_egress.u_epoch_sync.stage_first*_reg/D}
     mute                       from    {u_core.u_control.mute_reg/CLK}
     core_started               from    {core_started_reg/CLK}
     switch_enables             from    {u_clock_switch.enable_a_reg/CLK u_clock_switch.enable_b_reg/CLK}
@@ -76,9 +78,9 @@ foreach {name side objects} $crossings {
     }
     set launch  [get_name [get_property $worst startpoint_clock]]
     set capture [get_name [get_property $worst endpoint_clock]]
-    # Bound of the constraints: the faster period for a pointer bus, else the capturing one
+    # Bound of the constraints: the faster period for a Gray bus, else the capturing one
     set bound [get_property [get_clocks $capture] period]
-    if {[string match *_pointer $name]} {
+    if {[string match *_pointer $name] || $name eq "reader_epoch"} {
         set bound [expr {min($bound, [get_property [get_clocks $launch] period])}]
     }
     puts [format "%-24s %-8s %-10s %-10s %9.3f %9s %9s %9s" $name $mode $launch $capture $bound \
