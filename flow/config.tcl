@@ -70,6 +70,9 @@ set tie_low            {sg13g2_tielo L_LO}
 # ----------------------------------------------------------------------------
 set core_utilization   0.52
 set core_aspect        1.5
+# Outline frozen at release 1.3's core, 4,135 sites by 350 rows
+set core_sites         4135
+set core_rows          350
 set core_margin_x      10.08
 set core_margin_y      11.34
 set site_name          CoreSite

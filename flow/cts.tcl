@@ -555,9 +555,43 @@ foreach net [$block getNets] {
     }
 }
 
+# A net can hang registers far apart on one branch, so its early registers
+# are split into groups of one cluster diameter, each with its own delay
+# buffer. One buffer for five registers over 700 um gave 164 ps of clock-pin
+# slew at typical in run s27.
+proc location_groups {iterms diameter} {
+    set groups {}
+    foreach iterm [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $iterms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set placed 0
+        for {set group 0} {$group < [llength $groups]} {incr group} {
+            lassign [lindex $groups $group 0] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+                lset groups $group 1 [concat [lindex $groups $group 1] [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list [list $x $y] [list $iterm]]
+        }
+    }
+    return [lmap group $groups {lindex $group 1}]
+}
+
+set group_diameter [ord::microns_to_dbu $clock_cluster_diameter]
+set grouped_leaves {}
+foreach leaf $early_leaves {
+    lassign $leaf net driver loads
+    foreach group [location_groups $loads $group_diameter] {
+        lappend grouped_leaves [list $net $driver $group]
+    }
+}
+
 set delay_master [[ord::get_db] findMaster [lindex $clock_leaf_sizes 0]]
 set index 0
-foreach leaf $early_leaves {
+foreach leaf $grouped_leaves {
     lassign $leaf net driver loads
     set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$index]
     set output [odb::dbNet_create $block clock_delay_net_$index]

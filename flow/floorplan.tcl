@@ -70,7 +70,8 @@ repair_tie_fanout -separation 5 $tie_low_pin
 # Outline
 # ----------------------------------------------------------------------------
 # Core area is the cell area with scan flops, plus the macro area, over the
-# starting utilization; the long side runs east to west.
+# starting utilization; the long side runs east to west. The outline is
+# frozen at release 1.3's, so later cells raise the utilization instead.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -82,9 +83,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * ceil(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width  [expr {$site_width * ceil($core_aspect * $core_height / $site_width)}]
+set core_height [expr {$row_height * $core_rows}]
+set core_width  [expr {$site_width * $core_sites}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set core_x0     $core_margin_x
