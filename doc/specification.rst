@@ -835,10 +835,17 @@ the macro area, divided by the starting utilization of 0.52::
    width  = sqrt(1.5 A_core),   height = width / 1.5
 
 With the first estimate of 0.5 mm2 of cells, the core is 2.51 mm2, about
-1,940 um by 1,294 um. The flow computes the outline from the synthesized
-netlist, so the outline follows the cell area. In run p01 the synthesized
-cell area with scan flip-flops was 559,962 um2, which gave a core of
+1,940 um by 1,294 um. Up to release 1.3 the flow computed the outline from
+the synthesized netlist, so the outline followed the cell area. In run p01
+the synthesized cell area with scan flip-flops was 559,962 um2, which gave
+a core of
 1,984.8 um by 1,323.0 um and a die of 2,005.0 um by 1,345.7 um.
+
+From release 1.4 the outline is frozen at that core of 4,135 sites by 350
+rows. Release 1.4's mends raised the cell area with scan flip-flops to
+567,314 um2, and an outline computed from it exceeded the die area limit of
+2,700,000 um2 in run s27 (2,713,386 um2), so the starting utilization is
+52.3% instead.
 
 9.2 Macro placement
 -------------------
@@ -1756,3 +1763,50 @@ The following is not covered by capture mode or by any other mode.
   capture edge and compares the unloaded response.
 * Launch-on-capture and launch-on-shift transition patterns at the
   operating rate are not supported (section 16.7).
+
+17. Release 1.4
+===============
+
+Release 1.4 mends six faults of release 1.3 and lays the block out again
+from synthesis with release 1.3's flow, constraints and floorplan. Its
+ports, register map, outline, pins and sign-off limits are those of
+release 1.3. The behaviour that it changes is listed in the interface
+specification, section 12.
+
+17.1 Faults and mends
+---------------------
+
+Each fault is listed below with its cause in release 1.3, its mend and the
+test that fails on release 1.3 and passes on release 1.4.
+
+.. table:: Faults of release 1.3
+
+   =====================================  =====================================  =====================================  =====================================
+   Fault                                  Cause in release 1.3                   Mend                                   Test
+   =====================================  =====================================  =====================================  =====================================
+   Tables live after T3 with W = 2 once   backward pass waits for the previous   a table of another bin count, or the   bin_count_change, cases of 241 to 83
+   one table was late, and after a        swap, and a swap waits for a reader    last one of the old count when a new   bins with W = 2 and 138 to 108 bins
+   change of bin count                    wrap, which no longer meets the        window waits for it, is swapped at     with W = 5, every table by T3
+                                          markers after a change of count        once with a reader restart (6.2)
+   First window after ``rst_n`` of 16     window started at the first marker,    windows wait until the resend has      reset_core, ``rst_n`` at bin 47 of a
+   turns                                  before the resent WINDOW               applied CONTROL (6.2)                  66-bin turn, W = 2 held
+   First turn after a reader restart      entries read before the restart        reader held one cycle longer and no    reset_bin, ``bin_rst_n`` 6, 5 and 4
+   answered in part, REALIGNED clear      entered the cleared queue or reached   push in a restart cycle, epochs sent   bins before a marker, min_n, switches
+                                          the first unmuted marker               to the egress, which drops ended ones  with N of 5 to 8, egress unit test
+                                                                                 (6.4)
+   First window after a switch averages   drain ended at the second marker       first window after 32 cycles, a        mode_switch, expected first table
+   a muted turn                           after the clock change                 marker and 64 bins (6.7)               and a closed loop through a cavity
+   Ring client reads an asynchronously    refusal formed from the reset          two-stage data copy of ``rst_n``,      structural check of the ``ring_clk``
+   asserted copy of ``rst_n`` as data     synchronizer's output and a queue      synchronous clears, status held word   domain (``make ring-reset-test``)
+                                          that it cleared                        without reset (4.1, 6.6)
+   Clock budget measured at nominal       measurement read the nominal           measurement reads ``final_slow.spef``  ``make clocks`` fails unless both
+   wire capacitance                       extraction                             and fails without it (2.3)             modes name the slow parasitics
+   =====================================  =====================================  =====================================  =====================================
+
+The mends add 1,055 cells to synthesis (38,015 against 36,960, run s27). They add four registers of state to
+core control for the first window after a switch, a two-bit epoch with its
+synchronizer to the egress, the egress's record of a lost epoch, which the
+core reads with the restart request so that it restarts only on the epoch
+that was lost, and a second-entry flag of the egress queue, so that a turn
+starts only with the entry behind entry 0 present. The reader epoch into
+the egress takes the Gray pointers' bound of the faster period.
