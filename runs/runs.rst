@@ -73,6 +73,11 @@ figure.
    c25    80159fd   closing stage    +0.292 ns    0          +0.019 ns   0         -       -             s24_release_1v3.rst
    s26    80159fd   sign-off         +0.292 ns    0          +0.019 ns   0         0       630,192 um2   s24_release_1v3.rst
    rel5   f314153   release          +0.292 ns    0          +0.019 ns   0         0       630,192 um2   s24_release_1v3.rst
+   d27a   191689c   detailed route   +0.010 ns    0          +0.051 ns   0         -       -             s27_release_1v4.rst
+   d27b   e9cf505   detailed route   -            -          -           -         -       -             s27_release_1v4.rst
+   d27c   7a0b471   synthesis        -            -          -           -         -       -             s27_release_1v4.rst
+   b27    47735f9   bench, mutants   -            -          -           -         -       -             s27_release_1v4.rst
+   s27    47735f9   sign-off         +0.311 ns    0          +0.047 ns   0         0       637,979 um2   s27_release_1v4.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -243,3 +248,13 @@ holds run s26's record. Every stage repeated runs s24 and c25 line for
 line, and it ended SIGNOFF PASS under ``--release`` with the record check's
 18 figures equal. Its clock measurement, own checks and view checks passed.
 It took 114 minutes on eight threads, beside CI runs.
+
+Run d27a is the first build of release 1.4's RTL. Its figures are the
+repair's last line at global route, and it was stopped in detailed route
+when the ring reset check named a register of the status transfer. Runs
+d27b and d27c were stopped when tests found faults in the RTL that they
+built, before any figure was read. Run b27 passed the lock, design, bench,
+coverage and mutant checks at commit 47735f9. Run s27 is ``make signoff``
+on the build of that commit and failed two items, the die area (2,713,386
+um2 against 2,700,000 um2) and five clock pins at 164.26 ps of typical
+slew (runs/s27_release_1v4.rst).
