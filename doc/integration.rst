@@ -44,29 +44,30 @@ The chip supplies four clocks. Their requirements are listed below.
 
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
-functional modes, with 0.6 ns of skew. The figures of release 1.3 (run
-s26) are listed below. The chip's clock tree balances against the
+functional modes, with 0.6 ns of skew. The figures of release 1.4 (run
+s28) are listed below. The chip's clock tree balances against the
 insertion of the timing model of its mode and corner, which excludes the
 on-chip derates as every model arc does.
 
-.. table:: Clock insertion of the block, release 1.3, run s26
+.. table:: Clock insertion of the block, release 1.4, run s28
 
    ==========  ==========  =====================  =====================  ==========
    Mode        Reference   Model, slow / fast     Derated, slow          Skew
    ==========  ==========  =====================  =====================  ==========
-   func_a      ``ref_a``   2.326 / 1.062 ns       2.398 ns               0.406 ns
-   func_b      ``ref_b``   2.318 / 1.056 ns       2.365 ns               0.406 ns
-   shift       ``ref_a``   2.028 / 0.932 ns       not measured           not measured
-   capture     ``ref_a``   2.028 / 0.932 ns       not measured           not measured
+   func_a      ``ref_a``   2.382 / 1.077 ns       2.561 ns               0.519 ns
+   func_b      ``ref_b``   2.373 / 1.071 ns       2.530 ns               0.519 ns
+   shift       ``ref_a``   2.120 / 0.948 ns       not measured           not measured
+   capture     ``ref_a``   2.120 / 0.948 ns       not measured           not measured
    ==========  ==========  =====================  =====================  ==========
 
 The derated figures and the skew are the project's clock measurement on the
-extracted wires of the final database, with the 5% derates of sign-off,
-over every ``core_clk`` register and SRAM clock pin. The ``bin_clk`` skew
-over the west port registers is 0.136 ns. Release 1.3's insertion lies
-about 0.05 ns below release 1.2's (2.446 and 2.413 ns derated, models 2.375
-and 2.367 ns at the slow corner in run s21), so a chip tree balanced to
-release 1.2 is balanced again to the new models. In shift and capture the
+slow-corner parasitics of the final database, with the 5% derates of
+sign-off, over every ``core_clk`` register and SRAM clock pin. The model
+figures are the largest ``max_clock_tree_path`` of the reference pin in the
+mode's Liberty view. The ``bin_clk`` skew over the west port registers is
+0.156 ns. Release 1.4's models lie about 0.056 ns above release 1.3's
+(2.326 and 2.318 ns at the slow corner in run s26), so a chip tree
+balanced to release 1.3 must be balanced again. In shift and capture the
 insertion is the latest of the core, bin and ring trees, which all run on
 ``ref_a`` (specification, section 16.3).
 

@@ -165,10 +165,14 @@ its registers take ``core_clk`` from a tree of their own, rooted at a
 buffer in the channel's east mouth. A branch of the common tree would reach
 them round AVG1.
 
-The clock measurement of run s09 (``make signoff``) on the extracted wires
-of the final database gave 2.376 ns of insertion in func_a and 2.368 ns in
-func_b, and 0.477 ns of skew over all ``core_clk`` sinks, within the
-budget. The ``bin_clk`` skew over the west port registers was 0.091 ns. No
+The clock measurement reads the slow-corner parasitics of the final
+database (``final_slow.spef``, the nominal extraction with its capacitance
+times 1.12) with the slow Liberty and the 5% derates, and fails without
+them. On run s28's database it gave 2.561 ns of insertion in func_a and
+2.530 ns in func_b, and 0.519 ns of skew over all ``core_clk`` sinks,
+within the budget. The ``bin_clk`` skew over the west port registers was
+0.156 ns. Up to release 1.3 the measurement read the nominal extraction,
+which gave 2.398 ns in func_a on run s26's database. No
 clock pin drives more than 8 loads, the kit's fanout limit, since the tree
 stage splits any root with more into copies.
 
@@ -782,6 +786,7 @@ exception. A Gray-coded pointer must reach its synchronizer within one
 period of the faster of its two clocks, whichever side launches it, so that
 at most one of its bits is in flight at any capture edge. A slower bound
 would let the synchronizer capture a code that the pointer never held. The
+reader epoch of section 6.4, also in Gray code, takes the same bound. The
 bounds and the worst routed arrival of each crossing in run s13, from
 ``make crossings``, are listed below. The arrivals count from the launching
 clock at its port and leave the launching register's clock latency out.
@@ -1803,10 +1808,41 @@ test that fails on release 1.3 and passes on release 1.4.
    wire capacitance                       extraction                             and fails without it (2.3)             modes name the slow parasitics
    =====================================  =====================================  =====================================  =====================================
 
-The mends add 1,055 cells to synthesis (38,015 against 36,960, run s27). They add four registers of state to
+The mends add 1,055 cells to synthesis (38,015 against 36,960, runs s27
+and s28). They add four registers of state to
 core control for the first window after a switch, a two-bit epoch with its
 synchronizer to the egress, the egress's record of a lost epoch, which the
 core reads with the restart request so that it restarts only on the epoch
 that was lost, and a second-entry flag of the egress queue, so that a turn
 starts only with the entry behind entry 0 present. The reader epoch into
 the egress takes the Gray pointers' bound of the faster period.
+
+17.2 Results
+------------
+
+Run s28 is release 1.4's record. It signed off the build of commit 9392ee9
+with 29 checks passed, and its clock measurement, own checks and view
+checks passed. Its figures are the README's. The outline is release 1.3's
+(section 9.1), and the early clock leaves of the tree stage are split into
+groups of one cluster diameter, which took the worst clock-pin slew at the
+typical corner from 164.3 ps in run s27 to 78.1 ps. The reader epoch
+reaches the egress with 7.845 ns of slack under its bound in func_a, and
+the least slack of a Gray bus is 6.750 ns (``make crossings``).
+
+17.3 Not covered
+----------------
+
+The following is not covered in release 1.4.
+
+* No release run of release 1.4 has been made, so no clean clone has yet
+  reproduced run s28.
+* The bench's model covers bin counts of 64 and more. The first window
+  after a switch for smaller N, and the muted turns of a switch for N below
+  10 with back-to-back bins, were measured with a bench outside the
+  repository and are not checked by a test.
+* The egress's allowance for an entry that arrives ahead of its epoch is
+  shown only by the egress unit test, since RTL simulation resolves every
+  synchronizer in time.
+* The ring reset check is structural and does not simulate the race of a
+  write decoded as ``rst_n`` falls.
+

@@ -14,7 +14,8 @@ and lays the block out again from synthesis. The runs below built the
 layout of each state of the RTL, and each stopped run was stopped by hand
 once a test had found a fault in the RTL that it built. Run s27 is ``make
 signoff THREADS=8`` on the first complete build and failed two items.
-Run s28 is the build that mends them.
+Run s28 is the build that mends them, and its sign-off is release 1.4's
+record.
 
 .. table:: Release 1.4 runs
 
@@ -27,7 +28,7 @@ Run s28 is the build that mends them.
    b27    47735f9   ``signoff run --only lock,design,bench,coverage,     function         -             PARTIAL, 5 passed
                     mutants``
    s27    47735f9   ``make signoff``, full build                         sign-off         +0.311 ns     FAIL, 27 passed
-   s28    9392ee9   outline frozen, early clock leaves split by place    see section 4    see section 4  see section 4
+   s28    9392ee9   outline frozen, early clock leaves split by place    sign-off         +0.321 ns     PASS, 29 passed
    =====  ========  ===================================================  ===============  ============  ==================
 
 Run d27a's setup figure is the repair's last line at global route. Runs
@@ -95,7 +96,7 @@ The rest of run s27 is listed below beside release 1.3's record.
    ==================================  ===============  ===============
    func_a setup, slow                  +0.292 ns        +0.311 ns
    func_b setup, slow                  +2.880 ns        +2.899 ns
-   Hold, slow / fast                   +0.019 / +0.043  +0.074 / +0.047
+   Hold, slow / fast, ns               +0.019 / +0.043  +0.074 / +0.047
    capture setup, slow                 +24.967 ns       +23.714 ns
    Synthesized cells                   36,960           38,015
    Cell area                           630,192 um2      637,979 um2
@@ -117,5 +118,40 @@ timed one corner a session.
 4. Run s28
 ==========
 
-Run s28 is ``make signoff THREADS=8`` at commit 9392ee9 and later, from
-synthesis. Its result is given in runs/runs.rst and the README.
+Run s28 built commit 9392ee9 from synthesis on eight threads and ran the
+steps of ``make signoff`` on it by hand. ``signoff run --record`` started
+once the final stage had written its database, beside the views stage, and
+the clock measurement, the own checks and the view check followed once the
+views were written. Each step passed::
+
+   SIGNOFF PASS blc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   func_a core_clk insertion           2.561  <= 2.7         pass
+   func_a core_clk skew                0.519  <= 0.6         pass
+   floorplan utilization               0.523  0.52 +- 0.01   pass
+   views sdc: PASS
+
+The frozen outline is denser, so routing ended func_a at -0.549 ns, where
+run s27 had +0.029 ns. The ECO's two func_a rounds took it to +0.321 ns, and
+the useful-skew stage found nothing to gain.
+
+.. table:: Run s27 and run s28
+
+   ==================================  ===============  ===============
+   Figure                              s27              s28
+   ==================================  ===============  ===============
+   Die area                            2,713,386 um2    2,698,035 um2
+   Starting utilization                52.0%            52.3%
+   func_a setup, routed / final        +0.029 / +0.311  -0.549 / +0.321
+   Hold, slow / fast, ns               +0.074 / +0.047  +0.140 / +0.051
+   Clock-pin slew, typical             164.3 ps         78.1 ps
+   core_clk insertion, func_a          2.490 ns         2.561 ns
+   core_clk skew                       0.502 ns         0.519 ns
+   Early-leaf delay buffers            not counted      80
+   Power, workload_a                   22.58 mW         22.70 mW
+   ==================================  ===============  ===============
+
+No release run of run s28's commit has been made, so no clean clone has
+reproduced it. The capture mode at the ``ref_a`` operating period misses by
+1.833 ns on run s28's database (``make capture-trees``) and stays signed off
+at 25 MHz only. One read register of SCR0 stands 51.0 um from its pin,
+where release 1.3 had 25.2 um at most, and none is buffered.

@@ -2,16 +2,16 @@ name,figure,value
 blc,bench_core_cycles_per_bin_a,2
 blc,bench_core_cycles_per_bin_b,2
 blc,bench_table_live_turns,3
-blc,cell_area_um2,630192
+blc,cell_area_um2,637391
 blc,core_area_um2,2.62589e+06
 blc,die_area_um2,2.69803e+06
-blc,excepted_endpoints,5090
-blc,exceptions,20
-blc,hold_slack_ns,0.018586
+blc,excepted_endpoints,4776
+blc,exceptions,21
+blc,hold_slack_ns,0.050897
 blc,max_delays_ns,150.176
 blc,period_ns,8.695
-blc,power_mw,24.4182
-blc,setup_slack_ns,0.292101
-blc,synth_cells,36960
-blc,timed_endpoints,32731
-blc,wire_length_um,1.88705e+06
+blc,power_mw,22.6995
+blc,setup_slack_ns,0.320788
+blc,synth_cells,38015
+blc,timed_endpoints,32898
+blc,wire_length_um,1.90505e+06
