@@ -134,18 +134,17 @@ delay of -0.8 ns on ``corr_*`` is the neighbour's hold requirement of
 The tester budgets of shift and capture count from the mean arrival of
 ``ref_a`` at the registers that it clocks directly in test mode, those of
 the bin and ring domains and the clock switch, and not from the edge at the
-pin. That arrival is listed below for each corner. The slow figure is the
-SDC view's mean of run s26, and the typical and fast figures are the
-arrival at sign-off's reference register in run s26 without the 5% derate.
+pin. That arrival is listed below for each corner, as the shift view of
+run s28 gives it in its comment.
 
-.. table:: Mean ``ref_a`` arrival after the pin, run s26
+.. table:: Mean ``ref_a`` arrival after the pin, run s28
 
    ==========  ============
    Corner      Arrival
    ==========  ============
-   slow        1.53 ns
-   typical     0.98 ns
-   fast        0.67 ns
+   slow        1.51 ns
+   typical     0.96 ns
+   fast        0.65 ns
    ==========  ============
 
 In shift mode the tester drives ``scan_in`` 0 to 10 ns after that arrival
@@ -411,42 +410,43 @@ corner a session, and there the register nearest the mean can differ with
 the corner. The comment names that register too, and at the typical and
 fast corners the worst slack of a view differs from sign-off's by the
 distance between the two registers where a budgeted port path is the worst
-path of its mode and corner. In run s26 the shift and capture views read
-setup 14.7 ps and 16.3 ps below sign-off at those corners, with over 26 ns
+path of its mode and corner. The reference registers are timed one corner
+a session. In run s28 the shift and capture views read setup 8.5 ps and
+8.4 ps apart from sign-off at the typical and fast corners, with over 25 ns
 of slack.
 
-.. table:: Reference registers of the SDC views, release 1.3, run s26
+.. table:: Reference registers of the SDC views, release 1.4, run s28
 
    =========  ============  ===========================================  ===============
    Mode       Clock         Reference pin                                Mean, slow
    =========  ============  ===========================================  ===============
-   func_a     ``ring_clk``  u_ring_client.coefficient_re[16]_reg/CLK     1.127 ns
-   func_b     ``ring_clk``  u_ring_client.coefficient_re[16]_reg/CLK     1.127 ns
-   shift      ``ref_a``     u_egress.answer_i[15]_reg/CLK                1.531 ns
-   capture    ``ref_a``     u_egress.answer_i[15]_reg/CLK                1.531 ns
+   func_a     ``ring_clk``  u_ring_client.request_address[8]_reg/CLK     1.094 ns
+   func_b     ``ring_clk``  u_ring_client.request_address[8]_reg/CLK     1.094 ns
+   shift      ``ref_a``     u_ingress.sample_i[7]_reg/CLK                1.508 ns
+   capture    ``ref_a``     u_ingress.sample_i[7]_reg/CLK                1.508 ns
    =========  ============  ===========================================  ===============
 
 Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
 setup and hold slack of the committed constraints at that corner, within
 2 ps apart from the case above. ``make views`` checks the worst figure of
 each mode this way and writes every corner to ``reports/8_view_sdc.txt``.
-The views of release 1.3 were also set against the slacks of its record
-run s26. Every figure below equals sign-off's except the setup of shift
-and capture at the fast corner, which the views read 16.3 ps lower.
+The views of release 1.4 were also set against the slacks of its record
+run s28. Every figure below equals sign-off's except the setup of shift
+and capture at the fast corner, which the views read 8.4 ps higher.
 
-.. table:: Worst slack under the SDC views, release 1.3, run s26
+.. table:: Worst slack under the SDC views, release 1.4, run s28
 
    =========  ============  ==============  ==============
    Mode       Corner        Setup           Hold
    =========  ============  ==============  ==============
-   func_a     slow          +0.2921 ns      +0.0186 ns
-   func_a     fast          +5.2431 ns      +0.0426 ns
-   func_b     slow          +2.8801 ns      +0.0186 ns
-   func_b     fast          +7.8277 ns      +0.0426 ns
-   shift      slow          +26.7413 ns     +0.1699 ns
-   shift      fast          +27.9677 ns     +0.0574 ns
-   capture    slow          +24.9670 ns     +0.1698 ns
-   capture    fast          +27.3512 ns     +0.0574 ns
+   func_a     slow          +0.3208 ns      +0.1396 ns
+   func_a     fast          +5.2671 ns      +0.0509 ns
+   func_b     slow          +2.9088 ns      +0.1396 ns
+   func_b     fast          +7.8171 ns      +0.0509 ns
+   shift      slow          +26.6869 ns     +0.1961 ns
+   shift      fast          +27.9399 ns     +0.0538 ns
+   capture    slow          +23.5389 ns     +0.1961 ns
+   capture    fast          +26.8514 ns     +0.0537 ns
    =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current
