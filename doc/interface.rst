@@ -637,11 +637,11 @@ tester strobes it, 10 ns before the next one (integration notes, section
 
 Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
 capture cycles of scan patterns and for the operation of section 8.2. At a
-higher rate it is not signed off. On the layout of release 1.3 the slowest
-register path in test mode needs 10.66 ns at the slow corner, in the bin
-domain at ``u_egress.answer_i``, so at the ``ref_a`` rate of 115 MHz it
-misses by 2.23 ns, and the shortest period at which every register path
-would meet with 3% uncertainty is 10.99 ns (run s26). The testbench run
+higher rate it is not signed off. On the layout of release 1.4 the slowest
+register path in test mode needs 10.27 ns at the slow corner, in the bin
+domain at ``u_egress.answer_q``, so at the ``ref_a`` rate of 115 MHz it
+misses by 1.83 ns, and the shortest period at which every register path
+would meet with 3% uncertainty is 10.59 ns (run s28). The testbench run
 mode_switch makes a mode switch in test mode, in simulation without delays
 only (specification, section 11.2).
 
