@@ -8,21 +8,23 @@ module blc_async_fifo #(
   parameter int WRITE_STAGES = 2,
   parameter int READ_STAGES  = 2
 ) (
-  input  logic             write_clk,
-  input  logic             write_reset_n,
-  input  logic             write_clear,
-  input  logic             scan_en,
-  input  logic             write_push,
-  input  logic [WIDTH-1:0] write_data,
-  output logic             write_ready,
+  input  logic                   write_clk,
+  input  logic                   write_reset_n,
+  input  logic                   write_clear,
+  input  logic                   scan_en,
+  input  logic                   write_push,
+  input  logic [WIDTH-1:0]       write_data,
+  output logic                   write_ready,
+  output logic [$clog2(DEPTH):0] write_position,
+  output logic [$clog2(DEPTH):0] read_position_seen,
 
-  input  logic             read_clk,
-  input  logic             read_reset_n,
-  input  logic             read_clear,
-  input  logic             read_pop,
-  output logic             read_valid,
-  output logic             read_more,
-  output logic [WIDTH-1:0] read_data
+  input  logic                   read_clk,
+  input  logic                   read_reset_n,
+  input  logic                   read_clear,
+  input  logic                   read_pop,
+  output logic                   read_valid,
+  output logic                   read_more,
+  output logic [WIDTH-1:0]       read_data
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -52,6 +54,14 @@ module blc_async_fifo #(
   assign write_ready        = (write_pointer_gray != full_pattern) & ~write_clear;
   assign write_accept       = write_push & write_ready;
   assign write_pointer_next = write_pointer + 1'b1;
+  assign write_position     = write_pointer;
+
+  // Read position as the write side sees it
+  always_comb begin
+    read_position_seen[POINTER_BITS-1] = read_pointer_seen[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--)
+      read_position_seen[bit_index] = read_position_seen[bit_index+1] ^ read_pointer_seen[bit_index];
+  end
 
   always_ff @(posedge write_clk or negedge write_reset_n) begin
     if (!write_reset_n) begin

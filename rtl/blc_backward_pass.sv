@@ -9,6 +9,7 @@ module blc_backward_pass (
   input  logic        phase,
 
   input  logic        start,
+  input  logic        abort,
   input  logic        scratch_bank,
   input  logic [9:0]  window_count,
   input  logic [15:0] window_lowpass,
@@ -77,7 +78,10 @@ module blc_backward_pass (
       pass_scratch_bank <= 1'b0;
       pass_count        <= 10'd0;
     end else begin
-      if (start) begin
+      if (abort) begin
+        reading  <= 1'b0;
+        flushing <= 1'b0;
+      end else if (start) begin
         reading           <= 1'b1;
         scratch_address   <= 9'(window_count - 10'd1);
         pass_scratch_bank <= scratch_bank;
@@ -97,6 +101,9 @@ module blc_backward_pass (
   // Stage tracking: bins run from N-1 down to 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      track     <= '0;
+      adds_live <= '0;
+    end else if (abort) begin
       track     <= '0;
       adds_live <= '0;
     end else begin

@@ -214,6 +214,7 @@ module blc_core #(
   // ==========================================================================
 
   logic        backward_start;
+  logic        backward_abort;
   logic        backward_scratch_bank;
   logic [9:0]  backward_count;
   logic [15:0] backward_lowpass;
@@ -249,6 +250,7 @@ module blc_core #(
     .scan_en           (scan_en),
     .phase             (backward_phase),
     .start             (backward_start),
+    .abort             (backward_abort),
     .scratch_bank      (backward_scratch_bank),
     .window_count      (backward_count),
     .window_lowpass    (backward_lowpass),
@@ -342,6 +344,7 @@ module blc_core #(
     .forward_done               (forward_done),
     .forward_pass_scratch_bank  (forward_pass_scratch_bank),
     .backward_start             (backward_start),
+    .backward_abort             (backward_abort),
     .backward_scratch_bank      (backward_scratch_bank),
     .backward_count             (backward_count),
     .backward_lowpass           (backward_lowpass),

@@ -40,6 +40,7 @@ module blc_core_control (
   input  logic        forward_pass_scratch_bank,
 
   output logic        backward_start,
+  output logic        backward_abort,
   output logic        backward_scratch_bank,
   output logic [9:0]  backward_count,
   output logic [15:0] backward_lowpass,
@@ -181,7 +182,9 @@ module blc_core_control (
   // The first window after a switch averages only turns played unmuted, from
   // the second marker after the unmute on. The wait of 32 cycles covers the
   // marker latency and the mute's way to the egress, and the 64 bins cover
-  // the largest lookahead, over which a turn still answers muted bins.
+  // the largest lookahead, over which a turn still answers muted bins. Only
+  // a switch that mutes ends the wait, since a request cancelled in step 1
+  // mutes nothing.
   typedef enum logic [1:0] {
     SETTLE_IDLE,
     SETTLE_TIME,
@@ -210,7 +213,7 @@ module blc_core_control (
       if (switch_end) begin
         settle_state  <= SETTLE_TIME;
         settle_cycles <= 5'd0;
-      end else if (!switch_idle) begin
+      end else if (switch_mute) begin
         settle_state <= SETTLE_IDLE;
       end else begin
         case (settle_state)
@@ -248,17 +251,28 @@ module blc_core_control (
   logic [9:0]  scratch_count   [2];
   logic [15:0] scratch_lowpass [2];
   logic        passes_allowed;
+  logic        new_count;
+  logic        count_flush;
 
+  // The first window of a new bin count never waits for a window of the old
+  // count. It is taken only once no forward pass runs, and it drops every
+  // older window whose table is not finished, so that its own passes start
+  // at once and the bound of section 6.5 holds whatever the old count was.
   assign passes_allowed = loop_enable & ~pass_hold & switch_idle;
-  assign close_accept   = passes_allowed & ~closed_held;
+  assign new_count      = window_count != closed_count;
+  assign close_accept   = passes_allowed & ~closed_held & ~(forward_busy & new_count);
+  assign count_flush    = window_close & new_count;
+  assign backward_abort = count_flush;
 
   assign forward_start        = closed_held & passes_allowed & ~forward_busy & (scratch_state[forward_bank] == SCRATCH_FREE);
   assign forward_source_bank  = closed_source_bank;
   assign forward_scratch_bank = forward_bank;
   assign forward_count        = closed_count;
 
-  // A window whose forward pass has started always runs through to its swap
-  assign backward_start        = (scratch_state[backward_bank] == SCRATCH_WRITTEN) & ~backward_busy & ~table_pending;
+  // A window whose forward pass has started runs through to its swap, unless
+  // the first window of a new bin count drops it
+  assign backward_start        = (scratch_state[backward_bank] == SCRATCH_WRITTEN) & ~backward_busy & ~table_pending
+                                 & ~count_flush;
   assign backward_scratch_bank = backward_bank;
   assign backward_count        = scratch_count[backward_bank];
   assign backward_lowpass      = scratch_lowpass[backward_bank];
@@ -298,6 +312,13 @@ module blc_core_control (
       end
       if (backward_read_done) begin
         scratch_state[backward_pass_scratch_bank] <= SCRATCH_FREE;
+      end
+
+      // Drop of the old count's unfinished windows
+      if (count_flush) begin
+        scratch_state[0] <= SCRATCH_FREE;
+        scratch_state[1] <= SCRATCH_FREE;
+        backward_bank    <= forward_bank;
       end
     end
   end

@@ -16,6 +16,8 @@ module blc_ring_client #(
   output logic        ring_out_frame,
 
   input  logic        settings_ready,
+  input  logic [3:0]  settings_position,
+  input  logic [3:0]  settings_taken,
   output logic        settings_push,
   output logic [25:0] settings_data,
 
@@ -40,10 +42,12 @@ module blc_ring_client #(
   localparam logic [9:0] LIVE_COUNT    = 10'h011;
   localparam logic [9:0] TABLE_COUNT   = 10'h012;
   localparam int         RESEND_LAST   = 4 + 2 * TAPS;
+  localparam int         KEPT_WRITES   = 8;
 
   typedef enum logic [1:0] {
     RESEND_IDLE,
     RESEND_WAIT,
+    RESEND_GAIN,
     RESEND_SEND
   } resend_state_t;
 
@@ -77,6 +81,20 @@ module blc_ring_client #(
   logic          write_done;
   logic          write_push;
   logic          resend_push;
+  logic          gain_push;
+  logic          gain_resend_push;
+  logic [24:0]   kept_write [KEPT_WRITES];
+  logic [3:0]    kept_position [KEPT_WRITES];
+  logic [2:0]    kept_head;
+  logic [3:0]    kept_count;
+  logic          kept_full;
+  logic [2:0]    kept_tail;
+  logic [2:0]    kept_next;
+  logic [3:0]    kept_resent;
+  logic [3:0]    taken_seen;
+  logic [3:0]    taken_late;
+  logic [3:0]    taken_distance;
+  logic          kept_taken;
   logic [15:0]   status_word;
 
   function automatic logic is_tap(input logic [9:0] address);
@@ -119,8 +137,9 @@ module blc_ring_client #(
   assign header_address = input_data[9:0];
   assign header_bound   = header_write & is_core_bound(header_address);
   assign core_busy      = core_reset | resend_needed | resend_state != RESEND_IDLE;
-  assign header_refused = header_bound & (core_busy | ~settings_ready);
-  assign header_overrun = header_request & header_bound & ~core_busy & ~settings_ready;
+  assign header_refused = header_bound & (core_busy | ~settings_ready | (header_address[9] & kept_full));
+  assign header_overrun = header_request & header_bound & ~core_busy
+                          & (~settings_ready | (header_address[9] & kept_full));
 
   assign status_word = {status[15:8], core_busy, overrun, status[5:0]};
 
@@ -216,15 +235,65 @@ module blc_ring_client #(
   // Settings queue
   // --------------------------------------------------------------------------
 
-  assign write_push  = write_done & is_core_bound(request_address);
-  assign resend_push = resend_state == RESEND_SEND & settings_ready & ~write_push;
+  assign write_push       = write_done & is_core_bound(request_address);
+  assign gain_push        = write_push & request_address[9];
+  assign gain_resend_push = resend_state == RESEND_GAIN & settings_ready & ~write_push;
+  assign resend_push      = resend_state == RESEND_SEND & settings_ready & ~write_push;
 
-  assign settings_push = write_push | resend_push;
-  assign settings_data = write_push ? {request_address, input_data}
-                                    : {resend_address, held_value(resend_address)};
+  assign settings_push = write_push | gain_resend_push | resend_push;
+  assign settings_data = write_push       ? {request_address, input_data}        :
+                         gain_resend_push ? {1'b1, kept_write[kept_next]}        :
+                                            {resend_address, held_value(resend_address)};
 
   // --------------------------------------------------------------------------
-  // Resend after a core reset: WINDOW up to the last tap, CONTROL last
+  // Kept GAIN writes
+  // --------------------------------------------------------------------------
+
+  // The ring client holds no gain words, so it keeps each accepted GAIN
+  // write until the core has taken it from the queue, and sends the kept
+  // ones again after a core reset. The read position is taken two cycles
+  // late, so that a write counts as taken only once the core has applied
+  // it, and nothing is taken while the core is in reset or being resent,
+  // since the read position then drops to zero.
+  assign kept_full      = kept_count[3];
+  assign kept_tail      = kept_head + kept_count[2:0];
+  assign kept_next      = kept_head + kept_resent[2:0];
+  assign taken_distance = taken_late - kept_position[kept_head];
+  assign kept_taken     = ~core_busy & (kept_count != 4'd0) & (taken_distance != 4'd0)
+                          & (taken_distance <= 4'd8);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      taken_seen <= '0;
+      taken_late <= '0;
+      kept_head  <= '0;
+      kept_count <= '0;
+    end else begin
+      taken_seen <= settings_taken;
+      taken_late <= taken_seen;
+      if (gain_push) begin
+        kept_count <= kept_count + 4'd1;
+      end else if (kept_taken) begin
+        kept_head  <= kept_head + 3'd1;
+        kept_count <= kept_count - 4'd1;
+      end
+    end
+  end
+
+  // A resent write takes its new queue position, so that a second core
+  // reset during the resend sends it once more.
+  always_ff @(posedge clk) begin
+    if (gain_push) begin
+      kept_write[kept_tail]    <= {request_address[8:0], input_data};
+      kept_position[kept_tail] <= settings_position;
+    end else if (gain_resend_push) begin
+      kept_position[kept_next] <= settings_position;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resend after a core reset: kept GAIN writes, WINDOW up to the last tap,
+  // CONTROL last
   // --------------------------------------------------------------------------
 
   assign resend_address = resend_index < 4'd4                 ? 10'(resend_index) + WINDOW :
@@ -245,11 +314,17 @@ module blc_ring_client #(
     if (!reset_n) begin
       resend_state <= RESEND_IDLE;
       resend_index <= '0;
+      kept_resent  <= '0;
     end else if (core_reset || (resend_state == RESEND_IDLE && resend_needed)) begin
       resend_state <= RESEND_WAIT;
       resend_index <= '0;
+      kept_resent  <= '0;
     end else if (resend_state == RESEND_WAIT) begin
-      resend_state <= RESEND_SEND;
+      resend_state <= kept_count != 4'd0 ? RESEND_GAIN : RESEND_SEND;
+    end else if (gain_resend_push) begin
+      if (kept_resent + 4'd1 == kept_count)
+        resend_state <= RESEND_SEND;
+      kept_resent <= kept_resent + 4'd1;
     end else if (resend_push) begin
       if (resend_index == 4'(RESEND_LAST))
         resend_state <= RESEND_IDLE;
