@@ -121,7 +121,10 @@ A finished table whose bin count differs from the live table's is swapped in
 at once, and so is the last table of the old count when a window of a new
 count waits for it (specification, section 6.2). The table reader then
 restarts on the new table, the rest of the turn in progress is muted, and
-REALIGNED is set. No entry that the reader read before a restart reaches the
+REALIGNED is set. The first window of a new bin count drops every older
+window whose table is not finished, so that its own table is live by the
+third marker after its close for N of 64 or more, as for any window
+(specification, sections 6.2 and 6.5). No entry that the reader read before a restart reaches the
 output, so every turn is answered whole, muted whole, or answered up to an
 alignment loss or such a swap and muted from there.
 
@@ -175,19 +178,41 @@ A write is refused, and has no effect, in the following cases:
 * the core is in reset, as the ring client's synchronized copy of ``rst_n``
   shows it, from the second or third ``ring_clk`` edge after ``rst_n`` falls
   to the second edge after it rises,
-* the ring client is sending its held settings again after a core reset
+* the ring client is sending its kept writes again after a core reset
   (section 6.3), or
-* the queue is full. The SETTINGS_OVERRUN status bit is then set.
+* the queue is full, or the write is a GAIN write and eight GAIN writes are
+  kept. The SETTINGS_OVERRUN status bit is then set.
 
 The ring client decides the refusal once, at the edge that decodes the
 header, from signals of its own clock. The ERROR bit of the response and the
-held value therefore always agree. A write decoded before the copy of
-``rst_n`` is set is accepted and held, and the resend after the reset applies
-it.
+held value therefore always agree.
+
+Every write that is answered without ERROR takes effect, also when a core
+reset follows it. The ring client holds every setting, and it keeps each
+accepted GAIN write until it sees, two ``ring_clk`` cycles late, that the
+core has taken the write from the queue. A core reset clears the queue, so
+a write accepted shortly before ``rst_n`` falls, or decoded after the fall
+but before the copy of ``rst_n`` is set, is treated as listed below.
+
+.. table:: Writes accepted near the fall of rst_n
+
+   ==============================  ==========================================================
+   Write                           Effect
+   ==============================  ==========================================================
+   CONTROL, WINDOW, LOOKAHEAD,     Held. The resend after the reset applies the held value.
+   NORMALIZE, LOWPASS, COEF
+   GAIN(b)                         Kept until the core has taken it. The resend sends every
+                                   kept write again, in the order accepted, before the
+                                   settings. A kept write that the core applied before the
+                                   reset is applied again with the same value.
+   STATUS_CLEAR                    Bit 6 acts in the ring client at once. The core-held bits
+                                   are cleared by ``rst_n`` in any case.
+   Other addresses                 Acknowledged and ignored.
+   ==============================  ==========================================================
 
 The queue drains one entry in about six core cycles, so a burst of writes on
-the ring, one message every two ``ring_clk`` cycles, never fills it in normal
-operation.
+the ring, one message every two ``ring_clk`` cycles, never fills it, nor the
+eight kept GAIN writes, in normal operation.
 
 5. Registers
 ============
@@ -222,7 +247,9 @@ addresses are acknowledged and ignored, also while the core is in reset.
 
 Note 1: COEF_RE(0) resets to 0x4000 (1.0), and the other taps reset to zero.
 Taps t from ``TAPS`` up to 3 are not built, and their addresses read zero.
-Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included.
+Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included,
+from the second edge after the ring client's copy of ``rst_n`` is set
+(section 6.4).
 After ``ring_rst_n`` alone it reads 0x0000 until the first refresh of the
 ring's status copy (section 6.5).
 
@@ -243,7 +270,9 @@ sets the loop enable.
    2      MODE_B       Requested clock: 0 for mode A (``ref_a``), 1 for mode B
    =====  ===========  ==========================================================
 
-A pass that has started always completes. Its table is swapped in as usual.
+A pass that has started completes whatever CONTROL says, and its table is
+swapped in as usual. Only the first window of a new bin count stops the
+passes of older windows (section 3.2).
 
 5.3 WINDOW, LOOKAHEAD, NORMALIZE and LOWPASS
 --------------------------------------------
@@ -364,9 +393,10 @@ The clocks named must be running during the reset.
 6.3 Settings after a core reset
 -------------------------------
 
-After ``rst_n`` is released, the ring client sends all its held settings to
-the core again, in address order from WINDOW to the last tap, and CONTROL
-last. Core-bound writes are refused until this is done, and STATUS bit 7
+After ``rst_n`` is released, the ring client first sends the GAIN writes
+that it keeps (section 4.3) again, in the order in which they were accepted.
+It then sends all its held settings to the core again, in address order from
+WINDOW to the last tap, and CONTROL last. Core-bound writes are refused until this is done, and STATUS bit 7
 stays set until then. A held mode request of B therefore starts a mode switch
 after every core reset. The resend also follows a core reset that ends while
 ``ring_rst_n`` is still low, with the held values that the ring reset left.
@@ -402,8 +432,13 @@ Note: a core-held bit that ``ring_rst_n`` keeps is read as 0 until the first
 refresh of the ring's status copy after the reset (section 6.5).
 
 While the core is in reset, STATUS reads 0x0080, since the ring's status
-copy is cleared and only CORE_RESET is set. After ``rst_n`` is released the
-core-held bits read 0 until an event sets them again.
+copy is cleared and only CORE_RESET is set. The ring client's copy of
+``rst_n`` (section 4.3) clears the status copy one edge after it is set. A
+read whose response data word is formed before the copy is set shows the
+status from before the reset. One formed on the next edge shows CORE_RESET
+with the other bits from before the reset, and reads formed from the edge
+after that show 0x0080. After ``rst_n`` is released the core-held bits read
+0 until an event sets them again.
 
 6.5 Status reads after a ring reset
 -----------------------------------
@@ -493,7 +528,8 @@ the restart of step 5, so a switch sets no REALIGNED for N of 10 or more.
 
 A request that restores the running mode before the clock has changed
 cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
-in step 2 the steps run to their end with the clock unchanged. Any other
+the wait of step 6 after an earlier switch goes on as if no request had
+come. In step 2 the steps run to their end with the clock unchanged. Any other
 request that arrives while a switch is in progress is served after it, so
 the block always ends in the mode last requested.
 

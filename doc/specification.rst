@@ -214,7 +214,13 @@ write side of the settings queue and the ring side of the status transfer
 synchronously, and it sets a resend flag of the ring client that has no
 reset either, so that a core reset that ends inside ``ring_rst_n`` is still
 followed by a resend. No ring-side register reads anything that ``rst_n``
-clears asynchronously.
+clears asynchronously. The ring client also keeps each accepted GAIN write
+until the settings queue's read position, as its write side sees it and two
+``ring_clk`` cycles later, shows the write taken, and the resend sends the
+kept writes first (interface specification, section 4.3). The record stops
+taking writes as taken while the copy of ``rst_n`` is set or a resend runs,
+so it never reads the read position that ``rst_n`` clears, and a write that
+the core popped less than a ring cycle before the fall stays kept.
 Every queue pointer or toggle that enters ``core_clk`` from a domain with its
 own reset passes two synchronizer stages more than the core's copy of that
 reset. The core therefore stops popping before a cleared pointer arrives,
@@ -428,9 +434,20 @@ other averager bank still holds a window whose forward pass has not finished
 reading it, the window that closes is discarded, and the next window starts
 in the same bank.
 
+A window whose N differs from that of the last window taken for a forward
+pass is the first window of a new bin count. It is discarded if it closes
+while a forward pass still runs. When it is taken, every older window whose
+table is not finished is dropped. A backward pass that runs on such a window
+stops and writes nothing more, and a window that waits for its backward pass
+frees its scratch bank. A finished table is kept. The dropped windows
+averaged turns of the old count, whose tables no turn of the new count plays
+whole. The new window's passes then start at once.
+
 The backward pass of a window starts when its forward pass has finished, the
 backward pass of the previous window has finished and that window's table
-has been swapped in. It reads the live table and writes the other bank.
+has been swapped in. It reads the live table and writes the other bank. The
+table that it adds to is therefore the one live at its start, which after a
+drop is older than the last window of the old count.
 
 A finished table is swapped in when the table reader next wraps to entry 0.
 With a small N a table can be replaced before any turn plays it.
@@ -556,8 +573,22 @@ window when W >= k. For N of 64 or more, k is 3, and the bound holds for W =
 2 as well. The previous window then closed at T-2, its table went live by
 its own T3, which is T1, and it was therefore swapped in before this
 window's forward pass ended. The bound thus passes from each window to the
-next. The first window of a new bin count starts this chain again, since a
-table of another count than N_live is swapped in as soon as it is finished.
+next.
+
+The first window of a new bin count that section 6.2 does not discard starts
+this chain again, whatever the count before it. No forward pass runs when it
+is taken, and its close frees both scratch banks, so its forward pass starts
+within t_start of the close as the first term of F assumes. No backward pass
+of the old count runs after that. A finished table of the old count that is
+not yet live is swapped in at once when this window's backward pass waits
+for it, since its count differs, and the backward pass starts in the next
+cycles, inside its t_start. The backward pass therefore waits only for its
+own forward pass, F holds with the budgets above, and the table is live by
+T3 for N of 64 or more and by Tk for smaller N, for any W. Without the drop,
+the backward pass would wait for the passes of the last window of the old
+count, about 4 N_old core cycles from that window's close, which exceeds
+the new count's budget when N falls.
+
 For N below 64 and W < k, the backward pass of a window can wait for the
 previous table to be swapped in, windows queue behind each other, and the
 rules of section 6.2 discard some of them. A later table can then go live
@@ -654,8 +685,10 @@ Until then the core takes the bins and discards them. With back-to-back
 bins and N of 64 or more, the first unmuted turn is Tm + 3 and the first
 averaged turn Tm + 4, in the turn numbering of the interface
 specification, section 7. A smaller N gives a later first window, and
-idle cycles between bins can give a later one too. A new switch that starts
-in this interval ends the wait, and its own end starts it again.
+idle cycles between bins can give a later one too. A switch that mutes the
+output in this interval ends the wait, and its own end starts it again. A
+request that is cancelled in step 1 of the interface specification, section
+7, mutes nothing and leaves the wait running.
 
 7. Memories
 ===========
