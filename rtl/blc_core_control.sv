@@ -258,13 +258,15 @@ module blc_core_control (
   // count. It is taken only once no forward pass runs, and it drops every
   // older window whose table is not finished, so that its own passes start
   // at once and the bound of section 6.5 holds whatever the old count was.
+  // The drop follows the close by one cycle, which keeps the marker path out
+  // of the pass starts, and no pass starts in that cycle.
   assign passes_allowed = loop_enable & ~pass_hold & switch_idle;
   assign new_count      = window_count != closed_count;
   assign close_accept   = passes_allowed & ~closed_held & ~(forward_busy & new_count);
-  assign count_flush    = window_close & new_count;
   assign backward_abort = count_flush;
 
-  assign forward_start        = closed_held & passes_allowed & ~forward_busy & (scratch_state[forward_bank] == SCRATCH_FREE);
+  assign forward_start        = closed_held & passes_allowed & ~forward_busy & (scratch_state[forward_bank] == SCRATCH_FREE)
+                                & ~count_flush;
   assign forward_source_bank  = closed_source_bank;
   assign forward_scratch_bank = forward_bank;
   assign forward_count        = closed_count;
@@ -279,6 +281,7 @@ module blc_core_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_flush        <= 1'b0;
       closed_held        <= 1'b0;
       closed_source_bank <= 1'b0;
       closed_count       <= 10'd0;
@@ -287,6 +290,8 @@ module blc_core_control (
       scratch_state[0]   <= SCRATCH_FREE;
       scratch_state[1]   <= SCRATCH_FREE;
     end else begin
+      count_flush <= window_close & new_count;
+
       // Closed averager bank
       if (window_close) begin
         closed_held        <= 1'b1;
