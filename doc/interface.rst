@@ -21,11 +21,9 @@ This document states everything that can be seen at the ports and in the
 registers. The arithmetic of the correction is given in the specification,
 section 5, and the reference model implements both documents.
 
-This edition specifies releases 1.1 and 1.2 of the block. Release 1.1 adds
-the sticky STATUS bit 9, TABLE_CLIPPED, and changes nothing else at the ports
-or in the registers. Section 9 lists what differs from release 1.0. Release
-1.2 is a new implementation of release 1.1 at lower power, and section 10
-states that nothing differs at the ports or in the registers.
+This edition specifies release 1.5 of the block. Sections 9 to 13 list
+what each release from 1.1 on changed at the ports and in the registers,
+and sections 2 to 8 state the behaviour of release 1.5.
 
 2. Ports
 ========
@@ -762,3 +760,33 @@ that a user can see are listed below.
    ==============================  ==================================  ==================================
 
 Everything else in sections 2 to 11 holds for release 1.4.
+
+13. Release 1.5
+===============
+
+Release 1.5 mends the first table of a new bin count, the wait for the first
+window after a switch and the writes accepted as ``rst_n`` falls, and it is
+laid out again from synthesis. Its ports, register map, outline and pins are
+those of release 1.4. The differences that a user can see are listed below.
+
+.. table:: Differences from release 1.4
+
+   ==============================  ==================================  ==================================
+   Item                            Release 1.4                         Release 1.5
+   ==============================  ==================================  ==================================
+   First table of a new bin count  after T3 when N fell at a window    by T3 for N of 64 or more, by Tk
+                                   close, and after Tk below 64 bins   below, whatever the count before
+                                                                       (section 3.2)
+   Older windows at a new count    passes ran to their swap            unfinished passes dropped
+                                                                       (section 5.2)
+   Request cancelled in step 1     ended the wait of step 6, so the    leaves the wait running
+   after a switch                  first window could average turns    (section 7)
+                                   that followed muted ones
+   GAIN write accepted near the    lost when decoded before the copy   takes effect, resent after the
+   fall of ``rst_n``               of ``rst_n`` was set or still       reset (section 4.3)
+                                   queued at the fall
+   Eight GAIN writes kept          not applicable                      a further GAIN write is refused
+                                                                       with SETTINGS_OVERRUN (4.3)
+   ==============================  ==================================  ==================================
+
+Everything else in sections 2 to 12 holds for release 1.5.

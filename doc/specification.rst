@@ -21,11 +21,8 @@ control ring. The block is implemented flat in IHP SG13G2 with the top module
 ``blc`` and seven single-port SRAMs, and it processes one bin per two core
 cycles in both rate modes.
 
-This edition describes release 1.2. Release 1.1 added the sticky STATUS bit
-9, TABLE_CLIPPED, as a functional ECO on the routed database of release 1.0,
-and section 14 states that change. Release 1.2 implements release 1.1's
-function again from synthesis at lower power, and section 15 gives its
-power plan.
+This edition describes release 1.5. Sections 14 to 18 give what each
+release from 1.1 on changed.
 
 The data flow is shown below. Everything between the two queues runs on
 ``core_clk``.
