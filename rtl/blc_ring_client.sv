@@ -320,7 +320,10 @@ module blc_ring_client #(
       resend_index <= '0;
       kept_resent  <= '0;
     end else if (resend_state == RESEND_WAIT) begin
-      resend_state <= kept_count != 4'd0 ? RESEND_GAIN : RESEND_SEND;
+      if (kept_count != 4'd0)
+        resend_state <= RESEND_GAIN;
+      else
+        resend_state <= RESEND_SEND;
     end else if (gain_resend_push) begin
       if (kept_resent + 4'd1 == kept_count)
         resend_state <= RESEND_SEND;
