@@ -95,6 +95,7 @@ module blc_ring_client #(
   logic [3:0]    taken_late;
   logic [3:0]    taken_distance;
   logic          kept_taken;
+  logic          kept_frozen;
   logic [15:0]   status_word;
 
   function automatic logic is_tap(input logic [9:0] address);
@@ -253,13 +254,17 @@ module blc_ring_client #(
   // write until the core has taken it from the queue, and sends the kept
   // ones again after a core reset. The read position is taken two cycles
   // late, so that a write counts as taken only once the core has applied
-  // it, and nothing is taken while the core is in reset or being resent,
-  // since the read position then drops to zero.
+  // it. Nothing is taken from the core reset until every kept write has
+  // been resent, since the read position drops to zero and the kept
+  // positions are renumbered by the resend. Positions wrap at 16. A write
+  // counts as taken when the read position is one to eight past it, and the
+  // record stays within that range since it lets one write go every cycle.
   assign kept_full      = kept_count[3];
   assign kept_tail      = kept_head + kept_count[2:0];
   assign kept_next      = kept_head + kept_resent[2:0];
   assign taken_distance = taken_late - kept_position[kept_head];
-  assign kept_taken     = ~core_busy & (kept_count != 4'd0) & (taken_distance != 4'd0)
+  assign kept_frozen    = core_reset | (resend_needed & resend_state != RESEND_SEND);
+  assign kept_taken     = ~kept_frozen & (kept_count != 4'd0) & (taken_distance != 4'd0)
                           & (taken_distance <= 4'd8);
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -271,12 +276,9 @@ module blc_ring_client #(
     end else begin
       taken_seen <= settings_taken;
       taken_late <= taken_seen;
-      if (gain_push) begin
-        kept_count <= kept_count + 4'd1;
-      end else if (kept_taken) begin
-        kept_head  <= kept_head + 3'd1;
-        kept_count <= kept_count - 4'd1;
-      end
+      kept_count <= kept_count + 4'(gain_push) - 4'(kept_taken);
+      if (kept_taken)
+        kept_head <= kept_head + 3'd1;
     end
   end
 
