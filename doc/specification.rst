@@ -1019,14 +1019,21 @@ runs are listed below.
                         forwarding of other nodes' words
    bin_count_change     N changed within a window and at a close, N growing after
                         the first table, every table of a new N live by the third
-                        marker after its close with W = 2 and W = 5
+                        marker after its close with W = 2 and W = 5, and from
+                        release 1.5 N falling at a window close from 272 to 69
+                        and 275 to 71 with W = 3 and 269 to 82 with W = 2, the
+                        first window of the new count dropping the old count's
+                        backward pass and live by T3, and from 512 to 4 with
+                        W = 14, every 4-bin table live by T13
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
    mode_switch          switches while passes run with the neighbour early and late,
                         a neighbour too late that overflows the ingress queue, a
                         switch from B to A carried out in six turns sent in test
                         mode, then a closed loop through a cavity across a switch
-                        to B with W = 16 and back to A with W = 32
+                        to B with W = 16 and back to A with W = 32, and from
+                        release 1.5 a switch to B with N = 160 whose wait for the
+                        first window meets a request for A cancelled in step 1
    ===================  ==============================================================
 
 The test-mode step of mode_switch checks the clock switch in test mode. A switch
@@ -1057,6 +1064,15 @@ after the first close, so that no window averages a turn played before the
 first table. The largest cavity error of every turn must stay within 64 LSB
 before each switch and from Tm + 4 on, through the first table after the
 switch. The settled error is 2 LSB.
+
+A third closed-loop step, from release 1.5, sets N = 160, L = 12, a phase
+of 23/64 of a turn and W = 16, and switches from A to B. 400 ns after the
+marker of Tm + 2 at the west port, CONTROL is written with mode A and at
+once with mode B again, which cancels the request in step 1. The error must
+stay within 64 LSB from Tm + 4 on, through the first two tables after the
+switch, and STATUS must read mode B with no mute and no switch in progress.
+On release 1.4 the cancel ended the wait for the first window, which then
+averaged Tm + 3, and the error rose to 617 LSB once its table went live.
 
 The workload runs print the figures below, which the sign-off limits hold.
 

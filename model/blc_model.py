@@ -69,6 +69,10 @@ MUTE_DELAY        = (2, 8)
 CLIP_DELAY        = (1, 3)
 CYCLES_PER_BIN    = 2
 
+# Time of an event that never comes, such as a table write of a backward pass
+# that was dropped before it
+NEVER             = 1 << 60
+
 # ============================================================================
 # Arithmetic of the processing section
 # ============================================================================
@@ -249,6 +253,7 @@ class _Job:
         self.swap = None
         self.y = None
         self.table = None
+        self.clip_index: list[int] = []
 
 
 class BlcModel:
@@ -276,6 +281,24 @@ class BlcModel:
     reader wraps to entry 0. One of another count is swapped in as soon as
     it is finished: the reader restarts, the rest of that turn is muted from
     a bin that the bounds leave open, and STATUS bit 8 is set.
+
+    From release 1.5, a window that closes and would be accepted, and whose
+    bin count differs from that of the last window whose close was accepted,
+    is the first window of a new bin count. It is discarded when it closes
+    while the forward pass before it has read its averager bank but not yet
+    written its last scratch entry. When it is accepted, every earlier window
+    whose table is not finished is dropped: a running backward pass stops and
+    writes nothing more, and a window that waits for its backward pass never
+    runs it. A finished table that waits for its swap is kept and swapped in
+    as before. The new window's forward pass starts at once, and its backward
+    pass waits only for its own forward pass and for that kept table's swap.
+
+    The wait for the first window after a mode switch is ended only by a
+    switch that mutes (interface specification, section 7, step 2), and its
+    end starts the wait again. A request that is cancelled in step 1 leaves
+    the wait running (release 1.5). The model applies the writes of a turn
+    together at the marker that ends it, so a request and its cancel written
+    in one turn are not seen at all, which is what release 1.5 does.
 
     The first window starts at the first marker. After rst_n the ring
     client sends its held settings again, and a window starts only at a
@@ -321,6 +344,8 @@ class BlcModel:
         self.window: _Window | None = None
         self.jobs: list[_Job] = []
         self.last_job: _Job | None = None
+        self.accepted_count: int | None = None
+        self.dropped: list[_Job] = []
 
         # Live table
         self.table_valid = False
@@ -360,6 +385,8 @@ class BlcModel:
         self.live_played = True
         self.exact = True
         self.uncertain_turns = 0
+        self.uncertain = False
+        self.uncertain_after = False
         self._record(0)
 
     # ------------------------------------------------------------------------
@@ -445,6 +472,7 @@ class BlcModel:
         self.uncertain_turns = max(0, self.uncertain_turns - 1)
         uncertain_before = self.uncertain_turns
         self.uncertain = False
+        self.uncertain_after = False
 
         # Bins and the egress
         answers = []
@@ -469,6 +497,8 @@ class BlcModel:
 
         if self.uncertain:
             self.uncertain_turns = 3
+        if self.uncertain_after:
+            self.uncertain_turns = max(self.uncertain_turns, 4)
         self.exact = uncertain_before == 0 and not self.uncertain
         self.turn_number += 1
         return answers
@@ -480,6 +510,14 @@ class BlcModel:
     def _decide(self, result, nominal: bool) -> bool:
         if result is None:
             self.uncertain = True
+            return nominal
+        return result
+
+    # A decision at the marker that ends a turn whose outcome changes nothing
+    # before that marker reaches the core leaves the turn itself exact.
+    def _decide_after(self, result, nominal: bool) -> bool:
+        if result is None:
+            self.uncertain_after = True
             return nominal
         return result
 
@@ -594,11 +632,49 @@ class BlcModel:
             done_reading = self._decide(compare(previous.forward_read_end, core_time), False)
             if not done_reading:
                 return
+
+        # First window of a new bin count (release 1.5): discarded while the
+        # forward pass before it still writes its scratch bank, and when it is
+        # accepted every earlier window without a finished table is dropped.
+        new_count = window.count != self.accepted_count
+        if new_count and previous is not None:
+            written = self._decide_after(compare(previous.forward_finish, core_time), False)
+            if not written:
+                return
+        self.accepted_count = window.count
+        if new_count:
+            previous = self._drop_unfinished(core_time)
         job = _Job(window, self.settings.copy(), core_time, previous)
         job.close_turn = self.turn_number + 1
         self.jobs.append(job)
         self.last_job = job
         self._schedule()
+
+    def _drop_unfinished(self, time) -> _Job | None:
+        """Drops every job whose table is not finished at core time time, and
+        returns the job whose finished table waits for its swap, if any."""
+        kept = None
+        for job in list(self.jobs):
+            finished = job.backward_finish is not None \
+                and self._decide_after(compare(job.backward_finish, time), False)
+            if finished:
+                kept = job
+                continue
+            self.jobs.remove(job)
+            self.dropped.append(job)
+            if job.previous is not None and job.previous in self.jobs:
+                job.previous = None
+
+            # Entries that the stopped pass wrote before the drop still count
+            for index in job.clip_index:
+                early, late = self.clip_events[index]
+                if early - CLIP_DELAY[0] > time[1]:
+                    self.clip_events[index] = (NEVER, NEVER)
+                elif late - CLIP_DELAY[1] >= time[0]:
+                    self.clip_events[index] = (early, NEVER)
+        if self.last_job is not None and self.last_job not in self.jobs:
+            self.last_job = kept
+        return kept
 
     def _schedule(self):
         for job in self.jobs:
@@ -821,6 +897,7 @@ class BlcModel:
                 + CLIP_DELAY[0]
             late = job.backward_start[1] + CYCLES_PER_BIN * (order + 1) + BACKWARD_PIPELINE[1] \
                 + CLIP_DELAY[1]
+            job.clip_index.append(len(self.clip_events))
             self.clip_events.append((early, late))
 
     def _clipped_at(self, time: int) -> bool | None:

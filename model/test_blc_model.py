@@ -8,7 +8,7 @@ import unittest
 from model.blc_model import (CONTROL, GAIN_BASE, LIVE_COUNT, LOOP_ENABLE, LOWPASS, MODE, MODE_B,
                              MUTED, NORMALIZE, REALIGNED, STATUS, STATUS_CLEAR, SWITCH_BUSY,
                              TABLE_CLIPPED, TABLE_COUNT, TABLE_VALID, WINDOW, WINDOW_ABANDONED,
-                             BlcModel, Settings, average, backward_pass, forward_pass,
+                             BlcModel, Settings, _Window, average, backward_pass, forward_pass,
                              full_scale_entries, saturate, window_table)
 
 UNITY = 0x4000
@@ -204,6 +204,92 @@ class Schedule(unittest.TestCase):
         expected = window_table(averaged, model.settings, [UNITY] * count, kept, count)
         played = [answer for answer in answers if None not in answer]
         self.assertTrue(expected in played)
+
+    # Release 1.5, specification 6.2 and 6.5: N falls from 272 to 69 at the
+    # marker that closes the window of turns 9 to 11. The window of turns 12
+    # to 14 closes while that window's forward pass still reads its bank and
+    # is discarded. The window of turns 15 to 17 is the first window of the
+    # new count, drops the backward pass of turns 9 to 11, adds its
+    # correction to the table of turns 6 to 8 and plays from marker 21 (T3).
+    # The dropped table never goes live, so TABLE_COUNT counts three tables
+    # of 272 bins and two of 69 by turn 25.
+    def test_first_window_of_a_new_count_drops_the_old_count(self):
+        generator = random.Random(17)
+        model = loaded_model(272, 3)
+        turns = [random_turn(272 if t < 12 else 69, generator) for t in range(26)]
+        answers = [model.turn(bins) for bins in turns]
+        settings = Settings(window=3)
+        gains = [UNITY] * 272
+        live = None
+        for first in (0, 3, 6):
+            live = window_table(turns[first:first + 3], settings, gains, live, 272)
+        old = window_table(turns[9:12], settings, gains, live, 272)
+        expected = window_table(turns[15:18], settings, gains, live, 272)
+        self.assertEqual(answers[12], live[:69])
+        self.assertEqual(answers[21], expected)
+        self.assertNotIn(old[:69], answers)
+        self.assertNotIn(window_table(turns[15:18], settings, gains, old, 272), answers)
+        self.assertEqual([job.count for job in model.dropped], [272])
+        self.assertEqual(model.live_turns[-3:], [3, 3, 3])
+        self.assertEqual(model.read(LIVE_COUNT), 69)
+        self.assertEqual(model.read(TABLE_COUNT), 5)
+
+    # A window of a new count that closes after the forward pass before it
+    # has read its bank but before that pass has written its last scratch
+    # entry is discarded (release 1.5). One of the same count is taken.
+    def test_new_count_closing_in_a_forward_pass_is_discarded(self):
+        for count, taken in ((100, True), (50, False)):
+            model = loaded_model(100, 2)
+            model._apply_writes(0)
+            window = _Window(0, 2)
+            window.count = 100
+            window.sums = [(0, 0)] * 100
+            model._close(window, (100, 100))
+            previous = model.last_job
+            previous.forward_read_end = (400, 410)
+            previous.forward_finish = (420, 430)
+            model.jobs = [previous]
+            window = _Window(500, 2)
+            window.count = count
+            window.sums = [(0, 0)] * count
+            model._close(window, (415, 418))
+            self.assertEqual(model.last_job is not previous, taken)
+            self.assertEqual(model.accepted_count, 100 if not taken else count)
+
+    # Release 1.5, interface specification 7: a request that a second write
+    # cancels in step 1 mutes nothing and leaves the wait for the first window
+    # after the last switch running, so that window still averages Tm + 4.
+    def test_cancelled_request_leaves_the_wait_after_a_switch(self):
+        generator = random.Random(11)
+        count = 96
+        model = loaded_model(count, 2)
+        for _ in range(10):
+            model.turn(random_turn(count, generator))
+        model.write(CONTROL, LOOP_ENABLE | MODE_B)
+        turns = []
+        answers = []
+        kept = None
+        first_muted = None
+        for t in range(16):
+            if first_muted is not None and t == first_muted + 2:
+                model.write(CONTROL, LOOP_ENABLE)
+                model.write(CONTROL, LOOP_ENABLE | MODE_B)
+            turns.append(random_turn(count, generator))
+            answers.append(model.turn(turns[-1]))
+            if kept is None and model.switch_state == "draining":
+                kept = model.live_table
+            if first_muted is None and answers[-1] == [None] * count:
+                first_muted = t
+        muted = [answer == [None] * count for answer in answers]
+        self.assertEqual(muted[first_muted:], [True] * 3 + [False] * (13 - first_muted))
+        self.assertEqual(model.read(STATUS) & (MODE | SWITCH_BUSY | MUTED), MODE)
+        averaged = turns[first_muted + 4:first_muted + 6]
+        expected = window_table(averaged, model.settings, [UNITY] * count, kept, count)
+        played = [answer for answer in answers if None not in answer]
+        self.assertIn(expected, played)
+        early = window_table(turns[first_muted + 3:first_muted + 5], model.settings,
+                             [UNITY] * count, kept, count)
+        self.assertNotIn(early, played)
 
     def test_reads_return_held_words(self):
         model = BlcModel()

@@ -11,8 +11,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.blc_model import (CONTROL, FULL_SCALE, GAIN_BASE, LIVE_COUNT, LOOKAHEAD,  # noqa: E402
-                             LOOP_ENABLE, LOWPASS, MODE_B, NORMALIZE, PASS_HOLD, STATUS,
+from model.blc_model import (CONTROL, FULL_SCALE, GAIN_BASE, INGRESS_LATENCY,  # noqa: E402
+                             LIVE_COUNT, LOOKAHEAD, LOOP_ENABLE, LOWPASS, MODE_B, NORMALIZE, PASS_HOLD, STATUS,
                              STATUS_CLEAR, TABLE_CLIPPED, TABLE_COUNT, WINDOW, WINDOW_ABANDONED,
                              BlcModel, backward_pass, forward_pass, full_scale_entries,
                              saturate, window_table)
@@ -60,6 +60,8 @@ NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, F
     WAIT_READY, PAUSE, RESET_RING_READS = range(12)
 
 RESET_BIN_AT     = 15         # bin_rst_n falling exactly at the step's bin
+
+INGRESS_IN       = INGRESS_LATENCY  # marker at the west port until core control sees it
 
 KIND_WRITE, KIND_READ, KIND_RAW, KIND_GAINS = range(4)
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER, ERROR_REFRESH = range(4)
@@ -585,7 +587,132 @@ def bin_count_change(seed):
     status_reads(case)
     traffic(case, 1, 108)
     case.bound_tables(first, len(case.steps) - 1, count=108)
+
+    # Release 1.5: the count changes at a window close, so the first window
+    # of the new count meets the backward pass of the last window of the old
+    # one, which it drops. Each case starts from a core reset, so that its
+    # tables do not build on those of the cases before it.
+    change_at_close(case, 3, 272, 69, 18)
+    change_at_close(case, 2, 269, 82, 16)
+    change_at_close(case, 3, 275, 71, 16)
+    change_to_four_bins(case)
     case.save()
+
+
+# ============================================================================
+# First window of a new bin count (release 1.5)
+# ============================================================================
+
+# rst_n with WINDOW held at the given value, after the last answers have left
+def fresh_start(case, window):
+    case.write(WINDOW, window)
+    case.quiet(action=PAUSE, parameter=10)
+    case.quiet(action=RESET_CORE, parameter=200)
+    case.quiet(action=WAIT_READY)
+    restart_model(case)
+
+
+# The last window of the model closed at the marker that ended the turn just
+# fed, was accepted, and has the given bin count.
+def just_closed(model, count):
+    job = model.last_job
+    return job is not None and job.count == count and job.close_turn == model.turn_number \
+        and model.window is not None and model.window.count is None
+
+
+# Windows of W turns of the first count, then the second count from the
+# marker that closes one of them (T0), the table of that count's window live
+# then. That window's forward pass still reads its averager bank when the
+# first window of the second count closes, which is discarded. The next one
+# is accepted while the old window's backward pass runs, drops it, and is
+# live by its own third marker. On release 1.4 it waited for that backward
+# pass and its swap, and went live a marker later or more.
+def change_at_close(case, window, first, second, turns):
+    fresh_start(case, window)
+    traffic(case, 3 * window + 5, first)
+    for _ in range(4 * window):
+        if just_closed(case.model, first) and case.model.live_count == first:
+            break
+        traffic(case, 1, first)
+    else:
+        raise RuntimeError(f"{case.name}: no close of a {first}-bin window with its count live")
+    closed = case.model.last_job
+    start = len(case.steps)
+    traffic(case, turns, second)
+    status_reads(case)
+    traffic(case, 1, second)
+    if closed not in case.model.dropped or closed.table is None:
+        raise RuntimeError(f"{case.name}: the backward pass of the last {first}-bin window "
+                           f"was not dropped while it ran")
+    case.bound_tables(start, len(case.steps) - 1, count=second)
+
+
+# Two-turn windows of 512 bins, then 4 bins from a window close, with W = 14
+# from that close on (k = 13 for N = 4). The model covers N of 64 or more, so
+# the 4-bin turns are worked out here from the model's intervals: the
+# windows that close while the last 512-bin window's forward pass reads its
+# averager bank are discarded, and the first one that closes after that pass
+# has ended drops its backward pass and adds its correction to the table
+# that was live before, that of the window before it. Every 4-bin table is
+# live by its 13th marker, each turn from there plays it or the next one,
+# and none of the 512-bin windows' tables plays in a 4-bin turn from then.
+# On release 1.4 the first 4-bin table followed the last 512-bin table and
+# its swap, more than a hundred markers later.
+def change_to_four_bins(case, small=4, turns=14, latest=13, tables=5):
+    fresh_start(case, 2)
+    traffic(case, 8, 512)
+    for _ in range(4):
+        if case.model.window is not None and case.model.window.done == 1 \
+                and case.model.live_count == 512 and not case.model.jobs[1:]:
+            break
+        traffic(case, 1, 512)
+    case.write(WINDOW, turns)
+    traffic(case, 1, 512)
+    model = case.model
+    closed = model.last_job
+    before = closed.previous
+    if not just_closed(model, 512) or before is None or before.table is None \
+            or closed.forward_read_end is None:
+        raise RuntimeError(f"{case.name}: no 512-bin close with its forward pass scheduled")
+
+    # The first 4-bin window that is accepted
+    marker = model.bin_index * 2
+    for window in range(1, 64):
+        close = (marker + 2 * small * turns * window + INGRESS_IN[0],
+                 marker + 2 * small * turns * window + INGRESS_IN[1])
+        if close[1] < closed.forward_read_end[0]:
+            continue
+        if close[0] > closed.forward_finish[1]:
+            break
+        raise RuntimeError(f"{case.name}: a {small}-bin window closes at {close} against the "
+                           f"forward pass of the last 512-bin window, {closed.forward_read_end} "
+                           f"to {closed.forward_finish}")
+    settings = model.settings.copy()
+    gains = list(model.gains)
+    case.model = None
+
+    first = len(case.steps)
+    pattern = case.random.randrange(1, 0xFFFF)
+    bins = [error_bin(pattern, b, 6) for b in range(small)]
+    closes = [first + turns * (window + j) for j in range(tables + 1)]
+    end = closes[tables - 1] + latest
+    chain = []
+    live, live_count = before.table, 512
+    for j, close in enumerate(closes):
+        live = window_table([bins] * turns, settings, gains, live, live_count)
+        live_count = small
+        stated = close + latest < end
+        chain.append(case.register(live, close=close, small=True, must=stated,
+                                   stated=latest if stated else 0))
+    if len(set(chain)) != len(chain):
+        raise RuntimeError(f"{case.name}: two {small}-bin tables are equal")
+    for step in range(first, end):
+        live = [j for j, close in enumerate(closes) if close + latest <= step]
+        if not live:
+            case.turn(small, pattern, 6, op_at=0, expect=FREE, model=False)
+        else:
+            case.turn(small, pattern, 6, op_at=0, expect=PLAYED, table=chain[live[-1]], span=1,
+                      model=False)
 
 
 def settings_in_passes(seed):
@@ -786,6 +913,7 @@ def early_marker_reset(case, seed):
 # The resend has applied CONTROL 620 to 700 ns after the release in every
 # reset of the bench, and the bounds below widen that by 20 and 50 ns.
 BIN_NS           = 17.391
+BIN_B_NS         = 22.727
 RESET_NS         = 200
 RESET_START_NS   = 50.0
 MARKER_IN_NS     = (35.0, 105.0)
@@ -1034,6 +1162,7 @@ def mode_switch(seed):
         case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=EXACT, table=kept,
                   model=False)
     closed_loop_switch(case)
+    closed_loop_cancelled_switch(case)
     case.save()
 
 
@@ -1199,6 +1328,75 @@ def closed_loop_switch(case):
             or t >= second_muted + 4
         case.turn(count, pattern, 0, action=action, expect=MUTED if muted else FREE,
                   model=False)
+        case.steps[-1].update(cavity_lag=lag, cavity_phase=phase, cavity_check=int(check))
+
+
+# The same closed loop with N = 160, L = 12 and W = 16 across a switch from A
+# to B, and a request for A that a request for B cancels in step 1 (release
+# 1.5). Both writes are made 400 ns after the marker of Tm + 2 at the west
+# port, while the core waits for the first window after the switch. The
+# cancelled request must leave that wait running, so the first window still
+# starts at Tm + 4 and the cavity error stays at the noise through the first
+# two tables after the switch. On release 1.4 the cancel ended the wait, the
+# first window started at Tm + 3, whose first L bins follow the muted
+# corrections of Tm + 2, and the error rose to several hundred LSB when its
+# table went live. The mode stays B, with no mute and no switch in progress.
+CANCEL_AT_NS     = 400
+
+
+def closed_loop_cancelled_switch(case):
+    count = 160
+    turns = 16
+    lag = 12
+    phase = 23
+    angle = 2 * math.pi * phase / 64
+    case.write(CONTROL, 0)
+    case.write(WINDOW, turns)
+    case.write(LOOKAHEAD, lag)
+    case.write(NORMALIZE, 4)
+    case.write(LOWPASS, 0xFFFF)
+    case.write(0x008, round(-math.cos(angle) * 0x4000) & 0xFFFF)
+    case.write(0x009, round(math.sin(angle) * 0x4000) & 0xFFFF)
+    case.write(0x00A, 0)
+    case.write(0x00B, 0)
+    for b in range(count):
+        case.write(GAIN_BASE + b, 0x4000)
+    case.write(CONTROL, LOOP_ENABLE)
+    case.quiet()
+    case.quiet(action=RESET_CORE, parameter=200)
+    case.quiet(action=WAIT_READY)
+
+    # Turns of the writes, and the first muted turn of the switch
+    loop_off = turns + 1
+    loop_on = 2 * turns + 1
+    switch = 4 * turns - 8
+    first_muted = switch + 2
+    cancel = first_muted + 2
+    end = first_muted + 4 + 2 * turns + 10
+    cancel_at = math.ceil(CANCEL_AT_NS / BIN_B_NS)
+
+    pattern = case.random.randrange(1, 0xFFFF)
+    for t in range(end):
+        op_at = 16
+        if t == loop_off:
+            case.write(CONTROL, 0)
+        if t == loop_on:
+            case.write(CONTROL, LOOP_ENABLE)
+        if t == switch:
+            case.write(CONTROL, LOOP_ENABLE | MODE_B)
+        if t == cancel:
+            case.write(CONTROL, LOOP_ENABLE)
+            case.write(CONTROL, LOOP_ENABLE | MODE_B)
+            op_at = cancel_at
+        if t == cancel + 1:
+            case.read(STATUS, 0x0003, 0x000F)
+            case.read(CONTROL, LOOP_ENABLE | MODE_B)
+        if t == end - 1:
+            case.read(STATUS, 0x0003, 0x000F)
+        muted = first_muted <= t < first_muted + 3
+        check = turns + 5 <= t < first_muted or t >= first_muted + 4
+        case.turn(count, pattern, 0, op_at=op_at, action=RATE_B if t == first_muted else NONE,
+                  expect=MUTED if muted else FREE, model=False)
         case.steps[-1].update(cavity_lag=lag, cavity_phase=phase, cavity_check=int(check))
 
 
