@@ -21,11 +21,9 @@ This document states everything that can be seen at the ports and in the
 registers. The arithmetic of the correction is given in the specification,
 section 5, and the reference model implements both documents.
 
-This edition specifies releases 1.1 and 1.2 of the block. Release 1.1 adds
-the sticky STATUS bit 9, TABLE_CLIPPED, and changes nothing else at the ports
-or in the registers. Section 9 lists what differs from release 1.0. Release
-1.2 is a new implementation of release 1.1 at lower power, and section 10
-states that nothing differs at the ports or in the registers.
+This edition specifies release 1.5 of the block. Sections 9 to 13 list
+what each release from 1.1 on changed at the ports and in the registers,
+and sections 2 to 8 state the behaviour of release 1.5.
 
 2. Ports
 ========
@@ -121,7 +119,10 @@ A finished table whose bin count differs from the live table's is swapped in
 at once, and so is the last table of the old count when a window of a new
 count waits for it (specification, section 6.2). The table reader then
 restarts on the new table, the rest of the turn in progress is muted, and
-REALIGNED is set. No entry that the reader read before a restart reaches the
+REALIGNED is set. The first window of a new bin count drops every older
+window whose table is not finished, so that its own table is live by the
+third marker after its close for N of 64 or more, as for any window
+(specification, sections 6.2 and 6.5). No entry that the reader read before a restart reaches the
 output, so every turn is answered whole, muted whole, or answered up to an
 alignment loss or such a swap and muted from there.
 
@@ -175,19 +176,41 @@ A write is refused, and has no effect, in the following cases:
 * the core is in reset, as the ring client's synchronized copy of ``rst_n``
   shows it, from the second or third ``ring_clk`` edge after ``rst_n`` falls
   to the second edge after it rises,
-* the ring client is sending its held settings again after a core reset
+* the ring client is sending its kept writes again after a core reset
   (section 6.3), or
-* the queue is full. The SETTINGS_OVERRUN status bit is then set.
+* the queue is full, or the write is a GAIN write and eight GAIN writes are
+  kept. The SETTINGS_OVERRUN status bit is then set.
 
 The ring client decides the refusal once, at the edge that decodes the
 header, from signals of its own clock. The ERROR bit of the response and the
-held value therefore always agree. A write decoded before the copy of
-``rst_n`` is set is accepted and held, and the resend after the reset applies
-it.
+held value therefore always agree.
+
+Every write that is answered without ERROR takes effect, also when a core
+reset follows it. The ring client holds every setting, and it keeps each
+accepted GAIN write until it sees, two ``ring_clk`` cycles late, that the
+core has taken the write from the queue. A core reset clears the queue, so
+a write accepted shortly before ``rst_n`` falls, or decoded after the fall
+but before the copy of ``rst_n`` is set, is treated as listed below.
+
+.. table:: Writes accepted near the fall of rst_n
+
+   ==============================  ==========================================================
+   Write                           Effect
+   ==============================  ==========================================================
+   CONTROL, WINDOW, LOOKAHEAD,     Held. The resend after the reset applies the held value.
+   NORMALIZE, LOWPASS, COEF
+   GAIN(b)                         Kept until the core has taken it. The resend sends every
+                                   kept write again, in the order accepted, before the
+                                   settings. A kept write that the core applied before the
+                                   reset is applied again with the same value.
+   STATUS_CLEAR                    Bit 6 acts in the ring client at once. The core-held bits
+                                   are cleared by ``rst_n`` in any case.
+   Other addresses                 Acknowledged and ignored.
+   ==============================  ==========================================================
 
 The queue drains one entry in about six core cycles, so a burst of writes on
-the ring, one message every two ``ring_clk`` cycles, never fills it in normal
-operation.
+the ring, one message every two ``ring_clk`` cycles, never fills it, nor the
+eight kept GAIN writes, in normal operation.
 
 5. Registers
 ============
@@ -222,7 +245,9 @@ addresses are acknowledged and ignored, also while the core is in reset.
 
 Note 1: COEF_RE(0) resets to 0x4000 (1.0), and the other taps reset to zero.
 Taps t from ``TAPS`` up to 3 are not built, and their addresses read zero.
-Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included.
+Note 2: STATUS reads 0x0080 while the core is in reset, bit 9 included,
+from the second edge after the ring client's copy of ``rst_n`` is set
+(section 6.4).
 After ``ring_rst_n`` alone it reads 0x0000 until the first refresh of the
 ring's status copy (section 6.5).
 
@@ -243,7 +268,9 @@ sets the loop enable.
    2      MODE_B       Requested clock: 0 for mode A (``ref_a``), 1 for mode B
    =====  ===========  ==========================================================
 
-A pass that has started always completes. Its table is swapped in as usual.
+A pass that has started completes whatever CONTROL says, and its table is
+swapped in as usual. Only the first window of a new bin count stops the
+passes of older windows (section 3.2).
 
 5.3 WINDOW, LOOKAHEAD, NORMALIZE and LOWPASS
 --------------------------------------------
@@ -364,9 +391,10 @@ The clocks named must be running during the reset.
 6.3 Settings after a core reset
 -------------------------------
 
-After ``rst_n`` is released, the ring client sends all its held settings to
-the core again, in address order from WINDOW to the last tap, and CONTROL
-last. Core-bound writes are refused until this is done, and STATUS bit 7
+After ``rst_n`` is released, the ring client first sends the GAIN writes
+that it keeps (section 4.3) again, in the order in which they were accepted.
+It then sends all its held settings to the core again, in address order from
+WINDOW to the last tap, and CONTROL last. Core-bound writes are refused until this is done, and STATUS bit 7
 stays set until then. A held mode request of B therefore starts a mode switch
 after every core reset. The resend also follows a core reset that ends while
 ``ring_rst_n`` is still low, with the held values that the ring reset left.
@@ -402,8 +430,13 @@ Note: a core-held bit that ``ring_rst_n`` keeps is read as 0 until the first
 refresh of the ring's status copy after the reset (section 6.5).
 
 While the core is in reset, STATUS reads 0x0080, since the ring's status
-copy is cleared and only CORE_RESET is set. After ``rst_n`` is released the
-core-held bits read 0 until an event sets them again.
+copy is cleared and only CORE_RESET is set. The ring client's copy of
+``rst_n`` (section 4.3) clears the status copy one edge after it is set. A
+read whose response data word is formed before the copy is set shows the
+status from before the reset. One formed on the next edge shows CORE_RESET
+with the other bits from before the reset, and reads formed from the edge
+after that show 0x0080. After ``rst_n`` is released the core-held bits read
+0 until an event sets them again.
 
 6.5 Status reads after a ring reset
 -----------------------------------
@@ -493,7 +526,8 @@ the restart of step 5, so a switch sets no REALIGNED for N of 10 or more.
 
 A request that restores the running mode before the clock has changed
 cancels the switch. In step 1 nothing is muted and SWITCH_BUSY clears, and
-in step 2 the steps run to their end with the clock unchanged. Any other
+the wait of step 6 after an earlier switch goes on as if no request had
+come. In step 2 the steps run to their end with the clock unchanged. Any other
 request that arrives while a switch is in progress is served after it, so
 the block always ends in the mode last requested.
 
@@ -726,3 +760,33 @@ that a user can see are listed below.
    ==============================  ==================================  ==================================
 
 Everything else in sections 2 to 11 holds for release 1.4.
+
+13. Release 1.5
+===============
+
+Release 1.5 mends the first table of a new bin count, the wait for the first
+window after a switch and the writes accepted as ``rst_n`` falls, and it is
+laid out again from synthesis. Its ports, register map, outline and pins are
+those of release 1.4. The differences that a user can see are listed below.
+
+.. table:: Differences from release 1.4
+
+   ==============================  ==================================  ==================================
+   Item                            Release 1.4                         Release 1.5
+   ==============================  ==================================  ==================================
+   First table of a new bin count  after T3 when N fell at a window    by T3 for N of 64 or more, by Tk
+                                   close, and after Tk below 64 bins   below, whatever the count before
+                                                                       (section 3.2)
+   Older windows at a new count    passes ran to their swap            unfinished passes dropped
+                                                                       (section 5.2)
+   Request cancelled in step 1     ended the wait of step 6, so the    leaves the wait running
+   after a switch                  first window could average turns    (section 7)
+                                   that followed muted ones
+   GAIN write accepted near the    lost when decoded before the copy   takes effect, resent after the
+   fall of ``rst_n``               of ``rst_n`` was set or still       reset (section 4.3)
+                                   queued at the fall
+   Eight GAIN writes kept          not applicable                      a further GAIN write is refused
+                                                                       with SETTINGS_OVERRUN (4.3)
+   ==============================  ==================================  ==================================
+
+Everything else in sections 2 to 12 holds for release 1.5.
