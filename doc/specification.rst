@@ -1054,7 +1054,9 @@ runs are listed below.
                         and 275 to 71 with W = 3 and 269 to 82 with W = 2, the
                         first window of the new count dropping the old count's
                         backward pass and live by T3, and from 512 to 4 with
-                        W = 14, every 4-bin table live by T13
+                        W = 14 and 505 to 4 with W = 16, every 4-bin table live
+                        by T13, the 8th 4-bin window after 505 bins closing
+                        while the old forward pass writes its scratch bank
    settings_in_passes   coefficient and gain writes in every phase of both passes
    power_up_tables      first table from random SRAM contents
    mode_switch          switches while passes run with the neighbour early and late,

@@ -13,7 +13,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.blc_model import (CONTROL, FULL_SCALE, GAIN_BASE, INGRESS_LATENCY,  # noqa: E402
                              LIVE_COUNT, LOOKAHEAD, LOOP_ENABLE, LOWPASS, MODE_B, NORMALIZE, PASS_HOLD, STATUS,
-                             STATUS_CLEAR, TABLE_CLIPPED, TABLE_COUNT, WINDOW, WINDOW_ABANDONED,
+                             STATUS_CLEAR, TABLE_CLIPPED, TABLE_COUNT, TABLE_VALID, WINDOW,
+                             WINDOW_ABANDONED,
                              BlcModel, backward_pass, forward_pass, full_scale_entries,
                              saturate, window_table)
 
@@ -596,6 +597,7 @@ def bin_count_change(seed):
     change_at_close(case, 2, 269, 82, 16)
     change_at_close(case, 3, 275, 71, 16)
     change_to_four_bins(case)
+    change_to_four_bins(case, count=505, turns=16, contested=True)
     case.save()
 
 
@@ -647,36 +649,53 @@ def change_at_close(case, window, first, second, turns):
     case.bound_tables(start, len(case.steps) - 1, count=second)
 
 
-# Two-turn windows of 512 bins, then 4 bins from a window close, with W = 14
-# from that close on (k = 13 for N = 4). The model covers N of 64 or more, so
-# the 4-bin turns are worked out here from the model's intervals: the
-# windows that close while the last 512-bin window's forward pass reads its
-# averager bank are discarded, and the first one that closes after that pass
-# has ended drops its backward pass and adds its correction to the table
-# that was live before, that of the window before it. Every 4-bin table is
-# live by its 13th marker, each turn from there plays it or the next one,
-# and none of the 512-bin windows' tables plays in a 4-bin turn from then.
-# On release 1.4 the first 4-bin table followed the last 512-bin table and
-# its swap, more than a hundred markers later.
-def change_to_four_bins(case, small=4, turns=14, latest=13, tables=5):
+# Two-turn windows of N bins, then 4 bins from a window close, with W turns
+# from that close on. The model covers N of 64 or more, so the 4-bin turns
+# are worked out here from the model's intervals: the windows that close
+# while the last N-bin window's forward pass reads its averager bank are
+# discarded, and the first one that closes after that pass has ended drops
+# its backward pass and adds its correction to the table that was live
+# before, that of the window before it. The errors repeat in every turn, so
+# every 4-bin window gives the same correction and each table adds it to
+# the one before. Every 4-bin table is live by its Tk, and each turn from
+# there plays it or a later one, never one of the N-bin windows.
+#
+# With N = 512 and W = 14 (k = 13 for N = 4) the 10th window is the first
+# that is taken. On release 1.4 it waited for the backward pass of the last
+# 512-bin window and its swap, and added to that window's table.
+#
+# With N = 505 and W = 16 the 8th window closes 1024 core cycles after the
+# last 505-bin window, which on the RTL of release 1.5 is 8 cycles after that
+# window's forward pass has read its bank (2 (N + 1) + 4) and 8 before it
+# writes its last scratch entry. Release 1.5 discards it as the first window
+# of a new count. The model's bounds leave open whether the pass still reads
+# its bank, writes its scratch bank or has ended, so the 8th window is
+# contested, and the 9th is surely taken. Each way the first 4-bin table is
+# the same, since the old window's backward pass still runs, and is live by
+# the 9th window's T13, and the tables that follow are allowed one table
+# more. A window taken while the forward pass writes would free its scratch
+# bank under it, and the chain of 4-bin tables would stall.
+def change_to_four_bins(case, count=512, turns=14, latest=13, tables=5, contested=False,
+                        small=4):
     fresh_start(case, 2)
-    traffic(case, 8, 512)
+    traffic(case, 8, count)
     for _ in range(4):
         if case.model.window is not None and case.model.window.done == 1 \
-                and case.model.live_count == 512 and not case.model.jobs[1:]:
+                and case.model.live_count == count and not case.model.jobs[1:]:
             break
-        traffic(case, 1, 512)
+        traffic(case, 1, count)
     case.write(WINDOW, turns)
-    traffic(case, 1, 512)
+    traffic(case, 1, count)
     model = case.model
     closed = model.last_job
     before = closed.previous
-    if not just_closed(model, 512) or before is None or before.table is None \
+    if not just_closed(model, count) or before is None or before.table is None \
             or closed.forward_read_end is None:
-        raise RuntimeError(f"{case.name}: no 512-bin close with its forward pass scheduled")
+        raise RuntimeError(f"{case.name}: no {count}-bin close with its forward pass scheduled")
 
-    # The first 4-bin window that is accepted
+    # The first 4-bin window that is surely taken
     marker = model.bin_index * 2
+    open_windows = []
     for window in range(1, 64):
         close = (marker + 2 * small * turns * window + INGRESS_IN[0],
                  marker + 2 * small * turns * window + INGRESS_IN[1])
@@ -684,20 +703,26 @@ def change_to_four_bins(case, small=4, turns=14, latest=13, tables=5):
             continue
         if close[0] > closed.forward_finish[1]:
             break
-        raise RuntimeError(f"{case.name}: a {small}-bin window closes at {close} against the "
-                           f"forward pass of the last 512-bin window, {closed.forward_read_end} "
-                           f"to {closed.forward_finish}")
+        if not contested:
+            raise RuntimeError(f"{case.name}: a {small}-bin window closes at {close} against "
+                               f"the forward pass of the last {count}-bin window, "
+                               f"{closed.forward_read_end} to {closed.forward_finish}")
+        open_windows.append(window)
+    if contested != (len(open_windows) == 1):
+        raise RuntimeError(f"{case.name}: not one {small}-bin window closes while the last "
+                           f"{count}-bin window's forward pass may write its scratch bank")
     settings = model.settings.copy()
     gains = list(model.gains)
-    case.model = None
 
+    # The model is not fed from here on, only its gains are kept for the
+    # core reset that may follow
     first = len(case.steps)
     pattern = case.random.randrange(1, 0xFFFF)
     bins = [error_bin(pattern, b, 6) for b in range(small)]
-    closes = [first + turns * (window + j) for j in range(tables + 1)]
+    closes = [first + turns * (window + j) for j in range(tables + 2)]
     end = closes[tables - 1] + latest
     chain = []
-    live, live_count = before.table, 512
+    live, live_count = before.table, count
     for j, close in enumerate(closes):
         live = window_table([bins] * turns, settings, gains, live, live_count)
         live_count = small
@@ -706,13 +731,20 @@ def change_to_four_bins(case, small=4, turns=14, latest=13, tables=5):
                                    stated=latest if stated else 0))
     if len(set(chain)) != len(chain):
         raise RuntimeError(f"{case.name}: two {small}-bin tables are equal")
+    span = 2 if contested else 1
     for step in range(first, end):
         live = [j for j, close in enumerate(closes) if close + latest <= step]
         if not live:
             case.turn(small, pattern, 6, op_at=0, expect=FREE, model=False)
         else:
-            case.turn(small, pattern, 6, op_at=0, expect=PLAYED, table=chain[live[-1]], span=1,
-                      model=False)
+            case.turn(small, pattern, 6, op_at=0, expect=PLAYED, table=chain[live[-1]],
+                      span=span, model=False)
+
+    # The table of the last count is live, and no status bit is set by the
+    # drop or the discards
+    case.read(LIVE_COUNT, small)
+    case.read(STATUS, TABLE_VALID, 0x00FF & ~REALIGNED_BIT)
+    case.quiet()
 
 
 def settings_in_passes(seed):
