@@ -278,10 +278,12 @@ class BlcModel:
     a bin that the bounds leave open, and STATUS bit 8 is set.
 
     The first window starts at the first marker. After rst_n the ring
-    client sends its held settings again, and a window starts only at a
-    marker that the core sees after CONTROL has been applied; with
-    resend_late the first marker comes before that, so its turn is taken
-    and discarded and the first window starts at the marker that ends it.
+    client sends the GAIN writes that it keeps again, then its held
+    settings, and a window starts only at a marker that the core sees after
+    CONTROL has been applied; with resend_late the first marker comes
+    before that, so its turn is taken and discarded and the first window
+    starts at the marker that ends it. core_reset() gives the model that
+    follows rst_n alone.
 
     The model covers bin counts of 64 and more and windows of two turns and
     more. It leaves out the resets (it starts just after all three have
@@ -388,6 +390,40 @@ class BlcModel:
             if tap < self.taps:
                 re, im = self.settings.taps[tap]
                 self.settings.taps[tap] = (data, im) if address % 2 == 0 else (re, data)
+
+    def held_writes(self) -> list[tuple[int, int]]:
+        """Held settings in the order of the resend: WINDOW up to the last
+        tap, then CONTROL."""
+        writes = [(WINDOW, self.settings.window), (LOOKAHEAD, self.settings.lookahead),
+                  (NORMALIZE, self.settings.normalize), (LOWPASS, self.settings.lowpass)]
+        for tap, (re, im) in enumerate(self.settings.taps):
+            writes += [(COEF_BASE + 2 * tap, re), (COEF_BASE + 2 * tap + 1, im)]
+        return writes + [(CONTROL, self.control)]
+
+    # The ring client keeps every accepted GAIN write until the core has
+    # taken it, and the resend sends the kept ones again ahead of the held
+    # settings. Which writes the core took before the fall does not matter,
+    # since a taken write that is still kept is applied again with the same
+    # value, so every accepted GAIN write takes effect in the order accepted.
+    def core_reset(self, resend_late: bool = False,
+                   held: dict[int, int] | None = None) -> BlcModel:
+        """The block just after rst_n alone, as a new model whose first turn
+        starts at the first marker after the release. Every write given to
+        write() counts as accepted. held replaces the held settings where
+        the caller knows writes that the model was not given."""
+        model = BlcModel(self.taps, resend_late=resend_late)
+        model.gains = list(self.gains)
+        for address, data in self.pending_writes:
+            if GAIN_BASE <= address < GAIN_BASE + BINS_MAX:
+                model.write(address, data)
+        settings = dict(self.held_writes())
+        if held is not None:
+            settings.update(held)
+        for address in sorted(settings):
+            if address != CONTROL:
+                model.write(address, settings[address])
+        model.write(CONTROL, settings[CONTROL])
+        return model
 
     def read(self, address: int, at_bin: int | None = None) -> int:
         """Value of a ring read. Status registers are taken from the core's

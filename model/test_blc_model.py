@@ -219,6 +219,51 @@ class Schedule(unittest.TestCase):
 
 
 # ============================================================================
+# Core reset
+# ============================================================================
+
+
+class CoreReset(unittest.TestCase):
+
+    # A GAIN write accepted just before rst_n, whether the core took it or
+    # not, is in the gains of the first table after the reset.
+    def test_accepted_gain_write_takes_effect(self):
+        generator = random.Random(17)
+        count = 64
+        model = loaded_model(count, 2)
+        for _ in range(6):
+            model.turn(random_turn(count, generator))
+        model.write(GAIN_BASE + 9, 0x6000)
+        model = model.core_reset()
+        turns = [random_turn(count, generator) for _ in range(6)]
+        answers = [model.turn(bins) for bins in turns]
+        gains = [UNITY] * count
+        gains[9] = 0x6000
+        expected = window_table(turns[0:2], Settings(window=2), gains, None, 0)
+        self.assertEqual(answers[5], expected)
+        old = window_table(turns[0:2], Settings(window=2), [UNITY] * count, None, 0)
+        self.assertNotEqual(expected, old)
+
+    # Kept GAIN writes go first in the order accepted, then WINDOW up to the
+    # last tap and CONTROL last.
+    def test_resend_order(self):
+        model = loaded_model(64, 2)
+        model.turn([(0, 0)] * 64)
+        model.write(GAIN_BASE + 3, 0x1000)
+        model.write(LOWPASS, 0x2000)
+        model.write(GAIN_BASE + 3, 0x3000)
+        model = model.core_reset(held={NORMALIZE: 5})
+        self.assertEqual(model.pending_writes,
+                         [(GAIN_BASE + 3, 0x1000), (GAIN_BASE + 3, 0x3000), (WINDOW, 2),
+                          (0x002, 0), (NORMALIZE, 5), (LOWPASS, 0x2000), (0x008, UNITY),
+                          (0x009, 0), (0x00A, 0), (0x00B, 0), (CONTROL, LOOP_ENABLE)])
+        model.turn([(0, 0)] * 64)
+        self.assertEqual(model.gains[3], 0x3000)
+        self.assertEqual(model.read(NORMALIZE), 5)
+        self.assertEqual(model.read(TABLE_COUNT), 0)
+
+
+# ============================================================================
 # Table clipped, STATUS bit 9
 # ============================================================================
 

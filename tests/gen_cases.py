@@ -810,18 +810,12 @@ def resend_late(count, position):
                        f"resend")
 
 
-# After rst_n the ring client sends its held settings again and the tables
-# are no longer valid. The first window starts at the first marker that the
-# core sees after the resend, the next marker or, when that marker comes
-# before the resend ends (late), the one after it.
+# After rst_n the ring client sends its kept GAIN writes and its held
+# settings again and the tables are no longer valid. The first window starts
+# at the first marker that the core sees after the resend, the next marker
+# or, when that marker comes before the resend ends (late), the one after it.
 def restart_model(case, late=False):
-    gains = case.model.gains
-    case.model = BlcModel(TAPS, resend_late=late)
-    case.model.gains = list(gains)
-    for address in sorted(case.held):
-        if address != CONTROL:
-            case.model.write(address, case.held[address])
-    case.model.write(CONTROL, case.held[CONTROL])
+    case.model = case.model.core_reset(late, case.held)
     case.jobs = {}
     case.last_state = "idle"
     case.last_exact = len(case.tables)
