@@ -175,31 +175,34 @@ module blc_tb;
   logic response_answered;
   logic response_error;
   logic [15:0] response_data;
+  logic        choice_refused;
 
   initial begin
-    checking  = 1'b0;
-    report    = 1'b0;
-    bin_step  = -1;
-    bin_index = 0;
+    checking       = 1'b0;
+    choice_refused = 1'b0;
+    report         = 1'b0;
+    bin_step       = -1;
+    bin_index      = 0;
   end
 
   blc_tb_corr_checker u_corr_checker (
-    .bin_clk    (bin_clk),
-    .ref_a      (ref_a),
-    .ref_b      (ref_b),
-    .rst_n      (rst_n),
-    .bin_rst_n  (bin_rst_n),
-    .enable     (checking),
-    .err_valid  (err_valid),
-    .err_turn   (err_turn),
-    .bin_step   (bin_step),
-    .bin_index  (bin_index),
-    .corr_i     (corr_i),
-    .corr_q     (corr_q),
-    .corr_valid (corr_valid),
-    .report     (report),
-    .errors     (corr_errors),
-    .turns_done (turns_done)
+    .bin_clk        (bin_clk),
+    .ref_a          (ref_a),
+    .ref_b          (ref_b),
+    .rst_n          (rst_n),
+    .bin_rst_n      (bin_rst_n),
+    .enable         (checking),
+    .err_valid      (err_valid),
+    .err_turn       (err_turn),
+    .bin_step       (bin_step),
+    .bin_index      (bin_index),
+    .corr_i         (corr_i),
+    .corr_q         (corr_q),
+    .corr_valid     (corr_valid),
+    .choice_refused (choice_refused),
+    .report         (report),
+    .errors         (corr_errors),
+    .turns_done     (turns_done)
   );
 
   blc_tb_ring_monitor u_ring_monitor (
@@ -224,6 +227,8 @@ module blc_tb;
   op_t         ring_expected [$];
   int          header_cycles [$];   // ring cycle in which each request header is sampled
   int          ring_cycle;
+  int          words_sent;        // words taken from ring_words
+  int          step_words_first;  // index of the first word of the last ring operations issued
   int          ops_issued;
   int          ops_done;
   logic [15:0] last_read;
@@ -239,6 +244,8 @@ module blc_tb;
     last_answered = 1'b0;
     foreign       = 1'b0;
     ring_cycle    = 0;
+    words_sent       = 0;
+    step_words_first = 0;
   end
 
   always @(posedge ring_clk)
@@ -306,10 +313,12 @@ module blc_tb;
     logic [17:0] word;
     if (ring_words.size() == 0 && foreign && next_random(2) == 0)
       push_foreign();
-    if (ring_words.size() > 0)
+    if (ring_words.size() > 0) begin
       word = ring_words.pop_front();
-    else
+      words_sent++;
+    end else begin
       word = {2'b00, 16'(next_random(65536))};
+    end
     {ring_in_frame, ring_in_data} = word[16:0];
     if (word[17])
       header_cycles.push_back(ring_cycle + 1);
@@ -393,7 +402,11 @@ module blc_tb;
         end else if (!response_answered) begin
           if (expected_error != ERROR_EITHER)
             fail($sformatf("ring: request to %03h not answered", op[OP_ADDRESS +: 10]));
+          if (op[OP_CHOICE])
+            choice_refused = 1'b1;
         end else begin
+          if (op[OP_CHOICE])
+            choice_refused = response_error;
           if (expected_error == ERROR_NEVER && response_error)
             fail($sformatf("ring: write of %04h to %03h refused", op[OP_DATA +: 16],
                            op[OP_ADDRESS +: 10]));
@@ -438,11 +451,13 @@ module blc_tb;
   // ==========================================================================
   // A reset starts anywhere within one ring cycle, and a ring read follows
   // its release at once, so that it arrives in the first ring cycle after.
+  // A core reset at a word starts where wait_word() has left it.
   task automatic pulse(input int which, input int length_ns);
     op_t probe;
-    #(next_random(RING_PS) / 1000.0);
+    if (which != ACTION_RESET_CORE_AT_WORD)
+      #(next_random(RING_PS) / 1000.0);
     case (which)
-      ACTION_RESET_CORE: rst_n = 1'b0;
+      ACTION_RESET_CORE, ACTION_RESET_CORE_AT_WORD: rst_n = 1'b0;
       ACTION_RESET_BIN:  bin_rst_n = 1'b0;
       ACTION_RESET_RING, ACTION_RESET_RING_READS: ring_rst_n = 1'b0;
       default: begin
@@ -475,6 +490,15 @@ module blc_tb;
     end
   endtask
 
+  // Returns WORD_RESET_FALL_NS after the rising edge of ring_clk that
+  // samples the given word of the step's ring operations, idle words
+  // included, the first being word 0.
+  task automatic wait_word(input int word);
+    wait (words_sent > step_words_first + word);
+    @(posedge ring_clk);
+    #(WORD_RESET_FALL_NS);
+  endtask
+
   // bin_rst_n falls at the negative edge of bin_clk that sends the step's
   // bin, with no random start, so that it lies a set number of bins before
   // a marker.
@@ -501,6 +525,10 @@ module blc_tb;
       ACTION_RESET_CORE, ACTION_RESET_BIN, ACTION_RESET_RING, ACTION_RESET_ALL,
       ACTION_RESET_RING_READS:
         pulse(action, parameter_value);
+      ACTION_RESET_CORE_AT_WORD: begin
+        wait_word(parameter_value);
+        pulse(action, WORD_RESET_LENGTH_NS);
+      end
       ACTION_HOLD_CORE: begin
         if (rate_b)
           hold_b = 1'b1;
@@ -543,6 +571,7 @@ module blc_tb;
   endtask
 
   task automatic issue_ops(input step_t step);
+    step_words_first = words_sent + ring_words.size();
     for (int i = 0; i < field(step, STEP_OP_COUNT, 12); i++)
       push_op(op_t'(script[OPS_BASE + field(step, STEP_OP_FIRST, 16) + i]));
   endtask

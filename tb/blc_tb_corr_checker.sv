@@ -20,6 +20,7 @@ module blc_tb_corr_checker
   input  logic [15:0] corr_i,
   input  logic [15:0] corr_q,
   input  logic        corr_valid,
+  input  logic        choice_refused,
   input  logic        report,
   output int          errors,
   output int          turns_done
@@ -149,6 +150,14 @@ module blc_tb_corr_checker
     return int'((step >> low) & ((160'd1 << width) - 1));
   endfunction
 
+  // A turn after an open write plays STEP_TABLE when that write was
+  // accepted, and the table in STEP_SPAN when it was refused.
+  function automatic int expected_table(input step_t step);
+    if (step[STEP_CHOICE] && choice_refused)
+      return field(step, STEP_SPAN, 8);
+    return field(step, STEP_TABLE, 16);
+  endfunction
+
   function automatic bit table_in_range(input int table_id, input int low, input int span);
     return table_id >= low && table_id <= low + span;
   endfunction
@@ -185,8 +194,8 @@ module blc_tb_corr_checker
     step     = script[turn_step];
     bin_count     = field(step, STEP_BINS, 10);
     kind     = field(step, STEP_EXPECT, 4);
-    table_id    = field(step, STEP_TABLE, 16);
-    span     = field(step, STEP_SPAN, 8);
+    table_id    = expected_table(step);
+    span     = step[STEP_CHOICE] ? 0 : field(step, STEP_SPAN, 8);
     answered = field(step, STEP_ANSWERED, 10);
     result   = identify(kind == EXPECT_FREE || kind == EXPECT_MUTED ? -1 : table_id, bin_count);
     played[turn_step] = result;
@@ -275,7 +284,7 @@ module blc_tb_corr_checker
       if (bin.valid && bin.step >= 0 && bin.step < STEPS_MAX) begin
         step     = script[bin.step];
         kind     = field(step, STEP_EXPECT, 4);
-        table_id    = field(step, STEP_TABLE, 16);
+        table_id    = expected_table(step);
         answered = field(step, STEP_ANSWERED, 10);
 
         // New turn

@@ -52,6 +52,7 @@ package blc_tb_pkg;
 
   localparam int          STEP_BINS        = 0;      // [9:0], 0 for a quiet step
   localparam int          STEP_MEASURE     = 10;
+  localparam int          STEP_CHOICE      = 11;     // table chosen by the last open write
   localparam int          STEP_IDLE        = 12;
   localparam int          STEP_MEASURE_B   = 13;     // measured in ref_b cycles
   localparam int          STEP_TEST        = 14;     // sent in test mode on ref_a
@@ -92,9 +93,15 @@ package blc_tb_pkg;
   localparam int          ACTION_WAIT_READY = 9;
   localparam int          ACTION_PAUSE     = 10;
   localparam int          ACTION_RESET_RING_READS = 11; // ring_rst_n alone, ring operations at its release
+  localparam int          ACTION_RESET_CORE_AT_WORD = 12; // rst_n after the edge sampling a chosen word
 
   // Reader restarts
   localparam int          ACTION_RESET_BIN_AT = 15;  // bin_rst_n falling exactly at the step's bin
+
+  // rst_n of ACTION_RESET_CORE_AT_WORD, counted from the ring_clk edge that
+  // samples the step's chosen ring word
+  localparam int          WORD_RESET_FALL_NS   = 5;
+  localparam int          WORD_RESET_LENGTH_NS = 250;
 
   // Largest error of a settled closed loop, in LSB of each half
   localparam int          CAVITY_NOISE     = 64;
@@ -106,6 +113,7 @@ package blc_tb_pkg;
 
   localparam int          OP_KIND          = 62;     // [63:62]
   localparam int          OP_ERROR         = 60;     // [61:60]
+  localparam int          OP_CHOICE        = 59;     // open write that chooses later tables
   localparam int          OP_ADDRESS       = 48;     // [57:48]
   localparam int          OP_DATA          = 32;     // [47:32]
   localparam int          OP_MASK          = 16;     // [31:16]

@@ -33,6 +33,7 @@ CLOSES_BASE      = TABLES_MAX * BINS_MAX
 STEP_FIELDS = {              # name: (low bit, width)
     "bins":      (0, 10),
     "measure":   (10, 1),
+    "choice":    (11, 1),
     "idle":      (12, 1),
     "measure_b": (13, 1),
     "test":      (14, 1),
@@ -59,10 +60,12 @@ FREE, MUTED, EXACT, SEQUENCE, PLAYED = range(5)
 NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, FOREIGN, \
     WAIT_READY, PAUSE, RESET_RING_READS = range(12)
 
+RESET_CORE_AT_WORD = 12       # rst_n falling after the ring edge that samples a chosen word
 RESET_BIN_AT     = 15         # bin_rst_n falling exactly at the step's bin
 
 KIND_WRITE, KIND_READ, KIND_RAW, KIND_GAINS = range(4)
 ERROR_NEVER, ERROR_ALWAYS, ERROR_EITHER, ERROR_REFRESH = range(4)
+OP_CHOICE        = 59         # an open write whose answer chooses the tables that follow
 
 # Ring register values after a ring reset
 HELD_RESET = {CONTROL: 0x0000, WINDOW: 0x0010, LOOKAHEAD: 0x0000, NORMALIZE: 0x0004,
@@ -744,6 +747,7 @@ def reset_core(seed):
     case.closes[lowest]["must"] = True
     case.read(STATUS, 0x0003, 0x00CB)
     case.quiet()
+    gain_writes_at_reset(case)
     case.save()
 
 
@@ -791,17 +795,23 @@ RESET_START_NS   = 50.0
 MARKER_IN_NS     = (35.0, 105.0)
 RESEND_END_NS    = (600.0, 750.0)
 
+# Each kept GAIN write adds one queue entry to the resend, which the core
+# drains in about six of its cycles, 68 ns in mode B.
+RESEND_ENTRY_NS  = 70.0
+
 # rst_n positions in a 64-bin turn whose next marker surely comes after the
 # resend, and surely before it
 RESEND_DONE_AT   = (4, 9)
 RESEND_LATE_AT   = (26, 40)
 
 
-def resend_late(count, position):
-    west = (count - position + 0.5) * BIN_NS - RESET_NS
-    early = west - RESET_START_NS + MARKER_IN_NS[0]
-    late = west + MARKER_IN_NS[1]
-    if early > RESEND_END_NS[1]:
+# start gives the earliest and latest fall of rst_n after the falling edge
+# of bin position, and kept the GAIN writes that the resend may carry.
+def resend_late(count, position, start=(0.0, RESET_START_NS), length=RESET_NS, kept=0):
+    west = (count - position + 0.5) * BIN_NS - length
+    early = west - start[1] + MARKER_IN_NS[0]
+    late = west - start[0] + MARKER_IN_NS[1]
+    if early > RESEND_END_NS[1] + kept * RESEND_ENTRY_NS:
         return False
     if late < RESEND_END_NS[0]:
         return True
@@ -819,6 +829,240 @@ def restart_model(case, late=False):
     case.jobs = {}
     case.last_state = "idle"
     case.last_exact = len(case.tables)
+
+
+# ============================================================================
+# GAIN writes at the fall of rst_n
+# ============================================================================
+
+# rst_n falls 5 ns after the ring edge E0 that samples a chosen word of the
+# turn's ring operations and stays low for 250 ns. The ring client's copy of
+# rst_n is set on E0 + 2, or on E0 + 3 when it resolves late, and a write is
+# decided on the edge that samples its data word. A write whose data word is
+# sampled on E0 + 2 or before is accepted, on E0 + 3 it may go either way,
+# and from E0 + 4 on it is refused.
+WORD_RESET_NS    = 250
+WORD_FALL_NS     = 5.0
+RING_NS          = 50.0
+GAIN_RESET_COUNT = 96
+
+# Bins of a 96-bin turn at which the ring operations start, so that the next
+# marker reaches the core surely after the resend, or surely before it
+WORD_RESET_DONE_AT = 2
+WORD_RESET_LATE_AT = 44
+
+# Writes of each reset as (edge that samples the header, counted from E0,
+# bin slot or None for LOWPASS, answer), and whether the next marker reaches
+# the core before the resend ends. The open write comes last, since the
+# tables after it depend on its answer.
+GAIN_RESETS = (
+
+    # Data word on E0 + 1, E0 + 2 and E0 + 4
+    (((0, 0, ERROR_NEVER),), False),
+    (((1, 1, ERROR_NEVER),), False),
+    (((3, 2, ERROR_ALWAYS),), False),
+
+    # Three in a burst, the last decided on E0 + 1
+    (((-4, 3, ERROR_NEVER), (-2, 4, ERROR_NEVER), (0, 5, ERROR_NEVER)), False),
+    (((-4, 6, ERROR_NEVER), (-2, 7, ERROR_NEVER), (0, 8, ERROR_NEVER)), True),
+
+    # One bin twice, the later value last, and a third decided on E0 + 2
+    (((-3, 9, ERROR_NEVER), (-1, 9, ERROR_NEVER), (1, 10, ERROR_NEVER)), False),
+
+    # A held setting between two GAIN writes, the second refused
+    (((-2, 11, ERROR_NEVER), (0, None, ERROR_NEVER), (3, 12, ERROR_ALWAYS)), False),
+
+    # Data word on E0 + 3, either answer
+    (((2, 13, ERROR_EITHER),), False),
+)
+KEPT_FIRST_SLOT  = 14
+KEPT_MAX         = 8
+
+
+# A turn fed to the model that takes the open write as accepted, and to the
+# one that takes it as refused, given in other with its last exact table.
+# Where the two tables differ, the bench checks the one that the write's
+# answer chooses.
+def turn_either(case, other, count, pattern, shift):
+    step = case.turn(count, pattern, shift)
+    if other is None:
+        return
+    fields = case.steps[step]
+    accepted, last_exact = case.model, case.last_exact
+    case.model, case.last_exact = other
+    answers = case.model.turn([error_bin(pattern, b, shift) for b in range(count)])
+    case.track_jobs(step)
+    refused = case.classify(answers)
+    other[:] = [case.model, case.last_exact]
+    case.model, case.last_exact = accepted, last_exact
+    if all(fields.get(key) == value for key, value in refused.items()):
+        return
+    if fields["expect"] == refused["expect"] == EXACT \
+            and fields["answered"] == refused["answered"]:
+        fields.update(choice=1, span=refused["table"])
+        return
+    print(f"{case.name}: turn {step} differs in kind with the open write's answer, left free")
+    fields.update(expect=FREE)
+
+
+def new_value(case, address, old):
+    while True:
+        if address == LOWPASS:
+            value = case.random.randrange(0x3000, 0x7000)
+        else:
+            value = case.random.randrange(-0x2000, 0x6000) & 0xFFFF
+        if value != old:
+            return value
+
+
+# Every write of a reset must change the first table after it, or be
+# overwritten by a later write to its address: the first table with the
+# write's answer reversed differs from the expected one.
+def check_writes_seen(case, writes, patterns, late, first_table):
+    model = case.model
+    count = len(case.tables[first_table])
+    first = 1 if late else 0
+    turns = [[error_bin(pattern, b, shift) for b in range(count)]
+             for pattern, shift in patterns[first:first + 2]]
+    table = window_table(turns, model.settings, model.gains, None, 0)
+    if table != list(case.tables[first_table]):
+        raise RuntimeError(f"{case.name}: the first table after the reset is not that of its "
+                           f"first window")
+    for k, (address, value, accepted, old) in enumerate(writes):
+        final = old
+        for j, (other, other_value, other_accepted, _) in enumerate(writes[k:], k):
+            if other == address and other_accepted != (j == k):
+                final = other_value
+        masked = (model.settings.lowpass if address == LOWPASS
+                  else model.gains[address - GAIN_BASE]) == final
+        if masked and any(other == address for other, _, _, _ in writes[k + 1:]):
+            continue
+        gains = list(model.gains)
+        settings = model.settings.copy()
+        if address == LOWPASS:
+            settings.lowpass = final
+        else:
+            gains[address - GAIN_BASE] = final
+        if window_table(turns, settings, gains, None, 0) == table:
+            raise RuntimeError(f"{case.name}: the write of {value:04x} to {address:03x} does not "
+                               f"change the first table after the reset")
+
+
+# W = 2, N = 96, the loop on and gains loaded. GAIN writes answered without
+# ERROR just before rst_n falls, or decoded before the ring client's copy of
+# rst_n is set, take effect through the resend after the reset. Refused
+# writes take none. Last come eight writes kept while the core clock
+# stands, two refused behind them, and the open write.
+def gain_writes_at_reset(case):
+    count = GAIN_RESET_COUNT
+    bins = case.random.sample(range(count), KEPT_FIRST_SLOT + KEPT_MAX + 2)
+
+    # Back to mode A through a core reset, so that no switch runs
+    case.write(CONTROL, LOOP_ENABLE)
+    case.turn(128, case.random.randrange(1, 0xFFFF), 4, op_at=4, action=RESET_CORE,
+              action_at=8, parameter=200, expect=FREE, model=False)
+    restart_model(case, resend_late(128, 8))
+    case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RATE_A)
+    traffic(case, 7, count)
+
+    for writes, late in GAIN_RESETS[:-1]:
+        reset_at_word(case, count, bins, writes, late)
+    eight_kept(case, count, bins[KEPT_FIRST_SLOT:])
+    reset_at_word(case, count, bins, *GAIN_RESETS[-1])
+
+
+def reset_at_word(case, count, bins, writes, late):
+
+    # Writes placed around E0, and the word that E0 samples
+    seen = []
+    open_write = None
+    previous = None
+    for header, slot, error in writes:
+        delay = max(0, header) if previous is None else header - previous - 2
+        previous = header
+        address = LOWPASS if slot is None else GAIN_BASE + bins[slot]
+        old = case.held[LOWPASS] if slot is None else case.model.gains[bins[slot]]
+        for other, value, accepted, _ in seen:
+            old = value if other == address and accepted else old
+        value = new_value(case, address, old)
+        if error == ERROR_EITHER:
+            case.batch.append(op_word(KIND_WRITE, error, address, value, 0, delay)
+                              | 1 << OP_CHOICE)
+            case.model.write(address, value)
+            open_write = (address, value)
+        else:
+            case.write(address, value, error=error, delay=delay)
+        seen.append((address, value, error != ERROR_ALWAYS, old))
+    word = max(0, writes[0][0]) - writes[0][0]
+    kept = sum(1 for address, _, accepted, _ in seen if accepted and address >= GAIN_BASE)
+
+    # rst_n after E0, and a model for each answer of an open write
+    position = WORD_RESET_LATE_AT if late else WORD_RESET_DONE_AT
+    start = (WORD_FALL_NS + RING_NS * (word + 0.5), WORD_FALL_NS + RING_NS * (word + 1.5))
+    if resend_late(count, position, start, WORD_RESET_NS, kept) != late:
+        raise RuntimeError(f"{case.name}: rst_n at bin {position} is not "
+                           f"{'before' if late else 'after'} the resend")
+    case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=position,
+              action=RESET_CORE_AT_WORD, action_at=position, parameter=word, expect=FREE,
+              model=False)
+    other = None
+    if open_write is not None:
+        pending = case.model.pending_writes
+        case.model.pending_writes = [w for w in pending if w != open_write]
+        other = [case.model.core_reset(late, case.held), len(case.tables)]
+        case.model.pending_writes = pending
+    restart_model(case, late)
+    first_table = len(case.tables)
+
+    patterns = []
+    for _ in range(8):
+        patterns.append((case.random.randrange(1, 0xFFFF), case.random.choice((2, 3, 4))))
+        turn_either(case, other, count, *patterns[-1])
+    if other is None:
+        write_again(case, seen)
+    case.read(STATUS, 0x0001, 0x00C1)
+    turn_either(case, other, count, case.random.randrange(1, 0xFFFF), 4)
+    check_writes_seen(case, seen, patterns, late, first_table)
+
+
+# Every address that a reset's writes reached is written again with the
+# value that it holds, which changes nothing where the writes took effect.
+# A write that the block lost thus fails the turns after its own reset
+# alone.
+def write_again(case, seen):
+    for address in dict.fromkeys(address for address, _, _, _ in seen):
+        if address == LOWPASS:
+            case.write(address, case.held[LOWPASS])
+        else:
+            case.write(address, case.model.gains[address - GAIN_BASE])
+
+
+# The queue fills with eight GAIN writes while the core clock stands, and
+# two more are refused. rst_n falls within a bin or so of the clock's
+# restart, before the core can take more than one of them.
+def eight_kept(case, count, bins):
+    seen = []
+    for k, b in enumerate(bins):
+        value = new_value(case, GAIN_BASE + b, case.model.gains[b])
+        case.write(GAIN_BASE + b, value, error=ERROR_NEVER if k < KEPT_MAX else ERROR_ALWAYS)
+        seen.append((GAIN_BASE + b, value, k < KEPT_MAX, case.model.gains[b]))
+    case.read(STATUS, 0x0040, 0x0040)
+    case.quiet(action=HOLD_CORE, parameter=300)
+    case.quiet(action=RESET_CORE, parameter=200)
+    case.quiet(action=WAIT_READY)
+    case.read(STATUS, 0x0000, 0x00C0)
+    case.quiet()
+    restart_model(case)
+    first_table = len(case.tables)
+
+    patterns = []
+    for _ in range(8):
+        patterns.append((case.random.randrange(1, 0xFFFF), case.random.choice((2, 3, 4))))
+        case.turn(count, *patterns[-1])
+    write_again(case, seen)
+    case.read(STATUS, 0x0001, 0x00C1)
+    case.turn(count, case.random.randrange(1, 0xFFFF), 4)
+    check_writes_seen(case, seen, patterns, False, first_table)
 
 
 def reset_bin(seed):
