@@ -981,8 +981,11 @@ specification. It carries every event time as an interval between the
 shortest latency and the budget of section 6.5, and marks a turn inexact
 when the answer depends on where the latency falls. The model leaves out
 the resets, the bins of the turns around a clock switch, idle cycles between
-bins, ingress overflow, settings overrun and refused writes. It has its own
-hand-computed checks, run with ``python3 -m unittest model.test_blc_model``.
+bins, ingress overflow, settings overrun and refused writes. After ``rst_n``
+alone, ``BlcModel.core_reset`` gives the block as the resend leaves it, with
+the held settings and every GAIN write that was answered without ERROR. The
+model has its own hand-computed checks, run with
+``python3 -m unittest model.test_blc_model``.
 
 11.2 Testbench runs
 -------------------
@@ -1007,7 +1010,9 @@ runs are listed below.
                         switch to B and back with each N from 8 to 5, every turn
                         answered whole or muted whole, REALIGNED clear
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
-                        settings, an access in the first cycle after the reset
+                        settings, an access in the first cycle after the reset,
+                        GAIN writes answered as ``rst_n`` falls and eight GAIN
+                        writes queued behind a stopped core clock
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress,
                         and with N = 65 and W = 3 a reset of 100 ns falling 6, 5 or
                         4 bins before a marker, after which the first turn answered
@@ -1057,6 +1062,26 @@ after the first close, so that no window averages a turn played before the
 first table. The largest cavity error of every turn must stay within 64 LSB
 before each switch and from Tm + 4 on, through the first table after the
 switch. The settled error is 2 LSB.
+
+The GAIN-write steps of reset_core check that every write answered
+without ERROR takes effect across a core reset (interface specification,
+section 4.3). With W = 2, N = 96, the loop on and the gains loaded,
+``rst_n`` falls 5 ns after a rising edge E0 of ``ring_clk`` and stays low
+for 250 ns. Single GAIN writes have their data word sampled on E0 + 1 or
+E0 + 2, and must be answered without ERROR, or on E0 + 4, and must be
+refused. Bursts of three writes, one message every two ring cycles,
+end with a data word on E0 + 1 or E0 + 2. One burst writes the same bin
+twice, and one carries LOWPASS and is followed by a refused GAIN write. A
+write whose data word is sampled on E0 + 3 may be answered either way, and
+the turns after it are checked against the tables of the answer given.
+Eight GAIN writes then fill the queue while the core clock stands, two
+more are refused with SETTINGS_OVERRUN, and ``rst_n`` falls as the clock
+restarts. The first tables after each reset are checked whole. The vector
+generator fails unless every write, accepted or refused, changes the first
+table when its answer is reversed, the earlier of two writes to one bin
+aside. After each check the bins are written again with the values that
+they should hold, so that a lost write fails the turns after its own reset
+alone.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
