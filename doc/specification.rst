@@ -1041,8 +1041,9 @@ runs are listed below.
                         answered whole or muted whole, REALIGNED clear
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
                         settings, an access in the first cycle after the reset,
-                        GAIN writes answered as ``rst_n`` falls and eight GAIN
-                        writes queued behind a stopped core clock
+                        and from release 1.5 GAIN writes answered as ``rst_n``
+                        falls and eight GAIN writes queued behind a stopped core
+                        clock
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress,
                         and with N = 65 and W = 3 a reset of 100 ns falling 6, 5 or
                         4 bins before a marker, after which the first turn answered
@@ -1081,6 +1082,28 @@ before test mode and stays disabled until the closed-loop steps, which start
 with a core reset, and the turns in test mode carry one bin in every second
 ``ref_a`` cycle.
 
+The GAIN-write steps of reset_core, from release 1.5, check that every write
+answered without ERROR takes effect across a core reset (interface
+specification, section 4.3). With W = 2, N = 96, the loop on and the gains
+loaded, ``rst_n`` falls 5 ns after a rising edge E0 of ``ring_clk`` and
+stays low for 250 ns. Single GAIN writes have their data word sampled on
+E0 + 1 or E0 + 2, and must be answered without ERROR, or on E0 + 4, and must
+be refused. Bursts of three writes, one message every two ring cycles, end with
+a data word on E0 + 1 or E0 + 2. One burst writes the same bin twice, and
+one carries LOWPASS and is followed by a refused GAIN write. A write whose
+data word is sampled on E0 + 3 may be answered either way, and the turns
+after it are checked against the tables of the answer given. Eight GAIN
+writes then fill the queue while the core clock stands, two more are refused
+with SETTINGS_OVERRUN, and ``rst_n`` falls as the clock restarts. The first
+tables after each reset are checked whole. The vector generator fails unless
+every write, accepted or refused, changes the first table when its answer is
+reversed, the earlier of two writes to one bin aside. After each check the
+bins are written again with the values that they should hold, so that a lost
+write fails the turns after its own reset alone. On release 1.4 seven of the
+nine resets lose writes that were answered without ERROR. The other two,
+with the refused write and with the write decoded on E0 + 3, which
+simulation refuses, pass.
+
 The closed-loop steps of mode_switch check the first window after a switch
 (interface specification, section 7). The bench's cavity adds to the beam
 loading of each bin, 4000 to 10000 in I and in Q, the correction that the
@@ -1092,26 +1115,6 @@ after the first close, so that no window averages a turn played before the
 first table. The largest cavity error of every turn must stay within 64 LSB
 before each switch and from Tm + 4 on, through the first table after the
 switch. The settled error is 2 LSB.
-
-The GAIN-write steps of reset_core check that every write answered
-without ERROR takes effect across a core reset (interface specification,
-section 4.3). With W = 2, N = 96, the loop on and the gains loaded,
-``rst_n`` falls 5 ns after a rising edge E0 of ``ring_clk`` and stays low
-for 250 ns. Single GAIN writes have their data word sampled on E0 + 1 or
-E0 + 2, and must be answered without ERROR, or on E0 + 4, and must be
-refused. Bursts of three writes, one message every two ring cycles,
-end with a data word on E0 + 1 or E0 + 2. One burst writes the same bin
-twice, and one carries LOWPASS and is followed by a refused GAIN write. A
-write whose data word is sampled on E0 + 3 may be answered either way, and
-the turns after it are checked against the tables of the answer given.
-Eight GAIN writes then fill the queue while the core clock stands, two
-more are refused with SETTINGS_OVERRUN, and ``rst_n`` falls as the clock
-restarts. The first tables after each reset are checked whole. The vector
-generator fails unless every write, accepted or refused, changes the first
-table when its answer is reversed, the earlier of two writes to one bin
-aside. After each check the bins are written again with the values that
-they should hold, so that a lost write fails the turns after its own reset
-alone.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
