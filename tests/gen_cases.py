@@ -877,6 +877,7 @@ GAIN_RESETS = (
 )
 KEPT_FIRST_SLOT  = 14
 KEPT_MAX         = 8
+BURST_AFTER_RESET = 10
 
 
 # A turn fed to the model that takes the open write as accepted, and to the
@@ -1028,9 +1029,13 @@ def reset_at_word(case, count, bins, writes, late):
 # Every address that a reset's writes reached is written again with the
 # value that it holds, which changes nothing where the writes took effect.
 # A write that the block lost thus fails the turns after its own reset
-# alone.
+# alone. More gain words, rewritten with their values, make a burst that
+# no queue or kept GAIN writes may refuse in normal operation.
 def write_again(case, seen):
-    for address in dict.fromkeys(address for address, _, _, _ in seen):
+    addresses = list(dict.fromkeys(address for address, _, _, _ in seen))
+    addresses += [GAIN_BASE + b for b in range(GAIN_RESET_COUNT)
+                  if GAIN_BASE + b not in addresses][:BURST_AFTER_RESET - len(addresses)]
+    for address in addresses:
         if address == LOWPASS:
             case.write(address, case.held[LOWPASS])
         else:
