@@ -1011,8 +1011,11 @@ specification. It carries every event time as an interval between the
 shortest latency and the budget of section 6.5, and marks a turn inexact
 when the answer depends on where the latency falls. The model leaves out
 the resets, the bins of the turns around a clock switch, idle cycles between
-bins, ingress overflow, settings overrun and refused writes. It has its own
-hand-computed checks, run with ``python3 -m unittest model.test_blc_model``.
+bins, ingress overflow, settings overrun and refused writes. After ``rst_n``
+alone, ``BlcModel.core_reset`` gives the block as the resend leaves it, with
+the held settings and every GAIN write that was answered without ERROR. The
+model has its own hand-computed checks, run with
+``python3 -m unittest model.test_blc_model``.
 
 11.2 Testbench runs
 -------------------
@@ -1037,7 +1040,10 @@ runs are listed below.
                         switch to B and back with each N from 8 to 5, every turn
                         answered whole or muted whole, REALIGNED clear
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
-                        settings, an access in the first cycle after the reset
+                        settings, an access in the first cycle after the reset,
+                        and from release 1.5 GAIN writes answered as ``rst_n``
+                        falls and eight GAIN writes queued behind a stopped core
+                        clock
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress,
                         and with N = 65 and W = 3 a reset of 100 ns falling 6, 5 or
                         4 bins before a marker, after which the first turn answered
@@ -1084,6 +1090,28 @@ resets stay high, the ring is idle, the loop has been disabled since well
 before test mode and stays disabled until the closed-loop steps, which start
 with a core reset, and the turns in test mode carry one bin in every second
 ``ref_a`` cycle.
+
+The GAIN-write steps of reset_core, from release 1.5, check that every write
+answered without ERROR takes effect across a core reset (interface
+specification, section 4.3). With W = 2, N = 96, the loop on and the gains
+loaded, ``rst_n`` falls 5 ns after a rising edge E0 of ``ring_clk`` and
+stays low for 250 ns. Single GAIN writes have their data word sampled on
+E0 + 1 or E0 + 2, and must be answered without ERROR, or on E0 + 4, and must
+be refused. Bursts of three writes, one message every two ring cycles, end with
+a data word on E0 + 1 or E0 + 2. One burst writes the same bin twice, and
+one carries LOWPASS and is followed by a refused GAIN write. A write whose
+data word is sampled on E0 + 3 may be answered either way, and the turns
+after it are checked against the tables of the answer given. Eight GAIN
+writes then fill the queue while the core clock stands, two more are refused
+with SETTINGS_OVERRUN, and ``rst_n`` falls as the clock restarts. The first
+tables after each reset are checked whole. The vector generator fails unless
+every write, accepted or refused, changes the first table when its answer is
+reversed, the earlier of two writes to one bin aside. After each check the
+bins are written again with the values that they should hold, so that a lost
+write fails the turns after its own reset alone. On release 1.4 seven of the
+nine resets lose writes that were answered without ERROR. The other two,
+with the refused write and with the write decoded on E0 + 3, which
+simulation refuses, pass.
 
 The closed-loop steps of mode_switch check the first window after a switch
 (interface specification, section 7). The bench's cavity adds to the beam
