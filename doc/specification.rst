@@ -1041,9 +1041,8 @@ runs are listed below.
                         answered whole or muted whole, REALIGNED clear
    reset_core           ``rst_n`` alone in mid-traffic, the resend of the held
                         settings, an access in the first cycle after the reset,
-                        and from release 1.5 GAIN writes answered as ``rst_n``
-                        falls and eight GAIN writes queued behind a stopped core
-                        clock
+                        GAIN writes answered as ``rst_n`` falls and eight GAIN
+                        writes queued behind a stopped core clock
    reset_bin            ``bin_rst_n`` alone in mid-turn, realignment of the egress,
                         and with N = 65 and W = 3 a reset of 100 ns falling 6, 5 or
                         4 bins before a marker, after which the first turn answered
@@ -1055,9 +1054,9 @@ runs are listed below.
                         forwarding of other nodes' words
    bin_count_change     N changed within a window and at a close, N growing after
                         the first table, every table of a new N live by the third
-                        marker after its close with W = 2 and W = 5, and from
-                        release 1.5 N falling at a window close from 272 to 69
-                        and 275 to 71 with W = 3 and 269 to 82 with W = 2, the
+                        marker after its close with W = 2 and W = 5, N
+                        falling at a window close from 272 to 69 and 275 to 71
+                        with W = 3 and 269 to 82 with W = 2, the
                         first window of the new count dropping the old count's
                         backward pass and live by T3, and from 512 to 4 with
                         W = 14 and 505 to 4 with W = 16, every 4-bin table live
@@ -1069,8 +1068,7 @@ runs are listed below.
                         a neighbour too late that overflows the ingress queue, a
                         switch from B to A carried out in six turns sent in test
                         mode, then a closed loop through a cavity across a switch
-                        to B with W = 16 and back to A with W = 32, and from
-                        release 1.5 a switch to B with N = 160 whose wait for the
+                        to B with W = 16 and back to A with W = 32, and a switch to B with N = 160 whose wait for the
                         first window meets a request for A cancelled in step 1
    ===================  ==============================================================
 
@@ -1091,7 +1089,7 @@ before test mode and stays disabled until the closed-loop steps, which start
 with a core reset, and the turns in test mode carry one bin in every second
 ``ref_a`` cycle.
 
-The GAIN-write steps of reset_core, from release 1.5, check that every write
+The GAIN-write steps of reset_core check that every write
 answered without ERROR takes effect across a core reset (interface
 specification, section 4.3). With W = 2, N = 96, the loop on and the gains
 loaded, ``rst_n`` falls 5 ns after a rising edge E0 of ``ring_clk`` and
@@ -1108,10 +1106,8 @@ tables after each reset are checked whole. The vector generator fails unless
 every write, accepted or refused, changes the first table when its answer is
 reversed, the earlier of two writes to one bin aside. After each check the
 bins are written again with the values that they should hold, so that a lost
-write fails the turns after its own reset alone. On release 1.4 seven of the
-nine resets lose writes that were answered without ERROR. The other two,
-with the refused write and with the write decoded on E0 + 3, which
-simulation refuses, pass.
+write fails the turns after its own reset alone. Simulation resolves every
+synchronizer in time, so the write decoded on E0 + 3 is always refused.
 
 The closed-loop steps of mode_switch check the first window after a switch
 (interface specification, section 7). The bench's cavity adds to the beam
@@ -1125,14 +1121,12 @@ first table. The largest cavity error of every turn must stay within 64 LSB
 before each switch and from Tm + 4 on, through the first table after the
 switch. The settled error is 2 LSB.
 
-A third closed-loop step, from release 1.5, sets N = 160, L = 12, a phase
+A third closed-loop step sets N = 160, L = 12, a phase
 of 23/64 of a turn and W = 16, and switches from A to B. 400 ns after the
 marker of Tm + 2 at the west port, CONTROL is written with mode A and at
 once with mode B again, which cancels the request in step 1. The error must
 stay within 64 LSB from Tm + 4 on, through the first two tables after the
 switch, and STATUS must read mode B with no mute and no switch in progress.
-On release 1.4 the cancel ended the wait for the first window, which then
-averaged Tm + 3, and the error rose to 617 LSB once its table went live.
 
 The workload runs print the figures below, which the sign-off limits hold.
 
