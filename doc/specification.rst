@@ -1054,11 +1054,11 @@ runs are listed below.
                         forwarding of other nodes' words
    bin_count_change     N changed within a window and at a close, N growing after
                         the first table, every table of a new N live by the third
-                        marker after its close with W = 2 and W = 5, N
-                        falling at a window close from 272 to 69 and 275 to 71
-                        with W = 3 and 269 to 82 with W = 2, the
-                        first window of the new count dropping the old count's
-                        backward pass and live by T3, and from 512 to 4 with
+                        marker after its close with W = 2 and W = 5, N falling at
+                        a window close from 272 to 69 and 275 to 71 with W = 3 and
+                        269 to 82 with W = 2, the first window of the new count
+                        dropping the old count's backward pass and live by T3,
+                        and from 512 to 4 with
                         W = 14 and 505 to 4 with W = 16, every 4-bin table live
                         by T13, the 8th 4-bin window after 505 bins closing
                         while the old forward pass writes its scratch bank
@@ -1068,8 +1068,9 @@ runs are listed below.
                         a neighbour too late that overflows the ingress queue, a
                         switch from B to A carried out in six turns sent in test
                         mode, then a closed loop through a cavity across a switch
-                        to B with W = 16 and back to A with W = 32, and a switch to B with N = 160 whose wait for the
-                        first window meets a request for A cancelled in step 1
+                        to B with W = 16 and back to A with W = 32, and a switch
+                        to B with N = 160 whose wait for the first window meets a
+                        request for A cancelled in step 1
    ===================  ==============================================================
 
 The test-mode step of mode_switch checks the clock switch in test mode. A switch
