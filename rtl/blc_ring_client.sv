@@ -16,8 +16,6 @@ module blc_ring_client #(
   output logic        ring_out_frame,
 
   input  logic        settings_ready,
-  input  logic [3:0]  settings_position,
-  input  logic [3:0]  settings_taken,
   output logic        settings_push,
   output logic [25:0] settings_data,
 
@@ -41,13 +39,12 @@ module blc_ring_client #(
   localparam logic [9:0] STATUS        = 10'h010;
   localparam logic [9:0] LIVE_COUNT    = 10'h011;
   localparam logic [9:0] TABLE_COUNT   = 10'h012;
+  localparam logic [9:0] RESEND_CONTROL = 10'h100;
   localparam int         RESEND_LAST   = 4 + 2 * TAPS;
-  localparam int         KEPT_WRITES   = 8;
 
   typedef enum logic [1:0] {
     RESEND_IDLE,
     RESEND_WAIT,
-    RESEND_GAIN,
     RESEND_SEND
   } resend_state_t;
 
@@ -70,6 +67,7 @@ module blc_ring_client #(
   resend_state_t resend_state;
   logic [3:0]    resend_index;
   logic [9:0]    resend_address;
+  logic [9:0]    resend_queue_address;
   logic          core_busy;
   logic          resend_needed;
   logic          header_request;
@@ -81,21 +79,6 @@ module blc_ring_client #(
   logic          write_done;
   logic          write_push;
   logic          resend_push;
-  logic          gain_push;
-  logic          gain_resend_push;
-  logic [24:0]   kept_write [KEPT_WRITES];
-  logic [3:0]    kept_position [KEPT_WRITES];
-  logic [2:0]    kept_head;
-  logic [3:0]    kept_count;
-  logic          kept_full;
-  logic [2:0]    kept_tail;
-  logic [2:0]    kept_next;
-  logic [3:0]    kept_resent;
-  logic [3:0]    taken_seen;
-  logic [3:0]    taken_late;
-  logic [3:0]    taken_distance;
-  logic          kept_taken;
-  logic          kept_frozen;
   logic [15:0]   status_word;
 
   function automatic logic is_tap(input logic [9:0] address);
@@ -138,9 +121,8 @@ module blc_ring_client #(
   assign header_address = input_data[9:0];
   assign header_bound   = header_write & is_core_bound(header_address);
   assign core_busy      = core_reset | resend_needed | resend_state != RESEND_IDLE;
-  assign header_refused = header_bound & (core_busy | ~settings_ready | (header_address[9] & kept_full));
-  assign header_overrun = header_request & header_bound & ~core_busy
-                          & (~settings_ready | (header_address[9] & kept_full));
+  assign header_refused = header_bound & (core_busy | ~settings_ready);
+  assign header_overrun = header_request & header_bound & ~core_busy & ~settings_ready;
 
   assign status_word = {status[15:8], core_busy, overrun, status[5:0]};
 
@@ -236,71 +218,26 @@ module blc_ring_client #(
   // Settings queue
   // --------------------------------------------------------------------------
 
-  assign write_push       = write_done & is_core_bound(request_address);
-  assign gain_push        = write_push & request_address[9];
-  assign gain_resend_push = resend_state == RESEND_GAIN & settings_ready & ~write_push;
-  assign resend_push      = resend_state == RESEND_SEND & settings_ready & ~write_push;
+  assign write_push  = write_done & is_core_bound(request_address);
+  assign resend_push = resend_state == RESEND_SEND & settings_ready & ~write_push;
 
-  assign settings_push = write_push | gain_resend_push | resend_push;
-  assign settings_data = write_push       ? {request_address, input_data}        :
-                         gain_resend_push ? {1'b1, kept_write[kept_next]}        :
-                                            {resend_address, held_value(resend_address)};
+  assign settings_push = write_push | resend_push;
+  assign settings_data = write_push ? {request_address, input_data}
+                                    : {resend_queue_address, held_value(resend_address)};
 
   // --------------------------------------------------------------------------
-  // Kept GAIN writes
-  // --------------------------------------------------------------------------
-
-  // The ring client holds no gain words, so it keeps each accepted GAIN
-  // write until the core has taken it from the queue, and sends the kept
-  // ones again after a core reset. The read position is taken two cycles
-  // late, so that a write counts as taken only once the core has applied
-  // it. Nothing is taken from the core reset until every kept write has
-  // been resent, since the read position drops to zero and the kept
-  // positions are renumbered by the resend. Positions wrap at 16. A write
-  // counts as taken when the read position is one to eight past it, and the
-  // record stays within that range since it lets one write go every cycle.
-  assign kept_full      = kept_count[3];
-  assign kept_tail      = kept_head + kept_count[2:0];
-  assign kept_next      = kept_head + kept_resent[2:0];
-  assign taken_distance = taken_late - kept_position[kept_head];
-  assign kept_frozen    = core_reset | (resend_needed & resend_state != RESEND_SEND);
-  assign kept_taken     = ~kept_frozen & (kept_count != 4'd0) & (taken_distance != 4'd0)
-                          & (taken_distance <= 4'd8);
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      taken_seen <= '0;
-      taken_late <= '0;
-      kept_head  <= '0;
-      kept_count <= '0;
-    end else begin
-      taken_seen <= settings_taken;
-      taken_late <= taken_seen;
-      kept_count <= kept_count + 4'(gain_push) - 4'(kept_taken);
-      if (kept_taken)
-        kept_head <= kept_head + 3'd1;
-    end
-  end
-
-  // A resent write takes its new queue position, so that a second core
-  // reset during the resend sends it once more.
-  always_ff @(posedge clk) begin
-    if (gain_push) begin
-      kept_write[kept_tail]    <= {request_address[8:0], input_data};
-      kept_position[kept_tail] <= settings_position;
-    end else if (gain_resend_push) begin
-      kept_position[kept_next] <= settings_position;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Resend after a core reset: kept GAIN writes, WINDOW up to the last tap,
-  // CONTROL last
+  // Resend after a core reset: WINDOW up to the last tap, CONTROL last
   // --------------------------------------------------------------------------
 
   assign resend_address = resend_index < 4'd4                 ? 10'(resend_index) + WINDOW :
                           resend_index < 4'(RESEND_LAST)      ? 10'(resend_index) + (COEFFICIENT - 10'd4) :
                                                                 CONTROL;
+
+  // The resent CONTROL goes to the core under an address of its own, which
+  // no ring write reaches, since only it tells the core that the resend has
+  // ended. A queued CONTROL write that the core applies again after the
+  // reset must not open the first window before the resent WINDOW.
+  assign resend_queue_address = resend_index == 4'(RESEND_LAST) ? RESEND_CONTROL : resend_address;
 
   // A core reset that ends within ring_rst_n is still answered by a resend,
   // so this flag has no reset. The copy of rst_n sets it within two cycles
@@ -316,20 +253,11 @@ module blc_ring_client #(
     if (!reset_n) begin
       resend_state <= RESEND_IDLE;
       resend_index <= '0;
-      kept_resent  <= '0;
     end else if (core_reset || (resend_state == RESEND_IDLE && resend_needed)) begin
       resend_state <= RESEND_WAIT;
       resend_index <= '0;
-      kept_resent  <= '0;
     end else if (resend_state == RESEND_WAIT) begin
-      if (kept_count != 4'd0)
-        resend_state <= RESEND_GAIN;
-      else
-        resend_state <= RESEND_SEND;
-    end else if (gain_resend_push) begin
-      if (kept_resent + 4'd1 == kept_count)
-        resend_state <= RESEND_SEND;
-      kept_resent <= kept_resent + 4'd1;
+      resend_state <= RESEND_SEND;
     end else if (resend_push) begin
       if (resend_index == 4'(RESEND_LAST))
         resend_state <= RESEND_IDLE;

@@ -37,13 +37,14 @@ module blc_settings #(
   // Register addresses
   // ==========================================================================
 
-  localparam logic [9:0] CONTROL      = 10'h000;
-  localparam logic [9:0] WINDOW       = 10'h001;
-  localparam logic [9:0] LOOKAHEAD    = 10'h002;
-  localparam logic [9:0] NORMALIZE    = 10'h003;
-  localparam logic [9:0] LOWPASS      = 10'h004;
-  localparam logic [9:0] STATUS_CLEAR = 10'h005;
-  localparam logic [9:0] COEF_FIRST   = 10'h008;
+  localparam logic [9:0] CONTROL        = 10'h000;
+  localparam logic [9:0] WINDOW         = 10'h001;
+  localparam logic [9:0] LOOKAHEAD      = 10'h002;
+  localparam logic [9:0] NORMALIZE      = 10'h003;
+  localparam logic [9:0] LOWPASS        = 10'h004;
+  localparam logic [9:0] STATUS_CLEAR   = 10'h005;
+  localparam logic [9:0] COEF_FIRST     = 10'h008;
+  localparam logic [9:0] RESEND_CONTROL = 10'h100;
 
   // ==========================================================================
   // Queue pop and command register
@@ -125,7 +126,7 @@ module blc_settings #(
       end
     end else if (settings_write) begin
       case (command_address)
-        CONTROL: begin
+        CONTROL, RESEND_CONTROL: begin
           loop_enable <= command_data[0];
           pass_hold   <= command_data[1];
           mode_b      <= command_data[2];
@@ -161,12 +162,14 @@ module blc_settings #(
   // ==========================================================================
 
   // After a core reset the ring client resends every held setting, CONTROL
-  // last, and windows wait for it, so that the first one takes the held
-  // WINDOW and not the reset value.
+  // last under its own address, and windows wait for it, so that the first
+  // one takes the held WINDOW and not the reset value. Queue entries from
+  // before the reset that the core applies again come first, and a CONTROL
+  // among them does not count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_current <= 1'b0;
-    end else if (settings_write && command_address == CONTROL) begin
+    end else if (settings_write && command_address == RESEND_CONTROL) begin
       settings_current <= 1'b1;
     end
   end
