@@ -243,8 +243,8 @@ Software reaches the block as node 5 of the control ring. A message passes
 the block in exactly two ``ring_clk`` cycles. Software must load every gain
 word that a turn uses before it sets CONTROL.LOOP_ENABLE, because the gain
 memory is never cleared. It sets CONTROL.PASS_HOLD while it loads a new gain
-profile during operation. After a core reset the block sends the GAIN
-writes that the core had not yet taken, and then its held settings, to the
+profile during operation. After a core reset the core applies the queued
+writes that it had not yet taken, the block sends its held settings to the
 core again, and writes are refused until STATUS.CORE_RESET is clear. Every
 write answered without ERROR therefore takes effect, and software need not
 repeat a gain load that a core reset interrupted.

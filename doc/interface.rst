@@ -176,41 +176,43 @@ A write is refused, and has no effect, in the following cases:
 * the core is in reset, as the ring client's synchronized copy of ``rst_n``
   shows it, from the second or third ``ring_clk`` edge after ``rst_n`` falls
   to the second edge after it rises,
-* the ring client is sending its kept writes again after a core reset
+* the ring client is sending its held settings again after a core reset
   (section 6.3), or
-* the queue is full, or the write is a GAIN write and eight GAIN writes are
-  kept. The SETTINGS_OVERRUN status bit is then set.
+* the queue is full. The SETTINGS_OVERRUN status bit is then set.
 
 The ring client decides the refusal once, at the edge that decodes the
 header, from signals of its own clock. The ERROR bit of the response and the
 held value therefore always agree.
 
 Every write that is answered without ERROR takes effect, also when a core
-reset follows it. The ring client holds every setting, and it keeps each
-accepted GAIN write until it sees, two ``ring_clk`` cycles late, that the
-core has taken the write from the queue. A core reset clears the queue, so
-a write accepted shortly before ``rst_n`` falls, or decoded after the fall
-but before the copy of ``rst_n`` is set, is treated as listed below.
+reset follows it. A core reset keeps every queue entry that the ring client
+has not seen the core take, as it saw the queue two ``ring_clk`` cycles
+before the fall of ``rst_n``, and the core applies those entries after the
+reset, in the order in which they were accepted and ahead of the resend.
+This covers the writes still queued when ``rst_n`` falls and the writes
+decoded after the fall but before the copy of ``rst_n`` is set. The effect
+of such a write is listed below.
 
 .. table:: Writes accepted near the fall of rst_n
 
    ==============================  ==========================================================
    Write                           Effect
    ==============================  ==========================================================
-   CONTROL, WINDOW, LOOKAHEAD,     Held. The resend after the reset applies the held value.
-   NORMALIZE, LOWPASS, COEF
-   GAIN(b)                         Kept until the core has taken it. The resend sends every
-                                   kept write again, in the order accepted, before the
-                                   settings. A kept write that the core applied before the
-                                   reset is applied again with the same value.
+   GAIN(b)                         Applied after the reset, before the resend.
+   CONTROL, WINDOW, LOOKAHEAD,     Applied after the reset, and then again with the held
+   NORMALIZE, LOWPASS, COEF        value by the resend, which alone opens the first window.
    STATUS_CLEAR                    Bit 6 acts in the ring client at once. The core-held bits
-                                   are cleared by ``rst_n`` in any case.
+                                   are cleared by ``rst_n`` in any case, and the clear is
+                                   applied before any of them can be set again.
    Other addresses                 Acknowledged and ignored.
    ==============================  ==========================================================
 
-The queue drains one entry in about six core cycles, so a burst of writes on
-the ring, one message every two ``ring_clk`` cycles, never fills it, nor the
-eight kept GAIN writes, in normal operation.
+An entry that the core applied in the last one or two ring cycles before the
+fall is applied again, with the same value. The queue drains one entry in
+about six core cycles, so a burst of writes on the ring, one message every
+two ``ring_clk`` cycles, never fills it in normal operation. The queue
+counts an entry as taken two ring cycles after the core's pop is seen, so it
+is full for those two cycles longer than in release 1.4.
 
 5. Registers
 ============
@@ -391,11 +393,11 @@ The clocks named must be running during the reset.
 6.3 Settings after a core reset
 -------------------------------
 
-After ``rst_n`` is released, the ring client first sends the GAIN writes
-that it keeps (section 4.3) again, in the order in which they were accepted.
-It then sends all its held settings to the core again, in address order from
-WINDOW to the last tap, and CONTROL last. Core-bound writes are refused until this is done, and STATUS bit 7
-stays set until then. A held mode request of B therefore starts a mode switch
+After ``rst_n`` is released, the core first applies the queue entries that
+the reset kept (section 4.3). The ring client then sends all its held
+settings to the core again, in address order from WINDOW to the last tap,
+and CONTROL last. Core-bound writes are refused until this is done, and
+STATUS bit 7 stays set until then. A held mode request of B therefore starts a mode switch
 after every core reset. The resend also follows a core reset that ends while
 ``ring_rst_n`` is still low, with the held values that the ring reset left.
 
@@ -782,11 +784,9 @@ those of release 1.4. The differences that a user can see are listed below.
    Request cancelled in step 1     ended the wait of step 6, so the    leaves the wait running
    after a switch                  first window could average turns    (section 7)
                                    that followed muted ones
-   GAIN write accepted near the    lost when decoded before the copy   takes effect, resent after the
-   fall of ``rst_n``               of ``rst_n`` was set or still       reset (section 4.3)
-                                   queued at the fall
-   Eight GAIN writes kept          not applicable                      a further GAIN write is refused
-                                                                       with SETTINGS_OVERRUN (4.3)
+   GAIN write accepted near the    lost when decoded before the copy   takes effect, kept in the queue
+   fall of ``rst_n``               of ``rst_n`` was set or still       and applied after the reset
+                                   queued at the fall                  (section 4.3)
    ==============================  ==================================  ==================================
 
 Everything else in sections 2 to 12 holds for release 1.5.

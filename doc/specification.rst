@@ -211,13 +211,22 @@ write side of the settings queue and the ring side of the status transfer
 synchronously, and it sets a resend flag of the ring client that has no
 reset either, so that a core reset that ends inside ``ring_rst_n`` is still
 followed by a resend. No ring-side register reads anything that ``rst_n``
-clears asynchronously. The ring client also keeps each accepted GAIN write
-until the settings queue's read position, as its write side sees it and two
-``ring_clk`` cycles later, shows the write taken, and the resend sends the
-kept writes first (interface specification, section 4.3). The record stops
-taking writes as taken while the copy of ``rst_n`` is set or a resend runs,
-so it never reads the read position that ``rst_n`` clears, and a write that
-the core popped less than a ring cycle before the fall stays kept.
+clears asynchronously. The copy does not empty the settings queue. In its
+second cycle the queue's write side renumbers its entries from the oldest
+one that it has not seen taken, and a row base keeps each entry in its row,
+so the core's side, which ``rst_n`` restarts at pointer zero, applies those
+entries after the reset (interface specification, section 4.3). The write
+side reads the read position two cycles after its synchronizer and holds it
+from the copy on, so the renumbering never reads the pointer that ``rst_n``
+is clearing, and an entry that the core popped less than a ring cycle
+before the fall is applied again. The renumbering falls at the latest on
+the fourth ``ring_clk`` edge after the fall, 200 ns at most, so within the
+minimum length of ``rst_n`` and while the core's side is still in reset.
+The core's side loads the row base only in its first cycle after a reset
+and while a ring reset clears it, when it cannot pop. The resent CONTROL
+reaches the core under the otherwise unused address 0x100, and only it
+marks the settings as current (section 6.2), so a CONTROL among the kept
+entries does not open the first window before the resent WINDOW.
 Every queue pointer or toggle that enters ``core_clk`` from a domain with its
 own reset passes two synchronizer stages more than the core's copy of that
 reset. The core therefore stops popping before a cleared pointer arrives,
@@ -792,7 +801,9 @@ crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
    Egress queue, u_egress_fifo     core_clk          bin_clk           8 entries, Gray pointers, words qualified,
                                                                        four stages into the core
    Settings queue,                 ring_clk          core_clk          8 entries of {address, data}, Gray pointers,
-   u_settings_fifo                                                     words qualified, four stages into the core
+   u_settings_fifo                                                     words qualified, four stages into the core,
+                                                                       row base loaded only while the core's side
+                                                                       cannot pop (section 4.1)
    Status, u_status_sync           core_clk          ring_clk          toggle request and acknowledge, data held
                                                                        while the request is open (section 6.6)
    Ingress overflow                bin_clk           core_clk          toggle, four stages, one-cycle pulse
@@ -1917,3 +1928,50 @@ The following is not covered in release 1.4.
 * The ring reset check is structural and does not simulate the race of a
   write decoded as ``rst_n`` falls.
 
+
+18. Release 1.5
+===============
+
+Release 1.5 changes three rules of core control and the ring client and
+lays the block out again from synthesis with release 1.4's flow,
+constraints, outline and floorplan. Its ports, register map, pins and
+sign-off limits are those of release 1.4. The behaviour that it changes is
+listed in the interface specification, section 13.
+
+18.1 Changes
+------------
+
+Each change is listed below with the units that carry it, the sections
+that state it and the bench steps that check it.
+
+.. table:: Changes of release 1.5
+
+   ===================================  ===========================  ==============  ====================================
+   Change                               Units                        Sections        Bench steps
+   ===================================  ===========================  ==============  ====================================
+   The first window of a new bin count  core control, backward       6.2, 6.5        bin_count_change, N falling at a
+   drops every older window whose       pass (abort input)                           close from 272 to 69, 275 to 71 and
+   table is not finished, and it is                                                  269 to 82, and from 512 and 505 to 4
+   discarded while a forward pass runs
+   Only a switch that mutes ends the    core control                 6.7             mode_switch, closed loop with a
+   wait for the first window after a                                                 request cancelled in step 1
+   switch
+   A core reset keeps the queue         settings queue, ring         4.1, 8, and     reset_core, GAIN writes as ``rst_n``
+   entries that the core may not have   client (resent CONTROL       interface 4.3,  falls and eight queued behind a
+   applied, and the core applies them   alias), settings             6.3             stopped core clock
+   after the reset
+   ===================================  ===========================  ==============  ====================================
+
+CELLS_SENTENCE
+
+18.2 Results
+------------
+
+RESULTS_PARAGRAPH
+
+18.3 Not covered
+----------------
+
+The following is not covered in release 1.5.
+
+NOT_COVERED_LIST

@@ -157,6 +157,11 @@ reason = "queue words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_settings_fifo.row_base[*]_reg"]
+reason = "settings queue row base, changed only while the core is in reset and loaded by the core's side only while it cannot pop"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_egress.lost_epoch[*]_reg"]
 reason = "epoch of an alignment loss, loaded with the restart toggle and held until the next loss, read by the core only at the synchronized toggle"
 
