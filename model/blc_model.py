@@ -427,11 +427,11 @@ class BlcModel:
             writes += [(COEF_BASE + 2 * tap, re), (COEF_BASE + 2 * tap + 1, im)]
         return writes + [(CONTROL, self.control)]
 
-    # The ring client keeps every accepted GAIN write until the core has
-    # taken it, and the resend sends the kept ones again ahead of the held
-    # settings. Which writes the core took before the fall does not matter,
-    # since a taken write that is still kept is applied again with the same
-    # value, so every accepted GAIN write takes effect in the order accepted.
+    # A core reset keeps every queue entry that the core may not have taken,
+    # and the core applies them ahead of the resend of the held settings.
+    # Which writes the core took before the fall does not matter, since a
+    # taken entry that is kept is applied again with the same value, so every
+    # accepted GAIN write takes effect in the order accepted.
     def core_reset(self, resend_late: bool = False,
                    held: dict[int, int] | None = None) -> BlcModel:
         """The block just after rst_n alone, as a new model whose first turn

@@ -330,8 +330,8 @@ class CoreReset(unittest.TestCase):
         old = window_table(turns[0:2], Settings(window=2), [UNITY] * count, None, 0)
         self.assertNotEqual(expected, old)
 
-    # Kept GAIN writes go first in the order accepted, then WINDOW up to the
-    # last tap and CONTROL last.
+    # Kept GAIN writes are applied first in the order accepted, then WINDOW
+    # up to the last tap and CONTROL last.
     def test_resend_order(self):
         model = loaded_model(64, 2)
         model.turn([(0, 0)] * 64)
