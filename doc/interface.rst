@@ -347,7 +347,9 @@ at full scale in the cycle in which the clear is applied leaves it set.
 Each of the three resets is asynchronous and active low. Each is released
 through a synchronizer in every clock domain that it clears. Every crossing
 between two domains is cleared on both sides while either side's reset is
-asserted. The memories are never cleared.
+asserted, except that a core reset keeps the settings queue's entries that
+the core may not have applied (section 4.3). The memories are never
+cleared.
 
 .. table:: What each reset does alone
 

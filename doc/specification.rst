@@ -207,8 +207,7 @@ its copy of it whether to refuse a write to the core, so that copy is a
 two-stage data synchronizer on ``ring_clk``, ``u_ring_core_sync``, without a
 reset. It is asserted on the second or third ``ring_clk`` edge after
 ``rst_n`` falls and released two edges after ``rst_n`` rises. It clears the
-write side of the settings queue and the ring side of the status transfer
-synchronously, and it sets a resend flag of the ring client that has no
+ring side of the status transfer synchronously, and it sets a resend flag of the ring client that has no
 reset either, so that a core reset that ends inside ``ring_rst_n`` is still
 followed by a resend. No ring-side register reads anything that ``rst_n``
 clears asynchronously. The copy does not empty the settings queue. In its
