@@ -107,8 +107,8 @@ from   = ["u_ingress_fifo.write_pointer_gray[*]_reg", "u_ingress_fifo.read_point
           "u_egress_fifo.write_pointer_gray[*]_reg", "u_egress_fifo.read_pointer_gray[*]_reg",
           "u_egress_fifo.write_pointer[3]_reg", "u_egress_fifo.read_pointer[3]_reg",
           "u_settings_fifo.write_pointer_gray[*]_reg", "u_settings_fifo.read_pointer_gray[*]_reg",
-          "u_settings_fifo.write_pointer[3]_reg", "u_settings_fifo.read_pointer[3]_reg"]
-reason = "Gray-coded queue pointers, the top bit being the Gray code's own top bit"
+          "u_settings_fifo.read_pointer[3]_reg"]
+reason = "Gray-coded queue pointers, the top bit being the Gray code's own top bit where synthesis merged the two"
 
 [[crossing]]
 scheme = "synchroniser"
