@@ -165,10 +165,10 @@ them round AVG1.
 The clock measurement reads the slow-corner parasitics of the final
 database (``final_slow.spef``, the nominal extraction with its capacitance
 times 1.12) with the slow Liberty and the 5% derates, and fails without
-them. On run s28's database it gave 2.561 ns of insertion in func_a and
-2.530 ns in func_b, and 0.519 ns of skew over all ``core_clk`` sinks,
-within the budget. The ``bin_clk`` skew over the west port registers was
-0.156 ns. Up to release 1.3 the measurement read the nominal extraction,
+them. On release 1.5's database (run s30) it gave 2.489 ns of insertion in
+func_a and 2.457 ns in func_b, and 0.482 ns of skew over all ``core_clk``
+sinks, within the budget. The ``bin_clk`` skew over the west port
+registers was 0.148 ns. Up to release 1.3 the measurement read the nominal extraction,
 which gave 2.398 ns in func_a on run s26's database. No
 clock pin drives more than 8 loads, the kit's fanout limit, since the tree
 stage splits any root with more into copies.
@@ -1961,16 +1961,42 @@ that state it and the bench steps that check it.
    after the reset
    ===================================  ===========================  ==============  ====================================
 
-CELLS_SENTENCE
+The changes add 110 cells to synthesis (38,125 against 38,015, runs s28
+and s30). Core control gains the drop register and the count compare, the
+backward pass an abort input, and the settings queue a row base on each
+side, a held read position two stages behind its synchronizer and the
+alias of the resent CONTROL. The starting utilization of the frozen outline
+is 52.4%.
 
 18.2 Results
 ------------
 
-RESULTS_PARAGRAPH
+Run s31 is release 1.5's record. It signed off the build of run s30,
+``make signoff`` in a clean clone of commit a763a52, with 28 checks passed,
+and its clock measurement, own checks and view checks passed. The lock
+check, which a clone outside the project's tree cannot reach, was run on
+the release commit in the tree. Its figures
+are the README's. The routed layout placed no read register more than 25.2
+um from its SRAM pin, and none is buffered. The least slack of a Gray bus
+is 6.148 ns on the settings queue's write pointer (``make crossings``).
 
 18.3 Not covered
 ----------------
 
 The following is not covered in release 1.5.
 
-NOT_COVERED_LIST
+* No release run of release 1.5 has been made.
+* The bench's model covers bin counts of 64 and more. The cases that fall
+  from 512 and 505 bins to 4 bins are worked by hand in the vector
+  generator. A drop that meets a window waiting for its backward pass, or a
+  finished table waiting for its swap, is not reached by a bench step.
+* The wait after a switch is tested with one cancelled request, from A to
+  B, in the marker phase of the wait.
+* Simulation resolves every synchronizer in time, so a write decoded on the
+  third ``ring_clk`` edge after the fall of ``rst_n`` is always refused. A
+  second core reset during the resend, a ring reset with entries kept, and
+  a pop of the core in the cycles after ``ring_rst_n`` falls are not
+  simulated.
+* Capture at the ``ref_a`` operating period misses by 2.511 ns at the slow
+  corner (``make capture-trees``), so capture is signed off at 25 MHz only,
+  as in release 1.4.

@@ -79,6 +79,13 @@ figure.
    b27    47735f9   bench, mutants   -            -          -           -         -       -             s27_release_1v4.rst
    s27    47735f9   sign-off         +0.311 ns    0          +0.047 ns   0         0       637,979 um2   s27_release_1v4.rst
    s28    9392ee9   sign-off         +0.321 ns    0          +0.051 ns   0         0       637,391 um2   s27_release_1v4.rst
+   d29a   c6cae74   placement        -0.323 ns    -0.525 ns  -0.585 ns   -         -       -             s29_release_1v5.rst
+   d29b   73c374c   sign-off         +0.322 ns    0          +0.051 ns   0         0       663,700 um2   s29_release_1v5.rst
+   b29    614cc49   bench, mutants   -            -          -           -         -       -             s29_release_1v5.rst
+   s29    ceceb46   views (stopped)  +0.301 ns    0          +0.045 ns   0         -       -             s29_release_1v5.rst
+   b30    cc65fa8   bench, mutants   -            -          -           -         -       -             s29_release_1v5.rst
+   s30    a763a52   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
+   s31    1045c8d   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -262,3 +269,15 @@ slew (runs/s27_release_1v4.rst). Run s28 built commit 9392ee9, with the outline 
 1.3's and the early clock leaves split by place, and ran the steps of
 ``make signoff`` on it by hand. It ended SIGNOFF PASS with 29 checks
 passed, and its figures are release 1.4's.
+
+Run d29a placed the first release 1.5 RTL, and run d29b built the next
+state of it to the views and ran ``signoff run`` on a bench that was still
+release 1.4's. Runs b29 and b30 passed the lock, design, bench, coverage
+and mutant checks on the merged tests. Run s29 is ``make signoff`` in a
+clean clone, stopped by hand in the views stage when CI found its starting
+utilization at 0.533. Run s30 is ``make signoff`` in a clean clone of
+commit a763a52 and failed one stale crossing entry, and run s31 signed off
+its build after the entry was removed. Its figures are release 1.5's
+(runs/s29_release_1v5.rst). The figures of d29a are the flow's own at
+placement, those of d29b and s29 the flow's own at the closing stage, and
+d29b's cell area is its sign-off's.
