@@ -120,7 +120,11 @@ to run s30's::
 
 The clones lie outside the project's tree, where ``../shared/lock`` cannot
 be reached, so their lock check had nothing to compare. ``signoff lock``
-was run on the release commit in the project's tree: LOCK_RESULT
+was run on the release commit, 925d046, in the project's tree::
+
+   pass files: 0 of 3 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
 
 Run s32 is ``make signoff THREADS=8`` of commit 1045c8d in a second clean
 clone, started when run s30's sign-off failed, so that one run from an
