@@ -186,8 +186,8 @@ held value therefore always agree.
 
 Every write that is answered without ERROR takes effect, also when a core
 reset follows it. A core reset keeps every queue entry that the ring client
-has not seen the core take, as it saw the queue two ``ring_clk`` cycles
-before the fall of ``rst_n``, and the core applies those entries after the
+has not seen the core take, as it saw the queue one or two ``ring_clk``
+cycles before the fall of ``rst_n``, and the core applies those entries after the
 reset, in the order in which they were accepted and ahead of the resend.
 This covers the writes still queued when ``rst_n`` falls and the writes
 decoded after the fall but before the copy of ``rst_n`` is set. The effect
@@ -211,8 +211,8 @@ An entry that the core applied in the last one or two ring cycles before the
 fall is applied again, with the same value. The queue drains one entry in
 about six core cycles, so a burst of writes on the ring, one message every
 two ``ring_clk`` cycles, never fills it in normal operation. The queue
-counts an entry as taken two ring cycles after the core's pop is seen, so it
-is full for those two cycles longer than in release 1.4.
+counts an entry as taken, and its place as free, two ring cycles after it
+sees the core's pop.
 
 5. Registers
 ============
@@ -789,6 +789,8 @@ those of release 1.4. The differences that a user can see are listed below.
    GAIN write accepted near the    lost when decoded before the copy   takes effect, kept in the queue
    fall of ``rst_n``               of ``rst_n`` was set or still       and applied after the reset
                                    queued at the fall                  (section 4.3)
+   Place of a taken queue entry    free once the core's pop was seen   free two ring cycles later
+                                                                       (section 4.3)
    ==============================  ==================================  ==================================
 
 Everything else in sections 2 to 12 holds for release 1.5.
