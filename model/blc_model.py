@@ -282,7 +282,7 @@ class BlcModel:
     it is finished: the reader restarts, the rest of that turn is muted from
     a bin that the bounds leave open, and STATUS bit 8 is set.
 
-    From release 1.5, a window that closes and would be accepted, and whose
+    A window that closes and would be accepted, and whose
     bin count differs from that of the last window whose close was accepted,
     is the first window of a new bin count. It is discarded when it closes
     while the forward pass before it has read its averager bank but not yet
@@ -296,9 +296,9 @@ class BlcModel:
     The wait for the first window after a mode switch is ended only by a
     switch that mutes (interface specification, section 7, step 2), and its
     end starts the wait again. A request that is cancelled in step 1 leaves
-    the wait running (release 1.5). The model applies the writes of a turn
-    together at the marker that ends it, so a request and its cancel written
-    in one turn are not seen at all, which is what release 1.5 does.
+    the wait running. The model applies the writes of a turn together at the
+    marker that ends it, so a request and its cancel written in one turn are
+    not seen at all, which is what the block does.
 
     The first window starts at the first marker. After rst_n the ring
     client sends the GAIN writes that it keeps again, then its held
@@ -669,7 +669,7 @@ class BlcModel:
             if not done_reading:
                 return
 
-        # First window of a new bin count (release 1.5): discarded while the
+        # First window of a new bin count: discarded while the
         # forward pass before it still writes its scratch bank, and when it is
         # accepted every earlier window without a finished table is dropped.
         new_count = window.count != self.accepted_count

@@ -205,7 +205,7 @@ class Schedule(unittest.TestCase):
         played = [answer for answer in answers if None not in answer]
         self.assertTrue(expected in played)
 
-    # Release 1.5, specification 6.2 and 6.5: N falls from 272 to 69 at the
+    # Specification 6.2 and 6.5: N falls from 272 to 69 at the
     # marker that closes the window of turns 9 to 11. The window of turns 12
     # to 14 closes while that window's forward pass still reads its bank and
     # is discarded. The window of turns 15 to 17 is the first window of the
@@ -236,7 +236,7 @@ class Schedule(unittest.TestCase):
 
     # A window of a new count that closes after the forward pass before it
     # has read its bank but before that pass has written its last scratch
-    # entry is discarded (release 1.5). One of the same count is taken.
+    # entry is discarded. One of the same count is taken.
     def test_new_count_closing_in_a_forward_pass_is_discarded(self):
         for count, taken in ((100, True), (50, False)):
             model = loaded_model(100, 2)
@@ -256,7 +256,7 @@ class Schedule(unittest.TestCase):
             self.assertEqual(model.last_job is not previous, taken)
             self.assertEqual(model.accepted_count, 100 if not taken else count)
 
-    # Release 1.5, interface specification 7: a request that a second write
+    # Interface specification 7: a request that a second write
     # cancels in step 1 mutes nothing and leaves the wait for the first window
     # after the last switch running, so that window still averages Tm + 4.
     def test_cancelled_request_leaves_the_wait_after_a_switch(self):

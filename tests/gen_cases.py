@@ -592,7 +592,7 @@ def bin_count_change(seed):
     traffic(case, 1, 108)
     case.bound_tables(first, len(case.steps) - 1, count=108)
 
-    # Release 1.5: the count changes at a window close, so the first window
+    # The count changes at a window close, so the first window
     # of the new count meets the backward pass of the last window of the old
     # one, which it drops. Each case starts from a core reset, so that its
     # tables do not build on those of the cases before it.
@@ -605,7 +605,7 @@ def bin_count_change(seed):
 
 
 # ============================================================================
-# First window of a new bin count (release 1.5)
+# First window of a new bin count
 # ============================================================================
 
 # rst_n with WINDOW held at the given value, after the last answers have left
@@ -630,8 +630,7 @@ def just_closed(model, count):
 # then. That window's forward pass still reads its averager bank when the
 # first window of the second count closes, which is discarded. The next one
 # is accepted while the old window's backward pass runs, drops it, and is
-# live by its own third marker. On release 1.4 it waited for that backward
-# pass and its swap, and went live a marker later or more.
+# live by its own third marker.
 def change_at_close(case, window, first, second, turns):
     fresh_start(case, window)
     traffic(case, 3 * window + 5, first)
@@ -664,14 +663,13 @@ def change_at_close(case, window, first, second, turns):
 # there plays it or a later one, never one of the N-bin windows.
 #
 # With N = 512 and W = 14 (k = 13 for N = 4) the 10th window is the first
-# that is taken. On release 1.4 it waited for the backward pass of the last
-# 512-bin window and its swap, and added to that window's table.
+# that is taken.
 #
 # With N = 505 and W = 16 the 8th window closes 1024 core cycles after the
-# last 505-bin window, which on the RTL of release 1.5 is 8 cycles after that
-# window's forward pass has read its bank (2 (N + 1) + 4) and 8 before it
-# writes its last scratch entry. Release 1.5 discards it as the first window
-# of a new count. The model's bounds leave open whether the pass still reads
+# last 505-bin window, which on the RTL is 8 cycles after that window's
+# forward pass has read its bank (2 (N + 1) + 4) and 8 before it writes its
+# last scratch entry. The RTL discards it as the first window of a new
+# count. The model's bounds leave open whether the pass still reads
 # its bank, writes its scratch bank or has ended, so the 8th window is
 # contested, and the 9th is surely taken. Each way the first 4-bin table is
 # the same, since the old window's backward pass still runs, and is live by
@@ -1607,15 +1605,12 @@ def closed_loop_switch(case):
 
 
 # The same closed loop with N = 160, L = 12 and W = 16 across a switch from A
-# to B, and a request for A that a request for B cancels in step 1 (release
-# 1.5). Both writes are made 400 ns after the marker of Tm + 2 at the west
+# to B, and a request for A that a request for B cancels in step 1. Both
+# writes are made 400 ns after the marker of Tm + 2 at the west
 # port, while the core waits for the first window after the switch. The
 # cancelled request must leave that wait running, so the first window still
 # starts at Tm + 4 and the cavity error stays at the noise through the first
-# two tables after the switch. On release 1.4 the cancel ended the wait, the
-# first window started at Tm + 3, whose first L bins follow the muted
-# corrections of Tm + 2, and the error rose to several hundred LSB when its
-# table went live. The mode stays B, with no mute and no switch in progress.
+# two tables after the switch. The mode stays B, with no mute and no switch in progress.
 CANCEL_AT_NS     = 400
 
 
