@@ -1975,7 +1975,9 @@ Run s31 is release 1.5's record. It signed off the build of run s30,
 ``make signoff`` in a clean clone of commit a763a52, with 28 checks passed,
 and its clock measurement, own checks and view checks passed. The lock
 check, which a clone outside the project's tree cannot reach, was run on
-the release commit in the tree. Its figures are the README's. The routed
+the release commit in the tree. Run s32, ``make signoff`` of the same
+commit in a second clean clone from an empty folder, repeated the build and
+the record. Its figures are the README's. The routed
 layout placed no read register more than 25.2 um from its SRAM pin, and
 none is buffered. The least slack of a Gray bus
 is 6.148 ns on the settings queue's write pointer (``make crossings``).

@@ -86,6 +86,7 @@ figure.
    b30    cc65fa8   bench, mutants   -            -          -           -         -       -             s29_release_1v5.rst
    s30    a763a52   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
    s31    1045c8d   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
+   s32    1045c8d   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -278,6 +279,8 @@ clean clone, stopped by hand in the views stage when CI found its starting
 utilization at 0.533. Run s30 is ``make signoff`` in a clean clone of
 commit a763a52 and failed one stale crossing entry, and run s31 signed off
 its build after the entry was removed. Its figures are release 1.5's
-(runs/s29_release_1v5.rst). The figures of d29a are the flow's own at
+(runs/s29_release_1v5.rst). Run s32 is ``make signoff`` of the corrected
+commit in a second clean clone from an empty folder, and it repeated runs
+s30 and s31 with the same record. The figures of d29a are the flow's own at
 placement, those of d29b and s29 the flow's own at the closing stage, and
 d29b's cell area is its sign-off's.

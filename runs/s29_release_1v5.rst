@@ -34,7 +34,7 @@ record.
    s30    a763a52   ``make signoff`` in a clean clone                    sign-off         +0.290 ns     FAIL, 27 passed
    s31    1045c8d   ``make signoff`` in s30's clone, crossing entry      sign-off         +0.290 ns     PASS, 28 passed
                     corrected, no stage rebuilt
-   s32    1045c8d   ``make signoff`` in a second clean clone             S32_STAGE        S32_SETUP     S32_VERDICT
+   s32    1045c8d   ``make signoff`` in a second clean clone             sign-off         +0.290 ns     PASS, 28 passed
    =====  ========  ===================================================  ===============  ============  ==================
 
 The setup figures of runs d29a, d29b and s29 are the flow's own, at
@@ -128,7 +128,15 @@ was run on the release commit, 925d046, in the project's tree::
 
 Run s32 is ``make signoff THREADS=8`` of commit 1045c8d in a second clean
 clone, started when run s30's sign-off failed, so that one run from an
-empty folder signs off the release. S32_RESULT
+empty folder signs off the release. It rebuilt every stage on eight threads
+and took 115 minutes from the empty folder to the end of its checks. Every
+stage repeated run s30, and it ended as run s31 did::
+
+   SIGNOFF PASS blc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   floorplan utilization               0.524  0.52 +- 0.01   pass
+   views sdc: PASS
+
+Its runs/signoff.csv is identical to run s31's, which release 1.5 holds.
 
 4. Figures
 ==========
