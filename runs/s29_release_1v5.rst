@@ -118,8 +118,8 @@ to run s30's::
    floorplan utilization               0.524  0.52 +- 0.01   pass
    views sdc: PASS
 
-The clones lie outside the project's tree, where ``../shared/lock`` cannot
-be reached, so their lock check had nothing to compare. ``signoff lock``
+The clones lie outside the project's tree, where the locked files that the
+lock check compares cannot be reached, so it had nothing to compare. ``signoff lock``
 was run on the release commit, 925d046, in the project's tree::
 
    pass files: 0 of 3 locked files are missing or changed
