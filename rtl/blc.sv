@@ -86,8 +86,10 @@ module blc #(
   logic        settings_ready;
   logic        settings_push;
   logic [25:0] settings_word;
+  logic        settings_resend;
   logic        settings_valid;
   logic [25:0] settings_data;
+  logic        settings_dropped;
   logic        settings_pop;
   logic [15:0] status;
   logic [15:0] live_count;
@@ -235,20 +237,22 @@ module blc #(
     .WRITE_STAGES (2),
     .READ_STAGES  (4)
   ) u_ingress_fifo (
-    .write_clk     (bin_clock),
-    .write_reset_n (bin_reset_n),
-    .write_clear   (1'b0),
-    .scan_en       (scan_en),
-    .write_push    (ingress_push),
-    .write_data    (ingress_word),
-    .write_ready   (ingress_ready),
-    .read_clk      (core_clk),
-    .read_reset_n  (core_reset_n),
-    .read_clear    (bin_reset),
-    .read_pop      (ingress_pop),
-    .read_valid    (ingress_valid),
-    .read_more     (),
-    .read_data     (ingress_data)
+    .write_clk           (bin_clock),
+    .write_reset_n       (bin_reset_n),
+    .write_clear         (1'b0),
+    .scan_en             (scan_en),
+    .write_push          (ingress_push),
+    .write_data          (ingress_word),
+    .write_drop_at_clear (1'b0),
+    .write_ready         (ingress_ready),
+    .read_clk            (core_clk),
+    .read_reset_n        (core_reset_n),
+    .read_clear          (bin_reset),
+    .read_pop            (ingress_pop),
+    .read_valid          (ingress_valid),
+    .read_more           (),
+    .read_data           (ingress_data),
+    .read_dropped        ()
   );
 
   blc_pulse_sync #(
@@ -271,20 +275,22 @@ module blc #(
     .WRITE_STAGES (4),
     .READ_STAGES  (2)
   ) u_egress_fifo (
-    .write_clk     (core_clk),
-    .write_reset_n (core_reset_n),
-    .write_clear   (bin_reset),
-    .scan_en       (scan_en),
-    .write_push    (egress_push),
-    .write_data    (egress_data),
-    .write_ready   (egress_ready),
-    .read_clk      (bin_clock),
-    .read_reset_n  (bin_reset_n),
-    .read_clear    (1'b0),
-    .read_pop      (egress_pop),
-    .read_valid    (egress_valid),
-    .read_more     (egress_more),
-    .read_data     (egress_word)
+    .write_clk           (core_clk),
+    .write_reset_n       (core_reset_n),
+    .write_clear         (bin_reset),
+    .scan_en             (scan_en),
+    .write_push          (egress_push),
+    .write_data          (egress_data),
+    .write_drop_at_clear (1'b0),
+    .write_ready         (egress_ready),
+    .read_clk            (bin_clock),
+    .read_reset_n        (bin_reset_n),
+    .read_clear          (1'b0),
+    .read_pop            (egress_pop),
+    .read_valid          (egress_valid),
+    .read_more           (egress_more),
+    .read_data           (egress_word),
+    .read_dropped        ()
   );
 
   blc_egress u_egress (
@@ -323,20 +329,21 @@ module blc #(
   blc_ring_client #(
     .TAPS (TAPS)
   ) u_ring_client (
-    .clk            (ring_clock),
-    .reset_n        (ring_reset_n),
-    .core_reset     (ring_core_reset),
-    .test_mode      (test_mode),
-    .ring_in_data   (ring_in_data),
-    .ring_in_frame  (ring_in_frame),
-    .ring_out_data  (ring_out_data),
-    .ring_out_frame (ring_out_frame),
-    .settings_ready (settings_ready),
-    .settings_push  (settings_push),
-    .settings_data  (settings_word),
-    .status         (ring_status[47:32]),
-    .live_count     (ring_status[31:16]),
-    .table_count    (ring_status[15:0])
+    .clk             (ring_clock),
+    .reset_n         (ring_reset_n),
+    .core_reset      (ring_core_reset),
+    .test_mode       (test_mode),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .settings_ready  (settings_ready),
+    .settings_push   (settings_push),
+    .settings_data   (settings_word),
+    .settings_resend (settings_resend),
+    .status          (ring_status[47:32]),
+    .live_count      (ring_status[31:16]),
+    .table_count     (ring_status[15:0])
   );
 
   // The write pointer takes two stages more than ring_reset, so pops stop before it moves.
@@ -347,20 +354,22 @@ module blc #(
     .READ_STAGES  (4),
     .REBASE       (1'b1)
   ) u_settings_fifo (
-    .write_clk     (ring_clock),
-    .write_reset_n (ring_reset_n),
-    .write_clear   (ring_core_reset),
-    .scan_en       (scan_en),
-    .write_push    (settings_push),
-    .write_data    (settings_word),
-    .write_ready   (settings_ready),
-    .read_clk      (core_clk),
-    .read_reset_n  (core_reset_n),
-    .read_clear    (ring_reset),
-    .read_pop      (settings_pop),
-    .read_valid    (settings_valid),
-    .read_more     (),
-    .read_data     (settings_data)
+    .write_clk           (ring_clock),
+    .write_reset_n       (ring_reset_n),
+    .write_clear         (ring_core_reset),
+    .scan_en             (scan_en),
+    .write_push          (settings_push),
+    .write_data          (settings_word),
+    .write_drop_at_clear (settings_resend),
+    .write_ready         (settings_ready),
+    .read_clk            (core_clk),
+    .read_reset_n        (core_reset_n),
+    .read_clear          (ring_reset),
+    .read_pop            (settings_pop),
+    .read_valid          (settings_valid),
+    .read_more           (),
+    .read_data           (settings_data),
+    .read_dropped        (settings_dropped)
   );
 
   blc_status_sync #(
@@ -404,6 +413,7 @@ module blc #(
     .mute             (mute),
     .settings_valid   (settings_valid),
     .settings_data    (settings_data),
+    .settings_dropped (settings_dropped),
     .settings_pop     (settings_pop),
     .status           (status),
     .live_count       (live_count),

@@ -15,6 +15,7 @@ module blc_async_fifo #(
   input  logic             scan_en,
   input  logic             write_push,
   input  logic [WIDTH-1:0] write_data,
+  input  logic             write_drop_at_clear,
   output logic             write_ready,
 
   input  logic             read_clk,
@@ -23,7 +24,8 @@ module blc_async_fifo #(
   input  logic             read_pop,
   output logic             read_valid,
   output logic             read_more,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_dropped
 );
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
@@ -44,6 +46,8 @@ module blc_async_fifo #(
   logic                    write_accept;
   logic                    read_accept;
   logic [DEPTH-1:0]        row_enable;
+  logic [DEPTH-1:0]        row_drop_at_clear;
+  logic [DEPTH-1:0]        row_dropped;
   logic [WIDTH-1:0]        row_words [DEPTH];
 
   // --------------------------------------------------------------------------
@@ -68,8 +72,10 @@ module blc_async_fifo #(
   if (!REBASE) begin : g_clear
 
     // A clear empties the queue on both sides
-    assign write_ready = (write_pointer_gray != full_pattern) & ~write_clear;
-    assign row_base    = '0;
+    assign write_ready       = (write_pointer_gray != full_pattern) & ~write_clear;
+    assign row_base          = '0;
+    assign row_drop_at_clear = '0;
+    assign row_dropped       = '0;
 
     always_ff @(posedge write_clk or negedge write_reset_n) begin
       if (!write_reset_n) begin
@@ -139,6 +145,26 @@ module blc_async_fifo #(
       end
     end
 
+    // Entries pushed with write_drop_at_clear are dropped if a clear keeps
+    // them: the read side pops them with read_dropped set. Rows are marked
+    // in the renumbering cycle, while the read side is still in reset, and
+    // a push into a row unmarks it.
+    always_ff @(posedge write_clk or negedge write_reset_n) begin
+      if (!write_reset_n) begin
+        row_drop_at_clear <= '0;
+        row_dropped       <= '0;
+      end else begin
+        for (int row = 0; row < DEPTH; row++) begin
+          if (row_enable[row]) begin
+            row_drop_at_clear[row] <= write_drop_at_clear;
+            row_dropped[row]       <= 1'b0;
+          end else if (write_clear && !clear_seen) begin
+            row_dropped[row]       <= row_drop_at_clear[row];
+          end
+        end
+      end
+    end
+
   end
 
   // --------------------------------------------------------------------------
@@ -190,6 +216,7 @@ module blc_async_fifo #(
 
   assign read_more = ((write_pointer_seen_binary - read_pointer) > POINTER_BITS'(1)) & ~read_clear;
   assign read_data         = row_words[ADDRESS_BITS'(read_pointer[ADDRESS_BITS-1:0] + read_base)];
+  assign read_dropped      = row_dropped[ADDRESS_BITS'(read_pointer[ADDRESS_BITS-1:0] + read_base)];
   assign read_accept       = read_pop & read_valid;
   assign read_pointer_next = read_pointer + 1'b1;
 

@@ -27,6 +27,7 @@ module blc_core #(
 
   input  logic        settings_valid,
   input  logic [25:0] settings_data,
+  input  logic        settings_dropped,
   output logic        settings_pop,
 
   output logic [15:0] status,
@@ -69,6 +70,7 @@ module blc_core #(
     .ring_reset       (ring_reset),
     .settings_valid   (settings_valid),
     .settings_data    (settings_data),
+    .settings_dropped (settings_dropped),
     .settings_pop     (settings_pop),
     .loop_enable      (loop_enable),
     .pass_hold        (pass_hold),

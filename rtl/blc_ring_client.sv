@@ -18,6 +18,7 @@ module blc_ring_client #(
   input  logic        settings_ready,
   output logic        settings_push,
   output logic [25:0] settings_data,
+  output logic        settings_resend,
 
   input  logic [15:0] status,
   input  logic [15:0] live_count,
@@ -221,7 +222,8 @@ module blc_ring_client #(
   assign write_push  = write_done & is_core_bound(request_address);
   assign resend_push = resend_state == RESEND_SEND & settings_ready & ~write_push;
 
-  assign settings_push = write_push | resend_push;
+  assign settings_push   = write_push | resend_push;
+  assign settings_resend = resend_push;
   assign settings_data = write_push ? {request_address, input_data}
                                     : {resend_queue_address, held_value(resend_address)};
 
@@ -236,7 +238,9 @@ module blc_ring_client #(
   // The resent CONTROL goes to the core under an address of its own, which
   // no ring write reaches, since only it tells the core that the resend has
   // ended. A queued CONTROL write that the core applies again after the
-  // reset must not open the first window before the resent WINDOW.
+  // reset must not open the first window before the resent WINDOW. Resend
+  // entries are marked in the queue, which drops any that a later core
+  // reset keeps, since the next resend sends the held settings again.
   assign resend_queue_address = resend_index == 4'(RESEND_LAST) ? RESEND_CONTROL : resend_address;
 
   // A core reset that ends within ring_rst_n is still answered by a resend,

@@ -13,6 +13,7 @@ module blc_settings #(
 
   input  logic               settings_valid,
   input  logic [25:0]        settings_data,
+  input  logic               settings_dropped,
   output logic               settings_pop,
 
   output logic               loop_enable,
@@ -51,7 +52,8 @@ module blc_settings #(
   // ==========================================================================
 
   // One entry per slot: popped in cycle 1, applied in cycle 0, when the
-  // GAIN bank is free of forward-pass reads.
+  // GAIN bank is free of forward-pass reads. A dropped entry is popped and
+  // not applied.
   logic        command_valid;
   logic        command_clock;
   logic [9:0]  command_address;
@@ -63,7 +65,7 @@ module blc_settings #(
     if (!rst_n) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= settings_pop;
+      command_valid <= settings_pop & ~settings_dropped;
     end
   end
 
@@ -164,8 +166,9 @@ module blc_settings #(
   // After a core reset the ring client resends every held setting, CONTROL
   // last under its own address, and windows wait for it, so that the first
   // one takes the held WINDOW and not the reset value. Queue entries from
-  // before the reset that the core applies again come first, and a CONTROL
-  // among them does not count.
+  // before the reset that the core applies again come first. A CONTROL
+  // among them does not count, and the queue drops every entry of an
+  // earlier resend, so only the resend after this reset counts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_current <= 1'b0;

@@ -162,6 +162,11 @@ reason = "settings queue row base, changed only while the core is in reset and l
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_settings_fifo.row_dropped[*]_reg"]
+reason = "settings queue drop marks, set only while the core is in reset and cleared with their row's word, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_egress.lost_epoch[*]_reg"]
 reason = "epoch of an alignment loss, loaded with the restart toggle and held until the next loss, read by the core only at the synchronized toggle"
 
