@@ -42,6 +42,18 @@ The chip supplies four clocks. Their requirements are listed below.
    ``ring_clk``  20 MHz                       Ring clock, asynchronous to the other clocks.
    ============  ===========================  ===========================================================
 
+The reference that the core runs on may stop while no reset is asserted,
+provided that ``bin_clk``, which is derived from it, stops with it and that
+both restart without a pulse shorter than half a period. The block keeps
+its state while they stand and goes on where it stopped. ``ring_clk`` keeps
+running, ring reads are answered with the status that the core last sent,
+and core-bound ring writes wait in the settings queue. Once its eight
+entries are full, further writes are refused with SETTINGS_OVERRUN
+(interface specification, section 4.3). The other reference may stop at
+any time outside a mode switch. The clocks that the interface
+specification, section 6.2, names for a reset must run while it is
+asserted.
+
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
 functional modes, with 0.6 ns of skew. The figures of release 1.5 (run
