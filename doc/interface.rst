@@ -21,9 +21,9 @@ This document states everything that can be seen at the ports and in the
 registers. The arithmetic of the correction is given in the specification,
 section 5, and the reference model implements both documents.
 
-This edition specifies release 1.5 of the block. Sections 9 to 13 list
+This edition specifies release 1.6 of the block. Sections 9 to 14 list
 what each release from 1.1 on changed at the ports and in the registers,
-and sections 2 to 8 state the behaviour of release 1.5.
+and sections 2 to 8 state the behaviour of release 1.6.
 
 2. Ports
 ========
@@ -208,7 +208,10 @@ of such a write is listed below.
    ==============================  ==========================================================
 
 An entry that the core applied in the last one or two ring cycles before the
-fall is applied again, with the same value. The queue drains one entry in
+fall is applied again, with the same value. The ring client's own resend of
+the held settings (section 6.3) is the exception. A core reset drops every
+kept entry of a resend, so the core never applies it after the reset, and
+the next resend sends the held values again. The queue drains one entry in
 about six core cycles, so a burst of writes on the ring, one message every
 two ``ring_clk`` cycles, never fills it in normal operation. The queue
 counts an entry as taken, and its place as free, two ring cycles after it
@@ -396,7 +399,8 @@ The clocks named must be running during the reset.
 -------------------------------
 
 After ``rst_n`` is released, the core first applies the queue entries that
-the reset kept (section 4.3). The ring client then sends all its held
+the reset kept (section 4.3), without those of an earlier resend, which the
+reset drops. The ring client then sends all its held
 settings to the core again, in address order from WINDOW to the last tap,
 and CONTROL last. Core-bound writes are refused until this is done, and
 STATUS bit 7 stays set until then. A held mode request of B therefore starts a mode switch
@@ -406,7 +410,9 @@ after every core reset. The resend also follows a core reset that ends while
 No window starts before CONTROL has been applied. The first window after a
 core reset starts at the first marker that the core sees after that, so it
 averages the held WINDOW, and its table is the update that the held
-settings call for. The bins up to that marker are taken and discarded.
+settings call for. The bins up to that marker are taken and discarded. This
+holds for the resend that follows the latest core reset, also when
+``rst_n`` falls again while an earlier resend is still being sent.
 
 6.4 Sticky status bits
 ----------------------
@@ -794,3 +800,25 @@ those of release 1.4. The differences that a user can see are listed below.
    ==============================  ==================================  ==================================
 
 Everything else in sections 2 to 12 holds for release 1.5.
+
+14. Release 1.6
+===============
+
+Release 1.6 mends the first window after a core reset that falls during, or
+just after, the resend of an earlier one, and it is laid out again from
+synthesis. Its ports, register map, outline and pins are those of release
+1.5. The difference that a user can see is listed below.
+
+.. table:: Differences from release 1.5
+
+   ==============================  ==================================  ==================================
+   Item                            Release 1.5                         Release 1.6
+   ==============================  ==================================  ==================================
+   First window after a second     could start before the second       starts at the first marker after
+   ``rst_n`` that falls during,    resend had applied WINDOW, with     the second resend's CONTROL, with
+   or a ring cycle or two after,   the reset WINDOW of 16 turns, or    the held WINDOW (sections 4.3,
+   the resend of a first one       one marker early                    6.3)
+   Kept entry of a resend          applied again after the reset       dropped (section 4.3)
+   ==============================  ==================================  ==================================
+
+Everything else in sections 2 to 13 holds for release 1.6.

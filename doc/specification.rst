@@ -21,7 +21,7 @@ control ring. The block is implemented flat in IHP SG13G2 with the top module
 ``blc`` and seven single-port SRAMs, and it processes one bin per two core
 cycles in both rate modes.
 
-This edition describes release 1.5. Sections 14 to 18 give what each
+This edition describes release 1.6. Sections 14 to 19 give what each
 release from 1.1 on changed.
 
 The data flow is shown below. Everything between the two queues runs on
@@ -225,7 +225,14 @@ The core's side loads the row base only in its first cycle after a reset
 and while a ring reset clears it, when it cannot pop. The resent CONTROL
 reaches the core under the otherwise unused address 0x100, and only it
 marks the settings as current (section 6.2), so a CONTROL among the kept
-entries does not open the first window before the resent WINDOW.
+entries does not open the first window before the resent WINDOW. The ring
+client marks every entry of a resend as it pushes it, and the queue keeps
+the mark with the row. In the renumbering cycle the write side turns each
+row's mark into a drop flag, which the next push into that row clears, and
+the core pops a dropped entry without applying it. The kept entries of an
+earlier resend, its CONTROL under 0x100 among them, therefore never reach
+the core's settings, and only the resend that follows the latest core reset
+marks the settings as current.
 Every queue pointer or toggle that enters ``core_clk`` from a domain with its
 own reset passes two synchronizer stages more than the core's copy of that
 reset. The core therefore stops popping before a cleared pointer arrives,
@@ -800,9 +807,10 @@ crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has
    Egress queue, u_egress_fifo     core_clk          bin_clk           8 entries, Gray pointers, words qualified,
                                                                        four stages into the core
    Settings queue,                 ring_clk          core_clk          8 entries of {address, data}, Gray pointers,
-   u_settings_fifo                                                     words qualified, four stages into the core,
-                                                                       row base loaded only while the core's side
-                                                                       cannot pop (section 4.1)
+   u_settings_fifo                                                     words and drop flags qualified, four stages
+                                                                       into the core, row base loaded only while
+                                                                       the core's side cannot pop, drop flags set
+                                                                       only while the core is in reset (section 4.1)
    Status, u_status_sync           core_clk          ring_clk          toggle request and acknowledge, data held
                                                                        while the request is open (section 6.6)
    Ingress overflow                bin_clk           core_clk          toggle, four stages, one-cycle pulse
