@@ -106,6 +106,7 @@ module blc_async_fifo #(
     logic [POINTER_BITS-1:0] read_position_held;
     logic [POINTER_BITS-1:0] write_pointer_rebased;
     logic                    clear_seen;
+    logic                    renumber;
 
     always_comb begin
       read_position_seen[POINTER_BITS-1] = read_pointer_seen[POINTER_BITS-1];
@@ -115,6 +116,7 @@ module blc_async_fifo #(
 
     assign write_ready           = (write_pointer - read_position_held) != POINTER_BITS'(DEPTH);
     assign write_pointer_rebased = (write_accept ? write_pointer_next : write_pointer) - read_position_held;
+    assign renumber              = write_clear & ~clear_seen;
 
     always_ff @(posedge write_clk or negedge write_reset_n) begin
       if (!write_reset_n) begin
@@ -129,7 +131,7 @@ module blc_async_fifo #(
         read_position_late[0] <= read_position_seen;
         read_position_late[1] <= read_position_late[0];
         clear_seen            <= write_clear;
-        if (write_clear && !clear_seen) begin
+        if (renumber) begin
           read_position_held <= '0;
           row_base           <= row_base + read_position_held[ADDRESS_BITS-1:0];
           write_pointer      <= write_pointer_rebased;
@@ -148,7 +150,8 @@ module blc_async_fifo #(
     // Entries pushed with write_drop_at_clear are dropped if a clear keeps
     // them: the read side pops them with read_dropped set. Rows are marked
     // in the renumbering cycle, while the read side is still in reset, and
-    // a push into a row unmarks it.
+    // a later push into a row unmarks it. A push in the renumbering cycle
+    // itself is kept, so its own mark decides.
     always_ff @(posedge write_clk or negedge write_reset_n) begin
       if (!write_reset_n) begin
         row_drop_at_clear <= '0;
@@ -157,8 +160,8 @@ module blc_async_fifo #(
         for (int row = 0; row < DEPTH; row++) begin
           if (row_enable[row]) begin
             row_drop_at_clear[row] <= write_drop_at_clear;
-            row_dropped[row]       <= 1'b0;
-          end else if (write_clear && !clear_seen) begin
+            row_dropped[row]       <= renumber & write_drop_at_clear;
+          end else if (renumber) begin
             row_dropped[row]       <= row_drop_at_clear[row];
           end
         end
