@@ -451,13 +451,14 @@ module blc_tb;
   // ==========================================================================
   // A reset starts anywhere within one ring cycle, and a ring read follows
   // its release at once, so that it arrives in the first ring cycle after.
-  // A core reset at a word starts where wait_word() has left it.
+  // A core reset at a word starts where wait_word() has left it, and the
+  // second of two core resets where reset_core_twice() has left it.
   task automatic pulse(input int which, input int length_ns);
     op_t probe;
-    if (which != ACTION_RESET_CORE_AT_WORD)
+    if (which != ACTION_RESET_CORE_AT_WORD && which != ACTION_RESET_CORE_TWICE)
       #(next_random(RING_PS) / 1000.0);
     case (which)
-      ACTION_RESET_CORE, ACTION_RESET_CORE_AT_WORD: rst_n = 1'b0;
+      ACTION_RESET_CORE, ACTION_RESET_CORE_AT_WORD, ACTION_RESET_CORE_TWICE: rst_n = 1'b0;
       ACTION_RESET_BIN:  bin_rst_n = 1'b0;
       ACTION_RESET_RING, ACTION_RESET_RING_READS: ring_rst_n = 1'b0;
       default: begin
@@ -508,6 +509,18 @@ module blc_tb;
     bin_rst_n = 1'b1;
   endtask
 
+  // Two core resets. The first falls just after a rising edge of ring_clk,
+  // so that the gap places the second fall at a set point of the resend.
+  task automatic reset_core_twice(input int gap_ns);
+    @(posedge ring_clk);
+    #(WORD_RESET_FALL_NS);
+    rst_n = 1'b0;
+    #(TWICE_FIRST_NS);
+    rst_n = 1'b1;
+    #(gap_ns);
+    pulse(ACTION_RESET_CORE_TWICE, TWICE_SECOND_NS);
+  endtask
+
   task automatic wait_ready();
     logic [15:0] status;
     logic        answered;
@@ -529,6 +542,8 @@ module blc_tb;
         wait_word(parameter_value);
         pulse(action, WORD_RESET_LENGTH_NS);
       end
+      ACTION_RESET_CORE_TWICE:
+        reset_core_twice(parameter_value);
       ACTION_HOLD_CORE: begin
         if (rate_b)
           hold_b = 1'b1;

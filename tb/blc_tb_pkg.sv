@@ -94,6 +94,7 @@ package blc_tb_pkg;
   localparam int          ACTION_PAUSE     = 10;
   localparam int          ACTION_RESET_RING_READS = 11; // ring_rst_n alone, ring operations at its release
   localparam int          ACTION_RESET_CORE_AT_WORD = 12; // rst_n after the edge sampling a chosen word
+  localparam int          ACTION_RESET_CORE_TWICE = 13; // rst_n twice, the second fall during the resend
 
   // Reader restarts
   localparam int          ACTION_RESET_BIN_AT = 15;  // bin_rst_n falling exactly at the step's bin
@@ -102,6 +103,12 @@ package blc_tb_pkg;
   // samples the step's chosen ring word
   localparam int          WORD_RESET_FALL_NS   = 5;
   localparam int          WORD_RESET_LENGTH_NS = 250;
+
+  // rst_n of ACTION_RESET_CORE_TWICE. The first pulse falls WORD_RESET_FALL_NS
+  // after a rising edge of ring_clk, and the second falls the step's
+  // parameter, in ns, after the first rises.
+  localparam int          TWICE_FIRST_NS       = 200;
+  localparam int          TWICE_SECOND_NS      = 250;
 
   // Largest error of a settled closed loop, in LSB of each half
   localparam int          CAVITY_NOISE     = 64;
