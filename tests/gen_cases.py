@@ -62,6 +62,7 @@ NONE, RESET_CORE, RESET_BIN, RESET_RING, RESET_ALL, RATE_A, RATE_B, HOLD_CORE, F
     WAIT_READY, PAUSE, RESET_RING_READS = range(12)
 
 RESET_CORE_AT_WORD = 12       # rst_n falling after the ring edge that samples a chosen word
+RESET_CORE_TWICE = 13         # rst_n twice, the second fall during the resend after the first
 RESET_BIN_AT     = 15         # bin_rst_n falling exactly at the step's bin
 
 INGRESS_IN       = INGRESS_LATENCY  # marker at the west port until core control sees it
@@ -905,6 +906,7 @@ def reset_core(seed):
     case.read(STATUS, 0x0003, 0x00CB)
     case.quiet()
     gain_writes_at_reset(case)
+    resets_in_resend(case, seed + 200)
     case.save()
 
 
@@ -1226,6 +1228,116 @@ def eight_kept(case, count, bins):
     case.read(STATUS, 0x0001, 0x00C1)
     case.turn(count, case.random.randrange(1, 0xFFFF), 4)
     check_writes_seen(case, seen, patterns, False, first_table)
+
+
+# ============================================================================
+# Second core reset during the resend
+# ============================================================================
+
+# The bench starts the first pulse WORD_FALL_NS after the first rising edge
+# of ring_clk that follows the falling edge of the action bin, and the
+# second pulse falls the gap after the first rises. The ring client pushes
+# one resent entry on each ring edge from the 4th after the first rise,
+# WINDOW first and CONTROL under its alias on the 12th, 595 ns after the
+# rise. The core takes each entry about 50 ns after its push. An entry that
+# the core took in the last one or two ring cycles before a fall is kept
+# and applied again.
+TWICE_FIRST_NS   = 200
+TWICE_SECOND_NS  = 250
+TWICE_COUNT      = 68
+
+# Time after a release by which the core has applied every kept entry,
+# eight at most, and time after it from which every bin is taken, the 9th
+# bin_clk edge at the latest (specification, section 4.3)
+KEPT_APPLIED_NS  = 250.0
+FIRST_TAKEN_NS   = 9 * BIN_NS
+
+# Held settings: the reset values with WINDOW = 2, and a second set
+RESET_HELD       = {WINDOW: 2, LOOKAHEAD: 0, NORMALIZE: 4, LOWPASS: 0x4000,
+                    0x008: 0x4000, 0x009: 0x0000, 0x00A: 0x0000, 0x00B: 0x0000}
+OTHER_HELD       = {WINDOW: 2, LOOKAHEAD: 5, NORMALIZE: 3, LOWPASS: 0x5000,
+                    0x008: 0x3A00, 0x009: 0xFC80, 0x00A: 0xF400, 0x00B: 0x0200}
+
+# (gap from the first rise to the second fall in ns, held settings written
+# before or None, nominal time after the second release at which the core
+# sees the next marker). After the first pair the marker reaches the core
+# about when the resent WINDOW is applied, and after the others midway
+# between the kept entries and the end of the resend.
+MARKER_MIDDLE_NS = (KEPT_APPLIED_NS + RESEND_END_NS[0]) / 2
+TWICE_RESETS = (
+
+    # CONTROL pushed after the fall, before the copy of rst_n is set
+    (496, RESET_HELD, 270.0),
+
+    # Copy set before CONTROL is pushed, earlier entries kept
+    (420, OTHER_HELD, MARKER_MIDDLE_NS),
+
+    # CONTROL pushed on the last ring edge before the copy is set
+    (540, None, MARKER_MIDDLE_NS),
+
+    # CONTROL pushed before the fall, not yet taken by the core
+    (610, None, MARKER_MIDDLE_NS),
+
+    # CONTROL taken by the core up to two ring cycles before the fall
+    (660, None, MARKER_MIDDLE_NS),
+    (700, None, MARKER_MIDDLE_NS),
+    (740, None, MARKER_MIDDLE_NS),
+)
+
+
+# Bin of a turn at which the pulses start, and the turns up to the marker
+# that the core sees near the given time after the second release
+def twice_plan(count, gap, target):
+    release = [fall + TWICE_FIRST_NS + gap + TWICE_SECOND_NS
+               for fall in (WORD_FALL_NS, WORD_FALL_NS + RING_NS)]
+    span = round((target - sum(MARKER_IN_NS) / 2 + sum(release) / 2) / BIN_NS - 0.5)
+    turns = (span - 1) // count + 1
+    west = (span + 0.5) * BIN_NS
+    if west - release[1] < FIRST_TAKEN_NS or west - release[0] + MARKER_IN_NS[1] > RESEND_END_NS[0]:
+        raise RuntimeError(f"second rst_n {gap} ns after the first: the next marker does not "
+                           f"surely reach the core within the resend")
+    return turns * count - span, turns
+
+
+# W = 2, N = 68, the loop on and the gains loaded. The turns up to the
+# first marker after the pulses are left free. That marker reaches the
+# core during the resend, so the first window starts at the marker after
+# it, and its table must be live by the third marker after its close.
+def resets_in_resend(case, seed):
+    count = TWICE_COUNT
+    run_random = case.random
+    case.random = random.Random(seed)
+
+    # The tables up to the first reset depend on the answer to the last
+    # open write, so its bin is written again and those turns are free.
+    address = [op >> 48 & 0x3FF for op in case.ops if op >> OP_CHOICE & 1][-1]
+    case.write(address, case.model.gains[address - GAIN_BASE])
+
+    for k, (gap, held, target) in enumerate(TWICE_RESETS):
+
+        # Held settings, and tables live except before the first reset
+        if held is not None:
+            for address, data in held.items():
+                case.write(address, data)
+            step = case.turn(count, case.random.randrange(1, 0xFFFF), 4, op_at=4)
+            if k == 0:
+                case.steps[step].update(expect=FREE)
+            else:
+                traffic(case, 2, count)
+
+        # Both pulses, then the model from the first marker after them
+        position, turns = twice_plan(count, gap, target)
+        case.turn(count, case.random.randrange(1, 0xFFFF), 4, action=RESET_CORE_TWICE,
+                  action_at=position, parameter=gap, expect=FREE, model=False)
+        for _ in range(turns - 1):
+            case.turn(count, case.random.randrange(1, 0xFFFF), 4, expect=FREE, model=False)
+        restart_model(case, True)
+        first = len(case.steps)
+        traffic(case, 6, count)
+        status_reads(case)
+        traffic(case, 1, count)
+        case.bound_tables(first, len(case.steps) - 1)
+    case.random = run_random
 
 
 def reset_bin(seed):
