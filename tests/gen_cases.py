@@ -1272,7 +1272,12 @@ TWICE_RESETS = (
     # Copy set before CONTROL is pushed, earlier entries kept
     (420, OTHER_HELD, MARKER_MIDDLE_NS),
 
-    # CONTROL pushed on the last ring edge before the copy is set
+    # CONTROL pushed on the ring edge at which the copy is first seen set,
+    # when the queue renumbers its entries for the reset
+    (470, None, MARKER_MIDDLE_NS),
+
+    # CONTROL the only entry pushed after the fall, on the last ring edge
+    # before the copy is set
     (540, None, MARKER_MIDDLE_NS),
 
     # CONTROL pushed before the fall, not yet taken by the core
