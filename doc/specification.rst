@@ -1133,21 +1133,35 @@ The double-reset steps of reset_core check the first window after a core
 reset that falls during the resend of an earlier one (interface
 specification, section 6.3). With W = 2, N = 68, the loop on and the gains
 loaded, ``rst_n`` falls 5 ns after a rising edge of ``ring_clk`` for 200 ns,
-and falls again 420, 470, 496, 540, 610, 660, 700 or 740 ns after it rises,
-for 250 ns. At 420 ns the ring client's copy of ``rst_n`` is set before the
-resent CONTROL is pushed into the settings queue. At 470 ns CONTROL is
-pushed on the ring edge at which the copy is first seen set, when the queue
-renumbers its entries for the reset. At 496 and 540 ns it is pushed after
-the second fall and one edge before that, at 610 ns it is pushed before the
-fall and not yet taken by the core, and from 660 to 740 ns the core has
-taken it up to two ring cycles before the fall. The queue keeps entries of
-the first resend in every case, and its CONTROL from 470 ns on. The next
-marker reaches the core during the second resend, so the first window must
-start at the marker after it. Its table must be the model's for the held
-settings and W = 2, and it must be live by the third marker after the
-window's close. At 496 ns the held settings are the reset values with
-WINDOW = 2, and the marker reaches the core about when the resent WINDOW is
-applied.
+and falls again for 250 ns at 420, 470, 496, 540, 610, 660, 700 or 740 ns
+after it rises. The eight gaps place the second fall across the first
+resend, as the table below gives.
+
+.. table:: Second fall of rst_n in the double-reset steps
+
+   ======  =====================================================================
+   Gap     Resent CONTROL of the first resend
+   ======  =====================================================================
+   420 ns  not yet pushed when the ring client's copy of ``rst_n`` is set
+   470 ns  pushed on the ring edge at which the copy is first seen set, when
+           the queue renumbers its entries
+   496 ns  pushed after the second fall, before the copy is set
+   540 ns  pushed one ring edge before the second fall
+   610 ns  queued and not yet taken by the core
+   660 ns  taken by the core 19 ns before the fall, so kept as not seen taken
+   700 ns  taken 60 ns before the fall, kept
+   740 ns  taken 100 ns before the fall, kept
+   ======  =====================================================================
+
+The queue keeps entries of the first resend in every case, and its CONTROL
+from 470 ns on. The next marker reaches the core during the second resend,
+so the first window must start at the marker after it. Its table must be the
+model's for the held settings and W = 2, and it must be live by the third
+marker after the window's close. At 496 ns the held settings are the reset
+values with WINDOW = 2, and the marker reaches the core about when the
+resent WINDOW is applied. The positions rest on a simulation in which every
+synchronizer resolves in time, so a copy of ``rst_n`` that is set a cycle
+late is not simulated.
 
 The closed-loop steps of mode_switch check the first window after a switch
 (interface specification, section 7). The bench's cavity adds to the beam
