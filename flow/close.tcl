@@ -1,12 +1,14 @@
 # ============================================================================
-# close.tcl  Useful skew on the last func_a setup endpoints
+# close.tcl  Useful skew and early clock sinks after the ECO
 # ============================================================================
 # The ECO rounds stall on a few long multiplier paths: repair_timing gains
 # on its estimates and loses the gain once the changed nets are routed. A
 # register that ends such a path, and has room on its output and hold
 # paths, takes its clock through one or more leaf buffers instead, so its
-# capture edge comes later. Only the new buffers and the nets on their pins
-# are placed and routed again.
+# capture edge comes later. A core_clk register that the tree reaches more
+# than the skew limit ahead of the latest sink takes leaf buffers in the
+# same way. Only the new buffers and the nets on their pins are placed and
+# routed again.
 source flow/config.tcl
 source flow/parasitics.tcl
 source flow/nets.tcl
@@ -22,6 +24,8 @@ set close_output_room       0.50
 set close_hold_room         0.15
 set close_skew_buffer       sg13g2_buf_2
 set close_buffers_per_pin   3
+set close_skew_limit        0.55
+set close_early_output_room 0.30
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -137,6 +141,71 @@ foreach name $candidates {
     }
 }
 puts "close: [llength $candidates] registers, [llength $added] leaf buffers"
+
+# ----------------------------------------------------------------------------
+# Early clock sinks
+# ----------------------------------------------------------------------------
+# The plan's core_clk skew budget is 0.6 ns over every register and SRAM
+# clock pin. The limit here keeps 50 ps for the extraction of the new leaf
+# nets. Arrivals are the late rising edge at the slow corner, as the clock
+# measurement takes them.
+proc rise_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+set core_sinks [all_registers -clock_pins -clock core_clk]
+foreach pin [get_pins -hierarchical */A_CLK] {
+    if {$pin ni $core_sinks} {
+        lappend core_sinks $pin
+    }
+}
+set latest 0.0
+set early_sinks {}
+foreach pin $core_sinks {
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} continue
+    set latest [expr {max($latest, $arrival)}]
+    set register [$pin instance]
+    if {[get_property $pin lib_pin_name] eq "CLK"
+        && ![string match sg13g2_slgcp* [get_property [get_lib_cells -of_objects $register] name]]} {
+        set db_register([get_full_name $register]) [sta::sta_to_db_inst $register]
+        lappend early_sinks [list [get_full_name $register] $arrival]
+    }
+}
+set floor [expr {$latest - $close_skew_limit}]
+puts [format "close: latest core_clk sink %.3f, floor %.3f" $latest $floor]
+
+set early_count 0
+foreach sink $early_sinks {
+    lassign $sink name arrival
+    if {$arrival >= $floor} continue
+    lassign [register_room $name] room hold
+    puts [format "close: %-72s early %.3f output %.3f hold %.3f" $name $arrival $room $hold]
+    if {$room < $close_early_output_room || $hold < $close_hold_room} continue
+    incr early_count
+    set register $db_register($name)
+    lassign [$register getLocation] x y
+    for {set count 1} {$count <= $close_buffers_per_pin} {incr count} {
+        set clock_net [[$register findITerm CLK] getNet]
+        insert_buffer -buffer_cell $close_skew_buffer -net [$clock_net getName] \
+            -load_pins [list [pin_named $name/CLK]] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name close_early_buffer_$index -net_name close_early_net_$index
+        foreach iterm [[[$register findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend added [$iterm getInst] }
+        }
+        incr index
+        set arrival [rise_arrival [pin_named $name/CLK]]
+        lassign [register_room $name] room hold
+        puts [format "close: %-72s buffer %d early %.3f output %.3f hold %.3f" $name $count $arrival $room $hold]
+        if {$arrival >= $floor || $room < $close_early_output_room || $hold < $close_hold_room} break
+    }
+}
+puts "close: $early_count early registers, [llength $added] leaf buffers in all"
 
 # ----------------------------------------------------------------------------
 # Placement and route of the new buffers
