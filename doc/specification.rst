@@ -2045,3 +2045,60 @@ The following is not covered in release 1.5.
 * Capture at the ``ref_a`` operating period misses by 2.511 ns at the slow
   corner (``make capture-trees``), so capture is signed off at 25 MHz only,
   as in release 1.4.
+
+19. Release 1.6
+===============
+
+Release 1.6 mends one fault of release 1.5 and lays the block out again
+from synthesis with release 1.5's flow, constraints, outline and floorplan.
+Its ports, register map, pins and sign-off limits are those of release 1.5.
+The behaviour that it changes is listed in the interface specification,
+section 14.
+
+19.1 Fault and mend
+-------------------
+
+The fault is listed below with its cause in release 1.5, its mend and the
+test that fails on release 1.5 and passes on release 1.6.
+
+.. table:: Fault of release 1.5
+
+   =====================================  =====================================  =====================================  =====================================
+   Fault                                  Cause in release 1.5                   Mend                                   Test
+   =====================================  =====================================  =====================================  =====================================
+   First window after a second ``rst_n``  the settings queue kept the first      the ring client marks each resend      reset_core, second fall of ``rst_n``
+   that falls during, or a ring cycle or  resend's CONTROL under 0x100, and the  entry, and the queue drops every       420 to 740 ns after the first rise,
+   two after, the resend of a first one   core applied it after the new reset,   marked entry that a clear keeps,       W = 2, N = 68, the first table live
+   starts before the second resend, with  so it marked the settings current     also one pushed in the renumbering     by the third marker after its close
+   the reset WINDOW or one marker early   before the new resend                  cycle (4.1)                            (11.2)
+   =====================================  =====================================  =====================================  =====================================
+
+The mend adds two flip-flops per row of the settings queue, the mark and
+the drop flag, and the core's side reads the drop flag of the row that it
+pops. The drop flags cross to ``core_clk`` as a qualified crossing (section
+8). Synthesis gives @@CELLS@@ cells against release 1.5's 38,125 (runs
+@@RUN@@ and s30), and the starting utilization of the frozen outline is
+@@UTIL@@.
+
+19.2 Results
+------------
+
+@@RESULTS@@
+
+19.3 Not covered
+----------------
+
+The following is not covered in release 1.6.
+
+* No release run of release 1.6 has been made.
+* The double-reset steps run in mode A only, with the queue holding no kept
+  GAIN write beside the kept resend entries. A third core reset, and a ring
+  reset between the two core resets, are not simulated.
+* Simulation resolves every synchronizer in time, so the place of each
+  second fall in the resend assumes that the ring client's copy of
+  ``rst_n`` is set on the second ``ring_clk`` edge after the fall, never on
+  the third.
+* reset_core uses all 128 tables of the bench's vector layout, so no step
+  can be added to that run without a larger layout.
+* Capture at the ``ref_a`` operating period is not signed off, as in
+  release 1.5.

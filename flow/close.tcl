@@ -164,6 +164,7 @@ foreach pin [get_pins -hierarchical */A_CLK] {
         lappend core_sinks $pin
     }
 }
+sta::worst_slack_cmd max
 set latest 0.0
 set early_sinks {}
 foreach pin $core_sinks {
@@ -199,6 +200,9 @@ foreach sink $early_sinks {
             if {[$iterm isOutputSignal]} { lappend added [$iterm getInst] }
         }
         incr index
+        # Arrivals are read from the last timing update, which an insertion
+        # does not start.
+        sta::worst_slack_cmd max
         set arrival [rise_arrival [pin_named $name/CLK]]
         lassign [register_room $name] room hold
         puts [format "close: %-72s buffer %d early %.3f output %.3f hold %.3f" $name $count $arrival $room $hold]
