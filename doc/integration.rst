@@ -56,20 +56,20 @@ asserted.
 
 The insertion delay of ``core_clk`` from the ``ref_a`` or ``ref_b`` pin to
 the block's sinks is budgeted at 2.7 ns at the slow corner in both
-functional modes, with 0.6 ns of skew. The figures of release 1.5 (run
-s30's build, signed off by run s31) are listed below. The chip's clock tree balances against the
+functional modes, with 0.6 ns of skew. The figures of release 1.6 (run
+s34) are listed below. The chip's clock tree balances against the
 insertion of the timing model of its mode and corner, which excludes the
 on-chip derates as every model arc does.
 
-.. table:: Clock insertion of the block, release 1.5, run s30
+.. table:: Clock insertion of the block, release 1.6, run s34
 
    ==========  ==========  =====================  =====================  ==========
    Mode        Reference   Model, slow / fast     Derated, slow          Skew
    ==========  ==========  =====================  =====================  ==========
-   func_a      ``ref_a``   2.345 / 1.072 ns       2.489 ns               0.482 ns
-   func_b      ``ref_b``   2.336 / 1.066 ns       2.457 ns               0.482 ns
-   shift       ``ref_a``   2.048 / 0.941 ns       not measured           not measured
-   capture     ``ref_a``   2.048 / 0.941 ns       not measured           not measured
+   func_a      ``ref_a``   2.323 / 1.081 ns       2.468 ns               0.492 ns
+   func_b      ``ref_b``   2.314 / 1.075 ns       2.435 ns               0.492 ns
+   shift       ``ref_a``   2.028 / 0.954 ns       not measured           not measured
+   capture     ``ref_a``   2.028 / 0.954 ns       not measured           not measured
    ==========  ==========  =====================  =====================  ==========
 
 The derated figures and the skew are the project's clock measurement on the
@@ -77,9 +77,9 @@ slow-corner parasitics of the final database, with the 5% derates of
 sign-off, over every ``core_clk`` register and SRAM clock pin. The model
 figures are the largest ``max_clock_tree_path`` of the reference pin in the
 mode's Liberty view. The ``bin_clk`` skew over the west port registers is
-0.148 ns. Release 1.5's models lie about 0.037 ns below release 1.4's
-(2.382 and 2.373 ns at the slow corner in run s28), so a chip tree
-balanced to release 1.4 must be balanced again. In shift and capture the
+0.084 ns. Release 1.6's models lie about 0.022 ns below release 1.5's
+(2.345 and 2.336 ns at the slow corner in run s30), so a chip tree
+balanced to release 1.5 must be balanced again. In shift and capture the
 insertion is the latest of the core, bin and ring trees, which all run on
 ``ref_a`` (specification, section 16.3).
 
@@ -147,16 +147,16 @@ The tester budgets of shift and capture count from the mean arrival of
 ``ref_a`` at the registers that it clocks directly in test mode, those of
 the bin and ring domains and the clock switch, and not from the edge at the
 pin. That arrival is listed below for each corner, as the shift view of
-run s30 gives it in its comment.
+run s34 gives it in its comment.
 
-.. table:: Mean ``ref_a`` arrival after the pin, run s30
+.. table:: Mean ``ref_a`` arrival after the pin, run s34
 
    ==========  ============
    Corner      Arrival
    ==========  ============
-   slow        1.54 ns
-   typical     0.98 ns
-   fast        0.67 ns
+   slow        1.53 ns
+   typical     0.97 ns
+   fast        0.66 ns
    ==========  ============
 
 In shift mode the tester drives ``scan_in`` 0 to 10 ns after that arrival
@@ -425,42 +425,42 @@ the corner. The comment names that register too, and at the typical and
 fast corners the worst slack of a view differs from sign-off's by the
 distance between the two registers where a budgeted port path is the worst
 path of its mode and corner. The reference registers are timed one corner
-a session. In run s31 the shift and capture views read setup 21.6 ps and
-23.9 ps below sign-off at the typical and fast corners, with over 25 ns of
+a session. In run s34 the shift and capture views read setup 3.6 ps and
+1.6 ps above sign-off at the typical and fast corners, with over 26 ns of
 slack.
 
-.. table:: Reference registers of the SDC views, release 1.5, run s30
+.. table:: Reference registers of the SDC views, release 1.6, run s34
 
-   =========  ============  ===========================================  ===============
-   Mode       Clock         Reference pin                                Mean, slow
-   =========  ============  ===========================================  ===============
-   func_a     ``ring_clk``  u_ring_client.coefficient_im[27]_reg/CLK     1.149 ns
-   func_b     ``ring_clk``  u_ring_client.coefficient_im[27]_reg/CLK     1.149 ns
-   shift      ``ref_a``     u_ingress.overflow_toggle_reg/CLK            1.541 ns
-   capture    ``ref_a``     u_ingress.overflow_toggle_reg/CLK            1.541 ns
-   =========  ============  ===========================================  ===============
+   =========  ============  ===========================================================  ===============
+   Mode       Clock         Reference pin                                                Mean, slow
+   =========  ============  ===========================================================  ===============
+   func_a     ``ring_clk``  u_ring_client.coefficient_im[11]_reg/CLK                     1.113 ns
+   func_b     ``ring_clk``  u_ring_client.coefficient_im[11]_reg/CLK                     1.113 ns
+   shift      ``ref_a``     u_ingress_fifo.u_read_pointer_sync.stage_first[2]_reg/CLK    1.526 ns
+   capture    ``ref_a``     u_ingress_fifo.u_read_pointer_sync.stage_first[2]_reg/CLK    1.526 ns
+   =========  ============  ===========================================================  ===============
 
 Timing of ``final.v`` with the SPEF of a corner under a view gives the worst
 setup and hold slack of the committed constraints at that corner, within
 2 ps apart from the case above. ``make views`` checks the worst figure of
 each mode this way and writes every corner to ``reports/8_view_sdc.txt``.
-The views of release 1.5 were also set against the slacks of its record
-run s31. Every figure below equals sign-off's except the setup of shift
-and capture at the fast corner, which the views read 23.9 ps lower.
+The views of release 1.6 were also set against the slacks of its record
+run s34. Every figure below equals sign-off's except the setup of shift
+and capture at the fast corner, which the views read 1.6 ps higher.
 
-.. table:: Worst slack under the SDC views, release 1.5, run s31
+.. table:: Worst slack under the SDC views, release 1.6, run s34
 
    =========  ============  ==============  ==============
    Mode       Corner        Setup           Hold
    =========  ============  ==============  ==============
-   func_a     slow          +0.2903 ns      +0.0676 ns
-   func_a     fast          +5.2019 ns      +0.0479 ns
-   func_b     slow          +2.8783 ns      +0.0676 ns
-   func_b     fast          +7.7899 ns      +0.0479 ns
-   shift      slow          +26.8624 ns     +0.1933 ns
-   shift      fast          +28.0142 ns     +0.0480 ns
-   capture    slow          +23.9548 ns     +0.1932 ns
-   capture    fast          +26.9803 ns     +0.0479 ns
+   func_a     slow          +0.3133 ns      +0.0524 ns
+   func_a     fast          +5.2147 ns      +0.0461 ns
+   func_b     slow          +2.9013 ns      +0.0524 ns
+   func_b     fast          +7.8027 ns      +0.0461 ns
+   shift      slow          +26.6478 ns     +0.1894 ns
+   shift      fast          +27.9168 ns     +0.0538 ns
+   capture    slow          +24.6497 ns     +0.1893 ns
+   capture    fast          +27.2367 ns     +0.0538 ns
    =========  ============  ==============  ==============
 
 The block is not signed off until one run gives SIGNOFF PASS. The current

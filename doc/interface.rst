@@ -681,11 +681,11 @@ tester strobes it, 10 ns before the next one (integration notes, section
 
 Test mode is therefore timed with ``ref_a`` at up to 25 MHz, both for the
 capture cycles of scan patterns and for the operation of section 8.2. At a
-higher rate it is not signed off. On the layout of release 1.5 the slowest
-register path in test mode needs 10.95 ns at the slow corner, in the bin
+higher rate it is not signed off. On the layout of release 1.6 the slowest
+register path in test mode needs 10.19 ns at the slow corner, in the bin
 domain at ``u_egress.answer_i``, so at the ``ref_a`` rate of 115 MHz it
-misses by 2.51 ns, and the shortest period at which every register path
-would meet with 3% uncertainty is 11.28 ns (run s30). The testbench run
+misses by 1.75 ns, and the shortest period at which every register path
+would meet with 3% uncertainty is 10.50 ns (run s34). The testbench run
 mode_switch makes a mode switch in test mode, in simulation without delays
 only (specification, section 11.2).
 

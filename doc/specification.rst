@@ -162,13 +162,23 @@ its registers take ``core_clk`` from a tree of their own, rooted at a
 buffer in the channel's east mouth. A branch of the common tree would reach
 them round AVG1.
 
+After the ECO, the close stage reads the late rising arrival of every
+``core_clk`` register and SRAM clock pin at the slow corner. A register that
+the tree reaches more than 0.55 ns before the latest sink takes its clock
+through a leaf buffer beside it, while its output paths keep 0.30 ns of
+setup slack and its hold paths 0.15 ns. The 50 ps below the budget cover the
+extraction of the new leaf nets. On release 1.6's build it buffered three
+registers under one shallow leaf of the backward pass's gated tree, which
+the tree reached 1.860 to 1.887 ns after the pin, against 2.468 ns for the
+latest sink (run s34).
+
 The clock measurement reads the slow-corner parasitics of the final
 database (``final_slow.spef``, the nominal extraction with its capacitance
 times 1.12) with the slow Liberty and the 5% derates, and fails without
-them. On release 1.5's database (run s30) it gave 2.489 ns of insertion in
-func_a and 2.457 ns in func_b, and 0.482 ns of skew over all ``core_clk``
+them. On release 1.6's database (run s34) it gave 2.468 ns of insertion in
+func_a and 2.435 ns in func_b, and 0.492 ns of skew over all ``core_clk``
 sinks, within the budget. The ``bin_clk`` skew over the west port
-registers was 0.148 ns. Up to release 1.3 the measurement read the nominal extraction,
+registers was 0.084 ns. Up to release 1.3 the measurement read the nominal extraction,
 which gave 2.398 ns in func_a on run s26's database. No
 clock pin drives more than 8 loads, the kit's fanout limit, since the tree
 stage splits any root with more into copies.
@@ -2076,14 +2086,28 @@ test that fails on release 1.5 and passes on release 1.6.
 The mend adds two flip-flops per row of the settings queue, the mark and
 the drop flag, and the core's side reads the drop flag of the row that it
 pops. The drop flags cross to ``core_clk`` as a qualified crossing (section
-8). Synthesis gives @@CELLS@@ cells against release 1.5's 38,125 (runs
-@@RUN@@ and s30), and the starting utilization of the frozen outline is
-@@UTIL@@.
+8). Synthesis gives 38,112 cells against release 1.5's 38,125 (runs s34
+and s30), and the starting utilization of the frozen outline is 52.4%.
+Synthesis maps the whole netlist again, so the difference is not the cost
+of the mend alone.
 
 19.2 Results
 ------------
 
-@@RESULTS@@
+Run s34 is release 1.6's record. It is ``make signoff`` in a clean clone
+of commit 84c41e1 from an empty folder, and it ended SIGNOFF PASS with 28
+checks passed. Its clock measurement, own checks and view checks passed.
+The lock check, which a clone outside the project's tree cannot reach, was
+run on the release commit in the tree. Its figures are the README's. The
+close stage gave three registers of the backward pass's gated tree one
+leaf buffer each (section 2.3), which took the ``core_clk`` skew from
+0.608 ns in run s33, the same build without that step, to 0.492 ns. The
+least slack of a Gray bus is 6.736 ns on the egress queue's read pointer
+(``make crossings``). The worst clock-pin slew at the typical corner is
+116.0 ps, at u_gain's read register behind its read gate, against 84.3 ps
+in release 1.5. The farthest SCR0 read register stands 63.1 um from its
+pin, unbuffered, and the farthest of every other macro 18.0 um
+(``make read-registers``).
 
 19.3 Not covered
 ----------------

@@ -87,6 +87,12 @@ figure.
    s30    a763a52   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
    s31    1045c8d   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
    s32    1045c8d   sign-off         +0.290 ns    0          +0.048 ns   0         0       645,413 um2   s29_release_1v5.rst
+   d33    1c3a632   route (stopped)  -            -          -           -         -       -             s33_release_1v6.rst
+   b33    307d161   bench, mutants   -            -          -           -         -       -             s33_release_1v6.rst
+   s33    307d161   sign-off         +0.313 ns    0          +0.046 ns   0         0       642,572 um2   s33_release_1v6.rst
+   c33    14db949   close (stopped)  -            -          -           -         -       -             s33_release_1v6.rst
+   c33b   84c41e1   sign-off         +0.313 ns    0          +0.046 ns   0         0       642,599 um2   s33_release_1v6.rst
+   s34    84c41e1   sign-off         +0.313 ns    0          +0.046 ns   0         0       642,599 um2   s33_release_1v6.rst
    =====  ========  ===============  ===========  =========  ==========  ========  ======  ============  ===============================
 
 Run b01 is the function part of ``make ci`` in a clean clone at commit
@@ -284,3 +290,13 @@ commit in a second clean clone from an empty folder, and it repeated runs
 s30 and s31 with the same record. The figures of d29a are the flow's own at
 placement, those of d29b and s29 the flow's own at the closing stage, and
 d29b's cell area is its sign-off's.
+
+Run d33 built the first release 1.6 RTL and was stopped in detailed
+routing when the bench found a fault in it. Run b33 passed the lock,
+design, bench, coverage and mutant checks on the merged tests. Run s33 is
+``make signoff`` in a clean clone of commit 307d161. Its sign-off passed,
+and its clock measurement failed on a core_clk skew of 0.608 ns. Runs c33
+and c33b ran the close stage with its new step for early clock sinks on a
+copy of run s33's build, c33 stopped by hand. Run s34 is ``make signoff``
+in a clean clone of commit 84c41e1 from an empty folder. Its figures are
+release 1.6's (runs/s33_release_1v6.rst).
